@@ -1,0 +1,1146 @@
+==================
+HDMB specification
+==================
+
+HDMB is a CXL Type 2 device-coherent memory bridge. It sits between the CXL 2.0 x16
+transaction layer on its north edge and the device-memory fabric, and it keeps one bias bit for
+every 4 KiB page of a 512 MiB shared window. Host requests to host-bias pages go straight to device
+memory. When the accelerator asks for a host-bias page, the bridge claims the page's 64 lines from
+the host with CXL.cache RdOwnNoData and then grants the page. A host access to a device-bias page
+first recalls the page from the accelerator. Host requests that meet a flip wait in a 24-entry
+conflict queue and leave in order when the flip is done.
+
+The chip holds two instances, one per x16 port, built from one layout. The block is one flat level,
+``hdmb``, in ASAP7 at 1.0 GHz, with about 50,000 standard cells (plan figure) and 12 SRAM macros.
+The port-level behaviour that verification checks is given in the interface specification.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Job
+   * - ``hdmb_host_rx``
+     - M2S boundary registers, the Req and RwD header FIFOs (8 entries each), the M2S credit
+       pools and the opening of the host channels. RwD data is written into its write-buffer slot
+       in the cycle after it is registered.
+   * - ``hdmb_lookup``
+     - S1 and S2 of the request pipeline: window check, bank address, page match against every
+       flip and queue entry, and the one-cycle decision with its allocation.
+   * - ``hdmb_bias_table``
+     - Four bank wrappers, the bit select beside each bank, the reset sweep and the
+       read-modify-write port that records a finished flip.
+   * - ``hdmb_flip_engine``
+     - ``FLIP_ENTRIES`` flip entries (page, state, 64-bit line bitmap, issue pointer, write
+       snapshot), D2H issue, GO handling, recall and grant on the ``dev_`` port.
+   * - ``hdmb_conflict_queue``
+     - 24 entries of request fields, write slot, byte mask, flip index, marked and waiting flags,
+       kept in arrival order for each flip entry.
+   * - ``hdmb_issue``
+     - S3 and S4: the request that passes S2 or a released queue entry, write data out of the
+       buffer, the device-memory request registers, read tags and device-memory request credits.
+   * - ``hdmb_write_buffer``
+     - 64 slots of 512 bits in eight 1R1W 64x64 macros side by side, with a free list and an
+       issued and an arrived bit for each slot.
+   * - ``hdmb_response``
+     - Device-memory read data to S2M DRS and write responses to S2M NDR, the read-tag and
+       write-slot tables, and the S2M credit pass-through.
+   * - ``hdmb_regs``, ``hdmb_reg_cdc``
+     - Register file in the ``core_clk`` domain and the ``cfg_clk`` handshake.
+   * - wrappers
+     - ``hdmb_bias_sram`` (fakeram_256x128), ``hdmb_wbuf_sram`` (fakeregfile_64x64),
+       ``hdmb_clock_gate`` (ICGx1 with test enable), ``hdmb_sync``, ``hdmb_reset_sync``.
+
+``FLIP_ENTRIES`` (default 16, legal 8 to 24) sizes the flip table, the flip index in the queue and
+the CQID, and the issue arbiter.
+
+Address window
+==============
+
+Addresses travel as bits [51:6]. The window is the 512 MiB region whose address bits [51:29]
+equal WINDOW_BASE. Inside it, the page is ``addr[28:12]`` (17 bits) and the line is
+``addr[11:6]`` (6 bits). Page bits [1:0] select the bias bank, bits [9:2] the row and bits
+[16:10] the bit within the 128-bit row. A bias bit of 0 is host bias and 1 is device bias.
+
+A request outside the window is treated as host bias with no match. It passes S2 and is never
+queued, never marked and never flips anything. Every page compare is qualified with the window
+hit, so an outside address whose bits [28:12] equal a flipping page does not match it.
+
+Request pipeline
+================
+
+A request is on the M2S port in cycle 0 and its device-memory request is on the device-memory
+port in cycle 5 when it meets no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - port
+     - The request is on ``m2s_req_`` or ``m2s_rwd_`` and is registered at the boundary at the
+       end of the cycle. A RwD takes the oldest write-buffer slot reserved by a RwD credit.
+   * - 1
+     - S1
+     - One request enters, taken from the Req or RwD header FIFO (bypassed when empty) or the
+       ``dev_`` input register. Page and line are decoded, the window is checked and the bank
+       address and enable are driven, so the bank samples at the end of the cycle on its early
+       clock. The page is compared with every flip entry, every queue entry and the request now
+       in S2, and the results are registered as match vectors. The line's bitmap bit of every flip
+       entry is selected after this cycle's GO clear. The next free flip entry and queue entry
+       are picked from registered state. RwD data from the boundary register is written into its
+       slot in this cycle whether or not the header enters S1.
+   * - 2
+     - S2
+     - The bias bit arrives from its bank through the bit select beside it. The match vectors
+       are corrected for the entry allocated and the entries freed in the previous cycle. One
+       outcome is decided and written in the same cycle (table below). The request fields are
+       written every cycle into the candidate flip entry and queue entry picked in S1, and the
+       decision drives only their valid bits. ``marked`` is computed and counted.
+   * - 3
+     - S3
+     - The request that passed S2, or a released queue entry, never both. A write drives the
+       write-buffer read, a read records its host tag and LD-ID in its read-tag entry.
+   * - 4
+     - S4
+     - Write data leaves the buffer. Header, byte mask and data are loaded into the
+       ``dmem_rreq_`` or ``dmem_wreq_`` output registers at the end of the cycle.
+   * - 5
+     - port
+     - ``dmem_rreq_valid`` or ``dmem_wreq_valid`` is high.
+
+S2 outcomes for a host request:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Condition in S2
+     - Outcome
+   * - Outside the window
+     - Pass to S3
+   * - Page matches a flip entry
+     - Enqueue under that entry, in arrival order, with ``marked`` recorded
+   * - Page matches only queue entries that wait for a flip entry
+     - Enqueue as waiting, behind them
+   * - No match, host bias
+     - Pass to S3
+   * - No match, device bias, S1 picked a flip candidate
+     - Allocate a to-host flip (TH_RECALL) and enqueue under it
+   * - No match, device bias, no flip candidate
+     - Enqueue as waiting
+
+S2 outcomes for a device request:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Condition in S2
+     - Outcome
+   * - Page matches any flip or queue entry
+     - Dropped. It stays in the ``dev_`` input register and is presented again later.
+   * - No match, device bias
+     - Grant at once, no flip
+   * - No match, host bias, S1 picked a flip candidate
+     - Allocate a to-device flip (TD_ACTIVE) with a full bitmap. The input register empties.
+   * - No match, host bias, no flip candidate
+     - Dropped and presented again later
+
+S1 picks its candidates from the entries that are free at its edge, skipping the flip and queue
+entries that the request in S2 holds as its own candidates, since S2 may allocate them on the same
+edge. A device request takes no queue candidate, because it never enqueues. S1 offers no flip
+candidate while any waiting queue entry exists, so waiting pages go first. A request can therefore
+find no flip candidate although not every entry is busy, for example when the one free entry is
+the candidate of the request ahead of it.
+
+A flip entry that is free and is not a candidate of S2 is given to the oldest waiting page on any
+edge, and that page's waiting entries join it in order. The hand-over is held back on an edge where
+the request in S2 enqueues behind one of that page's waiting entries, judged by the corrected
+match, which includes the queue entry allocated at the last edge. Otherwise the new entry would
+stay waiting while its page already has a flip.
+
+S2 never holds a request. Anything that would take a slot from the next request is decided a cycle
+ahead from registers and leaves S1 empty instead, so no request loses its bank read or its S3 slot.
+This covers queue releases, which leave S1 empty two cycles before they take S3, the two bank cycles
+of a bias write, and ``host_hold``. A request enters S1 only with its resources reserved a cycle
+ahead. A read needs a free read tag and a ``dmem_rreq`` credit, and a write needs a ``dmem_wreq``
+credit. They are given back if the request is enqueued, and the release takes them again. A
+request never waits for a queue entry in S2, because the M2S credits already reserve one for every
+request in flight (section Credits).
+
+S1 picks between the Req and RwD FIFO heads in turn. A device request enters S1 when no host
+request is ready, or after it has waited 8 cycles, and only while the registered all-busy signal
+of the flip table is low.
+
+Latency
+-------
+
+The latency is counted in ``core_clk`` edges from the edge that registers the request at the M2S
+boundary to the edge that loads its device-memory request register. It is 5 for a request that
+meets no contention, so a request sampled on the M2S port at edge n is sampled on the device-memory
+port at edge n+5. Contention is any of: a non-empty header FIFO, an S1 slot left empty for a
+release, a bias write or ``host_hold``, a device request that has waited 8 cycles, a missing read
+tag or device-memory credit, and a page that matches a flip or queue entry or is device bias. The
+testbench reports the longest latency of uncontended requests as ``bench_dmem_latency_cycles``,
+and the specification's limit is 5.
+
+Marked requests
+---------------
+
+A request is marked when its page matches a flip entry whose bitmap still holds the request's line.
+S1 selects the bit as it stands after this cycle's GO clear, so a GO in the same cycle as the
+request's S1 leaves it unmarked. A to-device flip allocated in S2 in the previous cycle, or
+re-armed after a cancel at the last edge, counts as holding every line, since its bitmap is filled
+on the edge that the S1 compare misses. To-host entries have an empty bitmap, so requests queued
+under them are never marked. A0 stores ``marked`` in the queue entry, counts it in MARKED_COUNT,
+and uses it only for the early cancel of a to-device flip.
+
+Flip entries
+============
+
+A flip entry holds a page, its state, a 64-bit line bitmap with an issue pointer, and a 64-bit
+snapshot of outstanding writes. While an entry is valid its state overrides the bank's bit for its
+page, so a lookup of the page never depends on a row that a bias write is changing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 30
+
+   * - State
+     - Bias seen
+     - Work, and the condition to leave
+     - Next state
+   * - FREE
+     -
+     - Device request in S2, no match, host bias
+     - TD_ACTIVE, bitmap full
+   * -
+     -
+     - Host request in S2, no match, device bias
+     - TH_RECALL
+   * -
+     -
+     - Not a candidate of S2, a page waits, and S2 does not enqueue behind that page's waiting
+       entries on this edge
+     - TH_RECALL for the oldest waiting page
+   * - TD_ACTIVE
+     - host
+     - Issues RdOwnNoData for each line, and each GO clears its line. Leaves when the bitmap is
+       empty, taking the snapshot.
+     - TD_WAITWR
+   * -
+     -
+     - A marked write is queued under the entry and the free queue entries fall to the RwD
+       reserve (4)
+     - TD_CANCEL
+   * - TD_WAITWR
+     - host
+     - Waits until every write in its snapshot has its ``dmem_wrsp`` or has been queued. Then,
+       with no write queued under the entry:
+     - TD_BIASWR
+   * -
+     -
+     - With any write queued under it at that point, or earlier with a marked write queued when
+       the free queue entries fall to the RwD reserve
+     - TD_CANCEL
+   * - TD_BIASWR
+     - device
+     - Writes device bias (two bank cycles), then pulses ``dev_grant``. On the grant edge, with
+       no queue entry pointing at it and no hit in the registered S2 match:
+     - FREE
+   * -
+     -
+     - On the grant edge, with a queue entry pointing at it or a hit in the registered S2 match
+     - TH_RECALL
+   * - TD_CANCEL
+     - host
+     - No grant and no bias write. Stops issuing, collects the GOs still outstanding and releases
+       its queue in order. When no queue entry points at it, the registered S2 match misses it
+       and no GO is outstanding, it re-arms the same device request and CANCEL_COUNT counts one.
+       The re-arm counts as an allocation for ``marked``.
+     - TD_ACTIVE, bitmap full
+   * - TH_RECALL
+     - device
+     - Pulses ``dev_recall`` with the page and entry number, then waits for
+       ``dev_recall_ack`` with that number
+     - TH_BIASWR
+   * - TH_BIASWR
+     - host
+     - Writes host bias (two bank cycles). FLIP_COUNT counts one.
+     - DRAIN
+   * - DRAIN
+     - host
+     - Releases its queue in order. New requests for its page enqueue under it. When no queue
+       entry points at it and the registered S2 match misses it:
+     - FREE
+
+A to-device entry never drains. It either frees at its grant, turns into a to-host flip that keeps
+its queue, or cancels. FLIP_COUNT counts each grant that ends a to-device flip and each finished
+host-bias write of a to-host flip. A grant at once for a page that is already device bias is not a
+flip and is not counted.
+
+GO and D2H issue
+----------------
+
+The flip engine sends at most one RdOwnNoData per cycle over all TD_ACTIVE entries, round robin
+between entries and in line order within one, and only while it holds a D2H credit. The CQID is
+``{1'b0, entry[4:0], line[5:0]}``, and the address is WINDOW_BASE, page and line. A GO whose CQID
+names an entry in TD_ACTIVE or TD_CANCEL and a line that has been sent and not yet answered clears
+that line. Every other H2D response, including any opcode other than GO, is dropped and counted in
+UNMATCHED_COUNT.
+
+Bias writes
+-----------
+
+The banks have no write mask, so recording a flip is a read-modify-write of one 128-bit row. The
+row is read in one bank cycle and written back with the page's bit changed in the next. Only one
+row write is in flight at a time. It uses cycles in which S1 is empty. When it has waited 16
+cycles, it takes two cycles by leaving S1 empty. The entry keeps overriding the page's bit until
+the row write is done, and a lookup whose S1 follows the write reads the new row.
+
+Write snapshot
+--------------
+
+Each write-buffer slot has an issued bit and an arrived bit. The arrived bit is set when the RwD
+data is written into the slot (cycle 1) and cleared when S2 decides the write. The issued bit is set
+when the write passes S2 or is released to S3, and cleared when its ``dmem_wrsp`` returns, which
+also frees the slot. When a to-device entry's bitmap empties, it copies the 64 bits ``issued |
+arrived``. A copied write that is then queued leaves the copy, and one that passes stays until its
+``dmem_wrsp``. The entry commits only when the copy is empty. A host write that passed before the
+flip was allocated is therefore in device memory before the grant, a write that reached the bridge
+before the last GO is either in memory or queued under the entry, and writes that arrive later do
+not delay the flip.
+
+The arrived bits are there because a GO can overtake the write-back of its own line inside the
+bridge. The write-back waits in the RwD header FIFO and takes S1 and S2, while the GO clears its
+line one cycle after the boundary. Without them the write-back is neither issued nor queued when
+the bitmap empties, and the page is granted while the line's data is still in the bridge (section
+Protocol model results).
+
+Cancel
+------
+
+A write queued under a to-device flip when it commits holds host data that device memory does not
+have yet. Granting the page would let the accelerator read memory without that data, so the entry
+cancels instead. A0 cancels on any queued write, marked or not, because a write-back that lost the
+race with its GO arrives unmarked. The queue is released in order, the writes go to memory, and the
+page stays host bias. The entry then re-arms with a full bitmap and claims every line again. A host with more than
+24 dirty lines in the page would fill the queue with marked writes and stop for lack of credits
+before the bitmap empties, so the entry also cancels as soon as a marked write is queued under it
+and the free queue entries fall to the RwD reserve.
+
+Drain bound
+-----------
+
+Steady host traffic to a page whose entry is in DRAIN or TD_CANCEL keeps the entry busy, since
+every new request enqueues under it. When an entry has been in one of these states for more than
+64 cycles it raises ``host_hold``, and S1 admits no host request until that entry frees or
+re-arms. Device requests and queue releases go on meanwhile.
+
+Conflict queue
+==============
+
+Each queue entry holds the request fields (tag, LD-ID, address, read or write), the write slot,
+the 64-bit byte mask, the flip index, and the marked and waiting flags. Requests for one page are
+kept in arrival order under their flip entry. Waiting entries of a page keep their order, and when
+the page is given a flip entry they join it in that order.
+
+Entries leave only from a flip entry in DRAIN or TD_CANCEL, oldest first. One release leaves per
+cycle over the whole queue, round robin between flip entries. A release is scheduled a cycle ahead
+from registers with its read tag or device-memory credit reserved, and S1 is left empty two cycles
+before the release takes S3. The queue entry frees when the release is scheduled. A released request
+goes through S3 and S4 exactly as a passing one.
+
+Device requests
+===============
+
+The accelerator hands a page index to the ``dev_`` input register, and ``dev_req_ready`` stays low
+while that register is full. The request leaves the register when S2 grants it at once or
+allocates a to-device flip. A dropped request is presented again from the register, so a device
+request never waits in S2 and never blocks host traffic. At most ``FLIP_ENTRIES`` to-device flips
+run at once, and each ends with one ``dev_grant`` pulse. A recall of a page may come in the same
+cycle as its grant or later, never earlier.
+
+Credits
+=======
+
+Every channel uses credits returned by its receiver as one-cycle pulses, at most one per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Channel
+     - Receiver
+     - Rule
+   * - M2S Req
+     - bridge
+     - At most 8 credits outstanding (the header FIFO depth). A credit is given only while, after
+       it, at least 4 queue entries remain free beyond one for every request that holds a credit
+       or has not yet been decided in S2.
+   * - M2S RwD
+     - bridge
+     - At most 8 outstanding. A credit is given only while one queue entry remains beyond that
+       reservation and a write-buffer slot is free. The slot is taken with the credit.
+   * - H2D Rsp
+     - bridge
+     - 8 credits. Each GO is taken in the cycle after the boundary and its credit goes back.
+   * - D2H Req
+     - host
+     - The bridge sends a RdOwnNoData only while it holds a credit.
+   * - S2M DRS, NDR
+     - host
+     - Each credit received is passed on at once as a ``dmem_rdat`` or ``dmem_wrsp`` credit. The
+       bridge starts with none, so every response from device memory already has its host
+       credit and is never held.
+   * - ``dmem_rreq``, ``dmem_wreq``
+     - fabric
+     - Reserved a cycle ahead when a read or write enters S1 or is scheduled for release.
+
+Reads use a 64-entry read-tag table (tag ``{2'b00, index}``) holding the host tag and LD-ID.
+Writes use the write-buffer slot as their tag (``{2'b00, slot}``), and the slot frees at the
+``dmem_wrsp``. The bridge opens the host channels when the reset sweep is done and ``dev_clean``
+has been high since the reset, and then gives its M2S and H2D credits one per cycle on each
+channel. The four queue entries kept for RwD let writes keep flowing while reads for a flipping
+page fill the queue, which is what lets a to-device flip see the host's write-backs.
+
+Responses
+=========
+
+Every host Req gets exactly one DRS (MemData, ``meta_field`` No-Op) with its tag, LD-ID, the
+poison bit and the data read. Every RwD gets exactly one NDR (Cmp, ``meta_field`` No-Op), sent
+when its ``dmem_wrsp`` returns. Responses leave in the order that device memory returns them. A
+response whose tag is not outstanding is dropped and counted.
+
+Registers
+=========
+
+The register file sits in the ``core_clk`` domain and is reached through the register port on
+``cfg_clk``. Bit fields, reset values and access rules are given in the interface specification,
+section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Offset
+     - Name
+     - Contents
+   * - 0x00
+     - ID
+     - ``32'h48444D42``
+   * - 0x04
+     - CONFIG
+     - ``FLIP_ENTRIES`` and the queue size
+   * - 0x08
+     - WINDOW_BASE
+     - Address bits [51:29] of the window
+   * - 0x0C
+     - STATUS
+     - Sweep done, ``dev_clean`` seen, host open, the B0 sticky bit (reads 0), all-busy, active
+       flips
+   * - 0x10
+     - MARKED_COUNT
+     - Requests found marked in S2
+   * - 0x14
+     - UNMATCHED_COUNT
+     - Responses that matched nothing and were dropped
+   * - 0x18
+     - FLIP_COUNT
+     - Flips completed
+   * - 0x1C
+     - CANCEL_COUNT
+     - To-device flips cancelled and re-armed
+   * - 0x20
+     - SCRATCH
+     - 32-bit scratch
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``core_clk``
+     - 1.0 GHz
+     - Every datapath flop, table, macro and register
+   * - ``cfg_clk``
+     - 100 MHz
+     - The cfg side of the register crossing only. Asynchronous to ``core_clk``.
+
+There are two timing modes. In ``func`` both clocks run at their functional rates with
+``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run at 100 MHz from their own ports,
+``scan_en`` and ``test_mode`` are 1, each reset synchronizer passes its port reset straight through
+and every clock gate is open. Setup is signed off at SS 0.63 V 100 C and hold at FF (and at SS),
+with 5% OCV, 30 ps setup and 10 ps hold uncertainty. The SRAM views exist only at the typical
+corner, so their timing arcs are derated by 10% (late arcs up, early arcs down) at every corner,
+which makes the bank clock-to-output 240 ps for setup.
+
+North ports have 350 ps of the cycle outside the block in each direction (abutting neighbour),
+``dev_`` ports 500 ps and ``reg_`` ports 4.5 ns of the 10 ns ``cfg_clk`` period. Every north port
+is registered inside the block and no path runs from one port to another.
+
+The only crossings between the clocks are the two level synchronizers of the register handshake
+and the data that the handshake qualifies. The holding registers and the core's read-data register
+are stable for at least two destination cycles before they are sampled, so those paths are held to
+one ``core_clk`` period with a datapath-only maximum delay rather than cut. The port resets reach
+only the asynchronous pins of the reset synchronizers.
+
+Register crossing
+-----------------
+
+The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The cfg side
+starts an access only when it is idle and its synchronized acknowledge is low. It then copies the
+access into holding registers, which ``cfg_rst_n`` does not clear, and raises its request level.
+The core side synchronizes the level, copies the holding registers, performs the access once,
+registers the read data and raises its acknowledge level. The cfg side takes the read data and
+raises ``reg_ack`` when the synchronized acknowledge rises. When the master drops ``reg_req`` the
+cfg side drops its request, the core drops its acknowledge, and ``reg_ack`` falls once the cfg side
+sees that. Each side changes its level only after it has seen the other side's change, so either
+reset returns both sides to idle.
+
+At the nominal clocks ``reg_ack`` rises about three ``cfg_clk`` cycles after ``reg_req``, and falls
+about three cycles after ``reg_req`` falls.
+
+Resets
+======
+
+``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released through a
+two-stage ``hdmb_reset_sync`` in their own domain. The synchronizers are the only flops with an
+asynchronous reset (DFFASRHQNx1, which has no scan twin). Every other flop resets synchronously
+from the synchronizer output, because ASAP7 has no scan flop with a reset pin. A clock gate in
+front of flops that reset must be enabled during reset, or those flops would keep their state.
+Every valid, ready and credit output is ANDed with its domain's synchronizer output, so no port
+offers or accepts a transfer from the moment its reset asserts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ``core_rst_n`` alone
+     - ``cfg_rst_n`` alone
+   * - Clears
+     - Every ``core_clk`` flop: pipeline, header FIFOs, flip table, queue, tags, credits, the core
+       side of the crossing and the register file (WINDOW_BASE, SCRATCH and the counters)
+     - The cfg side of the crossing: request level, acknowledge, ``reg_ack``
+   * - Keeps
+     - The cfg side and its holding registers
+     - The holding registers, every register and all traffic
+   * - Ports
+     - North and ``dev_`` valid, ready and credit outputs drop at once and inputs are ignored
+     - ``reg_ack`` drops at once
+   * - After release
+     - The bias sweep writes host bias into all four banks in parallel in 256 cycles, then
+       ``dev_req_ready`` may rise. The host channels open when the sweep is done and ``dev_clean``
+       has been seen high since the release.
+     - Idle. A ``reg_req`` that is high is taken as a new access.
+   * - Register access in flight
+     - Acknowledged once. Its effect is present after the reset, unless the cfg side had seen the
+       acknowledge and the master had dropped ``reg_req`` before the core left reset, in which
+       case the reset undid it.
+     - Performed in the core exactly once or not at all, and never acknowledged
+
+The bias table, the write buffer and the neighbours' state are not cleared by the reset itself.
+The sweep rewrites the bias table after release, write-buffer contents are never read before they
+are written, and the neighbours reset their own credit and request state with ``core_rst_n``
+(integration notes).
+
+Minimum reset lengths
+---------------------
+
+A reset must last long enough to clear every flop of its domain and to bring the handshake to idle
+from both sides before its domain runs again. The sweep runs after release and adds nothing to the
+minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Reset
+     - What it must clear, and the time it needs
+     - Minimum
+   * - ``core_rst_n``
+     - The assertion is asynchronous to ``core_clk``, so the first edge may be marginal and the
+       second clears every core flop, including those behind clock gates, and the acknowledge
+       level (2 ``core_clk`` cycles). An acknowledge raised just before the reset may still be in
+       the cfg synchronizer. The cfg side must have taken the read data on it before the core can
+       start an access again and change that data. The last edge at which the first stage can
+       catch the acknowledge is at or before its fall, so the second stage has it on the first
+       edge after the fall and the cfg side acts on the second (2 ``cfg_clk`` cycles).
+     - 2 ``core_clk`` + 2 ``cfg_clk`` cycles, 22 ns
+   * - ``cfg_rst_n``
+     - Two ``cfg_clk`` edges clear the cfg flops and drop the request level. The core then needs
+       two synchronizer stages plus one lost edge to see the drop and one more to drop its
+       acknowledge (4 ``core_clk`` cycles). That must finish before the cfg side samples the
+       acknowledge again, which happens no earlier than the second ``cfg_clk`` edge after
+       release, so it adds nothing at these clocks.
+     - 2 ``cfg_clk`` cycles, 20 ns (and at least 4 ``core_clk`` cycles)
+   * - both
+     - Each as above. The order of assertion and release is free.
+     - each its own
+
+A core reset shorter than this could let a new access change the core's read data while the cfg
+side samples it for the old one. A cfg reset shorter than this could let the cfg side start a new
+access while the core still holds its acknowledge for the old one, which would then be taken as
+the new access's answer. The testbench applies these minimum lengths, alone and together, from
+random start states and in every cycle of a register transfer.
+
+After the port release, the core leaves reset on the second ``core_clk`` edge, or the third if the
+synchronizer's first stage goes metastable, and its input registers take their first value on the
+next edge. A credit pulse from a neighbour is therefore counted only if it is sampled at the fourth
+``core_clk`` edge after ``core_rst_n`` rises or later. The host channels open no earlier than 258
+cycles after the release.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle, long side north, sized for 52% starting utilization of the
+synthesized cells and macros. The plan estimate is about 205 x 137 um (section Sizes and margins).
+The first synthesis replaces that estimate and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - Bias banks. Bank = page[1:0], row = page[9:2], bit = page[16:10].
+   * - fakeregfile_64x64
+     - 8
+     - 8.36 x 28.0
+     - Write buffer. Macro k holds bits 64k to 64k+63 of all 64 slots.
+
+Both macros have their pins on the left edge on M4 and obstructions on M1 to M4 only. On the bias
+bank the read-data pins fill the lower 37 um of the pin edge and the clock pin sits at its top.
+
+- The north edge carries every host, CXL.cache and device-memory signal in the transaction layer's
+  channel order. M2S Req, the RwD header, S2M NDR, the DRS header, D2H Req, H2D Rsp and the
+  device-memory headers take the west 40 um. The four data buses follow, bit-interleaved as RwD,
+  DRS, device-memory read and device-memory write, with each byte-enable and mask bit beside its
+  byte. Pins go on M5 and M7 alternately, every other track, and tracks under the vertical
+  straps are skipped. The pin file is written by a script from this rule.
+- A band of boundary registers about 12 um deep runs under the north edge, each register under
+  its pin.
+- The eight write-buffer macros stand in a row under that band. Macro k is centred under the
+  64-bit slice of the data group that it stores, and neighbours are mirrored in pairs so that their
+  pin edges face a shared channel. Write data runs down into a macro and back up to the adjacent
+  ``dmem_wreq_`` pin within its own slice.
+- The four bias banks stand on the south edge of the east half in two pairs whose pin edges face a
+  shared channel. They are mirrored north to south so that the read-data pins lie at the north end,
+  nearest the S2 logic, and each bank's bit select sits beside those pins. Only one bit per bank
+  travels to the decision.
+- The request pipeline, match logic, flip table and queue fill the south-west and the centre below
+  the buffer row, at about 45% density.
+- The ``dev_`` and ``reg_`` pins, clocks, resets and scan ports are on the west edge, with the
+  register file and the ``cfg_clk`` logic in the south-west corner. The south and east edges
+  have no pins.
+- Every macro has a halo, the channels between macros get soft blockages, and rows narrower than
+  a tap-cell pitch beside a macro are blocked.
+
+Power grid
+==========
+
+Standard cells are fed by M1 and M2 rails. Vertical M5 and horizontal M6 straps carry the supply
+over the logic and drop onto the macros' M4 pins. An M8 and M9 mesh carries nothing but power,
+and signals route on M2 to M7. The block is fed through its M9 straps, which are its supply pins.
+Static drop must stay within 3% of the supply on each rail, with 4 mW for each bias bank and
+1.5 mW for each buffer macro added to the Liberty power (section Sizes and margins). Each macro's
+clock is gated with its enable, so a macro that is not accessed draws no clock energy.
+
+Clock tree, scan and spare cells
+================================
+
+``core_clk`` enters on the west edge and drives one tree. Each macro clock pin (25 fF) gets its own
+leaf buffer beside the pin, built by the tree step and kept off the leaves of port registers, so
+that it neither loads their leaves nor breaks the 60 ps clock slew. The bank clocks are tapped up to
+150 ps early for the S2 path, and the buffer macros are balanced with the flops. Clock gates are
+``hdmb_clock_gate`` instances on the flip entries, queue entries, FIFO entries, boundary data
+registers, counters and macros, with their test enable on ``scan_en``. ``cfg_clk`` has a small tree
+in the south-west corner.
+
+Every flop is a scan flop apart from the reset and level synchronizers, which stay off the chains.
+There are 16 chains, with chains 0 to 14 on ``core_clk``, balanced within 5% of each other, and chain 15
+on ``cfg_clk``, so no chain mixes clocks and no lockup latch is needed. Chains are stitched by
+location after global placement. The platform lists SDF* and ICG* as don't-use, so the flow lifts
+that for the scan flops and the clock-gate cell. In RTL ``scan_out`` is tied to 0 and the chains are
+stitched in the netlist.
+
+Spare cells are placed after global placement, at least 1.5% of the standard-cell area in every
+20 um square, as NAND, NOR, inverter, AOI and scan-flop cells. Spare flops are connected to
+``core_clk`` leaves and stitched into the chains, so that a metal-only change can use them without
+touching the tree or the chains.
+
+Sizes and margins
+=================
+
+These are plan figures, derived here from the structures above. The synthesis, placement and
+sign-off runs replace them, and the run records hold the measured values.
+
+Cells and flops
+---------------
+
+Counting the storage that this specification asks for at ``FLIP_ENTRIES`` = 16 gives more flops
+than our first estimate, mostly because the header FIFOs, the two 64-entry tag tables and
+the write snapshots were not in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Part
+     - First estimate
+     - Counted
+     - Basis
+   * - North boundary registers
+     - 2,650
+     - 2,570
+     - 1,260 used input bits and 1,300 output bits, constant fields dropped
+   * - Header FIFOs
+     -
+     - 1,690
+     - 8 x 66 (Req) + 8 x 136 (RwD) bits, slot list and pointers
+   * - Lookup pipeline and match
+     - 400
+     - 240
+     - S2 register with 40 match bits and 16 line bits, ``dev_`` input register
+   * - Flip table
+     - 1,700
+     - 2,650
+     - 16 x (state, page, bitmap, issue pointer, 64-bit snapshot, timers)
+   * - Conflict queue
+     - 4,300
+     - 3,700
+     - 24 x 146 bits and order
+   * - Tag tables
+     -
+     - 2,820
+     - 2 x 64 x (valid, tag, LD-ID) and free lists
+   * - Issue, S3 and S4, credits
+     - 900
+     - 250
+     -
+   * - Write-buffer control
+     - 250
+     - 200
+     - Free, issued and arrived bits
+   * - Registers and crossing
+     - 500
+     - 380
+     - About 80 of them on ``cfg_clk``
+   * - Total
+     - 10,700
+     - 14,500
+     -
+
+The first estimate's 39,000 gates and about 4,000 more for the read multiplexers of the FIFOs and
+tag tables make about 43,000 gates. At 0.36 um2 a scan flop (SDFHx1) and 0.08 um2 an average gate,
+14,500 flops and 43,000 gates come to about 8,800 um2 and 57,500 cells, against the first estimate
+of 7,000 um2 and 50,000 cells. If the first synthesis is far from 50,000 cells we move ``FLIP_ENTRIES`` within 8 to 24 to come
+nearest (each entry is about 160 flops and 700 cells), and correct the planned size if that is not
+enough.
+
+Outline
+-------
+
+The macros take 4 x 16.72 x 84.0 + 8 x 8.36 x 28.0 = 7,490 um2. With the first estimate of
+7,000 um2 of cells the core at 52% is 27,900 um2, which as a 3:2 rectangle is 204 x 136 um, the
+planned 205 x 137 um. With the counted 8,800 um2 it is 31,300 um2, or about 217 x 145 um. The
+north band (12 um), the buffer row (28 um) and the banks (84 um) stack to 124 um, which fits the
+height in both cases and leaves a channel of 13 to 21 um between the bank tops and the buffer row in the
+east half. That channel holds halos and routing only.
+
+North edge
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Group
+     - Signals
+     - Edge (um)
+     - Density (per um)
+   * - Headers, credits, control
+     - 449
+     - 40
+     - 11.2
+   * - Data, byte enables and mask
+     - 2,176
+     - 165
+     - 13.2
+   * - Total
+     - 2,625
+     - 205
+     - 12.8
+
+Every other track of M5 (48 nm pitch) and M7 (64 nm pitch) gives 1/0.096 + 1/0.128 = 18.2 pin
+sites per um, 3,737 on 205 um, or about 3,600 after the tracks under the M5 straps. The busiest
+stretch, the data group, then uses about three quarters of its sites. Each of the eight data slices spans
+about 20.6 um and carries 272 pins, and its buffer macro (8.36 um wide) stands centred under it.
+
+S2 timing (review finding B1)
+-----------------------------
+
+S2 runs from the bank's clock pin to the valid bits of the candidate entries. The review counted
+eleven logic levels and an ICG capture because S2 also wrote the entry fields. With the fields
+written every cycle from S1, the decision reaches only plain flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item (SS, plan estimate)
+     - ps
+   * - Period
+     - 1,000
+   * - Early bank clock
+     - +150
+   * - Setup uncertainty
+     - -30
+   * - Capture setup (SDFHx1 D pin)
+     - -35
+   * - Time available
+     - 1,085
+   * - Bank clock-to-output, 218 ps typical + 10%
+     - 240
+   * - Bit select beside the bank, 128 to 1, four levels
+     - 160
+   * - Wire from the bank channel to the decision, about 170 um, repeated
+     - 85
+   * - Decision and valid bits, six levels
+     - 250
+   * - OCV, 5% of data path and clock paths
+     - 55
+   * - Path
+     - 790
+   * - Slack
+     - +295
+
+Without the early tap the estimate still has about 145 ps of slack. The tap is kept because B0
+change 1 adds a term to the enqueue decision and the placed wire may be longer than planned. It is
+paid for by the S1 address path, which has 770 ps for a launch flop, four levels of FIFO and
+enable selection and about 150 um of wire to the bank (about 350 ps estimated). The placed timing
+report names the S2 path and replaces this table.
+
+Power and IR drop (review finding B5)
+-------------------------------------
+
+The Liberty of both macros charges 1.345 pJ on each clock edge, 2.69 mW per clock pin running at
+1 GHz. The twelve macros have 20 clock pins (one per bank, two per buffer macro).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Load
+     - mW
+   * - Bias banks, stated 4 x 4.0
+     - 16.0
+   * - Buffer macros, stated 8 x 1.5
+     - 12.0
+   * - Macro clocks if free-running, 20 x 2.69
+     - 53.8
+   * - Macros, worst case
+     - 81.8
+   * - Standard cells and clock tree (plan allowance)
+     - 38
+   * - Grid sized for
+     - 120
+
+With the macro clocks gated, a bank is clocked only in the cycle of its lookup or bias write, and
+the buffer macros only in the cycles of a write-data store or read. One request per cycle therefore
+clocks one bank (2.7 mW), and a stream of writes clocks all 16 buffer clock pins almost every cycle
+(up to 43 mW). The grid is sized for the ungated worst case so that a write-only stream still fits.
+At 0.7 V, 120 mW is 171 mA, and 3% is 21 mV, so the effective resistance from the M9 pins to the
+farthest cell must stay below about 0.12 ohm on each rail. Sign-off's ir check runs with the power
+of the testbench workload.
+
+Spare cells
+-----------
+
+A spare group of one SDFHx1, two NAND2xp5, two NOR2xp33, two INVx1 and one AOI22xp5 is 0.77 um2. A
+20 um square of logic at 45% holds about 180 um2 of cells and needs 2.7 um2 of spares, so four
+groups. Over the block, 1.5% of 8,800 um2 is about 130 um2, or at least 170 groups. B0 change 1
+needs at most 30 gates near the S2 logic and change 2 one flop and a few gates near the registers,
+which the local groups cover.
+
+Scan
+----
+
+About 14,400 ``core_clk`` flops and 170 spare flops give 15 chains of about 970 flops, and about 80
+``cfg_clk`` flops make chain 15. At 100 MHz a pattern shifts in about 10 us.
+
+Host rules in A0 (review finding L1)
+====================================
+
+A0 relies on the host answering every RdOwnNoData without waiting for the NDR of an M2S write to
+that line. Such a write enqueues under the to-device flip, marked, and is released only when the
+flip ends. A host that holds the GO until the write completes therefore waits for the flip while the
+flip waits for its GO. The entry then stays in TD_ACTIVE until the free queue entries fall to the
+RwD reserve and it cancels, which light traffic may never bring about. The message model shows
+this deadlock. B0 change 1 removes the rule for marked writes.
+
+The models add four rules for the host and the link, which go to the host vendor's ordering review:
+
+- The host sends the write-back of a dirty line before its GO for that line, and the write-back
+  reaches the bridge boundary no later than the GO. If the link can reorder an RwD behind a later
+  H2D GO, no bridge-side fix exists for a host that does not wait, and only B0 with a waiting host
+  is safe.
+- A snoop of a dirty line needs an RwD credit for its write-back, and the host may hold the GO until
+  it has one. Early cancel at the RwD reserve keeps that wait from deadlocking.
+- The host answers a RdOwnNoData without waiting for its own outstanding read of the line, and it
+  does not install that read's data in its cache. A read that passed S2 before the flip was
+  allocated can reach device memory after the grant, and the write snapshot does not wait for reads.
+- The host never has a read and a write of one line outstanding together. The bridge does not
+  order Req against RwD of one line.
+
+B0 changes
+==========
+
+B0 is a metal-only respin of the routed A0 database. Placement, the clock tree and every layer
+through M1 stay as they are. Each change is a script on that database using at most 30 spare
+gates, proved equivalent to the patched RTL and signed off again with the same targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Change
+     - What changes
+     - What A0 already provides
+   * - 1, marked writes bypass
+     - In S2, a write that is marked passes to S3 instead of enqueuing under its to-device flip.
+       No marked write is then ever queued, so early cancel never triggers and the host need not
+       answer before its marked write completes. The write snapshot still holds the grant until
+       the bypassing write has its ``dmem_wrsp``, and an unmarked write queued at commit still
+       cancels.
+     - ``marked`` computed in S2 on both edges and stored in the queue entry, and the one-cycle
+       enqueue term that the patch edits
+   * - 2, sticky all-busy
+     - STATUS[3] is set in every cycle in which a device request waits in the ``dev_`` input
+       register while the registered all-busy signal is high, and is cleared by writing 1 to
+       it. A set in the cycle of the clearing write wins.
+     - The registered all-busy signal (STATUS[4]), STATUS[3] reserved and reading 0, and a spare
+       flop on a ``core_clk`` leaf and a scan chain
+
+Protocol model results
+======================
+
+The bias protocol is checked by two Murphi models, a message model and a cycle model of S1 and S2.
+``make model`` builds every variant with rumur, compiles it with ``-O2 -mcx16`` and runs it on four
+threads, outside CI. A passing variant must end with no error, and a failing variant, which puts
+one fault back into the design, must stop on its own expected error and on no other. Both models
+run at the smallest size at which requests collide: two pages of two lines, two flip entries,
+three queue entries and an RwD reserve of one. Every run below finished in under five minutes. The
+state counts of failing variants vary from run to run, since the search stops at the first error
+that a thread finds.
+
+Message model
+-------------
+
+The message model has a host with a cache (invalid, clean or dirty per line) and at most one M2S
+transaction per line, carried through S2, the queue and issue to device memory and back as a
+response. It has the flip states above with the bitmap, the write snapshot, cancel, early cancel,
+re-arm, the grant-edge recall and waiting entries, a queue that keeps arrival order, and M2S credits
+that reserve a queue entry for every undecided request. The accelerator has the ``dev_`` input
+register, grant, recall and acknowledge, and its own cache of the pages it holds, and it reads and
+writes device memory directly. Device memory applies a write some time after it is issued, and the
+write response comes later still. Messages carry the CQID, and a GO, grant, recall or acknowledge
+that its receiver does not expect fails an assertion. Each copy of a line (memory, either cache, a
+write in flight) carries one bit saying whether it holds the latest store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - How
+   * - Ownership
+     - A host-cached line never belongs to a page that the accelerator owns. No host request
+       passes S2 or is released for a device-owned page, and no host write reaches memory of one.
+   * - Data
+     - Every cached copy is current, the latest value always exists somewhere, and every host read
+       served by memory and every accelerator read returns current data.
+   * - Order
+     - A release is always the oldest queued request of its page, and a request passes S2 only
+       with nothing of its page queued (B0 bypassed writes excepted).
+   * - Structure
+     - One flip per page, and every queue entry points at a live flip of its own page.
+   * - Deadlock
+     - Stuck states, and the property that a quiet point (nothing outstanding) is reachable from
+       every state.
+
+Each run starts from reset with three host operations (read misses and stores) and three
+accelerator operations (page requests and line reads). Evictions, write-backs, GOs, responses and
+the bridge's own steps are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 16 20
+
+   * - Variant
+     - Setting
+     - Result
+     - States, time
+   * - messages_a0
+     - A0, host does not wait
+     - pass
+     - 2,655,991, 82 s
+   * - messages_b0
+     - B0 bypass, host does not wait
+     - pass
+     - 2,358,713, 73 s
+   * - messages_b0_wait
+     - B0 bypass, host waits for its write
+     - pass
+     - 2,270,233, 71 s
+   * - messages_one_flip
+     - A0, one flip entry
+     - pass
+     - 518,895, 15 s
+   * - messages_late_write_fix
+     - A0, GO may overtake its write-back, arrived bits and cancel on any queued write
+     - pass
+     - 2,643,047, 85 s
+   * - messages_a0_wait
+     - A0, host waits for its write
+     - deadlock, as expected
+     - 657,303, 4 s
+   * - messages_race
+     - A0, GO may overtake its write-back, issued bits only
+     - "device read old data", as expected
+     - 124,258, under 1 s
+
+The race is the main result. The host stores to line 1 of page 1, the accelerator asks for page 1,
+and the host answers the RdOwnNoData of line 1 with a write-back followed at once by the GO. The GO
+clears its line one cycle after the boundary while the write-back still waits for S1, so the bitmap
+empties, the issued-bit snapshot misses the write, nothing marked is queued, and the page is granted.
+The accelerator then reads the old line from device memory. The write-back arrives later, unmarked,
+and the newer device data can be lost when it is applied. B0's bypass does not help, because the
+write is not marked. The arrived bits and the cancel on any queued write (section Write snapshot)
+remove the race, at the cost of a retry when a host write arrives after the last GO. That fix was
+checked in A0 only, not with the bypass.
+
+The host that waits for its write (messages_a0_wait) deadlocks exactly as the host rules say. With
+one queue entry of three used, the queue never falls to the RwD reserve, so early cancel cannot break
+the loop unless the host has other traffic.
+
+Pipeline model
+--------------
+
+One rule firing is one ``core_clk`` edge, at which the environment picks a host request offered to
+S1 or a device request for the ``dev_`` register, one response (GO, write response or recall
+acknowledge), and whether a waiting bias write takes the bank. S1 and S2 work as in section Request
+pipeline, with the registered match vectors and their correction, the bitmap bit after this edge's
+GO, the candidates, the flip override and ``marked``. Both pages sit in one bank, one row each. Bias
+writes and releases are scheduled a cycle ahead and leave S1 empty, and the queue keeps an age
+matrix. Each run has three host requests and two device requests from reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - How
+   * - L2
+     - Every queued request points at a live flip of its own page.
+   * - O3
+     - In S2 the bank output is valid and belongs to the request's own row.
+   * - O2
+     - ``marked`` equals the line's bit in the flip table at the start of the S2 cycle.
+   * - Ownership
+     - No request passes or is released to a device-owned page, a grant is given only when asked
+       for, and ownership agrees with bias and flips.
+   * - Order
+     - Each release is the oldest of its page, a pass finds nothing of its page queued, and S3
+       never gets a release and a passing request together.
+   * - Structure
+     - One flip per page, a waiting page has no flip, allocation only into free entries, and a
+       queue entry is always available.
+   * - Progress
+     - In a state that is not quiet, an edge that changes nothing whatever the inputs is a deadlock.
+       The liveness check did not finish within six minutes at this size and was dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 16 20
+
+   * - Variant
+     - Setting
+     - Result
+     - States, time
+   * - pipeline_a0
+     - as specified
+     - pass
+     - 5,003,142, 119 s
+   * - pipeline_b0
+     - B0 bypass
+     - pass
+     - 4,415,042, 103 s
+   * - pipeline_grant_delay
+     - grant one edge after the row write
+     - pass
+     - 5,447,062, 135 s
+   * - pipeline_free_unchecked
+     - grant delay, free ignores the S2 match (L2)
+     - fails as expected
+     - 44,803, under 1 s
+   * - pipeline_old_bitmap
+     - bit selected before this edge's GO (O2)
+     - fails as expected
+     - 11,273, under 1 s
+   * - pipeline_rearm_unmarked
+     - re-arm not taken as an allocation
+     - fails as expected
+     - 103,403, 2 s
+   * - pipeline_steal_unscheduled
+     - bias write not scheduled ahead (O3)
+     - fails as expected
+     - 77,201, 1 s
+   * - pipeline_reassign_unchecked
+     - waiting page handed a flip while S2 enqueues behind it
+     - fails as expected
+     - 3,088,404, 66 s
+
+The pipeline model changed the design in three places, all written into the sections above. A
+re-armed entry counts as allocated for ``marked``, since otherwise a write in S1 on the re-arm edge
+queues unmarked while its line is owed a GO. S1 skips the candidates held by S2, a device request
+with no flip candidate is dropped, a host request with no flip candidate waits, and a free entry
+goes to the oldest waiting page on any edge rather than only when an entry frees. The hand-over is
+held back on an edge where S2 enqueues behind that page's waiting entries. It also showed that the
+S2 term in the free condition decides nothing at the present timing, because every free edge
+follows an empty S1 slot. The term is kept, since a grant registered one edge later needs it.
+
+Decisions and omissions
+-----------------------
+
+Writing the models fixed the host rules above, and these further points. The accelerator takes a
+grant before a recall of the same page, and a grant and a recall in one cycle count in that order. A
+device request that hits a flip or queue entry stays in the ``dev_`` register, and the all-busy
+check is made in S2. The accelerator's cache holds only lines of pages that it owns, and it writes
+them back and drops them at a recall. In the pipeline model, RdOwnNoData goes out lowest entry first
+rather than round robin, the 16-cycle bank wait is a free choice of when the steal starts, and a
+device request enters S1 only in a cycle without a host request.
+
+Neither model covers the core reset with ``dev_clean``, the 64-cycle drain bound, read tags, D2H
+and S2M credits or write-buffer slot limits, and the pipeline model carries no data. The message
+model starts no second burst after the first, because a refill at every quiet point took the state
+space past 70 million states in ten minutes. These are covered by the testbench runs named in the
+design review.
