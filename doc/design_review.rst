@@ -5,8 +5,9 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan,
 and who worked concrete cases through it. Findings O1 to O4 concern ordinary operation, L1 to L5
 limits, errors and mode changes, and B1 to B5 budgets. A second review of the flip protocol gave
-the cases R1 to R6, and the protocol models found M1 to M3. Every fix below is part of the
-specification, and each finding names the testbench run or other run that covers it.
+the cases R1 to R6, the protocol models found M1 to M3, and the top-level testbench found T1 and
+T2 in the RTL. Every fix below is part of the specification, and each finding names the testbench
+run or other run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +53,8 @@ specification, and each finding names the testbench run or other run that covers
        the flip never finishes.
      - high
      - S2 never holds. Credits reserve a queue entry for every request in flight, Req and RwD
-       pools are separate with 4 entries kept for RwD, and a request that finds every flip entry
-       busy waits in the queue. A0 states the host GO rule.
+       pools are separate, read credits keep at least 4 entries for RwD, and a request that finds
+       every flip entry busy waits in the queue. A0 states the host GO rule.
      - ``full``, ``make model``
    * - L2
      - Flip 5's row write completes in the cycle in which request R for its page enqueues behind
@@ -125,7 +126,7 @@ specification, and each finding names the testbench run or other run that covers
        data.
      - high
      - The flip is cancelled. It sends no grant, releases its queue in order and re-arms with a
-       full bitmap (CANCEL_COUNT).
+       full bitmap, claiming again from line 0 (CANCEL_COUNT).
      - ``devflip``, ``make model``
    * - R2
      - A request for the page meets a to-device flip on its grant edge and enqueues behind an
@@ -138,15 +139,15 @@ specification, and each finding names the testbench run or other run that covers
      - A host write that passed S2 before the flip was allocated is still on its way to device
        memory when the last GO arrives, and the accelerator reads the old data after the grant.
      - high
-     - When the bitmap empties the entry copies the write-buffer issued bits and grants only
-       after each of those writes has its ``dmem_wrsp``.
+     - When the bitmap empties the entry copies the live bit of every write-buffer slot and
+       grants only after each of those writes has its ``dmem_wrsp`` or has been queued.
      - ``writes_inflight``, ``make model``
    * - R4
      - The host holds more than 24 dirty lines of the page. Their marked write-backs fill the
        queue, the host gets no more credits, and the GOs for its other dirty lines never come.
      - high
-     - A flip with a marked write queued cancels as soon as the free queue entries fall to the
-       RwD reserve.
+     - A flip with a marked write queued cancels at once when the host has used every RwD
+       credit and the queue entries promised to no credit are 4 or fewer (T1, T2).
      - ``devflip``, ``make model``
    * - R5
      - After ``core_rst_n`` alone every page reads host bias while the accelerator still holds
@@ -167,10 +168,10 @@ specification, and each finding names the testbench run or other run that covers
        boundary while the write waits for S1, so the snapshot misses the write and the page is
        granted with the old line in device memory.
      - high
-     - The snapshot also takes every write that has reached the bridge and is undecided, and a
-       flip cancels on any write queued under it at commit. The host sends a write-back no later
-       than its GO.
-     - ``make model`` (messages_race, messages_late_write_fix). No testbench run yet.
+     - A write is live from the arrival of its data in the buffer, so the snapshot takes every
+       write that has reached the bridge and is undecided, and a flip cancels on any write
+       queued under it at commit. The host sends a write-back no later than its GO.
+     - ``make model`` (messages_race, messages_late_write_fix), ``writes_inflight``
    * - M2
      - A cancelled flip re-arms while a write to its page is in S1. The write reads the bit from
        before the refill and reaches S2 unmarked while its line is owed a GO.
@@ -183,11 +184,26 @@ specification, and each finding names the testbench run or other run that covers
        where a second request for the page enqueues as waiting, so the page gets a flip and keeps
        a waiting request. Separately, S1 can pick a candidate that the request in S2 takes.
      - high
-     - S1 skips S2's candidates, requests with no candidate wait or are retried, a free entry
-       goes to the oldest waiting page on any edge, and not on an edge where S2 enqueues behind
-       that page's waiting entries.
+     - S1 skips S2's candidates, and requests with no candidate wait or are retried. A free
+       entry goes to the oldest waiting page on any edge on which S1 and S2 are empty, and
+       admission stops until then, so S2 cannot enqueue behind the page on that edge.
      - ``make model`` (pipeline_reassign_unchecked). ``full`` covers the hand-over on a full
        table, not yet the same-edge case.
+   * - T1
+     - The host holds the GO of each dirty line of a claimed page until it has sent the line's
+       write-back, and sends no reads. Sixteen marked write-backs queue, the 8 idle Req credits
+       keep the other 8 entries, so no RwD credit can be given, and the free entries never fall
+       to 4. The flip never ends.
+     - high
+     - Early cancel counts the entries promised to no credit instead of the free entries.
+     - ``devflip`` (R4 with an idle Req channel)
+   * - T2
+     - With the T1 fix alone, one marked write queued while the host keeps all its credits idle
+       cancels the flip with 15 entries free and most GOs still owed.
+     - medium
+     - Early cancel also needs every RwD credit used, since a host with an RwD credit can still
+       send its write-backs.
+     - ``marked``
 
 The testbench runs are ``workload`` (sustained traffic with light device requests, which reports
 the throughput and latency figures), ``collide`` (same-page collisions in consecutive cycles),

@@ -68,6 +68,15 @@ channel reset:
   asserted, since a request still high afterwards is taken as a new access. A write that was in
   flight when ``cfg_rst_n`` asserted is repeated after the reset.
 
+Channel limits
+==============
+
+The block counts up to 255 D2H Req credits and up to 255 credits on each of ``dmem_rreq`` and
+``dmem_wreq``, so the transaction layer and the fabric must never give more than that. It gives 8
+H2D Rsp credits. It ignores ``m2s_rwd_poison``, because the device-memory write channel has no
+poison bit, so a poisoned host write reaches device memory as good data (specification, section
+Open points).
+
 Pins
 ====
 

@@ -153,7 +153,8 @@ M2S RwD (host to bridge)
    * - ``m2s_rwd_poison``
      - in
      - 1
-     - Not carried, since the device-memory write port has no poison bit
+     - Not carried, since the device-memory write port has no poison bit (specification,
+       section Open points)
    * - ``m2s_rwd_byte_en``
      - in
      - 64
@@ -269,7 +270,7 @@ D2H Req and H2D Rsp (CXL.cache)
    * - ``h2d_rsp_opcode``
      - in
      - 4
-     - GO, 0100. Any other opcode is dropped and counted.
+     - GO, 0100. Any other opcode, or a CQID with bit 11 set, is dropped and counted.
    * - ``h2d_rsp_data``
      - in
      - 12
@@ -476,23 +477,26 @@ Credits
    * - M2S Req
      - bridge
      - Up to 8 outstanding. A credit is given only while the conflict queue can take every
-       request that holds a credit and has not been decided, with 4 entries kept for RwD.
+       request that holds a credit or has not been decided, and still keeps the larger of 4 and
+       one more than the pending writes for RwD (specification, section Credits).
    * - M2S RwD
      - bridge
-     - Up to 8 outstanding, each with a write-buffer slot reserved
+     - Up to 8 outstanding, each with a write-buffer slot reserved, and only while the queue can
+       take every pending request
    * - H2D Rsp
      - bridge
-     - 8
+     - 8 credits. Every H2D response returns one, GO or not, at the earliest three cycles
+       after it is on its port.
    * - D2H Req
      - host
-     - Any number. The bridge sends only while it holds one.
+     - Up to 255 outstanding. The bridge sends only while it holds one.
    * - S2M NDR, DRS
      - host
      - Any number. The bridge passes each one on as one ``dmem_wrsp`` or ``dmem_rdat`` credit
-       in the next cycles, so it never holds a response.
+       two cycles later, so it never holds a response.
    * - ``dmem_rreq``, ``dmem_wreq``
      - fabric
-     - Any number. The bridge sends only while it holds one.
+     - Up to 255 outstanding on each. The bridge sends only while it holds one.
    * - ``dmem_rdat``, ``dmem_wrsp``
      - bridge
      - Exactly the S2M credits received, passed through from reset release
@@ -508,21 +512,23 @@ check for it.
 Responses and ordering
 ======================
 
-Every Req gets exactly one DRS with its tag and LD-ID, and every RwD gets exactly one NDR, sent
-after its ``dmem_wrsp``. Responses leave in the order in which device memory answers, not in
-request order. A request for a host-bias page with no flip reaches device memory 5 cycles after it
-is sampled on its M2S port when nothing contends (the specification, section Latency). Requests
-for one page reach device memory in the order in which they enter S1. Reads and writes leave on
-different device-memory channels, and their order inside device memory is the fabric's. A host
-that reads a line it has written must wait for the NDR.
+Every Req gets exactly one DRS with its tag and LD-ID, and every RwD gets exactly one NDR. A DRS or
+NDR is on its port two cycles after its ``dmem_rdat`` or ``dmem_wrsp``. Responses leave in the
+order in which device memory answers, not in request order. A request for a host-bias page with no
+flip reaches device memory 5 cycles after it is sampled on its M2S port when nothing contends (the
+specification, section Latency). Requests for one page reach device memory in the order in which
+they enter S1. Reads and writes leave on different device-memory channels, and their order inside
+device memory is the fabric's. A host that reads a line it has written must wait for the NDR.
 
 The accelerator asks for one page at a time through the input register and may have up to
-``FLIP_ENTRIES`` flips in progress. Each accepted device request gets exactly one
-``dev_grant`` for its page, possibly after host requests for that page have been served first.
-At most one grant and one recall are sent per cycle, and grants for different pages come in any
-order. After a grant the accelerator owns the page until it answers a recall for it. It answers
-each recall with one acknowledge carrying the recall's id, after its dirty lines of the page are in
-device memory and it holds no line of the page.
+``FLIP_ENTRIES`` flips in progress. Each accepted device request gets exactly one ``dev_grant`` for
+its page, possibly after host requests for that page have been served first. At most one grant and
+one recall are sent per cycle, and grants for different pages come in any order. A grant at once
+(the page is already device bias) comes at the earliest four cycles after the request is taken.
+When it falls in the same cycle as the grant that ends a flip, it follows one cycle later. A recall
+of a page comes at least one cycle after its grant. After a grant the accelerator owns the page
+until it answers a recall for it. It answers each recall with one acknowledge carrying the recall's
+id, after its dirty lines of the page are in device memory and it holds no line of the page.
 
 Registers
 =========
@@ -564,9 +570,9 @@ acknowledged.
    * - 0x14
      - UNMATCHED_COUNT
      - RO, write clears
-     - Dropped inputs: a GO with no outstanding line, an H2D response that is not GO,
-       ``dmem_rdat`` or ``dmem_wrsp`` with a tag not outstanding, a recall acknowledge whose id is
-       not waiting for one
+     - Dropped inputs: a GO with no outstanding line, an H2D response that is not GO or has
+       CQID bit 11 set, ``dmem_rdat`` or ``dmem_wrsp`` with a tag not outstanding or with bits
+       [7:6] set, and a recall acknowledge whose id is not waiting for one
    * - 0x18
      - FLIP_COUNT
      - RO, write clears
@@ -575,7 +581,7 @@ acknowledged.
    * - 0x1C
      - CANCEL_COUNT
      - RO, write clears
-     - To-device flips cancelled and re-armed
+     - To-device flip cancels, one for each cancel
    * - 0x20
      - SCRATCH
      - RW
@@ -630,32 +636,39 @@ says that the order is free. The cases R1 to R6 are the six cases of the protoco
        or re-armed is marked whatever its line.
    * - A GO against a queue release
      - Only a cancelled flip has both. The GO clears its line and the release goes on, and
-       neither waits for the other. The entry re-arms only after its last outstanding GO.
+       neither waits for the other. The entry re-arms only after its last outstanding GO, and
+       then sends RdOwnNoData again from line 0.
    * - A bias write against a lookup
      - A lookup never reads a row while its bias write is in progress, because the write takes
-       two cycles in which S1 is empty. Until the write is done the flip entry gives the page's
-       bias, and a request for the page enqueues under it. Other pages in the same row keep
+       two cycles in which S1 is empty. Until the write is done the page matches its flip entry,
+       and a request for the page enqueues under it. Other pages in the same row keep
        their bits.
    * - A release against a new request for S3
      - The release takes S3 in a slot that S1 left empty for it, so they never meet. Requests for
        other pages may reach device memory before or after queued ones, and that order is free. A
-       new request for a page with queued requests enqueues behind them.
+       new request for a page with queued requests enqueues behind them. The requests queued
+       for one page leave at most one every two cycles, and the heads of different pages leave
+       lowest queue entry first, up to one a cycle.
    * - Full flip table
      - A host request for a device-bias page that finds no flip candidate waits in the queue, and
        a free entry goes to the oldest waiting page. This can happen with one entry still free,
-       when that entry is the candidate of the request ahead. Device requests are not taken into
-       S1 while every entry is busy (STATUS[4]), and one that finds no candidate is retried.
+       when that entry is the candidate of the request ahead. While a page waits and an entry is
+       free, no new request enters S1 until S1 and S2 are empty and the entry is handed over.
+       Device requests are not taken into S1 while every entry is busy (STATUS[4]), and one that
+       finds no candidate is retried.
    * - Full queue
-     - The bridge gives no more M2S credits, so the host waits. Four entries stay for RwD, so
-       writes go on while reads fill the queue.
+     - The bridge gives no more M2S credits, so the host waits. Read credits leave at least 4
+       entries, and one more than the pending writes, for RwD, so writes go on while reads fill
+       the queue.
    * - R1, a to-device flip ends with a write queued under it
      - No grant. The flip is cancelled, its queue goes to device memory in order, the page stays
-       host bias, and the flip is re-armed with every line claimed again (CANCEL_COUNT). This
+       host bias, and the flip is re-armed with every line claimed again from line 0.
+       CANCEL_COUNT counts the cancel. This
        holds for any queued write, marked or not. The accelerator's request stays open until an
        attempt ends with no write queued.
    * - R2, a request meets a to-device flip at its grant edge
      - The request enqueues. The grant is sent, the entry becomes a to-host flip and the recall
-       is sent in the same cycle as the grant or later. The request reaches device memory after
+       is sent at least one cycle after the grant. The request reaches device memory after
        the recall acknowledge.
    * - R3, host writes still in flight when the last GO arrives
      - ``dev_grant`` comes after the ``dmem_wrsp`` of every write that had passed to device
@@ -670,9 +683,11 @@ says that the order is free. The cases R1 to R6 are the six cases of the protoco
      - The read may reach device memory after the grant. The host must not install its data in
        its cache if it has answered a RdOwnNoData for the line meanwhile.
    * - R4, more than 24 dirty lines in a page being claimed
-     - When a marked write is queued under the flip and the free queue entries fall to the four
-       kept for RwD, the flip is cancelled at once and its queued writes go to device memory. It
-       re-arms as in R1.
+     - When a marked write is queued under the flip, every RwD credit given has been used, and
+       the free queue entries less one for every pending M2S credit are 4 or fewer, the flip is
+       cancelled at once and its queued writes go to device memory. It re-arms as in R1. Pending
+       credits include those the host keeps idle, so a host that sits on its 8 Req credits
+       still reaches the cancel.
    * - R5, a core reset while the accelerator holds pages
      - The host channels stay closed after the reset until the sweep is done and ``dev_clean``
        has been high. The accelerator must by then have written back and given up every page,
@@ -683,8 +698,9 @@ says that the order is free. The cases R1 to R6 are the six cases of the protoco
    * - The host holds a GO for its own queued write
      - Not allowed in A0. The host must answer every RdOwnNoData without waiting for the NDR of
        an M2S write to that line, or for its own outstanding read of the line. Otherwise the flip
-       waits for the GO and the write waits for the flip, until the queue falls to the RwD
-       reserve (R4). It may hold the GO until it has the RwD credit for the line's write-back.
+       waits for the GO and the write waits for the flip, and the early cancel of R4 never comes
+       while the host keeps an RwD credit. It may hold the GO until it has the RwD credit for the
+       line's write-back.
    * - Responses after a core reset
      - A GO, ``dmem_rdat``, ``dmem_wrsp`` or recall acknowledge that matches nothing outstanding
        is dropped and counted. The neighbours must not deliver a response to a request sent before
@@ -714,7 +730,10 @@ says that the order is free. The cases R1 to R6 are the six cases of the protoco
        accelerator asks for pages and changes it only while STATUS[12:8] is 0 and no page is
        device bias.
    * - A request outside the window whose page bits equal a flipping page
-     - No match. It passes to device memory.
+     - It passes to device memory and is not queued. If it is in S2 on the grant edge of a
+       to-device flip of that page, the page is recalled right after the grant. If it is in S2
+       when a DRAIN or TD_CANCEL entry of that page would free or re-arm, that happens one cycle
+       later.
 
 Resets at the ports
 ===================

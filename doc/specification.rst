@@ -24,27 +24,30 @@ Units
    * - Module
      - Job
    * - ``hdmb_host_rx``
-     - M2S boundary registers, the Req and RwD header FIFOs (8 entries each), the M2S credit
-       pools and the opening of the host channels. RwD data is written into its write-buffer slot
-       in the cycle after it is registered.
+     - M2S boundary registers, the Req and RwD header FIFOs (8 entries each, bypassed when
+       empty), the M2S credit pools, the opening of the host channels and the early-cancel flag.
+       RwD data is written into its write-buffer slot in the cycle after the port.
    * - ``hdmb_lookup``
-     - S1 and S2 of the request pipeline: window check, bank address, page match against every
-       flip and queue entry, and the one-cycle decision with its allocation.
+     - The ``dev_`` input register, admission into S1, and S1 and S2 of the request pipeline:
+       window check, bank address, page match against every flip and queue entry, and the
+       one-cycle decision with its allocation.
    * - ``hdmb_bias_table``
      - Four bank wrappers, the bit select beside each bank, the reset sweep and the
        read-modify-write port that records a finished flip.
    * - ``hdmb_flip_engine``
-     - ``FLIP_ENTRIES`` flip entries (page, state, 64-bit line bitmap, issue pointer, write
-       snapshot), D2H issue, GO handling, recall and grant on the ``dev_`` port.
+     - ``FLIP_ENTRIES`` flip entries (page, state, 64-bit line bitmap, issue pointer, count of
+       GOs owed, write snapshot, drain timer), D2H issue and credits, GO handling and H2D
+       credits, the hand-over to waiting pages, and recall and grant on the ``dev_`` port.
    * - ``hdmb_conflict_queue``
-     - 24 entries of request fields, write slot, byte mask, flip index, marked and waiting flags,
-       kept in arrival order for each flip entry.
+     - 24 entries of request fields, write slot, byte mask, flip index, predecessor index,
+       marked and waiting flags. Requests of one page form a chain, and waiting chains are kept
+       in arrival order.
    * - ``hdmb_issue``
-     - S3 and S4: the request that passes S2 or a released queue entry, write data out of the
-       buffer, the device-memory request registers, read tags and device-memory request credits.
+     - S3: the request that passes S2 or a released queue entry, the write-buffer read, the
+       device-memory request registers, the counts of read tags and device-memory request
+       credits, and a live bit for every write-buffer slot.
    * - ``hdmb_write_buffer``
-     - 64 slots of 512 bits in eight 1R1W 64x64 macros side by side, with a free list and an
-       issued and an arrived bit for each slot.
+     - 64 slots of 512 bits in eight 1R1W 64x64 macros side by side, with the free list.
    * - ``hdmb_response``
      - Device-memory read data to S2M DRS and write responses to S2M NDR, the read-tag and
        write-slot tables, and the S2M credit pass-through.
@@ -65,9 +68,11 @@ equal WINDOW_BASE. Inside it, the page is ``addr[28:12]`` (17 bits) and the line
 ``addr[11:6]`` (6 bits). Page bits [1:0] select the bias bank, bits [9:2] the row and bits
 [16:10] the bit within the 128-bit row. A bias bit of 0 is host bias and 1 is device bias.
 
-A request outside the window is treated as host bias with no match. It passes S2 and is never
-queued, never marked and never flips anything. Every page compare is qualified with the window
-hit, so an outside address whose bits [28:12] equal a flipping page does not match it.
+A request outside the window is treated as host bias. S2 passes it whatever it matched, so it is
+never queued, never marked, never counted and never flips anything. The S1 page compare itself
+looks at page bits only, and the registered S2 match that holds a flip entry (section Flip
+entries) is not qualified with the window, so an outside request whose bits [28:12] equal a
+flipping page can keep that entry busy for one cycle (section Open points).
 
 Request pipeline
 ================
@@ -87,30 +92,33 @@ port in cycle 5 when it meets no contention.
      - The request is on ``m2s_req_`` or ``m2s_rwd_`` and is registered at the boundary at the
        end of the cycle. A RwD takes the oldest write-buffer slot reserved by a RwD credit.
    * - 1
-     - S1
-     - One request enters, taken from the Req or RwD header FIFO (bypassed when empty) or the
-       ``dev_`` input register. Page and line are decoded, the window is checked and the bank
-       address and enable are driven, so the bank samples at the end of the cycle on its early
-       clock. The page is compared with every flip entry, every queue entry and the request now
-       in S2, and the results are registered as match vectors. The line's bitmap bit of every flip
-       entry is selected after this cycle's GO clear. The next free flip entry and queue entry
-       are picked from registered state. RwD data from the boundary register is written into its
-       slot in this cycle whether or not the header enters S1.
+     - admit
+     - The boundary register feeds its header FIFO, which is bypassed when empty. One request is
+       chosen from the two FIFO heads and the ``dev_`` input register and is loaded into S1 at
+       the end of the cycle. RwD data is written from the boundary register into its slot in this
+       cycle whether or not its header is chosen.
    * - 2
+     - S1
+     - Page and line are decoded, the window is checked and the bank address and enable are
+       driven, so the bank samples at the end of the cycle on its early clock. The page is
+       compared with every flip entry, every queue entry and the request now in S2, and the
+       results are registered as match vectors. The line's bitmap bit of every flip entry is
+       selected after this cycle's GO clear. The next free flip entry and queue entry are picked
+       from registered state.
+   * - 3
      - S2
      - The bias bit arrives from its bank through the bit select beside it. The match vectors
        are corrected for the entry allocated and the entries freed in the previous cycle. One
        outcome is decided and written in the same cycle (table below). The request fields are
        written every cycle into the candidate flip entry and queue entry picked in S1, and the
-       decision drives only their valid bits. ``marked`` is computed and counted.
-   * - 3
-     - S3
-     - The request that passed S2, or a released queue entry, never both. A write drives the
-       write-buffer read, a read records its host tag and LD-ID in its read-tag entry.
+       decision drives only their valid bits. ``marked`` is computed and counted. Every write
+       in S2 starts its write-buffer read, whether it passes or not.
    * - 4
-     - S4
-     - Write data leaves the buffer. Header, byte mask and data are loaded into the
-       ``dmem_rreq_`` or ``dmem_wreq_`` output registers at the end of the cycle.
+     - S3
+     - The request that passed S2, or a released queue entry, never both. A read takes its read
+       tag and records its host tag and LD-ID, and a write records them against its slot. The
+       header, and for a write the byte mask and the data now out of the buffer, are loaded into
+       the ``dmem_rreq_`` or ``dmem_wreq_`` output registers at the end of the cycle.
    * - 5
      - port
      - ``dmem_rreq_valid`` or ``dmem_wreq_valid`` is high.
@@ -126,7 +134,8 @@ S2 outcomes for a host request:
    * - Outside the window
      - Pass to S3
    * - Page matches a flip entry
-     - Enqueue under that entry, in arrival order, with ``marked`` recorded
+     - Enqueue under that entry, behind the page's last queued request, with ``marked``
+       recorded
    * - Page matches only queue entries that wait for a flip entry
      - Enqueue as waiting, behind them
    * - No match, host bias
@@ -153,43 +162,47 @@ S2 outcomes for a device request:
    * - No match, host bias, no flip candidate
      - Dropped and presented again later
 
-S1 picks its candidates from the entries that are free at its edge, skipping the flip and queue
-entries that the request in S2 holds as its own candidates, since S2 may allocate them on the same
-edge. A device request takes no queue candidate, because it never enqueues. S1 offers no flip
-candidate while any waiting queue entry exists, so waiting pages go first. A request can therefore
-find no flip candidate although not every entry is busy, for example when the one free entry is
-the candidate of the request ahead of it.
+S1 picks the lowest free flip entry and the lowest free queue entry as its candidates, skipping
+those that the request in S2 holds as its own, since S2 may allocate them on the same edge. A
+device request takes no queue candidate, because it never enqueues. S1 offers no flip candidate
+while any page waits, so waiting pages go first. A request can therefore find no flip candidate
+although not every entry is busy, for example when the one free entry is the candidate of the
+request ahead of it.
 
-A flip entry that is free and is not a candidate of S2 is given to the oldest waiting page on any
-edge, and that page's waiting entries join it in order. The hand-over is held back on an edge where
-the request in S2 enqueues behind one of that page's waiting entries, judged by the corrected
-match, which includes the queue entry allocated at the last edge. Otherwise the new entry would
-stay waiting while its page already has a flip.
+When a page waits and a flip entry is free, admission stops. Once S1 and S2 are both empty, the
+lowest free entry is given to the oldest waiting page as a to-host flip (TH_RECALL), that page's
+waiting entries join it in order, and admission resumes in the next cycle. With the pipeline empty
+no request can enqueue behind the page on the hand-over edge, which the pipeline model showed must
+be avoided.
 
 S2 never holds a request. Anything that would take a slot from the next request is decided a cycle
-ahead from registers and leaves S1 empty instead, so no request loses its bank read or its S3 slot.
-This covers queue releases, which leave S1 empty two cycles before they take S3, the two bank cycles
-of a bias write, and ``host_hold``. A request enters S1 only with its resources reserved a cycle
-ahead. A read needs a free read tag and a ``dmem_rreq`` credit, and a write needs a ``dmem_wreq``
-credit. They are given back if the request is enqueued, and the release takes them again. A
-request never waits for a queue entry in S2, because the M2S credits already reserve one for every
-request in flight (section Credits).
+ahead from registers and stops admission instead, so no request loses its bank read or its S3
+slot. This covers queue releases, the two bank cycles of a bias write, a hand-over and
+``host_hold``. A request enters S1 only with its resources reserved a cycle ahead. A read needs a
+free read tag and a ``dmem_rreq`` credit, and a write needs a ``dmem_wreq`` credit. They are given
+back if the request is enqueued, and the release takes them again. A request never waits for a
+queue entry in S2, because the M2S credits already reserve one for every request in flight
+(section Credits).
 
-S1 picks between the Req and RwD FIFO heads in turn. A device request enters S1 when no host
-request is ready, or after it has waited 8 cycles, and only while the registered all-busy signal
-of the flip table is low.
+Admission alternates between the Req and RwD FIFO heads when both are ready. A device request is
+admitted when no host request is ready, or after it has been ready for 8 cycles, and only while
+the registered all-busy signal of the flip table is low and no other device request is in S1 or
+S2.
 
 Latency
 -------
 
-The latency is counted in ``core_clk`` edges from the edge that registers the request at the M2S
-boundary to the edge that loads its device-memory request register. It is 5 for a request that
-meets no contention, so a request sampled on the M2S port at edge n is sampled on the device-memory
-port at edge n+5. Contention is any of: a non-empty header FIFO, an S1 slot left empty for a
-release, a bias write or ``host_hold``, a device request that has waited 8 cycles, a missing read
-tag or device-memory credit, and a page that matches a flip or queue entry or is device bias. The
-testbench reports the longest latency of uncontended requests as ``bench_dmem_latency_cycles``,
-and the specification's limit is 5.
+The request is registered at the M2S boundary at the end of cycle 0 and its device-memory request
+register is loaded at the end of cycle 4, so a request sampled on the M2S port at edge n is
+sampled on the device-memory port at edge n+5. The write data keeps pace with its header. It is
+written into the buffer at the end of cycle 1, read in S2 and loaded with the header in S3.
+
+These 5 cycles hold for a request that meets no contention. Contention is any of: a non-empty
+header FIFO or a request of the other channel chosen first, an admission cycle taken by a
+release, a bias write, a hand-over or ``host_hold``, a device request that has waited 8 cycles, a
+missing read tag or device-memory credit, and a page that matches a flip or queue entry or is
+device bias. The testbench reports the longest latency of uncontended requests as
+``bench_dmem_latency_cycles``, and the specification's limit is 5.
 
 Marked requests
 ---------------
@@ -205,124 +218,117 @@ and uses it only for the early cancel of a to-device flip.
 Flip entries
 ============
 
-A flip entry holds a page, its state, a 64-bit line bitmap with an issue pointer, and a 64-bit
-snapshot of outstanding writes. While an entry is valid its state overrides the bank's bit for its
-page, so a lookup of the page never depends on a row that a bias write is changing.
+A flip entry holds a page, its state, a 64-bit line bitmap with an issue pointer, a count of the
+GOs it is owed, and a 64-bit snapshot of live writes. While an entry is valid every request for
+its page matches it, so a host request is queued and a device request is dropped whatever the
+bank says. A lookup of the page therefore never depends on a row that a bias write is changing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 46 30
+   :widths: 14 56 30
 
    * - State
-     - Bias seen
      - Work, and the condition to leave
      - Next state
    * - FREE
-     -
      - Device request in S2, no match, host bias
      - TD_ACTIVE, bitmap full
    * -
-     -
      - Host request in S2, no match, device bias
      - TH_RECALL
    * -
-     -
-     - Not a candidate of S2, a page waits, and S2 does not enqueue behind that page's waiting
-       entries on this edge
+     - Lowest free entry, a page waits, S1 and S2 are empty
      - TH_RECALL for the oldest waiting page
    * - TD_ACTIVE
-     - host
-     - Issues RdOwnNoData for each line, and each GO clears its line. Leaves when the bitmap is
-       empty, taking the snapshot.
+     - Issues RdOwnNoData for lines 0 to 63 in order, and each GO clears its line. Leaves when
+       the bitmap is empty, with the snapshot of that cycle's live bits.
      - TD_WAITWR
    * -
-     -
-     - A marked write is queued under the entry and the free queue entries fall to the RwD
-       reserve (4)
+     - A marked write is queued under the entry and the early-cancel flag is set (section
+       Cancel). This takes precedence over an empty bitmap.
      - TD_CANCEL
    * - TD_WAITWR
-     - host
      - Waits until every write in its snapshot has its ``dmem_wrsp`` or has been queued. Then,
        with no write queued under the entry:
      - TD_BIASWR
    * -
-     -
-     - With any write queued under it at that point, or earlier with a marked write queued when
-       the free queue entries fall to the RwD reserve
+     - With any write queued under it at that point, or earlier with a marked write queued and
+       the early-cancel flag set
      - TD_CANCEL
    * - TD_BIASWR
-     - device
-     - Writes device bias (two bank cycles), then pulses ``dev_grant``. On the grant edge, with
-       no queue entry pointing at it and no hit in the registered S2 match:
+     - Writes device bias (two bank cycles). The grant is sent on the edge that ends the row
+       write. On that edge, with no queue entry pointing at it and no hit in the registered S2
+       match:
      - FREE
    * -
-     -
      - On the grant edge, with a queue entry pointing at it or a hit in the registered S2 match
      - TH_RECALL
    * - TD_CANCEL
-     - host
-     - No grant and no bias write. Stops issuing, collects the GOs still outstanding and releases
-       its queue in order. When no queue entry points at it, the registered S2 match misses it
-       and no GO is outstanding, it re-arms the same device request and CANCEL_COUNT counts one.
-       The re-arm counts as an allocation for ``marked``.
-     - TD_ACTIVE, bitmap full
+     - No grant and no bias write. Stops issuing, collects the GOs still owed and releases its
+       queue in order. When no queue entry points at it, the registered S2 match misses it and no
+       GO is owed, it re-arms with a full bitmap and issues again from line 0. The re-arm counts
+       as an allocation for ``marked``.
+     - TD_ACTIVE
    * - TH_RECALL
-     - device
-     - Pulses ``dev_recall`` with the page and entry number, then waits for
-       ``dev_recall_ack`` with that number
+     - Sends ``dev_recall`` with the page and entry number, then waits for ``dev_recall_ack``
+       with that number
      - TH_BIASWR
    * - TH_BIASWR
-     - host
      - Writes host bias (two bank cycles). FLIP_COUNT counts one.
      - DRAIN
    * - DRAIN
-     - host
      - Releases its queue in order. New requests for its page enqueue under it. When no queue
        entry points at it and the registered S2 match misses it:
      - FREE
 
-A to-device entry never drains. It either frees at its grant, turns into a to-host flip that keeps
-its queue, or cancels. FLIP_COUNT counts each grant that ends a to-device flip and each finished
-host-bias write of a to-host flip. A grant at once for a page that is already device bias is not a
-flip and is not counted.
+The registered S2 match is the S1 page compare of the host request now in S2. A to-device entry
+never drains. It either frees at its grant, turns into a to-host flip that keeps its queue, or
+cancels. FLIP_COUNT counts each grant that ends a to-device flip and each finished host-bias write
+of a to-host flip. CANCEL_COUNT counts one each time an entry enters TD_CANCEL. A grant at once
+for a page that is already device bias is not a flip and is not counted.
 
 GO and D2H issue
 ----------------
 
 The flip engine sends at most one RdOwnNoData per cycle over all TD_ACTIVE entries, round robin
 between entries and in line order within one, and only while it holds a D2H credit. The CQID is
-``{1'b0, entry[4:0], line[5:0]}``, and the address is WINDOW_BASE, page and line. A GO whose CQID
-names an entry in TD_ACTIVE or TD_CANCEL and a line that has been sent and not yet answered clears
-that line. Every other H2D response, including any opcode other than GO, is dropped and counted in
-UNMATCHED_COUNT.
+``{1'b0, entry[4:0], line[5:0]}``, and the address is WINDOW_BASE, page and line. The H2D response
+is registered at the boundary and decoded in the next cycle, and a GO clears its line on the edge
+that ends that cycle. It matches when its CQID names an entry in TD_ACTIVE or TD_CANCEL and a line
+whose RdOwnNoData has gone out and whose bit is still set. Every other H2D response, including any
+opcode other than GO and a CQID with bit 11 set, is dropped and counted in UNMATCHED_COUNT.
 
 Bias writes
 -----------
 
 The banks have no write mask, so recording a flip is a read-modify-write of one 128-bit row. The
 row is read in one bank cycle and written back with the page's bit changed in the next. Only one
-row write is in flight at a time. It uses cycles in which S1 is empty. When it has waited 16
-cycles, it takes two cycles by leaving S1 empty. The entry keeps overriding the page's bit until
-the row write is done, and a lookup whose S1 follows the write reads the new row.
+row write is in flight at a time, lowest entry first. It stops admission for two cycles, so S1 is
+empty in both bank cycles. It takes an admission cycle in which no request is ready, or one that
+a release or a hand-over stops anyway, and after 16 cycles of waiting it takes the next cycle
+whatever is ready. The entry keeps its page matched until the row write is done, and a lookup
+whose S1 follows the write reads the new row.
 
 Write snapshot
 --------------
 
-Each write-buffer slot has an issued bit and an arrived bit. The arrived bit is set when the RwD
-data is written into the slot (cycle 1) and cleared when S2 decides the write. The issued bit is set
-when the write passes S2 or is released to S3, and cleared when its ``dmem_wrsp`` returns, which
-also frees the slot. When a to-device entry's bitmap empties, it copies the 64 bits ``issued |
-arrived``. A copied write that is then queued leaves the copy, and one that passes stays until its
-``dmem_wrsp``. The entry commits only when the copy is empty. A host write that passed before the
-flip was allocated is therefore in device memory before the grant, a write that reached the bridge
-before the last GO is either in memory or queued under the entry, and writes that arrive later do
-not delay the flip.
+Each write-buffer slot has a live bit. It is set when the RwD data is written into the slot
+(cycle 1), cleared when S2 queues the write, set again when the write is released, and cleared
+when its ``dmem_wrsp`` is taken, which also frees the slot. A write that passes S2 stays live from
+its arrival to its response. While a to-device entry is in TD_ACTIVE it copies the 64 live bits
+every cycle, so its snapshot holds the live bits of the cycle in which the bitmap is found empty.
+After that a bit of the snapshot can only clear, when the live bit of its slot clears. A write in
+the snapshot that is then queued leaves it for good, and one that passes stays until its
+``dmem_wrsp``. The entry commits only when the snapshot is empty. A host write that passed before
+the flip was allocated is therefore in device memory before the grant, a write that reached the
+bridge before the last GO is either in memory or queued under the entry, and writes that arrive
+later do not delay the flip.
 
-The arrived bits are there because a GO can overtake the write-back of its own line inside the
-bridge. The write-back waits in the RwD header FIFO and takes S1 and S2, while the GO clears its
-line one cycle after the boundary. Without them the write-back is neither issued nor queued when
-the bitmap empties, and the page is granted while the line's data is still in the bridge (section
-Protocol model results).
+Setting the bit at arrival matters because a GO can overtake the write-back of its own line inside
+the bridge. The write-back waits in the RwD header FIFO and takes S1 and S2, while the GO clears
+its line soon after the boundary. Without it the write-back would be neither issued nor queued
+when the bitmap empties, and the page would be granted while the line's data is still in the
+bridge (section Protocol model results).
 
 Cancel
 ------
@@ -330,48 +336,71 @@ Cancel
 A write queued under a to-device flip when it commits holds host data that device memory does not
 have yet. Granting the page would let the accelerator read memory without that data, so the entry
 cancels instead. A0 cancels on any queued write, marked or not, because a write-back that lost the
-race with its GO arrives unmarked. The queue is released in order, the writes go to memory, and the
-page stays host bias. The entry then re-arms with a full bitmap and claims every line again. A host with more than
-24 dirty lines in the page would fill the queue with marked writes and stop for lack of credits
-before the bitmap empties, so the entry also cancels as soon as a marked write is queued under it
-and the free queue entries fall to the RwD reserve.
+race with its GO arrives unmarked. The queue is released in order, the writes go to memory, and
+the page stays host bias. Once no GO is owed the entry re-arms with a full bitmap and claims every
+line again from line 0.
+
+A host with many dirty lines in the page can fill the queue with marked write-backs and run out
+of RwD credits while it still holds GOs for lines whose write-backs it cannot send. The entry
+therefore also cancels early, from TD_ACTIVE or TD_WAITWR, when a marked write is queued under it
+and the early-cancel flag is set. The flag is a register that is set when both hold:
+
+- Every RwD credit given has been used and its write has entered S1.
+- The free queue entries, less one for every pending M2S credit (section Credits), number 4 or
+  fewer.
+
+The second term counts credits that the host keeps idle. For example, a host that holds its 8 Req
+credits and has 16 marked write-backs queued leaves 8 entries free and none unpromised, so no RwD
+credit can be given, the flag is set and the flip cancels. A host that still holds an RwD credit
+can send a write-back, so the flip does not cancel for it.
 
 Drain bound
 -----------
 
 Steady host traffic to a page whose entry is in DRAIN or TD_CANCEL keeps the entry busy, since
 every new request enqueues under it. When an entry has been in one of these states for more than
-64 cycles it raises ``host_hold``, and S1 admits no host request until that entry frees or
+64 cycles it raises ``host_hold``, and admission takes no host request until that entry frees or
 re-arms. Device requests and queue releases go on meanwhile.
 
 Conflict queue
 ==============
 
 Each queue entry holds the request fields (tag, LD-ID, address, read or write), the write slot,
-the 64-bit byte mask, the flip index, and the marked and waiting flags. Requests for one page are
-kept in arrival order under their flip entry. Waiting entries of a page keep their order, and when
-the page is given a flip entry they join it in that order.
+the 64-bit byte mask, the flip index, the index of the entry queued before it for the same page,
+and the marked and waiting flags. The requests of one page form a chain. Each entry points at its
+predecessor and the youngest carries a tail bit, so S2 links a new entry to the tail that matched
+in S1, or to the entry enqueued at the last edge. An entry is a chain head once its predecessor
+has left. Waiting chains are kept in the arrival order of their first entry, and the oldest gets
+the next hand-over.
 
-Entries leave only from a flip entry in DRAIN or TD_CANCEL, oldest first. One release leaves per
-cycle over the whole queue, round robin between flip entries. A release is scheduled a cycle ahead
-from registers with its read tag or device-memory credit reserved, and S1 is left empty two cycles
-before the release takes S3. The queue entry frees when the release is scheduled. A released request
-goes through S3 and S4 exactly as a passing one.
+Only chain heads whose flip entry is in DRAIN or TD_CANCEL leave. The release is picked from
+registers a cycle ahead, lowest queue entry first among the ready heads, and it goes only with its
+read tag and read credit, or its write credit, reserved. It stops admission for one cycle, so S1
+is empty two cycles before the release takes S3, and the queue entry frees on the edge that
+schedules it. The next entry of the chain becomes a head on that edge and can be picked only on
+the next one, so one chain releases at most one request every two cycles. Heads of other chains
+can leave in between, so the whole queue releases up to one request per cycle. A released request
+goes through S3 exactly as a passing one.
 
 Device requests
 ===============
 
-The accelerator hands a page index to the ``dev_`` input register, and ``dev_req_ready`` stays low
-while that register is full. The request leaves the register when S2 grants it at once or
-allocates a to-device flip. A dropped request is presented again from the register, so a device
-request never waits in S2 and never blocks host traffic. At most ``FLIP_ENTRIES`` to-device flips
-run at once, and each ends with one ``dev_grant`` pulse. A recall of a page may come in the same
-cycle as its grant or later, never earlier.
+The accelerator hands a page index to the ``dev_`` input register. ``dev_req_ready`` rises after
+the sweep and is low from the cycle after a request is taken until the cycle after it leaves. The
+request leaves the register when S2 grants it at once or allocates a to-device flip. A dropped
+request is presented again from the register, so a device request never waits in S2 and never
+blocks host traffic. At most ``FLIP_ENTRIES`` to-device flips run at once, and each ends with one
+``dev_grant`` pulse. A grant at once is on the port in the cycle after S2, and a flip's grant in
+the cycle after the row write. When both fall in one cycle the flip's grant goes first and the
+grant at once follows one cycle later from a spill register. A recall of a page comes at least
+one cycle after its grant.
 
 Credits
 =======
 
 Every channel uses credits returned by its receiver as one-cycle pulses, at most one per cycle.
+An M2S credit counts as pending from the cycle it is given until its request is decided in S2,
+whether or not the host has used it yet.
 
 .. list-table::
    :header-rows: 1
@@ -382,42 +411,49 @@ Every channel uses credits returned by its receiver as one-cycle pulses, at most
      - Rule
    * - M2S Req
      - bridge
-     - At most 8 credits outstanding (the header FIFO depth). A credit is given only while, after
-       it, at least 4 queue entries remain free beyond one for every request that holds a credit
-       or has not yet been decided in S2.
+     - At most 8 outstanding. A credit is given only while, after it, the free queue entries
+       less one for every pending read number at least the larger of 4 and one more than the
+       pending writes.
    * - M2S RwD
      - bridge
-     - At most 8 outstanding. A credit is given only while one queue entry remains beyond that
-       reservation and a write-buffer slot is free. The slot is taken with the credit.
+     - At most 8 outstanding. A credit is given only while, after it, every pending request
+       still has a free queue entry, and while a write-buffer slot is free. The slot is taken
+       with the credit.
    * - H2D Rsp
      - bridge
-     - 8 credits. Each GO is taken in the cycle after the boundary and its credit goes back.
+     - 8 credits, given one per cycle once the host channels open. Every response received,
+       GO or not, returns one credit.
    * - D2H Req
      - host
-     - The bridge sends a RdOwnNoData only while it holds a credit.
+     - The bridge sends a RdOwnNoData only while it holds a credit. It counts up to 255.
    * - S2M DRS, NDR
      - host
-     - Each credit received is passed on at once as a ``dmem_rdat`` or ``dmem_wrsp`` credit. The
-       bridge starts with none, so every response from device memory already has its host
-       credit and is never held.
+     - Each credit received is passed on two cycles later as a ``dmem_rdat`` or ``dmem_wrsp``
+       credit. The bridge starts with none, so every response from device memory already has
+       its host credit and is never held.
    * - ``dmem_rreq``, ``dmem_wreq``
      - fabric
-     - Reserved a cycle ahead when a read or write enters S1 or is scheduled for release.
+     - Counted up to 255 each. Reserved a cycle ahead when a read or write is admitted to S1 or
+       scheduled for release, and given back when S2 queues the request.
 
-Reads use a 64-entry read-tag table (tag ``{2'b00, index}``) holding the host tag and LD-ID.
-Writes use the write-buffer slot as their tag (``{2'b00, slot}``), and the slot frees at the
-``dmem_wrsp``. The bridge opens the host channels when the reset sweep is done and ``dev_clean``
-has been high since the reset, and then gives its M2S and H2D credits one per cycle on each
-channel. The four queue entries kept for RwD let writes keep flowing while reads for a flipping
-page fill the queue, which is what lets a to-device flip see the host's write-backs.
+The queue's free count is registered and lags the queue by a cycle, which the pools allow for.
+Reads use a 64-entry read-tag table (tag ``{2'b00, index}``) holding the host tag and LD-ID. The
+table frees a tag at its ``dmem_rdat``, and admission counts it free again when the read's DRS
+goes out. Writes use the write-buffer slot as their tag (``{2'b00, slot}``), and the slot frees at
+the ``dmem_wrsp``. The bridge opens the host channels when the reset sweep is done and
+``dev_clean`` has been high since the reset, and then gives its M2S and H2D credits one per cycle
+on each channel. The queue entries that reads leave to writes let writes keep flowing while reads
+for a flipping page fill the queue, which is what lets a to-device flip see the host's
+write-backs.
 
 Responses
 =========
 
 Every host Req gets exactly one DRS (MemData, ``meta_field`` No-Op) with its tag, LD-ID, the
 poison bit and the data read. Every RwD gets exactly one NDR (Cmp, ``meta_field`` No-Op), sent
-when its ``dmem_wrsp`` returns. Responses leave in the order that device memory returns them. A
-response whose tag is not outstanding is dropped and counted.
+when its ``dmem_wrsp`` returns. A DRS or NDR is on its port two cycles after its device-memory
+response. Responses leave in the order that device memory returns them. A response whose tag has
+bits [7:6] set or is not outstanding is dropped and counted.
 
 Registers
 =========
@@ -457,7 +493,7 @@ section Registers.
      - Flips completed
    * - 0x1C
      - CANCEL_COUNT
-     - To-device flips cancelled and re-armed
+     - To-device flip cancels
    * - 0x20
      - SCRATCH
      - 32-bit scratch
@@ -732,14 +768,14 @@ the write snapshots were not in it.
      -
      - 2,820
      - 2 x 64 x (valid, tag, LD-ID) and free lists
-   * - Issue, S3 and S4, credits
+   * - Issue, S3, credits
      - 900
      - 250
      -
    * - Write-buffer control
      - 250
      - 200
-     - Free, issued and arrived bits
+     - Free list and live bits
    * - Registers and crossing
      - 500
      - 380
@@ -752,9 +788,10 @@ the write snapshots were not in it.
 The first estimate's 39,000 gates and about 4,000 more for the read multiplexers of the FIFOs and
 tag tables make about 43,000 gates. At 0.36 um2 a scan flop (SDFHx1) and 0.08 um2 an average gate,
 14,500 flops and 43,000 gates come to about 8,800 um2 and 57,500 cells, against the first estimate
-of 7,000 um2 and 50,000 cells. If the first synthesis is far from 50,000 cells we move ``FLIP_ENTRIES`` within 8 to 24 to come
-nearest (each entry is about 160 flops and 700 cells), and correct the planned size if that is not
-enough.
+of 7,000 um2 and 50,000 cells. The RTL as written holds about 15,000 flops, close to this count
+(the header FIFOs alone are 1,616 and the write snapshots 1,024). If the first synthesis is far
+from 50,000 cells we move ``FLIP_ENTRIES`` within 8 to 24 to come nearest (each entry is about 170
+flops and 700 cells), and correct the planned size if that is not enough.
 
 Outline
 -------
@@ -893,8 +930,8 @@ Host rules in A0 (review finding L1)
 A0 relies on the host answering every RdOwnNoData without waiting for the NDR of an M2S write to
 that line. Such a write enqueues under the to-device flip, marked, and is released only when the
 flip ends. A host that holds the GO until the write completes therefore waits for the flip while the
-flip waits for its GO. The entry then stays in TD_ACTIVE until the free queue entries fall to the
-RwD reserve and it cancels, which light traffic may never bring about. The message model shows
+flip waits for its GO. The entry then stays in TD_ACTIVE until the early-cancel flag is set, which
+never happens while the host keeps RwD credits idle. The message model shows
 this deadlock. B0 change 1 removes the rule for marked writes.
 
 The models add four rules for the host and the link, which go to the host vendor's ordering review:
@@ -904,7 +941,8 @@ The models add four rules for the host and the link, which go to the host vendor
   H2D GO, no bridge-side fix exists for a host that does not wait, and only B0 with a waiting host
   is safe.
 - A snoop of a dirty line needs an RwD credit for its write-back, and the host may hold the GO until
-  it has one. Early cancel at the RwD reserve keeps that wait from deadlocking.
+  it has one. The early cancel keeps that wait from deadlocking, since its flag is set once the
+  host has no RwD credit left and no queue entry can be promised to a new one.
 - The host answers a RdOwnNoData without waiting for its own outstanding read of the line, and it
   does not install that read's data in its cache. A read that passed S2 before the flip was
   allocated can reach device memory after the grant, and the write snapshot does not wait for reads.
@@ -1031,12 +1069,12 @@ the bridge's own steps are not counted.
 The race is the main result. The host stores to line 1 of page 1, the accelerator asks for page 1,
 and the host answers the RdOwnNoData of line 1 with a write-back followed at once by the GO. The GO
 clears its line one cycle after the boundary while the write-back still waits for S1, so the bitmap
-empties, the issued-bit snapshot misses the write, nothing marked is queued, and the page is granted.
-The accelerator then reads the old line from device memory. The write-back arrives later, unmarked,
-and the newer device data can be lost when it is applied. B0's bypass does not help, because the
-write is not marked. The arrived bits and the cancel on any queued write (section Write snapshot)
-remove the race, at the cost of a retry when a host write arrives after the last GO. That fix was
-checked in A0 only, not with the bypass.
+empties, the issued-bit snapshot misses the write, nothing marked is queued, and the page is
+granted. The accelerator then reads the old line from device memory. The write-back arrives later,
+unmarked, and the newer device data can be lost when it is applied. B0's bypass does not help,
+because the write is not marked. The arrived bits, which the RTL folds into its live bits, and the
+cancel on any queued write (section Write snapshot) remove the race, at the cost of a retry when a
+host write arrives after the last GO. That fix was checked in A0 only, not with the bypass.
 
 The host that waits for its write (messages_a0_wait) deadlocks exactly as the host rules say. With
 one queue entry of three used, the queue never falls to the RwD reserve, so early cancel cannot break
@@ -1124,7 +1162,8 @@ re-armed entry counts as allocated for ``marked``, since otherwise a write in S1
 queues unmarked while its line is owed a GO. S1 skips the candidates held by S2, a device request
 with no flip candidate is dropped, a host request with no flip candidate waits, and a free entry
 goes to the oldest waiting page on any edge rather than only when an entry frees. The hand-over is
-held back on an edge where S2 enqueues behind that page's waiting entries. It also showed that the
+held back on an edge where S2 enqueues behind that page's waiting entries, which the RTL ensures
+more simply by handing over only with S1 and S2 empty. It also showed that the
 S2 term in the free condition decides nothing at the present timing, because every free edge
 follows an empty S1 slot. The term is kept, since a grant registered one edge later needs it.
 
@@ -1144,3 +1183,33 @@ and S2M credits or write-buffer slot limits, and the pipeline model carries no d
 model starts no second burst after the first, because a refill at every quiet point took the state
 space past 70 million states in ten minutes. These are covered by the testbench runs named in the
 design review.
+
+Open points
+===========
+
+The RTL settles the points below as described in this specification, but each is open against the
+requirements or the models.
+
+- Poison on writes. ``m2s_rwd_poison`` is not carried, because the device-memory write channel has
+  no poison field. A poisoned host write is stored as good data, and a later read of the line
+  returns it without poison. Closing this needs a poison bit on ``dmem_wreq`` from the fabric, or a
+  decision to drop or flag such writes.
+- Ignored fields. The snoop type and meta fields of M2S Req and RwD, and RspData and PRE of H2D
+  Rsp, are not used, and every DRS and NDR carries ``meta_field`` No-Op. A host that keeps meta
+  state in device memory gets none back.
+- Window qualification of the S2 hold. The registered S2 match that holds a flip entry at its grant
+  edge, its free and its re-arm compares page bits only. A host request outside the window whose
+  bits [28:12] equal the page of a to-device entry on its grant edge turns the grant into a recall,
+  which the accelerator sees on the ``dev_`` port. In DRAIN or TD_CANCEL it delays the free or the
+  re-arm by one cycle. Nothing is lost, and qualifying the match with the window hit would remove
+  the extra recall.
+- Rules not model-checked as built. The models cancel early when the free queue entries fall to
+  the RwD reserve, hand a free entry over on any edge on which S2 does not enqueue behind the page,
+  and keep issued and arrived bits. The RTL uses the early-cancel flag of section Cancel, hands
+  over only with S1 and S2 empty, and keeps one live bit per slot. The hand-over is stricter and
+  the live bit changes at the same points as the two bits, but the early-cancel rule is new and the
+  models have not been run with it. It only adds cancels, so it can cost retries but not safety.
+- Release order and rate. The release pick takes the lowest ready queue entry rather than going
+  round robin between flip entries, and one chain releases at most every other cycle. Under steady
+  traffic to two draining pages with low-numbered entries, a third flip's queue can wait until
+  ``host_hold`` stops that traffic, so its wait is bounded only by the drain bound.
