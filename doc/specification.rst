@@ -57,7 +57,7 @@ Units
      - ``hdmb_bias_sram`` (fakeram_256x128), ``hdmb_wbuf_sram`` (fakeregfile_64x64),
        ``hdmb_clock_gate`` (ICGx1 with test enable), ``hdmb_sync``, ``hdmb_reset_sync``.
 
-``FLIP_ENTRIES`` (default 16, legal 8 to 24) sizes the flip table, the flip index in the queue and
+``FLIP_ENTRIES`` (legal 8 to 24, set to 8 after the first synthesis) sizes the flip table, the flip index in the queue and
 the CQID, and the issue arbiter.
 
 Address window
@@ -792,6 +792,12 @@ of 7,000 um2 and 50,000 cells. The RTL as written holds about 15,000 flops, clos
 (the header FIFOs alone are 1,616 and the write snapshots 1,024). If the first synthesis is far
 from 50,000 cells we move ``FLIP_ENTRIES`` within 8 to 24 to come nearest (each entry is about 170
 flops and 700 cells), and correct the planned size if that is not enough.
+
+The first synthesis of the full RTL at ``FLIP_ENTRIES`` = 16 gave 64,080 standard cells, and at 8
+it gave 52,044 (about 1,500 cells an entry, twice the estimate, because each entry also carries
+its write snapshot and its share of the match and release logic). We set ``FLIP_ENTRIES`` to 8,
+the value within 8 to 24 nearest 50,000 cells, and the planned size becomes about 52,000 cells.
+The run records hold the counts by unit.
 
 Outline
 -------

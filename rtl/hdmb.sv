@@ -2,7 +2,7 @@
 module hdmb
   import hdmb_pkg::*;
 #(
-  parameter int FLIP_ENTRIES = 16
+  parameter int FLIP_ENTRIES = 8
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,

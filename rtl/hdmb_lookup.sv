@@ -387,7 +387,7 @@ module hdmb_lookup
   assign alloc_page = s2_request.addr[PAGE_LSB +: PAGE_BITS];
   assign alloc_to_device = s2_dev;
   assign dev_grant_now_page = s2_request.addr[PAGE_LSB +: PAGE_BITS];
-  assign s2_flip_match = s2_flip_match_q & {F{s2_host}};
+  assign s2_flip_match = s2_flip_match_q & {F{s2_host & s2_in_window}};
 
   assign enqueue_entry = s2_queue_cand & {Q{s2_may_enqueue}};
   assign enqueue_request = s2_request;
