@@ -1,0 +1,110 @@
+# hdmb implementation flow
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := hdmb
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+SDC ?= constraints/hdmb_func.sdc
+RTL_FILES ?= $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+TOP_PARAMS ?=
+SYNTH_VT ?= LVT RVT SLVT
+CLOCK_PERIOD ?= 1000
+
+.PHONY: synth synth_units floorplan place place_ci place_report place_image model ci clean FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_3_pdn.odb
+place_ci: $(BUILD)/3_3_place_gp.odb
+place: $(BUILD)/3_5_place_dp.odb
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)
+
+-include mk/ci.mk
+
+$(BUILD) $(LOGS) $(REPORTS):
+	mkdir -p $@
+
+# Content stamps
+# A stage depends on the stamp of its inputs, which is rewritten only when the hash of their contents
+# or of its settings changes. Dates alone never rerun a stage.
+define stamp
+$(BUILD)/.$(1).hash: $(2) FORCE | $(LOGS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SETUP := flow/setup.tcl $(SDC)
+$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl,$(SYNTH_VT) $(CLOCK_PERIOD) $(TOP_PARAMS)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SETUP) flow/floorplan.tcl flow/north_pins.tcl))
+$(eval $(call stamp,pins,$(BUILD)/2_1_floorplan.odb $(BUILD)/hdmb_north.pins $(SETUP) flow/pins.tcl))
+$(eval $(call stamp,pdn,$(BUILD)/2_2_pins.odb $(SETUP) flow/pdn.tcl))
+$(eval $(call stamp,scan,$(BUILD)/2_3_pdn.odb $(SETUP) flow/scan.tcl))
+$(eval $(call stamp,place_gp,$(BUILD)/3_1_scan.odb $(SETUP) flow/place.tcl flow/spares.tcl flow/scan.tcl))
+$(eval $(call stamp,place_repair,$(BUILD)/3_3_place_gp.odb $(SETUP) flow/place.tcl))
+$(eval $(call stamp,place_dp,$(BUILD)/3_4_place_repair.odb $(SETUP) flow/place.tcl))
+
+# Tool runs
+# Each run logs to its own file and appends its wall time to runtimes.txt.
+export FLOW_HOME
+OPENROAD_ENV = BUILD_DIR=$(abspath $(BUILD)) SDC_FILE=$(abspath $(SDC)) THREADS=$(THREADS)
+define run
+	@echo "$(1): $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
+endef
+openroad = $(OPENROAD_ENV) $(2) openroad -threads $(THREADS) -no_init -exit flow/$(1)
+
+$(BUILD)/1_synth.v: $(BUILD)/.synth.hash | $(REPORTS)
+	$(call run,synth,DESIGN=$(DESIGN) OUT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) HIERARCHY=0 \
+	  RTL_FILES="$(RTL_FILES)" TOP_PARAMS="$(TOP_PARAMS)" SYNTH_VT="$(SYNTH_VT)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	  yosys -c flow/synth.tcl)
+
+# Cell counts by unit, from a hierarchical run that writes no netlist
+synth_units: $(BUILD)/.synth.hash | $(REPORTS)
+	$(call run,synth_units,DESIGN=$(DESIGN) OUT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) HIERARCHY=1 \
+	  RTL_FILES="$(RTL_FILES)" TOP_PARAMS="$(TOP_PARAMS)" SYNTH_VT="$(SYNTH_VT)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	  yosys -c flow/synth.tcl)
+
+$(BUILD)/2_1_floorplan.odb $(BUILD)/hdmb_north.pins &: $(BUILD)/.floorplan.hash
+	$(call run,floorplan,$(call openroad,floorplan.tcl,NETLIST=$(abspath $(BUILD))/1_synth.v))
+
+$(BUILD)/2_2_pins.odb: $(BUILD)/.pins.hash
+	$(call run,pins,$(call openroad,pins.tcl,INPUT_DB=$(abspath $(BUILD))/2_1_floorplan.odb))
+
+$(BUILD)/2_3_pdn.odb: $(BUILD)/.pdn.hash
+	$(call run,pdn,$(call openroad,pdn.tcl,INPUT_DB=$(abspath $(BUILD))/2_2_pins.odb))
+
+$(BUILD)/3_1_scan.odb: $(BUILD)/.scan.hash
+	$(call run,scan,$(call openroad,scan.tcl,INPUT_DB=$(abspath $(BUILD))/2_3_pdn.odb STEP=swap))
+
+$(BUILD)/3_3_place_gp.odb $(BUILD)/hdmb_scan_chains.txt &: $(BUILD)/.place_gp.hash
+	$(call run,place_gp,$(call openroad,place.tcl,INPUT_DB=$(abspath $(BUILD))/3_1_scan.odb STEP=gp))
+
+$(BUILD)/3_4_place_repair.odb: $(BUILD)/.place_repair.hash
+	$(call run,place_repair,$(call openroad,place.tcl,INPUT_DB=$(abspath $(BUILD))/3_3_place_gp.odb STEP=repair))
+
+$(BUILD)/3_5_place_dp.odb: $(BUILD)/.place_dp.hash
+	$(call run,place_dp,$(call openroad,place.tcl,INPUT_DB=$(abspath $(BUILD))/3_4_place_repair.odb STEP=dp))
+
+# Timing, Vt mix and global-route congestion of the placed design
+place_report: $(BUILD)/3_5_place_dp.odb | $(REPORTS)
+	$(call run,place_report,$(call openroad,place.tcl,INPUT_DB=$(abspath $(BUILD))/3_5_place_dp.odb STEP=report))
+
+# Picture of the placed design
+place_image: $(BUILD)/3_5_place_dp.odb
+	openroad -no_init -exit <(echo 'read_db $(BUILD)/3_5_place_dp.odb; write_def $(BUILD)/3_5_place_dp.def') \
+	  > $(LOGS)/place_def.log 2>&1
+	klayout -zz -rd def_file=$(BUILD)/3_5_place_dp.def -rd png_file=runs/place.png -rd width=900 -rd height=600 \
+	  -r scripts/layout_image.py
