@@ -1,6 +1,6 @@
 # Checks run on every landing
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS ?= 4
 PLACED_DB ?= build/hdmb/3_3_place_gp.odb
 

@@ -1,0 +1,48 @@
+========
+Run list
+========
+
+One row per run that decided something. Timing is at SS (func mode, 5% OCV, 10% derate on the
+SRAM views) for setup and at FF for hold. Before the clock tree the clocks are ideal and the
+parasitics are placement estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 9 9 9 10 8 15
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `synth_flip_entries`_
+     - bd981ec
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 64,080 cells (16 flip entries)
+   * - `place_first`_
+     - 8438159
+     - detailed placement, global-route estimate
+     - +29.5
+     - 0
+     - -8.8 (not repaired)
+     - 0
+     - not run
+     - 52,304 cells, 16,614 um2, 53%
+
+.. _synth_flip_entries: synth_flip_entries.rst
+.. _place_first: place_first.rst
+
+Model and bench runs that changed the design are recorded in `model_race`_ and
+`bench_mutants`_.
+
+.. _model_race: model_race.rst
+.. _bench_mutants: bench_mutants.rst
