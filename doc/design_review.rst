@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan,
-and who worked concrete cases through it. Findings O1 to O4 concern ordinary operation, L1 to L5
+The plan was reviewed before design work by working concrete cases through it, with only the
+requirements and the plan as input. Findings O1 to O4 concern ordinary operation, L1 to L5
 limits, errors and mode changes, and B1 to B5 budgets. A second review of the flip protocol gave
 the cases R1 to R6, the protocol models found M1 to M3, and the top-level testbench found T1 and
 T2 in the RTL. Every fix below is part of the specification, and each finding names the testbench

@@ -1689,6 +1689,27 @@ module hdmb_tb;
     int waited;
 
     bring_up(23'h00007C);
+
+    // a device memory that answers late: every read tag and write-buffer slot fills, and slots freed
+    // with the free list empty are handed out again
+    read_latency_min = 500;
+    read_latency_max = 500;
+    write_latency_min = 500;
+    write_latency_max = 500;
+    for (int index = 0; index < 72; index++) begin
+      send_read(window_line(pick_page(index % 4, 20 + index % 8), index % 64));
+      send_write(window_line(pick_page(index % 4, 30 + index % 8), index % 64), index % 3 == 0);
+    end
+    cycles(350);
+    if (read_tag_owner.num() != 64 || write_tag_owner.num() != 64)
+      fail($sformatf("%0d reads and %0d writes outstanding in device memory, expected 64 of each",
+                     read_tag_owner.num(), write_tag_owner.num()));
+    wait_idle(3000, "full read-tag table and write buffer");
+    read_latency_min = 8;
+    read_latency_max = 40;
+    write_latency_min = 8;
+    write_latency_max = 40;
+
     go_delay_min = 2;
     go_delay_max = 6;
     waiting = '{pick_page(0, 50), pick_page(1, 51)};
@@ -1798,6 +1819,30 @@ module hdmb_tb;
       ask_page(waiting[1]);
       wait_owned(waiting[1]);
     end
+
+    // the same with writes two cycles apart, behind 15 reads queued under the held flips
+    for (int index = 0; index < 15; index++)
+      send_read(window_line(held[index % held.size()], 20 + index));
+    cycles(60);
+    for (int offset = 6; offset < 22; offset++) begin
+      page = pick_page(3, 170 + offset);
+      ask_page(page);
+      wait_ownership_requests(page, 64);
+      start = last_ownership_cycle[page];
+      send_write(window_line(waiting[1], offset), 0, start + longint'(offset));
+      send_write(window_line(waiting[1], offset + 20), 1, start + longint'(offset) + 2);
+      wait_granted(page, 1);
+      wait_recall(waiting[1], recalls_of(waiting[1]) + 1);
+      waited = 0;
+      while ((open_requests_to_page(window_page(waiting[1])) != 0 || recall_page_of.num() != 0) && waited < 3000) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 3000)
+        fail("writes of a waiting page did not complete behind a full queue");
+      ask_page(waiting[1]);
+      wait_owned(waiting[1]);
+    end
     go_hold_page.delete();
     wait_idle(8000, "one free entry");
     check_flip_count();
@@ -1808,6 +1853,10 @@ module hdmb_tb;
   task automatic test_devflip();
     page_t host_set [$];
     page_t page;
+    page_t other;
+    page_t held [$];
+    go_item_t item;
+    int held_go;
     int start_count;
     longint start_cycle;
     real rate;
@@ -1866,11 +1915,13 @@ module hdmb_tb;
     page = pick_page(3, 160);
     ask_page(page);
     wait_ownership_requests(page, 32);
-    send_read(window_line(page, 0));
-    send_read(window_line(page, 1));
+    for (int line = 0; line < 6; line++)
+      send_read(window_line(page, line));
     wait_recall(page, 1);
     if (grants_of(page) != 1)
       fail("recall of a page before its grant");
+    if (rearms_of(page) != 0)
+      fail("a flip with only reads queued under it was cancelled");
     wait_idle(2000, "grant turned into recall");
 
     // R4: dirty lines and reads of a page being claimed fill the queue, which cancels the flip early
@@ -1929,6 +1980,90 @@ module hdmb_tb;
     if (rearms_of(page) == 0)
       fail("a page with 20 dirty lines and an idle Req channel was granted without a cancel");
     wait_idle(3000, "R4 with an idle Req channel");
+
+    // R1 with an unmarked write deep in the queue at commit. The GO of its line has already gone out, and
+    // 20 writes to a page whose recall is held sit ahead of it while reads use up the Req credits.
+    go_delay_min = 2;
+    go_delay_max = 4;
+    other = pick_page(3, 190);
+    ask_page(other);
+    wait_owned(other);
+    recall_hold = 1;
+    send_write(window_line(other, 0));
+    wait_recall(other, 1);
+    page = pick_page(0, 191);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    held_go = take_held_go(page, 9);
+    if (held_go < 0)
+      fail("bench: no held GO for line 9");
+    else begin
+      item = go_queue[held_go];
+      go_queue.delete(held_go);
+      item.due = cycle;
+      stray_go_queue.push_back(item);
+    end
+    cycles(20);
+    // the reads go outside the window, where they hold no queue entry in S2
+    host_pages.delete();
+    for (int index = 0; index < 8; index++)
+      host_pages.push_back({window_base ^ 23'h1, pick_page(index % 4, 200 + index)});
+    host_req_rate = 100;
+    host_rwd_rate = 0;
+    host_random = 1;
+    for (int line = 1; line < 20; line++)
+      send_write(window_line(other, line));
+    cycles(300);
+    send_write(window_line(page, 9));
+    cycles(100);
+    host_random = 0;
+    go_hold_page.delete();
+    wait_granted(page, 1, 4000);
+    if (rearms_of(page) != 1)
+      fail($sformatf("flip with an unmarked write queued at its commit was re-armed %0d times, expected once",
+                     rearms_of(page)));
+    cancels += rearms_of(page);
+    recall_hold = 0;
+    wait_idle(3000, "unmarked write at commit");
+
+    // R4 with a single marked write among writes to a page whose recall is held, and the same reads. Once
+    // the queue is down to the reserve the flip cancels at once, so that write completes while its GOs are held.
+    other = pick_page(3, 192);
+    ask_page(other);
+    wait_owned(other);
+    recall_hold = 1;
+    send_write(window_line(other, 0));
+    wait_recall(other, 1);
+    held.delete();
+    for (int index = 0; index < 4; index++) begin
+      held.push_back(pick_page(index % 4, 194 + index));
+      go_hold_page[held[index]] = 1;
+      ask_page(held[index]);
+    end
+    foreach (held[index])
+      wait_ownership_requests(held[index], 1);
+    page = pick_page(1, 199);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    host_random = 1;
+    for (int line = 1; line < 10; line++)
+      send_write(window_line(other, line));
+    send_write(window_line(page, 30));
+    for (int line = 10; line < 30; line++)
+      send_write(window_line(other, line));
+    cycles(400);
+    host_random = 0;
+    if (open_requests_to_page(window_page(page)) != 0)
+      fail("a marked write with the queue at its reserve did not cancel its flip at once");
+    go_hold_page.delete();
+    recall_hold = 0;
+    wait_granted(page, 1, 4000);
+    if (rearms_of(page) != 1)
+      fail($sformatf("flip cancelled early for its queue was re-armed %0d times, expected once", rearms_of(page)));
+    cancels += rearms_of(page);
+    wait_idle(4000, "early cancel deep in the queue");
     reg_expect(REG_CANCEL_COUNT, 32'(cancels), "CANCEL_COUNT at the end");
     reg_expect(REG_CANCEL_COUNT, 32'(cancels), "CANCEL_COUNT after the early cancel");
     check_flip_count();
@@ -2280,12 +2415,17 @@ module hdmb_tb;
     read_latency_min = 60;
     read_latency_max = 120;
     fabric_wreq_credits = 6;
-    fabric_rreq_credits = 6;
+    fabric_rreq_credits = 2;
     fabric_credit_on_response = 1;
     bring_up(23'h000246);
     clear_counters();
     go_delay_min = 1;
     go_delay_max = 2;
+
+    // a burst of reads against two read-request credits
+    for (int index = 0; index < 12; index++)
+      send_read(window_line(pick_page(index % 4, 200 + index), index));
+    wait_idle(4000, "reads on two credits");
 
     for (int round = 0; round < 8; round++) begin
       page = pick_page(round % 4, 10 + round);
@@ -2403,6 +2543,7 @@ module hdmb_tb;
   task automatic test_regs();
     page_t page;
     page_t host_set [$];
+    page_t held [$];
     reply_t stray;
     ack_item_t stray_ack;
     go_item_t stray_go;
@@ -2462,8 +2603,20 @@ module hdmb_tb;
     send_read(window_line(page, 5));
     cycles(30);
     reg_expect(REG_MARKED_COUNT, 32'h1, "MARKED_COUNT after a read of a line still in the bitmap");
+
+    // a GO with CQID bit 11 set names no flip entry, even when its other bits match an open line
+    foreach (go_queue[index])
+      if (go_queue[index].page == page && go_queue[index].cqid[5:0] == 6'd17) begin
+        stray_go = go_queue[index];
+        stray_go.cqid[11] = 1'b1;
+        stray_go.due = 0;
+        stray_go_queue.push_back(stray_go);
+      end
+    cycles(30);
+    reg_expect(REG_UNMATCHED_COUNT, 32'(unmatched_expected), "UNMATCHED_COUNT after a GO with CQID bit 11 set");
     go_hold_page.delete();
     wait_idle(2000, "marked read");
+    reg_expect(REG_UNMATCHED_COUNT, 32'(unmatched_expected), "UNMATCHED_COUNT after the real GOs");
     reg_write(REG_MARKED_COUNT, 32'h0);
     reg_expect(REG_MARKED_COUNT, 32'h0, "MARKED_COUNT after clearing");
 
@@ -2496,6 +2649,32 @@ module hdmb_tb;
     reg_write(REG_FLIP_COUNT, 32'h0);
     flip_count_base = flips_expected;
     check_flip_count();
+
+    // recall acknowledges with an id that no open recall carries, while every flip entry waits for one
+    held.delete();
+    for (int index = 0; index < flip_entries; index++)
+      held.push_back(pick_page(index % 4, 160 + index));
+    own_pages(held);
+    recall_hold = 1;
+    foreach (held[index])
+      send_read(window_line(held[index], index));
+    foreach (held[index])
+      wait_recall(held[index], 1);
+    cycles(10);
+    for (int id = 31; id >= flip_entries && id > 24; id--) begin
+      stray_ack.id = 5'(id);
+      stray_ack.due = 0;
+      stray_ack_queue.push_back(stray_ack);
+    end
+    cycles(40);
+    foreach (held[index])
+      if (!page_owned(held[index]) || !recall_open[held[index]])
+        fail($sformatf("page %h lost its open recall", held[index]));
+    reg_expect(REG_UNMATCHED_COUNT, 32'(unmatched_expected), "UNMATCHED_COUNT after acknowledges with unknown ids");
+    check_status(1, flip_entries, "STATUS with every recall open");
+    recall_hold = 0;
+    wait_idle(2000, "held recalls");
+    reg_expect(REG_UNMATCHED_COUNT, 32'(unmatched_expected), "UNMATCHED_COUNT after the recalls");
 
     // moving the window
     reg_write(REG_WINDOW_BASE, 32'h00000123);
