@@ -31,6 +31,7 @@ clean:
 	rm -rf $(BUILD)
 
 -include mk/ci.mk
+-include mk/checks.mk
 
 $(BUILD) $(LOGS) $(REPORTS):
 	mkdir -p $@
