@@ -45,6 +45,23 @@ Global routing as an estimate has no overflow at 21% usage (M2 39%, M3 42%, M4 1
 8.5%, M7 1%), with 583,206 um of wire. The SLVT share is 7.8% of the cells after placement,
 against a limit of 35%.
 
+Own checks
+==========
+
+The project's own scripts ran on the same placed database (``make checks``). All 16 chains
+return a walking one and a pseudo-random pattern after exactly their listed lengths, 913 or 914
+flops on core_clk and 74 on cfg_clk, with no inversion from end to end. No control output is
+unknown in 600 cycles after both resets at their minimum lengths. SLVT cells are 4,155 of
+53,141 (7.82%). Spare cells miss the density target::
+
+    FAIL square 6,3 (x 120.5-140.5, y 60.5-80.5): spare 0.741% of cell area
+
+Eight of 80 squares fall short. Four lie in the column just west of the bias banks, where
+detailed placement moved part of each spare group, flop included, into the squares to the east
+(2.7 to 3.6%). The other four lie between 1.46% and 1.50%, because the flow sizes each group from
+the cell area before spares and repair buffers are added. The fix, for the next placement, is to
+size the groups with some headroom and to place each group inside its own square.
+
 What was not checked
 ====================
 

@@ -21,12 +21,12 @@ been placed but not yet clock-tree built or routed, so no timing figure below is
 | Host throughput | at least 63 GB/s | 63.71 GB/s | bench run `test=workload` (`make ci`) |
 | Host request to device-memory request | at most 5 cycles | 5 cycles | bench run `test=workload` (`make ci`) |
 | Standard cells | about 50,000 planned | 52,304 after synthesis, `FLIP_ENTRIES` = 8 | [synth_flip_entries](runs/synth_flip_entries.rst) |
-| SLVT share | at most 35% of cells | 7.8% after placement | [place_first](runs/place_first.rst) |
+| SLVT share | at most 35% of cells | 7.8% after placement (`make check-vt`) | [place_first](runs/place_first.rst) |
 | Outline and starting utilization | 3:2, long side north, 52% | 217.89 x 145.26 um, 51.7% | [place_first](runs/place_first.rst) |
 | Routing layers | M1 to M7 signal, M8 and M9 power | set in the flow, checked in CI; not routed yet | |
 | Static IR drop | at most 3% per rail | not run | |
-| Spare cells | 1.5% of cell area in every 20 um square | 1,449 spare cells placed; density not yet measured | |
-| Scan | 16 chains, 15 on core_clk within 5% | 15 chains of 913 to 914 flops and one of 74 on cfg_clk | [place_first](runs/place_first.rst) |
+| Spare cells | 1.5% of cell area in every 20 um square | missed in 8 of 80 squares, lowest 0.741% (`make check-spares`, listed in `signoff/pending`) | [place_first](runs/place_first.rst) |
+| Scan | 16 chains, 15 on core_clk within 5% | 15 chains of 913 to 914 flops and one of 74 on cfg_clk, each flushed in shift mode (`make check-scan`) | [place_first](runs/place_first.rst) |
 
 ## Status
 
@@ -37,8 +37,10 @@ the sign-off configuration, and the flow from synthesis through detailed placeme
 floorplan. Placed setup timing at SS meets the period with ideal clocks.
 
 Open: the clock tree, routing, GDS and a full sign-off run (`make signoff` does not exist yet);
-hold repair; IR drop; the spare-cell density script; the scan shift simulation and the four-state
-reset simulation; RTL freeze. Items that sign-off reports as failing stand in `signoff/pending`,
+hold repair; IR drop; spare-cell density, which the flow misses beside the bias banks; RTL freeze.
+The scan shift simulation, the four-state reset check (no control output unknown after reset)
+and the spare-density and SLVT scripts exist (`make checks`, with `make checks-selftest` on
+damaged inputs) and ran on the placed database, outside CI. Items that sign-off reports as failing stand in `signoff/pending`,
 and the open points of the design are listed at the end of the specification. The design is not
 signed off.
 
