@@ -17,12 +17,15 @@ TOP_PARAMS ?=
 SYNTH_VT ?= LVT RVT SLVT
 CLOCK_PERIOD ?= 1000
 
-.PHONY: synth synth_units floorplan place place_ci place_report place_image model ci clean FORCE
+.PHONY: synth synth_units floorplan place place_ci place_report place_image cts route final route_image model ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pdn.odb
 place_ci: $(BUILD)/3_3_place_gp.odb
 place: $(BUILD)/3_5_place_dp.odb
+cts: $(BUILD)/4_1_cts.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.gds
 
 model:
 	$(MAKE) -C model
@@ -54,6 +57,11 @@ $(eval $(call stamp,scan,$(BUILD)/2_3_pdn.odb $(SETUP) flow/scan.tcl))
 $(eval $(call stamp,place_gp,$(BUILD)/3_1_scan.odb $(SETUP) flow/place.tcl flow/spares.tcl flow/scan.tcl))
 $(eval $(call stamp,place_repair,$(BUILD)/3_3_place_gp.odb $(SETUP) flow/place.tcl))
 $(eval $(call stamp,place_dp,$(BUILD)/3_4_place_repair.odb $(SETUP) flow/place.tcl))
+$(eval $(call stamp,cts,$(BUILD)/3_5_place_dp.odb $(SETUP) flow/cts.tcl))
+$(eval $(call stamp,grt,$(BUILD)/4_1_cts.odb $(SETUP) flow/route.tcl))
+$(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl))
+$(eval $(call stamp,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
+$(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/def_to_gds.py))
 
 # Tool runs
 # Each run logs to its own file and appends its wall time to runtimes.txt.
@@ -98,6 +106,29 @@ $(BUILD)/3_4_place_repair.odb: $(BUILD)/.place_repair.hash
 
 $(BUILD)/3_5_place_dp.odb: $(BUILD)/.place_dp.hash
 	$(call run,place_dp,$(call openroad,place.tcl,INPUT_DB=$(abspath $(BUILD))/3_4_place_repair.odb STEP=dp))
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/.cts.hash | $(REPORTS)
+	$(call run,cts,$(call openroad,cts.tcl,INPUT_DB=$(abspath $(BUILD))/3_5_place_dp.odb))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/.grt.hash | $(REPORTS)
+	$(call run,grt,$(call openroad,route.tcl,INPUT_DB=$(abspath $(BUILD))/4_1_cts.odb STEP=global))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/.drt.hash | $(REPORTS)
+	$(call run,drt,$(call openroad,route.tcl,INPUT_DB=$(abspath $(BUILD))/5_1_grt.odb STEP=detailed))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/.finish.hash
+	$(call run,finish,$(call openroad,finish.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb))
+
+$(BUILD)/6_final.gds: $(BUILD)/.gds.hash
+	$(call run,gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
+	  -r scripts/def_to_gds.py)
+
+# Picture of the routed design
+route_image: $(BUILD)/5_2_route.odb
+	openroad -no_init -exit <(echo 'read_db $(BUILD)/5_2_route.odb; write_def $(BUILD)/5_2_route.def') \
+	  > $(LOGS)/route_def.log 2>&1
+	klayout -zz -rd def_file=$(BUILD)/5_2_route.def -rd png_file=runs/route.png -rd width=900 -rd height=600 \
+	  -r scripts/layout_image.py
 
 # Timing, Vt mix and global-route congestion of the placed design
 place_report: $(BUILD)/3_5_place_dp.odb | $(REPORTS)

@@ -1,0 +1,53 @@
+# Routing stages of hdmb
+source [file join [file dirname [info script]] setup.tcl]
+
+# Port budgets and clocks from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set step $::env(STEP)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+if {$step eq "global"} {
+
+  # Global route
+  # No -allow_congestion: any overflow left after the extra iterations stops the stage, so that
+  # detailed routing never starts on a congested guide set.
+  global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+
+  # Antennas
+  # The kit's technology LEF carries no antenna rules, so the check must find nothing and no diode
+  # is inserted.
+  check_antennas -report_file $report_dir/grt_antenna.rpt
+
+  # Timing on the routed guides
+  estimate_parasitics -global_routing
+  foreach corner {ss ff} {
+    foreach delay {max min} {
+      puts "worst $delay at $corner"
+      report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 1
+    }
+  }
+  report_tns -max
+  report_tns -min
+  report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 1 > $report_dir/grt_setup_ss.rpt
+  report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+    > $report_dir/grt_hold_ff.rpt
+
+  write_db $build_dir/5_1_grt.odb
+
+} else {
+
+  # Detailed route
+  # The layers come from the setup (signals on M2 to M7, under the M8 and M9 mesh), and the guides
+  # come with the database.
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+  write_db $build_dir/5_2_route.odb
+
+}
