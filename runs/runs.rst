@@ -37,9 +37,19 @@ parasitics are placement estimates.
      - 0
      - not run
      - 52,304 cells, 16,614 um2, 53%
+   * - `cts_first`_
+     - ea3c2b6
+     - global route
+     - -19.3
+     - -105.6
+     - -41.0 (FF)
+     - 0
+     - not run
+     - +16,275 hold buffers (+6.9%)
 
 .. _synth_flip_entries: synth_flip_entries.rst
 .. _place_first: place_first.rst
+.. _cts_first: cts_first.rst
 
 Model and bench runs that changed the design are recorded in `model_race`_ and
 `bench_mutants`_.
