@@ -162,7 +162,8 @@ run or other run that covers it.
      - medium
      - An entry in DRAIN or TD_CANCEL for more than 64 cycles raises ``host_hold``, which keeps
        host requests out of S1 until the entry frees or re-arms.
-     - ``drain``
+     - ``drain``, which checks forward progress and a bound. A design without the hold also
+       passes it, so the run does not yet show that the hold is needed.
    * - M1
      - The host sends a write-back of line L and then its GO. The GO clears L one cycle after the
        boundary while the write waits for S1, so the snapshot misses the write and the page is
