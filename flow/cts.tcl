@@ -6,6 +6,14 @@ set db [ord::get_db]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Tie cells
+# Synthesis leaves one TIEHI for the reset synchronizers' set pins and one TIELO for the rest, each
+# with up to 40 loads across the die (7.9 ns of slew on the first trial). Each load gets its own tie
+# cell beside it. The spare squares' tie cells are dont_touch and keep their nets.
+foreach tie_port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 $tie_port
+}
+
 # Macro clock pins off the tree
 # The tree builder would put the twelve macros on a tree of their own, balanced apart from the flops.
 # We lift their clock pins before the build and hang each one on its own leaf buffer afterwards.
@@ -120,12 +128,16 @@ report_clock_skew -hold
 report_clock_latency
 
 # Setup, then hold at both corners
-# The 20 ps hold margin covers the step from placement estimates to extracted wires.
+# The 15 ps hold margin covers the step from placement estimates to routed wires, and the route stage
+# repairs hold again on the global-route parasitics. Hold repair may use the kit's HB delay cells,
+# which the fractional-drive rule of the setup keeps from every other repair: one HB cell gives about
+# the delay of two or three BUFx2 on a scan link.
 repair_timing -setup -repair_tns 100 -verbose
 # Every scan link is a bare Q to SI wire and every north input has a zero minimum delay, so hold
 # repair needs about a buffer a flop, more than the default fifth of the cell count. If it still
 # runs out, the stage goes on and the reports below show what is left.
-if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 40 -verbose} message]} {
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose} message]} {
   puts "cts: hold repair stopped: $message"
 }
 

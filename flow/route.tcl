@@ -19,6 +19,27 @@ if {$step eq "global"} {
   # detailed routing never starts on a congested guide set.
   global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
+  # Repair on the global-route parasitics
+  # Slew and capacitance first, then setup at SS and hold at FF with a 10 ps margin for the step from
+  # global-route estimates to extracted wires. Each repair is legalized and its nets routed again
+  # incrementally, so that the guides stay complete.
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -verbose
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose} message]} {
+    puts "grt: hold repair stopped: $message"
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+  optimize_mirroring
+  check_placement -verbose
+
   # Antennas
   # The kit's technology LEF carries no antenna rules, so the check must find nothing and no diode
   # is inserted.
