@@ -106,11 +106,19 @@ proc port_behind {net} {
   return ""
 }
 
+# Hold repair puts buffers and delay cells on the scan links, so both walks pass through them.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB)[0-9x]} [[$inst getMaster] getName]]
+}
+
 proc feeds_scan {net} {
   foreach iterm [$net getITerms] {
     set name [[$iterm getMTerm] getName]
     set inst [$iterm getInst]
     if {$name eq "SI"} {
+      return 1
+    }
+    if {$name eq "A" && [is_repeater $inst] && [feeds_scan [[$inst findITerm Y] getNet]]} {
       return 1
     }
     if {$name eq "A" && [string match scan_out_inverter_* [$inst getName]]} {
@@ -138,6 +146,9 @@ foreach flop $spare_flops {
   }
   set scan_in [[$flop findITerm SI] getNet]
   set source [expr {$scan_in eq "NULL" ? "" : [driver_of $scan_in]}]
+  while {[string match *dbInst* $source] && [is_repeater $source]} {
+    set source [driver_of [[$source findITerm A] getNet]]
+  }
   if {!([string match scan_in* $source] ||
         ([string match *dbInst* $source] && [[$source getMaster] findMTerm SI] ne "NULL"))} {
     lappend loose "$name has no scan input from the chain"
