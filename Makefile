@@ -17,7 +17,7 @@ TOP_PARAMS ?=
 SYNTH_VT ?= LVT RVT SLVT
 CLOCK_PERIOD ?= 1000
 
-.PHONY: synth synth_units floorplan place place_ci place_report place_image cts route final route_image model ci clean FORCE
+.PHONY: synth synth_units floorplan place place_ci place_report place_image cts route eco final views route_image model ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pdn.odb
@@ -25,6 +25,7 @@ place_ci: $(BUILD)/3_3_place_gp.odb
 place: $(BUILD)/3_5_place_dp.odb
 cts: $(BUILD)/4_1_cts.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.gds
 
 model:
@@ -60,7 +61,8 @@ $(eval $(call stamp,place_dp,$(BUILD)/3_4_place_repair.odb $(SETUP) flow/place.t
 $(eval $(call stamp,cts,$(BUILD)/3_5_place_dp.odb $(SETUP) flow/cts.tcl))
 $(eval $(call stamp,grt,$(BUILD)/4_1_cts.odb $(SETUP) flow/route.tcl))
 $(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl))
-$(eval $(call stamp,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl))
+$(eval $(call stamp,finish,$(BUILD)/5_3_eco.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/def_to_gds.py))
 
 # Tool runs
@@ -116,12 +118,22 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/.grt.hash | $(REPORTS)
 $(BUILD)/5_2_route.odb: $(BUILD)/.drt.hash | $(REPORTS)
 	$(call run,drt,$(call openroad,route.tcl,INPUT_DB=$(abspath $(BUILD))/5_1_grt.odb STEP=detailed))
 
+$(BUILD)/5_3_eco.odb: $(BUILD)/.eco.hash | $(REPORTS)
+	$(call run,eco,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb))
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/.finish.hash
-	$(call run,finish,$(call openroad,finish.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb))
+	$(call run,finish,$(call openroad,finish.tcl,INPUT_DB=$(abspath $(BUILD))/5_3_eco.odb))
 
 $(BUILD)/6_final.gds: $(BUILD)/.gds.hash
 	$(call run,gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
 	  -r scripts/def_to_gds.py)
+
+# Hand-off views: abstract LEF, Liberty at SS and FF, SPEF, netlist and the SDC of each mode
+views: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/views
+	$(call run,views_ss,$(call openroad,views.tcl,INPUT_DB=$(abspath $(BUILD))/6_final.odb CORNER=ss CORNERS=ss))
+	$(call run,views_ff,$(call openroad,views.tcl,INPUT_DB=$(abspath $(BUILD))/6_final.odb CORNER=ff CORNERS=ff))
+	cp constraints/hdmb_func.sdc constraints/hdmb_shift.sdc $(BUILD)/views/
 
 # Picture of the routed design
 route_image: $(BUILD)/5_2_route.odb

@@ -930,6 +930,17 @@ Scan
 About 14,400 ``core_clk`` flops and 170 spare flops give 15 chains of about 970 flops, and about 80
 ``cfg_clk`` flops make chain 15. At 100 MHz a pattern shifts in about 10 us.
 
+RTL freeze and sign-off levels
+==============================
+
+The RTL is frozen at commit 3b7d155, the RTL of the first full layout. From then on a change to
+the RTL needs a reason from a report, a review finding or a failing test, which its commit names.
+Coverage runs in CI on every landing.
+
+The block is one flat level with no hardened partitions, so the flat timing of ``hdmb`` in
+sign-off is the block's timing, and no hierarchy needs a separate flat run. The chip times the
+block from its hand-off views (``make views``).
+
 Host rules in A0 (review finding L1)
 ====================================
 

@@ -12,9 +12,15 @@ suppress_message STA 1212
 # Corners
 # Setup is closed at SS and hold at FF. The SRAM macros have a typical view only, so that view
 # stands in both corners and the SDC derates it.
-define_corners ss ff
+# A view of one corner is written in a session with only that corner loaded (CORNERS).
+set corners {ss ff}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
 foreach vt {LVT RVT SLVT} {
   foreach {corner kit_corner} {ss SS ff FF} {
+    if {$corner ni $corners} continue
     foreach group {AO OA SIMPLE} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_211120.lib.gz
     }
@@ -23,8 +29,9 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 foreach macro {fakeram_256x128 fakeregfile_64x64} {
-  read_liberty -corner ss $lib_dir/$macro.lib
-  read_liberty -corner ff $lib_dir/$macro.lib
+  foreach corner $corners {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
 }
 
 # Layout database

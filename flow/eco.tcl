@@ -1,0 +1,89 @@
+# Timing ECO on the routed hdmb
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Extracted parasitics
+# The same wires serve both corners, since the kit's extraction rules have one corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/5_3_eco_before.spef
+read_spef $build_dir/5_3_eco_before.spef
+
+proc report_slack {label} {
+  foreach corner {ss ff} {
+    foreach delay {max min} {
+      puts "$label: worst $delay at $corner"
+      report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 1
+    }
+  }
+  report_tns -max
+  report_tns -min
+}
+report_slack before
+
+# Pins of every net with their places
+# A net whose pins or cells changed gets its wires removed, so that the router draws it afresh.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# Repair
+# Setup at SS first, then hold at FF with a 5 ps margin, since the parasitics are now extracted.
+# Cells that the repair leaves alone stay where they are.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set changed 0
+set after [net_pins]
+dict for {name places} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "eco: $changed nets changed"
+global_route -end_incremental
+
+if {$changed} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+check_placement -verbose
+
+write_db $build_dir/5_3_eco.odb
