@@ -36,6 +36,7 @@ clean:
 
 -include mk/ci.mk
 -include mk/checks.mk
+-include mk/signoff.mk
 
 $(BUILD) $(LOGS) $(REPORTS):
 	mkdir -p $@

@@ -3,10 +3,12 @@
 CHECK_DB ?= build/hdmb/3_5_place_dp.odb
 CHECK_CHAINS ?= $(dir $(CHECK_DB))hdmb_scan_chains.txt
 CHECKS := build/checks
+CLOCKS_DB ?= build/hdmb/4_1_cts.odb
+export CLOCKS_DB
 
-.PHONY: checks check-scan check-xreset check-spares check-vt checks-selftest
+.PHONY: checks check-scan check-xreset check-spares check-vt check-clocks checks-selftest
 
-checks: check-scan check-xreset check-spares check-vt
+checks: check-scan check-xreset check-spares check-vt check-clocks
 
 check-scan:
 	scripts/check_scan.sh $(CHECK_DB) $(CHECK_CHAINS) $(CHECKS)/scan
@@ -20,6 +22,18 @@ check-spares:
 
 check-vt:
 	VT_DB=$(CHECK_DB) openroad -no_init -exit scripts/check_vt.tcl
+
+# Both modes run, each in its own session, before the result is given. SPEF_SS and SPEF_FF, when set,
+# replace the estimated parasitics.
+check-clocks:
+	@mkdir -p $(CHECKS)/clocks
+	@status=0; \
+	for mode in func shift; do \
+	  INPUT_DB=$(abspath $(CLOCKS_DB)) BUILD_DIR=$(abspath $(CHECKS)/clocks) SDC_FILE=$(abspath constraints/hdmb_$$mode.sdc) \
+	    openroad -threads 4 -no_init -exit scripts/check_clocks.tcl > $(CHECKS)/clocks/$$mode.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|note|clocks )' $(CHECKS)/clocks/$$mode.log || tail -5 $(CHECKS)/clocks/$$mode.log; \
+	done; \
+	exit $$status
 
 # Each case under tests/cases/<check>/ must make its check fail with the message on its first line,
 # which the unchanged input must not show.

@@ -14,11 +14,13 @@ run_check() {
     spares) SPARES_DB=$CHECK_DB SPARES_EDIT=$case_file SPARES_MAP=$work/spare_map_$name.txt \
               openroad -no_init -exit scripts/check_spares.tcl ;;
     vt) VT_DB=$CHECK_DB VT_EDIT=$case_file openroad -no_init -exit scripts/check_vt.tcl ;;
+    clocks) INPUT_DB=${CLOCKS_DB:-build/hdmb/4_1_cts.odb} CLOCKS_EDIT=$case_file BUILD_DIR=$work SDC_FILE=$PWD/constraints/hdmb_func.sdc \
+              openroad -threads 4 -no_init -exit scripts/check_clocks.tcl ;;
   esac > "$work/${check}_$name.log" 2>&1
 }
 
 status=0
-for check in scan xreset spares vt; do
+for check in scan xreset spares vt clocks; do
   run_check $check unchanged
   for case_file in tests/cases/$check/*; do
     name=$(basename "${case_file%.*}")

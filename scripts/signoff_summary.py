@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Sign-off summary of hdmb: signoff_summary.py OUT_DIR [PENDING]"""
+
+import json
+import re
+import sys
+from pathlib import Path
+
+
+def read(path):
+    try:
+        return path.read_text(errors="replace")
+    except OSError:
+        return None
+
+
+def first(pattern, text, default=""):
+    match = re.search(pattern, text, re.MULTILINE)
+    return match.group(1).strip() if match else default
+
+
+def first_failure(text):
+    for line in text.splitlines():
+        if line.startswith("FAIL"):
+            return " ".join(line.split())
+    return ""
+
+
+# Figures by check
+# Each returns whether the log shows the check's own pass line, and its key figure. A check passes only
+# with exit status 0 and that line, so one that stopped early or printed nothing counts as failed.
+def scan(text):
+    passed = re.search(r"^scan shift passed on \d+ chains", text, re.MULTILINE) is not None
+    lengths = [int(value) for value in re.findall(r"^PASS chain +\d+: (\d+) flops", text, re.MULTILINE)]
+    figure = f"{len(lengths)} chains shifted through"
+    if lengths:
+        figure += f", {min(lengths)} to {max(lengths)} flops each"
+    return passed, figure
+
+
+def xreset(text):
+    runs = re.findall(r"^PASS (no control output .*)$", text, re.MULTILINE)
+    return len(runs) == 2, f"{runs[0]}, {len(runs)} of 2 runs" if runs else "0 of 2 runs passed"
+
+
+def vt(text):
+    share = re.search(r"^(?:PASS|FAIL) slvt_share (\d+) standard cells: .*SLVT \d+ \(([0-9.]+%)\), limit ([0-9.]+%)",
+                      text, re.MULTILINE)
+    figure = f"SLVT {share.group(2)} of {share.group(1)} cells, limit {share.group(3)}" if share else ""
+    return re.search(r"^PASS slvt_share", text, re.MULTILINE) is not None, figure
+
+
+def spares(text):
+    missed = len(re.findall(r"^FAIL square", text, re.MULTILINE))
+    squares = first(r"^spares: .* in (\d+) squares", text, "?")
+    lowest = first(r"^spares: .*lowest share ([0-9.]+% in square \S+)", text)
+    figure = f"{missed} of {squares} squares under 1.5%, lowest {lowest}" if lowest else ""
+    return "spare-cell checks passed" in text, figure
+
+
+def floorplan(text):
+    utilization = first(r"^(?:PASS|FAIL) +utilization +([0-9.]+%)", text)
+    die = first(r"^(?:PASS|FAIL) +outline +die (\S+ x \S+ um)", text)
+    pins = first(r"^(?:PASS|FAIL) +pins +(\d+ north, \d+ west)", text)
+    parts = [f"utilization {utilization}" if utilization else "", f"die {die}" if die else "",
+             f"pins {pins}" if pins else ""]
+    return "floorplan checks passed on" in text, ", ".join(part for part in parts if part)
+
+
+def clocks(text):
+    modes = {mode: first(rf"^clocks {mode}: (.*)$", text) for mode in ("func", "shift")}
+    passed = all(line.startswith("PASS") for line in modes.values())
+    states = ", ".join(f"{mode} {line.split()[0].rstrip(',') if line else 'missing'}" for mode, line in modes.items())
+    core = first(r"at ss (core_clk [^;]*)", modes["func"])
+    figure = f"{states}; at ss in func {core}" if core else states
+    if "parasitics estimated" in text:
+        figure += ", estimated parasitics"
+    elif "parasitics read from the SPEF" in text:
+        figure += ", SPEF parasitics"
+    return passed, figure
+
+
+CHECKS = {"scan": scan, "xreset": xreset, "vt": vt, "spares": spares, "floorplan": floorplan, "clocks": clocks}
+
+
+def pending_keys(path):
+    keys = []
+    for line in (read(path) or "").splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def verdict_of(out):
+    # The last line of the run and report.json must agree, and the exit status must fit them.
+    log = read(out / "signoff.log") or ""
+    status = (read(out / "signoff.status") or "").strip()
+    from_log = first(r"^SIGNOFF (\w+)", "\n".join(log.splitlines()[-3:]))
+    report = read(out / "report.json")
+    from_report = ""
+    if report:
+        try:
+            from_report = json.loads(report).get("verdict", "")
+        except ValueError:
+            from_report = ""
+    if not from_log and not from_report:
+        return "ERROR", f"no verdict found (exit status {status or 'missing'})"
+    if from_log and from_report and from_log != from_report:
+        return "ERROR", f"the log says {from_log} and report.json {from_report}"
+    verdict = from_log or from_report
+    if verdict in ("PASS", "OPEN", "PARTIAL") and status != "0":
+        return "ERROR", f"SIGNOFF {verdict} with exit status {status or 'missing'}"
+    return verdict, f"SIGNOFF {verdict} (exit status {status})"
+
+
+def main():
+    out = Path(sys.argv[1])
+    pending = pending_keys(Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"))
+    lines = []
+    blocking = []
+    listed = []
+
+    for key, figures in CHECKS.items():
+        text = read(out / "checks" / f"{key}.log")
+        status = (read(out / "checks" / f"{key}.status") or "").strip()
+        if text is None or status == "":
+            passed, figure = False, "did not run, no log or exit status"
+        else:
+            shows_pass, figure = figures(text)
+            passed = status == "0" and shows_pass
+            if not passed:
+                reason = first_failure(text) or (f"exit status {status}" if status != "0" else "no pass line in the log")
+                figure = f"{reason}; {figure}" if figure else reason
+        held = key in pending
+        if not passed and held:
+            listed.append(key)
+            figure += " (listed in signoff/pending)"
+        elif not passed:
+            blocking.append(key)
+        elif held:
+            figure += " (passes, so its row in signoff/pending can go)"
+        lines.append(f"{key:10} {'PASS' if passed else 'FAIL'}  {figure}")
+
+    verdict, text = verdict_of(out)
+    lines.append(f"{'signoff':10} {verdict:4}  {text}")
+
+    # A full run never ends PARTIAL, so that verdict blocks like FAIL and ERROR.
+    if verdict not in ("PASS", "OPEN") or blocking:
+        result = "FAIL"
+    elif verdict == "OPEN" or listed:
+        result = "OPEN"
+    else:
+        result = "PASS"
+    reasons = []
+    if verdict not in ("PASS", "OPEN"):
+        reasons.append(f"signoff {verdict}")
+    if blocking:
+        reasons.append("own checks failed: " + ", ".join(blocking))
+    if listed:
+        reasons.append("pending: " + ", ".join(listed))
+    lines.append(f"{'result':10} {result:4}  {'; '.join(reasons) if reasons else 'every check passed'}")
+
+    summary = "\n".join(lines) + "\n"
+    (out / "summary.txt").write_text(summary)
+    sys.stdout.write(summary)
+    return 1 if result == "FAIL" else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
