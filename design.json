@@ -56,13 +56,13 @@
     "plusargs": [
       "+test=workload",
       "+test=collide",
-      "+test=full",
+      "+test=full +then=handover",
       "+test=devflip",
-      "+test=marked",
+      "+test=marked +then=rearm",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=reset_min",
-      "+test=writes_inflight",
+      "+test=writes_inflight +then=read_tags",
       "+test=drain",
       "+test=regs",
       "+test=random +seed=5"

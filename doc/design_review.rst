@@ -179,7 +179,8 @@ run or other run that covers it.
      - medium
      - A re-armed entry counts as allocated at the last edge, so the request is marked on every
        line.
-     - ``make model`` (pipeline_rearm_unmarked). No testbench run yet.
+     - ``make model`` (pipeline_rearm_unmarked), ``rearm`` (a write in S1 on the exact re-arm
+       edge is marked and cancels the re-armed flip)
    * - M3
      - A device-bias page waits for a flip entry. An entry frees and is given to it on the edge
        where a second request for the page enqueues as waiting, so the page gets a flip and keeps
@@ -188,8 +189,8 @@ run or other run that covers it.
      - S1 skips S2's candidates, and requests with no candidate wait or are retried. A free
        entry goes to the oldest waiting page on any edge on which S1 and S2 are empty, and
        admission stops until then, so S2 cannot enqueue behind the page on that edge.
-     - ``make model`` (pipeline_reassign_unchecked). ``full`` covers the hand-over on a full
-       table, not yet the same-edge case.
+     - ``make model`` (pipeline_reassign_unchecked), ``full`` and ``handover`` (a second read of
+       the waiting page on the first edge that can hand the entry over)
    * - T1
      - The host holds the GO of each dirty line of a claimed page until it has sent the line's
        write-back, and sends no reads. Sixteen marked write-backs queue, the 8 idle Req credits

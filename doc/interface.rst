@@ -513,7 +513,9 @@ Responses and ordering
 ======================
 
 Every Req gets exactly one DRS with its tag and LD-ID, and every RwD gets exactly one NDR. A DRS or
-NDR is on its port two cycles after its ``dmem_rdat`` or ``dmem_wrsp``. Responses leave in the
+NDR is on its port two cycles after its ``dmem_rdat`` or ``dmem_wrsp``. Between transfers the
+payload of each response port holds its value, except two cycles after a device-memory response,
+when the output register loads whether or not a transfer leaves. Responses leave in the
 order in which device memory answers, not in request order. A request for a host-bias page with no
 flip reaches device memory 5 cycles after it is sampled on its M2S port when nothing contends (the
 specification, section Latency). Requests for one page reach device memory in the order in which

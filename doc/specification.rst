@@ -70,9 +70,8 @@ equal WINDOW_BASE. Inside it, the page is ``addr[28:12]`` (17 bits) and the line
 
 A request outside the window is treated as host bias. S2 passes it whatever it matched, so it is
 never queued, never marked, never counted and never flips anything. The S1 page compare itself
-looks at page bits only, and the registered S2 match that holds a flip entry (section Flip
-entries) is not qualified with the window, so an outside request whose bits [28:12] equal a
-flipping page can keep that entry busy for one cycle (section Open points).
+looks at page bits only, but the registered S2 match that holds a flip entry (section Flip
+entries) is qualified with the window hit in S2, so an outside request never holds an entry.
 
 Request pipeline
 ================
@@ -1214,12 +1213,6 @@ requirements or the models.
 - Ignored fields. The snoop type and meta fields of M2S Req and RwD, and RspData and PRE of H2D
   Rsp, are not used, and every DRS and NDR carries ``meta_field`` No-Op. A host that keeps meta
   state in device memory gets none back.
-- Window qualification of the S2 hold. The registered S2 match that holds a flip entry at its grant
-  edge, its free and its re-arm compares page bits only. A host request outside the window whose
-  bits [28:12] equal the page of a to-device entry on its grant edge turns the grant into a recall,
-  which the accelerator sees on the ``dev_`` port. In DRAIN or TD_CANCEL it delays the free or the
-  re-arm by one cycle. Nothing is lost, and qualifying the match with the window hit would remove
-  the extra recall.
 - Rules not model-checked as built. The models cancel early when the free queue entries fall to
   the RwD reserve, hand a free entry over on any edge on which S2 does not enqueue behind the page,
   and keep issued and arrived bits. The RTL uses the early-cancel flag of section Cancel, hands

@@ -48,15 +48,188 @@ existing run, written from the interface specification.
      - 1.7 s
      - 2.0 s
 
-Six mutants still survive, and each is a weakness of the tests as they stand:
+Second round
+============
 
-- The DRS LD-ID register loads in every cycle, not only with a response. The change shows only on
-  ``s2m_drs_ld_id`` while ``s2m_drs_valid`` is low, and the interface specification does not say
-  what response fields hold between transfers.
-- A bias write that takes the bank at once, and a read-tag refill one cycle late, change only
-  which request waits one or two cycles. The specification gives no latency bound for either.
-- The first stage of the cfg reset synchronizer without its reset lets the cfg side leave reset
-  one ``cfg_clk`` edge early. At the specified minimum reset lengths no port shows a difference.
-- The S2 match of queue entry 15 stuck at 0 was targeted by a sweep in ``full`` that did not reach
-  it.
-- Saturation of a 32-bit counter cannot be reached in a short run.
+Six mutants survived the first round. A rerun on the same RTL (``signoff run signoff/hdmb.toml
+--only mutants -j 4``) gave the same six and 28 of 30 and 16 of 20. No run covered the design
+review's findings M2 and M3 at their exact cycles either, so we added directed tests for them and
+one for the read-tag table. The sign-off takes at most twelve runs, so the bench now accepts
+``+then=`` and runs further tests after the first in one simulation, each from its own power-on
+reset. The first test of each entry runs exactly as before, and its output is unchanged up to its
+summary line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Run list entry
+     - Added test
+     - What it checks
+   * - ``test=marked,then=rearm``
+     - ``rearm``
+     - M2. A flip cancels early for a marked write while it still owes the GOs of lines 20 and 30.
+       The last GO is timed so that a write to line 5, whose bit cleared long before, is in S1
+       in the cycle whose edge re-arms the flip. The write must count in MARKED_COUNT (2 in all),
+       enqueue rather than pass, and cancel the re-armed flip at once because the queue is at its
+       reserve, so it reaches device memory while the new GOs are held. The flip re-arms only
+       after the first marked write has left, claims line 0 three times, cancels twice
+       (CANCEL_COUNT) and is granted once with every GO in.
+   * - ``test=full,then=handover``
+     - ``handover``
+     - R2 sweep: a read of a to-device flip's page on its port from 7 cycles before the grant
+       to 1 cycle after it. A read queued before the grant edge turns the flip into a recall
+       through its own entry. A read that reaches S1 after the edge finds the page device bias
+       and takes the lowest free entry. No read may be on its port 4 cycles before the grant,
+       since the bias write takes only a cycle with no request ready.
+   * -
+     -
+     - M3 sweep: with every entry busy a read of a device-bias page waits. The last entry's flip
+       grants and frees, and a second read of the page is on its port from 6 cycles before the
+       grant to 1 cycle after. The page must be recalled exactly once, through the freed entry,
+       after the grant, and both reads must complete in order.
+   * -
+     -
+     - S1 candidate: a device request for a device-bias page holds the only free entry in S2, so
+       the write behind it waits, in queue entry 15. The accelerator's request for that page must
+       be dropped until the page has been recalled and claimed again with 64 RdOwnNoData.
+   * -
+     -
+     - Bias write: 14 reads on consecutive cycles across the end of a flip all keep the 5-cycle
+       latency and the grant follows the last of them. With 40 reads the grant still comes
+       before the stream ends (16-cycle limit).
+   * - ``test=writes_inflight,then=read_tags``
+     - ``read_tags``
+     - With device memory answering after 300 cycles, exactly 64 reads are outstanding, a 65th
+       waits, and it reaches device memory no later than 5 cycles after the first DRS, as a
+       read arriving with that DRS would.
+
+A new monitor in every run checks that the S2M DRS and NDR payloads change only with a transfer,
+or two cycles after a device-memory response, which loads the output registers even when it
+matches nothing. The interface specification does not say what the payloads hold between
+transfers, so this check holds the RTL to its own register enables. It should either go into the
+interface specification or be dropped, which brings back the DRS LD-ID survivor below.
+
+Exact cycles
+------------
+
+The port-level tests cannot see inside the block, so the exact alignment was checked once on a
+scratch copy of the bench that prints internal signals every cycle. For ``rearm`` the write to line
+5 is in S1 in cycle 1430 while entry 1 is in TD_CANCEL, the edge ending that cycle re-arms the
+entry, and S2 enqueues the write marked into queue entry 15 in cycle 1431 with only the re-arm
+term of ``marked`` set::
+
+    probe 1430 s1 10 012f1 line 5 | s2 00 ... | states 53000000 rearmed 00000000
+    probe 1431 s1 00 ... | s2 10 012f1 enq 1 wait 0 mark 1 entry 008000 | states 51000000 rearmed 00000010
+
+For the M3 sweep, in the trial whose second read is on its port 3 cycles before the grant, the row
+write ends in cycle 6427, entry 7 is free in 6428, and in 6429 the hand-over request is up while S2
+enqueues the second read as waiting. The hand-over waits for the empty pipeline and happens in
+6430, so this is the edge that review finding M3 describes::
+
+    probe 6429 s1 00 ... | s2 10 00e1c enq 1 wait 1 ... | ho_req 1 ho 0 pipe_empty 0 | states 11111110
+    probe 6430 s1 00 ... | s2 00 ... | ho_req 1 ho 1 pipe_empty 1 | states 11111110
+
+The grant-edge rule has two terms, a queue entry pointing at the flip and a hit in the registered
+S2 match. The second cannot be reached at the present timing, because the bias write leaves S1
+empty in both bank cycles. The tightest case is the read in S2 during the row read, enqueued on the
+edge before the grant edge, which the sweep reaches (read 5 cycles before the grant, recall 1 cycle
+after it through entry 2). The first read after the edge is in S1 one cycle after it and allocates
+entry 1.
+
+New checks on broken RTL
+------------------------
+
+Each new test was run against a scratch copy of the RTL with the fix that it covers taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL copy
+     - Result
+   * - ``marked`` without the re-arm term (M2)
+     - ``rearm`` fails: the write did not cancel the re-armed flip, and MARKED_COUNT reads 1,
+       expected 2. ``marked``, ``devflip``, ``collide``, ``full`` and ``random`` all pass.
+   * - Hand-over without the empty-pipeline condition (M3)
+     - ``handover`` fails in the trial with the second read 3 cycles before the grant, which
+       never completes. ``full`` also fails on it.
+   * - Grant edge that looks only at the S2 match (R2)
+     - ``handover`` fails in the first trial: the queued read is never released and the page is
+       never recalled. ``full``, ``collide`` and ``devflip`` also fail.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Mutant
+     - Now
+     - Check, or why it stays
+   * - ``s2_queue_match[15]`` stuck at 0
+     - caught
+     - ``handover``: the device request for the page waiting in queue entry 15 is granted at
+       once, before the recall
+   * - ``~reserve_read`` stuck at 0 in the read-tag flag (refill one cycle late)
+     - caught
+     - ``read_tags``: the waiting read reaches device memory 6 cycles after the DRS
+   * - Bias write takes the bank at once
+     - caught
+     - ``handover``: reads across the end of a flip reach device memory after 7 cycles
+   * - DRS LD-ID register loads every cycle
+     - caught
+     - Payload monitor, first in ``marked``: the DRS payload changes between transfers
+   * - First stage of the cfg reset synchronizer without its reset
+     - survives
+     - See below
+   * - MARKED_COUNT saturation stuck at 1
+     - survives
+     - See below
+
+The cfg reset synchronizer mutant is not equivalent. While ``cfg_rst_n`` is low the first stage
+keeps sampling 1, so the cfg side leaves reset one ``cfg_clk`` edge early. On a scratch copy with
+the mutant, the first access after each cfg reset in ``cfg_reset`` was acknowledged on the 6th
+``cfg_clk`` edge after the release instead of the 7th, and the run still passed. The
+specification gives the handshake latency only as about three cycles, and an access taken on the
+first edge after a two-stage synchronizer lets the cfg side out would be acknowledged on the 6th
+edge too. The RTL's 7th comes from the holding registers waiting one more cycle after the reset.
+No check that follows from the specification can tell the two apart, and at the specified minimum
+reset lengths the core has dropped its acknowledge long before the cfg side samples it.
+
+MARKED_COUNT saturates at ``32'hFFFFFFFF``, which needs 2^32 marked requests, over four seconds of
+simulated time at one a cycle, against 0.11 ms for the whole bench. The counter can only be
+cleared, not loaded, so a check needs a formal property or a test hook, which the RTL does not
+have.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants caught, all modules
+     - 28 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 16 of 20
+     - 19 of 20
+   * - Simulated time, twelve runs
+     - 99 us
+     - 111 us
+   * - Bench check, build and twelve runs
+     - 45.5 s
+     - 46.4 s
+   * - Lines and branches covered
+     - 99.3%, 98.2%
+     - 99.3%, 98.2%
+
+The after figures come from ``signoff run signoff/hdmb.toml --only bench``, ``--only mutants -j 4``
+and ``--only design,coverage`` on the RTL of 3b7d155, which passed with
+``bench_host_gbps=63.71`` and ``bench_dmem_latency_cycles=5`` unchanged. No new test failed on the
+RTL. ``--only gatesim`` passed all twelve runs on the synthesized netlist from three random starts
+and from all ones. The final netlist did not exist yet, so that half of the check was not run.

@@ -287,6 +287,24 @@ module hdmb_tb;
   int line_zero_count [page_t];
   int first_attempt_lines [page_t];
   longint last_ownership_cycle [page_t];
+  longint last_grant_cycle [page_t];
+  longint last_taken_cycle [page_t];
+  int flip_entry_of [page_t];
+  longint line_zero_cycles [page_t][$];
+  bit record_arrivals = 0;
+  longint arrivals [$];
+  bit watch_drs = 0;
+  longint watched_drs_cycle = -1;
+
+  // Response payloads of the last cycle, and the device-memory responses of the last three
+  logic [15:0] drs_tag_last;
+  logic [3:0] drs_ld_id_last;
+  logic drs_poison_last;
+  logic [511:0] drs_data_last;
+  logic [15:0] ndr_tag_last;
+  logic [3:0] ndr_ld_id_last;
+  logic [2:0] rdat_history = '0;
+  logic [2:0] wrsp_history = '0;
 
   // Random values
   function automatic logic [511:0] random_line();
@@ -444,6 +462,8 @@ module hdmb_tb;
         drs_balance--;
       read_response(s2m_drs_tag, s2m_drs_ld_id, s2m_drs_opcode, {s2m_drs_meta_field, s2m_drs_meta_value}, s2m_drs_poison,
                     s2m_drs_data);
+      if (watch_drs && watched_drs_cycle < 0)
+        watched_drs_cycle = cycle - 1;
       drs_due.push_back(later(host_credit_delay));
     end
     if (s2m_ndr_valid) begin
@@ -458,6 +478,26 @@ module hdmb_tb;
       end
       ndr_due.push_back(later(host_credit_delay));
     end
+  endfunction
+
+  // A response payload changes only with its transfer, or in the cycle in which a device-memory response taken two
+  // cycles earlier reaches the output registers (a response that matched nothing also loads them)
+  function automatic void observe_payload_hold();
+    rdat_history = {rdat_history[1:0], dmem_rdat_valid};
+    wrsp_history = {wrsp_history[1:0], dmem_wrsp_valid};
+    if (cycle - core_release_cycle > 4) begin
+      if (!s2m_drs_valid && !rdat_history[2] &&
+          {s2m_drs_tag, s2m_drs_ld_id, s2m_drs_poison, s2m_drs_data} !== {drs_tag_last, drs_ld_id_last, drs_poison_last, drs_data_last})
+        fail("S2M DRS payload changed between transfers");
+      if (!s2m_ndr_valid && !wrsp_history[2] && {s2m_ndr_tag, s2m_ndr_ld_id} !== {ndr_tag_last, ndr_ld_id_last})
+        fail("S2M NDR payload changed between transfers");
+    end
+    drs_tag_last = s2m_drs_tag;
+    drs_ld_id_last = s2m_drs_ld_id;
+    drs_poison_last = s2m_drs_poison;
+    drs_data_last = s2m_drs_data;
+    ndr_tag_last = s2m_ndr_tag;
+    ndr_ld_id_last = s2m_ndr_ld_id;
   endfunction
 
   function automatic void observe_memory_requests();
@@ -511,6 +551,9 @@ module hdmb_tb;
           first_attempt_lines[page] = ownership_count[page] - 1;
       end
       last_ownership_cycle[page] = cycle - 1;
+      flip_entry_of[page] = int'(d2h_req_cqid[10:6]);
+      if (line_of(d2h_req_addr) == 6'd0)
+        line_zero_cycles[page].push_back(cycle - 1);
       item.opcode = OPCODE_GO;
       item.cqid = d2h_req_cqid;
       item.due = later(random_between(go_delay_min, go_delay_max));
@@ -542,6 +585,7 @@ module hdmb_tb;
       grant(dev_grant_page);
       grants_seen++;
       grant_count[dev_grant_page] = grant_count.exists(dev_grant_page) ? grant_count[dev_grant_page] + 1 : 1;
+      last_grant_cycle[dev_grant_page] = cycle - 1;
     end
     if (dev_recall_valid) begin
       recall(dev_recall_page, dev_recall_id);
@@ -591,6 +635,7 @@ module hdmb_tb;
     if (dev_req_valid && dev_req_ready) begin
       device_request_taken(dev_req_page);
       device_taken_cycle = cycle - 1;
+      last_taken_cycle[dev_req_page] = cycle - 1;
       if (dirty_percent > 0) begin
         logic [63:0] dirty;
         for (int line = 0; line < LINES; line++)
@@ -664,6 +709,8 @@ module hdmb_tb;
       tag = allocate_tag();
       ld_id = 4'($urandom);
       host_request_sent(host_record(item, 1'b0, tag, ld_id));
+      if (record_arrivals)
+        arrivals.push_back(cycle);
       req_credits--;
       req_sent++;
       host_stall = 0;
@@ -695,6 +742,8 @@ module hdmb_tb;
       tag = allocate_tag();
       ld_id = 4'($urandom);
       host_request_sent(host_record(item, 1'b1, tag, ld_id));
+      if (record_arrivals)
+        arrivals.push_back(cycle);
       if (item.writeback != 0) begin
         if (go_waits_for_write)
           writeback_of_tag[int'(tag)] = item.writeback;
@@ -1057,6 +1106,7 @@ module hdmb_tb;
           drive_idle();
         taken = dev_req_valid && dev_req_ready;
         observe_credits();
+        observe_payload_hold();
         observe_host_responses();
         observe_memory_requests();
         observe_ownership();
@@ -1427,11 +1477,6 @@ module hdmb_tb;
     check_idle_credits("at the end");
     $display("summary: %0d reads, %0d writes, %0d grants, %0d recalls, %0d RdOwnNoData, %0d core resets",
              reads_done, writes_done, grants_seen, recalls_seen, ownership_requests, core_resets);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors", errors);
-    $finish;
   endtask
 
 
@@ -2731,6 +2776,532 @@ module hdmb_tb;
     finish_test();
   endtask
 
+  // Knobs and per-page records back at their starting values, for a test that follows another in one run
+  function automatic void default_knobs();
+    host_random = 0;
+    host_req_rate = 100;
+    host_rwd_rate = 100;
+    host_partial_percent = 30;
+    host_other_opcode_percent = 0;
+    host_pages.delete();
+    host_line_span = 64;
+    host_uncontended = 0;
+    drs_credits_initial = 16;
+    ndr_credits_initial = 16;
+    d2h_credits_initial = 16;
+    host_credit_delay = 2;
+    d2h_credit_delay = 2;
+    host_credit_hold = 0;
+    neighbour_start = 2;
+    go_delay_min = 2;
+    go_delay_max = 10;
+    go_hold = 0;
+    go_hold_page.delete();
+    dirty_percent = 0;
+    go_waits_for_write = 0;
+    fabric_rreq_credits = 32;
+    fabric_wreq_credits = 32;
+    read_latency_min = 8;
+    read_latency_max = 40;
+    write_latency_min = 8;
+    write_latency_max = 40;
+    fabric_in_order = 0;
+    fabric_credit_on_response = 0;
+    rreq_credit_interval = 1;
+    poison_percent = 3;
+    device_random = 0;
+    device_rate_per_mille = 0;
+    device_pages.delete();
+    recall_delay_min = 4;
+    recall_delay_max = 20;
+    recall_hold = 0;
+    clean_delay = 10;
+    device_start_cycle = 0;
+    reset_junk = 0;
+    record_arrivals = 0;
+    watch_drs = 0;
+  endfunction
+
+  function automatic void clear_statistics();
+    recall_count.delete();
+    grant_count.delete();
+    ownership_count.delete();
+    line_zero_count.delete();
+    first_attempt_lines.delete();
+    last_ownership_cycle.delete();
+    last_recall_id.delete();
+    last_recall_cycle.delete();
+    last_grant_cycle.delete();
+    last_taken_cycle.delete();
+    flip_entry_of.delete();
+    line_zero_cycles.delete();
+    host_dirty.delete();
+    arrivals.delete();
+  endfunction
+
+  // Held GOs sent at a chosen cycle
+  function automatic bit send_held_go(page_t page, int line, longint due);
+    int index;
+    go_item_t item;
+    index = take_held_go(page, line);
+    if (index < 0) begin
+      fail($sformatf("bench: no held GO for line %0d of page %h", line, page));
+      return 0;
+    end
+    item = go_queue[index];
+    go_queue.delete(index);
+    item.due = due;
+    stray_go_queue.push_back(item);
+    return 1;
+  endfunction
+
+  function automatic void send_held_gos_except(page_t page, int keep [$]);
+    for (int line = 0; line < LINES; line++)
+      if (!(line inside {keep}))
+        void'(send_held_go(page, line, cycle));
+  endfunction
+
+  task automatic wait_gos_sent(int limit = 400);
+    int waited = 0;
+    while (stray_go_queue.size() != 0) begin
+      cycles(1);
+      if (++waited > limit) begin
+        fail("bench: released GOs were not sent");
+        return;
+      end
+    end
+    cycles(8);
+  endtask
+
+  function automatic int open_tag_of(line_address_t address, bit write);
+    foreach (requests[tag])
+      if (requests[tag].address == address && requests[tag].write == write)
+        return tag;
+    return -1;
+  endfunction
+
+  // The simulator may evaluate both sides of || and &&, and a read of a missing key of an associative array
+  // inserts it, so the tests look at open requests only through these
+  function automatic longint issue_cycle_of(int tag);
+    if (tag < 0 || !requests.exists(tag))
+      return -1;
+    if (!requests[tag].issued)
+      return -1;
+    return requests[tag].issue_cycle;
+  endfunction
+
+  function automatic longint arrival_of(int tag);
+    if (tag < 0 || !requests.exists(tag))
+      return -1;
+    return requests[tag].arrival;
+  endfunction
+
+  function automatic longint last_go_of(page_t page);
+    if (!last_go_cycle.exists(page))
+      return -1;
+    return last_go_cycle[page];
+  endfunction
+
+  // Host requests on consecutive cycles; returns the cycle of the last one on the port
+  task automatic stream_reads(int count, longint first, int bank_offset, output longint last);
+    arrivals.delete();
+    record_arrivals = 1;
+    for (int index = 0; index < count; index++)
+      send_read(window_line(pick_page((index + bank_offset) % 4, 200 + index), index % 64), first + longint'(index));
+    while (req_queue.size() != 0)
+      cycles(1);
+    cycles(1);
+    record_arrivals = 0;
+    last = arrivals.size() > 0 ? arrivals[arrivals.size() - 1] : -1;
+    if (arrivals.size() != count || last - arrivals[0] != longint'(count - 1))
+      fail($sformatf("bench: %0d reads went out over %0d cycles, planned %0d on consecutive cycles", arrivals.size(),
+                     last - arrivals[0] + 1, count));
+  endtask
+
+  // M2: a cancelled flip re-arms on the edge that ends the S1 cycle of a write to its page
+  task automatic test_rearm();
+    page_t page;
+    page_t other;
+    int keep [$];
+    int tag;
+    int first_tag;
+    int waited;
+    longint go_cycle;
+    longint first_written;
+    longint written;
+
+    bring_up(23'h000321);
+    clear_counters();
+    go_delay_min = 2;
+    go_delay_max = 4;
+    write_latency_min = 8;
+    write_latency_max = 12;
+
+    // writes to a page whose recall is held stay queued
+    other = pick_page(2, 60);
+    ask_page(other);
+    wait_owned(other);
+    recall_hold = 1;
+    send_write(window_line(other, 0));
+    wait_recall(other, 1);
+
+    // the flip still owes the GOs of lines 20 and 30 only
+    page = pick_page(1, 61);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    keep = '{20, 30};
+    send_held_gos_except(page, keep);
+    wait_gos_sent();
+
+    // With the Req credits idle, 15 queued writes and a marked one bring the queue to its reserve, so the flip
+    // cancels at once and releases the marked write while two GOs are still owed
+    for (int line = 1; line < 15; line++)
+      send_write(window_line(other, line));
+    send_write(window_line(page, 30));
+    first_tag = -1;
+    waited = 0;
+    while (waited < 600) begin
+      if (first_tag < 0)
+        first_tag = open_tag_of(window_line(page, 30), 1);
+      if (issue_cycle_of(first_tag) >= 0)
+        break;
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 600) begin
+      fail("a marked write with the queue at its reserve did not cancel its flip");
+      finish_test();
+      return;
+    end
+    first_written = issue_cycle_of(first_tag);
+    if (rearms_of(page) != 0)
+      fail("cancelled flip re-armed while it still owed GOs");
+
+    // Line 20's GO comes last. The write to line 5, whose bit cleared long ago, is on its port one cycle later, so
+    // its S1 cycle ends with the re-arm edge.
+    void'(send_held_go(page, 30, cycle));
+    cycles(4);
+    go_cycle = cycle + 4;
+    void'(send_held_go(page, 20, go_cycle));
+    send_write(window_line(page, 5), 0, go_cycle + 1);
+    cycles(8);
+    tag = open_tag_of(window_line(page, 5), 1);
+    if (last_go_of(page) != go_cycle || arrival_of(tag) != go_cycle + 1) begin
+      fail($sformatf("bench: last GO and write planned for cycles %0d and %0d were not on their ports then", go_cycle,
+                     go_cycle + 1));
+      finish_test();
+      return;
+    end
+
+    // Marked, it cancels the re-armed flip at once (the queue is at its reserve again), and so reaches device
+    // memory while the new GOs are held
+    waited = 0;
+    while (issue_cycle_of(tag) < 0 && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    written = issue_cycle_of(tag);
+    if (written < 0) begin
+      fail("a write in S1 on the re-arm edge did not cancel the re-armed flip, so it was not taken as marked");
+    end else begin
+      if (line_zero_cycles[page].size() != 2)
+        fail($sformatf("flip claimed line 0 %0d times before the write at its re-arm edge was released, expected twice",
+                       line_zero_cycles[page].size()));
+      else begin
+        if (first_written >= line_zero_cycles[page][1])
+          fail("flip re-armed before the marked write queued under it had left for device memory");
+        if (written <= line_zero_cycles[page][1])
+          fail("write at the re-arm edge reached device memory before the re-armed flip claimed line 0");
+      end
+    end
+
+    go_hold_page.delete();
+    wait_granted(page, 1, 4000);
+    if (rearms_of(page) != 2)
+      fail($sformatf("flip re-armed %0d times, expected twice", rearms_of(page)));
+    recall_hold = 0;
+    wait_idle(4000, "re-armed flip");
+    reg_expect(REG_MARKED_COUNT, 32'd2, "MARKED_COUNT after the marked write and the write at the re-arm edge");
+    reg_expect(REG_CANCEL_COUNT, 32'd2, "CANCEL_COUNT after two early cancels");
+    check_flip_count();
+    finish_test();
+  endtask
+
+  // R2 and M3 at their exact cycles, and a bias write that waits for a gap in host traffic
+  task automatic test_handover();
+    page_t page;
+    page_t spacer;
+    page_t hold_page;
+    page_t waiting;
+    page_t owned_page;
+    page_t held [$];
+    int keep [$];
+    int entry;
+    int spacer_entry;
+    int gap;
+    int tag;
+    int recalls_before;
+    int grants_before;
+    int ownership_before;
+    longint go_cycle;
+    longint last_read;
+    longint start;
+    bit queued_edge_seen;
+    bit after_edge_seen;
+    bit handover_edge_seen;
+
+    bring_up(23'h000654);
+    clear_counters();
+    go_delay_min = 2;
+    go_delay_max = 4;
+    recall_delay_min = 6;
+    recall_delay_max = 6;
+    keep = '{63};
+
+    // A bias write takes only an admission cycle with no request ready while it has waited under 16 cycles, so
+    // reads on consecutive cycles across the end of a flip all keep the 5-cycle latency
+    page = pick_page(0, 30);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    send_held_gos_except(page, keep);
+    wait_gos_sent();
+    go_cycle = cycle + 4;
+    void'(send_held_go(page, 63, go_cycle));
+    host_uncontended = 1;
+    stream_reads(14, go_cycle + 2, 1, last_read);
+    host_uncontended = 0;
+    go_hold_page.delete();
+    wait_granted(page, 1);
+    if (last_grant_cycle[page] < last_read + 5)
+      fail($sformatf("bias write took an admission cycle with a read ready: grant in cycle %0d, last read on its port in cycle %0d",
+                     last_grant_cycle[page], last_read));
+    wait_idle(2000, "reads across a bias write");
+
+    // a longer stream does not hold it back beyond its 16 cycles
+    page = pick_page(0, 32);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    send_held_gos_except(page, keep);
+    wait_gos_sent();
+    go_cycle = cycle + 4;
+    void'(send_held_go(page, 63, go_cycle));
+    stream_reads(40, go_cycle + 2, 2, last_read);
+    go_hold_page.delete();
+    wait_granted(page, 1);
+    if (last_grant_cycle[page] >= last_read)
+      fail("bias write waited for the end of a 40-cycle read stream");
+    wait_idle(2000, "long read stream");
+
+    // R2: a read of a to-device flip's page around its grant edge. Entry 0 stays busy, and a spacer flip that
+    // completes first leaves entry 1 free below the flip's own entry 2.
+    hold_page = pick_page(3, 31);
+    go_hold_page[hold_page] = 1;
+    ask_page(hold_page);
+    wait_ownership_requests(hold_page, 1);
+    queued_edge_seen = 0;
+    after_edge_seen = 0;
+    for (int trial = 0; trial < 9; trial++) begin
+      spacer = pick_page(2, 40 + trial);
+      page = pick_page(1, 60 + trial);
+      go_hold_page[spacer] = 1;
+      go_hold_page[page] = 1;
+      ask_page(spacer);
+      ask_page(page);
+      wait_ownership_requests(page, 64);
+      spacer_entry = flip_entry_of[spacer];
+      entry = flip_entry_of[page];
+      if (flip_entry_of[hold_page] != 0 || spacer_entry != 1 || entry != 2)
+        fail($sformatf("bench: flips in entries %0d, %0d and %0d, planned 0, 1 and 2", flip_entry_of[hold_page],
+                       spacer_entry, entry));
+      go_hold_page.delete(spacer);
+      wait_granted(spacer, 1);
+      send_held_gos_except(page, keep);
+      wait_gos_sent();
+      go_cycle = cycle + 4;
+      void'(send_held_go(page, 63, go_cycle));
+      arrivals.delete();
+      record_arrivals = 1;
+      send_read(window_line(page, 9), go_cycle + 3 + longint'(trial));
+      wait_recall(page, 1);
+      record_arrivals = 0;
+      wait_host_idle(2000, "read at a grant edge");
+
+      // Both bank cycles of the bias write leave S1 empty, so a read on its port 5 cycles before the grant is the
+      // last one queued before the grant edge, and one 3 cycles before is the first to reach S1 after it.
+      gap = int'(last_grant_cycle[page] - arrivals[0]);
+      note($sformatf("read %0d cycles before the grant, recalled through entry %0d, %0d cycles after the grant", gap,
+                     last_recall_id[page], last_recall_cycle[page] - last_grant_cycle[page]));
+      if (grants_of(page) != 1 || recalls_of(page) != 1)
+        fail($sformatf("page %h granted %0d and recalled %0d times, expected once each", page, grants_of(page),
+                       recalls_of(page)));
+      if (last_recall_cycle[page] <= last_grant_cycle[page])
+        fail("recall of a page not after its grant");
+      if (gap == 4)
+        fail("bias write took the admission cycle of a read that was ready");
+      else if (gap >= 5) begin
+        queued_edge_seen |= gap == 5;
+        if (last_recall_id[page] != 5'(entry))
+          fail($sformatf("read queued before the grant edge was recalled through entry %0d, not the flip's own entry %0d",
+                         last_recall_id[page], entry));
+      end else begin
+        after_edge_seen |= gap == 3;
+        if (last_recall_id[page] != 5'(spacer_entry))
+          fail($sformatf("read after the grant edge was recalled through entry %0d, not the lowest free entry %0d",
+                         last_recall_id[page], spacer_entry));
+      end
+    end
+    if (!queued_edge_seen || !after_edge_seen)
+      fail("bench: the grant-edge sweep missed the last read before the grant edge or the first after it");
+
+    // M3: the page waits with every entry busy, the last entry's to-device flip grants and frees, and a second
+    // read of the waiting page reaches S2 on the first edge that could hand the entry over
+    for (int index = 1; index < flip_entries - 1; index++) begin
+      held.push_back(pick_page(index % 4, 70 + index));
+      go_hold_page[held[index - 1]] = 1;
+      ask_page(held[index - 1]);
+    end
+    foreach (held[index])
+      wait_ownership_requests(held[index], 1);
+    waiting = pick_page(0, 90);
+    handover_edge_seen = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      ask_page(waiting);
+      wait_owned(waiting);
+      page = pick_page(1, 100 + trial);
+      go_hold_page[page] = 1;
+      ask_page(page);
+      wait_ownership_requests(page, 64);
+      entry = flip_entry_of[page];
+      recalls_before = recalls_of(waiting);
+      send_read(window_line(waiting, 1));
+      cycles(30);
+      if (recalls_of(waiting) != recalls_before)
+        fail("page recalled while every flip entry was busy");
+      send_held_gos_except(page, keep);
+      wait_gos_sent();
+      go_cycle = cycle + 4;
+      void'(send_held_go(page, 63, go_cycle));
+      arrivals.delete();
+      record_arrivals = 1;
+      send_read(window_line(waiting, 2), go_cycle + 4 + longint'(trial));
+      wait_recall(waiting, recalls_before + 1);
+      record_arrivals = 0;
+      wait_host_idle(2000, "waiting page at a hand-over");
+      gap = int'(last_grant_cycle[page] - arrivals[0]);
+      note($sformatf("second read of the waiting page %0d cycles before the grant, recall through entry %0d %0d cycles after it",
+                     gap, last_recall_id[waiting], last_recall_cycle[waiting] - last_grant_cycle[page]));
+      handover_edge_seen |= gap == 3 || gap == 2;
+      if (recalls_of(waiting) != recalls_before + 1)
+        fail($sformatf("waiting page recalled %0d times at one hand-over", recalls_of(waiting) - recalls_before));
+      if (last_recall_id[waiting] != 5'(entry))
+        fail($sformatf("waiting page took entry %0d, not the entry %0d that the grant freed", last_recall_id[waiting],
+                       entry));
+      if (last_recall_cycle[waiting] <= last_grant_cycle[page])
+        fail("waiting page recalled before the grant that freed its entry");
+      if (grants_of(page) != 1 || recalls_of(page) != 0)
+        fail($sformatf("flip with nothing queued under it was granted %0d and recalled %0d times", grants_of(page),
+                       recalls_of(page)));
+    end
+    if (!handover_edge_seen)
+      fail("bench: the hand-over sweep missed a read in S2 on the first hand-over edge");
+
+    // M3, second half: a device request in S2 holds the only free entry as its candidate, so the write behind it
+    // waits, in queue entry 15 behind 15 reads of held flips. The accelerator then asks for the waiting page,
+    // which must be dropped until the page has been recalled and claimed again. With 15 reads queued the host's
+    // idle RwD credits leave no Req credit, so the waiting request is a write.
+    owned_page = pick_page(2, 91);
+    ask_page(owned_page);
+    wait_owned(owned_page);
+    ask_page(waiting);
+    wait_owned(waiting);
+    for (int index = 0; index < 15; index++)
+      send_read(window_line(index % 2 == 0 ? hold_page : held[index % held.size()], 10 + index));
+    cycles(150);
+    if (open_requests() != 15 || req_queue.size() != 0)
+      fail($sformatf("bench: %0d reads open and %0d unsent behind the held flips, planned 15 and none", open_requests(),
+                     req_queue.size()));
+    recalls_before = recalls_of(waiting);
+    grants_before = grants_of(waiting);
+    ownership_before = ownership_of(waiting);
+    start = cycle + 10;
+    device_start_cycle = start;
+    ask_page(owned_page);
+    ask_page(waiting);
+    arrivals.delete();
+    record_arrivals = 1;
+    send_write(window_line(waiting, 7), 0, start + 1);
+    cycles(30);
+    record_arrivals = 0;
+    device_start_cycle = 0;
+    if (!last_taken_cycle.exists(owned_page) || last_taken_cycle[owned_page] != start || arrivals.size() != 1 ||
+        arrivals[0] != start + 1)
+      fail($sformatf("bench: device request and write planned for cycles %0d and %0d", start, start + 1));
+    if (grants_of(owned_page) != 2 || ownership_of(owned_page) != 64)
+      fail("request for a device-bias page with nothing queued was not granted at once");
+    wait_granted(waiting, grants_before + 1, 4000);
+    if (recalls_of(waiting) != recalls_before + 1 || last_recall_cycle[waiting] >= last_grant_cycle[waiting])
+      fail("device request for a page with a waiting host write was granted before the page was recalled");
+    else if (ownership_of(waiting) - ownership_before != 64)
+      fail($sformatf("page granted after %0d RdOwnNoData, expected a new flip of 64",
+                     ownership_of(waiting) - ownership_before));
+    if (last_recall_id[waiting] != 5'(flip_entries - 1))
+      fail($sformatf("waiting page recalled through entry %0d, expected the only free entry %0d", last_recall_id[waiting],
+                     flip_entries - 1));
+    go_hold_page.delete();
+    wait_idle(6000, "held flips with reads queued");
+    check_flip_count();
+    finish_test();
+  endtask
+
+  // The 64-entry read-tag table, and a read that waits for a tag
+  task automatic test_read_tags();
+    int tag;
+    int waited;
+
+    read_latency_min = 300;
+    read_latency_max = 300;
+    fabric_in_order = 1;
+    bring_up(23'h000888);
+    for (int index = 0; index < 64; index++)
+      send_read(window_line(pick_page(index % 4, 10 + index / 4), index));
+    waited = 0;
+    while (read_tag_owner.num() < 64 && waited < 250) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(20);
+    if (read_tag_owner.num() != 64)
+      fail($sformatf("%0d reads outstanding in device memory, expected all 64 tags in use", read_tag_owner.num()));
+
+    // the 65th waits for a tag, which counts free again when a DRS goes out
+    watch_drs = 1;
+    watched_drs_cycle = -1;
+    send_read(window_line(pick_page(0, 40), 5));
+    cycles(30);
+    tag = open_tag_of(window_line(pick_page(0, 40), 5), 0);
+    if (tag < 0 || issue_cycle_of(tag) >= 0)
+      fail("a read reached device memory with all 64 read tags in use");
+    waited = 0;
+    while (tag >= 0 && issue_cycle_of(tag) < 0 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (issue_cycle_of(tag) >= 0) begin
+      note($sformatf("read waiting for a tag reached device memory %0d cycles after the first DRS",
+                     issue_cycle_of(tag) - watched_drs_cycle));
+      if (watched_drs_cycle < 0 || issue_cycle_of(tag) > watched_drs_cycle + 5)
+        fail($sformatf("read waiting for a tag reached device memory in cycle %0d, more than 5 cycles after the DRS in cycle %0d that freed one",
+                       issue_cycle_of(tag), watched_drs_cycle));
+    end else
+      fail("read waiting for a tag was not issued");
+    watch_drs = 0;
+    wait_idle(3000, "read-tag table");
+    finish_test();
+  endtask
+
   // Watchdog
   initial begin
     longint limit_ns;
@@ -2742,13 +3313,8 @@ module hdmb_tb;
     $finish;
   end
 
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    trace = $test$plusargs("trace");
-    void'($urandom(seed));
-    $display("test %s seed %0d period %0.3f ns", test, seed, core_period_ns);
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "collide": test_collide();
       "full": test_full();
@@ -2761,11 +3327,45 @@ module hdmb_tb;
       "drain": test_drain();
       "regs": test_regs();
       "random": test_random();
+      "rearm": test_rearm();
+      "handover": test_handover();
+      "read_tags": test_read_tags();
       default: begin
-        fail($sformatf("unknown test %s", test));
+        fail($sformatf("unknown test %s", name));
         $finish;
       end
     endcase
+  endtask
+
+  // +then=a,b runs further tests after the first, each from its own power-on reset, so that one entry of the run
+  // list can carry several tests
+  initial begin
+    string more;
+    int comma;
+    more = "";
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("then=%s", more));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("test %s seed %0d period %0.3f ns", test, seed, core_period_ns);
+    run_test(test);
+    while (more.len() > 0) begin
+      comma = 0;
+      while (comma < more.len() && more[comma] != ",")
+        comma++;
+      test = more.substr(0, comma - 1);
+      more = comma < more.len() ? more.substr(comma + 1, more.len() - 1) : "";
+      $display("test %s", test);
+      default_knobs();
+      clear_statistics();
+      run_test(test);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
   end
 
 endmodule
