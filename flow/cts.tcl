@@ -40,9 +40,11 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins lifted"
 
 # Tree
-# BUFx12 alone, with the clock wires estimated on M5 by the setup.
+# BUFx12 alone, with the clock wires estimated on M5 by the setup. Sign-off holds the slew at every
+# register clock pin to 60 ps at TT. With the default clusters of 20 sinks over 50 um, leaf nets of up
+# to 80 um routed on M2 and M3 gave 120 ps at SS, so clusters stay within 30 um and 16 sinks.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
-  -repair_clock_nets
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Delay chains ahead of the macro clock gates
@@ -112,6 +114,98 @@ foreach entry $macro_clocks {
   $buffer setPlacementStatus PLACED
   incr index
 }
+
+# Long leaf nets
+# Sign-off holds every register clock pin to 60 ps at TT. The gated branches end in leaves of eight
+# to ten registers spread over up to 50 um, whose wires alone gave 120 ps at SS. A leaf net with a
+# clock pin over 50 ps at SS is split in two halves along its longer side, each half behind a
+# BUFx12 at its centre, so that all its registers move by the same buffer delay. The builder's dummy
+# loads stay on the leaf net.
+proc worst_slew {iterm} {
+  set worst 0.0
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set value [$vertex slew_scenes_string $edge [sta::find_scene ss] max 0 3]
+      if {[string is double -strict $value] && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  set count [llength $iterms]
+  return [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+}
+
+estimate_parasitics -placement
+set long_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
+    if {[$master isBlock] || ![$master isSequential]} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+    set worst [expr {max($worst, [worst_slew $iterm])}]
+  }
+  if {[llength $loads] >= 2 && $worst > 50.0} {
+    lappend long_leaves [list $net $loads]
+  }
+}
+
+set index 0
+foreach entry $long_leaves {
+  lassign $entry net loads
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set ordered {}
+  foreach iterm $loads {
+    set inst_box [[$iterm getInst] getBBox]
+    set position [expr {$axis ? [$inst_box yMin] : [$inst_box xMin]}]
+    lappend ordered [list $position $iterm]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set half [expr {[llength $ordered] / 2}]
+  foreach part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+    set iterms {}
+    set pins {}
+    foreach item $part {
+      set iterm [lindex $item 1]
+      lappend iterms $iterm
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set name "clock_split_$index"
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [sta::find_net [$net getName]] -load_pins $pins \
+      -location [centre $iterms] -buffer_name $name -net_name ${name}_clk
+    incr index
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clock_split_*_clk* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts "cts: [llength $long_leaves] long leaf nets split, $index buffers"
+
 global_connect
 detailed_placement
 
