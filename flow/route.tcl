@@ -20,8 +20,9 @@ if {$step eq "global"} {
   global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
   # Repair on the global-route parasitics
-  # Slew and capacitance first, then setup at SS and hold at FF with a 10 ps margin for the step from
-  # global-route estimates to extracted wires. Each repair is legalized and its nets routed again
+  # Slew and capacitance first, then setup at SS with a 10 ps margin and hold at FF with a 20 ps
+  # margin. On the first routed run the extracted hold came out 13 ps below the global-route figure
+  # on some scan links, and a timing ECO reroutes the whole block, so the margin is paid here. Each repair is legalized and its nets routed again
   # incrementally, so that the guides stay complete.
   estimate_parasitics -global_routing
   repair_design
@@ -29,9 +30,9 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 40 -verbose} message]} {
     puts "grt: hold repair stopped: $message"
   }
   global_route -start_incremental
