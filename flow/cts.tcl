@@ -1,10 +1,18 @@
 # Clock tree and post-tree repair of hdmb
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report_dir $build_dir/reports
 file mkdir $report_dir
+
+# Port buffers
+# Every switching port meets a buffer first. buffer_ports skips test_mode, which the functional SDC
+# holds by case analysis, so that port gets its buffer by name.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets test_mode] \
+  -buffer_name test_mode_input -net_name test_mode_buffered
 
 # Tie cells
 # Synthesis leaves one TIEHI for the reset synchronizers' set pins and one TIELO for the rest, each
@@ -210,10 +218,7 @@ global_connect
 detailed_placement
 
 # Port budgets against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+read_flow_constraints
 
 # Tree as built
 estimate_parasitics -placement

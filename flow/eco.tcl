@@ -1,10 +1,8 @@
 # Timing ECO on the routed hdmb
 source [file join [file dirname [info script]] setup.tcl]
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
+read_flow_constraints
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports

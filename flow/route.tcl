@@ -2,10 +2,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Port budgets and clocks from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
+read_flow_constraints
 
 set block [ord::get_db_block]
 set step $::env(STEP)
@@ -25,7 +23,7 @@ if {$step eq "global"} {
   # on some scan links, and a timing ECO reroutes the whole block, so the margin is paid here. Each repair is legalized and its nets routed again
   # incrementally, so that the guides stay complete.
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
