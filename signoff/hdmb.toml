@@ -83,26 +83,67 @@ name = ["scan_out[15]"]
 modes = ["func"]
 output_ns = [0.0, 4.5]
 
+# Fixed and unused port fields
+# The channel widths follow the CXL and fabric formats, and the bridge uses less than they carry
+# (interface specification, sections on each channel).
+[[allow]]
+what = "constant_output"
+names = ["d2h_req_opcode", "d2h_req_nt", "s2m_drs_opcode", "s2m_ndr_opcode"]
+reason = "the bridge issues only RdOwnNoData on D2H Req, MemData on DRS and Cmp on NDR, all without the non-temporal hint"
+
+[[allow]]
+what = "constant_output"
+names = ["s2m_drs_meta_field", "s2m_drs_meta_value", "s2m_ndr_meta_field", "s2m_ndr_meta_value"]
+reason = "every DRS and NDR carries meta field No-Op, since the bridge keeps no meta state"
+
+[[allow]]
+what = "constant_output"
+names = ["d2h_req_cqid[9]", "d2h_req_cqid[10]", "d2h_req_cqid[11]", "dev_recall_id[3]", "dev_recall_id[4]",
+         "dmem_rreq_tag[6]", "dmem_rreq_tag[7]", "dmem_wreq_tag[6]", "dmem_wreq_tag[7]"]
+reason = "identifier bits above what is used: the CQID and recall ID count 8 flip entries in fields sized for 32, and each device-memory channel has 64 tags in an 8-bit field"
+
+[[allow]]
+what = "unread_input"
+names = ["m2s_req_opcode", "m2s_req_snp_type", "m2s_req_meta_field", "m2s_req_meta_value", "m2s_rwd_snp_type",
+         "m2s_rwd_meta_field", "m2s_rwd_meta_value"]
+reason = "every Req is served as a read and every RwD as a write, and snoop type and meta fields are not used (specification, Open points)"
+
+[[allow]]
+what = "unread_input"
+names = ["h2d_rsp_data", "h2d_rsp_pre"]
+reason = "a GO for RdOwnNoData carries no data, so only the response opcode and CQID are read"
+
+[[allow]]
+what = "unread_input"
+names = ["m2s_rwd_poison"]
+reason = "the device-memory write channel has no poison bit (specification, Open points)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
 # Clock-domain crossings
 # Register-port handshake between cfg_clk and core_clk
+# The registers go by their instance names in the netlists, which end in _reg.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_cdc.cfg_request_q"]
+from = ["u_reg_cdc.cfg_request_q_reg"]
 reason = "request level from the cfg side, two stages in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_cdc.core_ack_q"]
+from = ["u_reg_cdc.core_ack_q_reg"]
 reason = "acknowledge level from the core side, two stages in cfg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_cdc.hold_we", "u_reg_cdc.hold_addr", "u_reg_cdc.hold_wdata"]
+from = ["u_reg_cdc.hold_we_reg", "u_reg_cdc.hold_addr[*]_reg", "u_reg_cdc.hold_wdata[*]_reg"]
 reason = "holding registers, loaded before the request level rises and copied by the core only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_cdc.core_rdata_q"]
+from = ["u_reg_cdc.core_rdata_q[*]_reg"]
 reason = "read data, registered before the acknowledge rises and taken by the cfg side on the synchronized acknowledge"
 
 # Resets
