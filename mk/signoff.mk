@@ -2,6 +2,8 @@
 
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_CHECKS := $(SIGNOFF_OUT)/checks
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, against which later runs are held.
+SIGNOFF_ARGS ?=
 FINAL_DB := $(BUILD)/6_final.odb
 
 .PHONY: signoff signoff-clocks
@@ -17,7 +19,7 @@ endef
 signoff:
 	$(MAKE) final
 	@echo "signoff: $(SIGNOFF_OUT).log"
-	@signoff run signoff/hdmb.toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	@signoff run signoff/hdmb.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT).status; tail -1 $(SIGNOFF_OUT).log
 	@mkdir -p $(SIGNOFF_CHECKS)
 	@cp $(SIGNOFF_OUT).log $(SIGNOFF_OUT)/signoff.log
