@@ -8,11 +8,34 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Port buffers
-# Every switching port meets a buffer first. buffer_ports skips test_mode, which the functional SDC
-# holds by case analysis, so that port gets its buffer by name.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets test_mode] \
-  -buffer_name test_mode_input -net_name test_mode_buffered
+# Sign-off wants a buffer between each switching port and any logic gate. Most ports meet a register,
+# a hold buffer or an inverter already, so only the ports that meet other cells get a BUFx4 (about
+# 30, the valids, credits and resets). Buffering every port crowded the north edge until detailed
+# placement failed.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  return [expr {![regexp {^(BUF|INV|HB|TIE)} [$master getName]]}]
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    if {[is_logic [$iterm getInst]]} {
+      set meets_logic 1
+    }
+  }
+  if {!$meets_logic} continue
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net
+  incr port_buffers
+}
+puts "cts: $port_buffers ports buffered"
 
 # Tie cells
 # Synthesis leaves one TIEHI for the reset synchronizers' set pins and one TIELO for the rest, each
