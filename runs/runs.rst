@@ -46,10 +46,20 @@ parasitics are placement estimates.
      - 0
      - not run
      - +16,275 hold buffers (+6.9%)
+   * - `route_first`_
+     - faf1491
+     - GDS, full sign-off run (FAIL)
+     - +8.4
+     - 0
+     - -0.8 func FF, -73.3 shift SS
+     - 0
+     - 0 router, 0 deck
+     - 67,707 cells, 58.4%
 
 .. _synth_flip_entries: synth_flip_entries.rst
 .. _place_first: place_first.rst
 .. _cts_first: cts_first.rst
+.. _route_first: route_first.rst
 
 Model and bench runs that changed the design are recorded in `model_race`_ and
 `bench_mutants`_.
