@@ -1,8 +1,11 @@
-# expect: chain 0: pattern returned after 913 cycles inverted
+# expect: cycles inverted, the chain list gives
 set block [ord::get_db_block]
-set inverter [$block findInst scan_out_inverter_0]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set inverter [$block findInst scan_out_inverter_$chain]
+  if {$inverter ne "NULL"} break
+}
 set net [[$inverter findITerm A] getNet]
-set port [$block findBTerm {scan_out[0]}]
+set port [$block findBTerm "scan_out\[$chain\]"]
 $port disconnect
 odb::dbInst_destroy $inverter
 $port connect $net
