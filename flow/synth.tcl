@@ -47,6 +47,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Arrays as flops
+# The reader turns unpacked arrays into memories, and the memory passes of synth would pack several
+# elements into one wide row under the first element's name. Mapping them here keeps one row per
+# element, named as in the RTL, so the comparison with the RTL pairs these flops by name.
+yosys proc
+memory_map
+
 # Coarse synthesis
 if {$::env(HIERARCHY)} {
   synth -top $top -run :fine
