@@ -29,12 +29,14 @@ report_slack before
 
 # A routed block that meets setup and hold on its extracted wires goes on unchanged. Any repair
 # costs a full detailed route, since the router rips up every net whose guides are written again.
+# The routed database is copied rather than written, because extract_parasitics drops the router's
+# minimum-area patches from the wires in memory.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" $setup_slack $hold_slack]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "eco: no repair needed"
-  write_db $build_dir/5_3_eco.odb
+  file copy -force $::env(INPUT_DB) $build_dir/5_3_eco.odb
   exit
 }
 
