@@ -55,11 +55,24 @@ parasitics are placement estimates.
      - 0
      - 0 router, 0 deck
      - 67,707 cells, 58.4%
+   * - `route_clean`_
+     - bac904c, 95c7cce
+     - GDS from a clean clone, full sign-off run (FAIL: clocks and one short)
+     - +14.9
+     - 0
+     - +8.6 (FF, func and shift)
+     - 0
+     - 0 router, 1 short on M4, 2 deck markers
+     - 72,449 cells, 60.5%
 
 .. _synth_flip_entries: synth_flip_entries.rst
 .. _place_first: place_first.rst
 .. _cts_first: cts_first.rst
 .. _route_first: route_first.rst
+.. _route_clean: route_clean.rst
+
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in `route_clean`_, against
+which later sign-off runs are compared. It is generated and not edited by hand.
 
 Model and bench runs that changed the design are recorded in `model_race`_ and
 `bench_mutants`_.
