@@ -152,6 +152,10 @@ foreach entry $macro_clocks {
 # clock pin over 50 ps at SS is split in two halves along its longer side, each half behind a
 # BUFx12 at its centre, so that all its registers move by the same buffer delay. The builder's dummy
 # loads stay on the leaf net.
+# The estimate puts clock wires on M5, but the router takes short leaf nets on M2 to M4. A leaf whose
+# driver stands 43 um from its registers read 95 ps at TT once routed, so a leaf with a register
+# farther than 25 um from its driver is split as well.
+set leaf_reach [expr {25 * [$block getDefUnits]}]
 proc worst_slew {iterm} {
   set worst 0.0
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -187,6 +191,8 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   set loads {}
   set worst 0.0
+  set reach 0
+  lassign [$driver getLocation] driver_x driver_y
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
@@ -197,8 +203,10 @@ foreach net [$block getNets] {
     }
     lappend loads $iterm
     set worst [expr {max($worst, [worst_slew $iterm])}]
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
   }
-  if {[llength $loads] >= 2 && $worst > 50.0} {
+  if {[llength $loads] >= 2 && ($worst > 50.0 || $reach > $leaf_reach)} {
     lappend long_leaves [list $net $loads]
   }
 }

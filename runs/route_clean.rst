@@ -147,4 +147,38 @@ Hold at FF::
      - 67,707
      - 72,449, utilization 60.5%
 
+After the run
+=============
+
+Two trials followed on the databases of this run. Neither has reached sign-off.
+
+The clock tree with the leaf splitter's new distance rule (a leaf with a register more than 25 um
+from its driver is split too) ran from the placed database of this run to global route. It split
+286 leaf nets where the slew rule alone had split 69, and timing at global route held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Hold buffers
+     - Overflow
+   * - This run
+     - -1.1
+     - +18.3
+     - 4,996
+     - 0
+   * - Distance rule
+     - +8.3
+     - +18.0
+     - 5,193
+     - 0
+
+Detailed routing, and so the clock-pin slew at TT that the rule is meant to fix, was not run.
+
+A reroute of the shorted net alone destroyed its wire on ``5_2_route.odb`` and ran
+``detailed_route``. The router kept the other wires, but 425 violations stood after the first pass
+and again after the second (13 minutes and 25 GB a pass), so it was stopped. The short stays open.
+
 Not run: ``make views`` on this layout, and any ECO repair.
