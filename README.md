@@ -54,10 +54,13 @@ comparison, gate-level simulation, crossings, power, IR drop and coverage.
 Open, each with its figure in `signoff/pending`:
 
 - Clock-pin slew at TT: 94.8 ps against 60 ps on the eight registers of one gated leaf, whose
-  buffer stands 43 um from them. The leaf splitter at the clock tree judges slew on M5 estimates
-  and should also act on the distance from a leaf's driver to its registers.
+  buffer stands 43 um from them. The leaf splitter at the clock tree judged slew on M5 estimates
+  only. Since commit 111dbd1 it also splits a leaf with a register over 25 um from its driver,
+  which a trial took through global route (setup +8.3 ps, hold +18.0 ps, no overflow) but not
+  through detailed routing, so the figures above are from the flow before it.
 - One short on M4 between VSS and a signal net at 98.091 3.792 um, which the router's own count
-  did not show, and the DRC and LVS markers that it causes.
+  did not show, and the DRC and LVS markers that it causes. A reroute of that net alone did not
+  converge (425 violations after two passes).
 
 Known weaknesses, not failing any check:
 
