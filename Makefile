@@ -16,6 +16,8 @@ RTL_FILES ?= $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json
 TOP_PARAMS ?=
 SYNTH_VT ?= LVT RVT SLVT
 CLOCK_PERIOD ?= 1000
+# Hold slack in ps below which the ECO stage repairs the routed block
+ECO_HOLD_TARGET ?= 0
 
 .PHONY: synth synth_units floorplan place place_ci place_report place_image cts route eco final views route_image model ci clean FORCE
 
@@ -37,6 +39,7 @@ clean:
 -include mk/ci.mk
 -include mk/checks.mk
 -include mk/signoff.mk
+-include mk/b0.mk
 
 $(BUILD) $(LOGS) $(REPORTS):
 	mkdir -p $@
@@ -61,8 +64,8 @@ $(eval $(call stamp,place_repair,$(BUILD)/3_3_place_gp.odb $(SETUP) flow/place.t
 $(eval $(call stamp,place_dp,$(BUILD)/3_4_place_repair.odb $(SETUP) flow/place.tcl))
 $(eval $(call stamp,cts,$(BUILD)/3_5_place_dp.odb $(SETUP) flow/cts.tcl flow/modes.tcl))
 $(eval $(call stamp,grt,$(BUILD)/4_1_cts.odb $(SETUP) flow/route.tcl flow/modes.tcl))
-$(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/modes.tcl))
-$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/modes.tcl))
+$(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/reroute.tcl flow/modes.tcl))
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/reroute.tcl flow/modes.tcl,$(ECO_HOLD_TARGET)))
 $(eval $(call stamp,finish,$(BUILD)/5_3_eco.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/def_to_gds.py))
 
@@ -120,7 +123,9 @@ $(BUILD)/5_2_route.odb: $(BUILD)/.drt.hash | $(REPORTS)
 	$(call run,drt,$(call openroad,route.tcl,INPUT_DB=$(abspath $(BUILD))/5_1_grt.odb STEP=detailed))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/.eco.hash | $(REPORTS)
-	$(call run,eco,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb))
+	$(call run,eco_extract,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=extract))
+	$(call run,eco,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=repair \
+	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/.finish.hash
 	$(call run,finish,$(call openroad,finish.tcl,INPUT_DB=$(abspath $(BUILD))/5_3_eco.odb))

@@ -704,17 +704,46 @@ Clock tree, scan and spare cells
 
 ``core_clk`` enters on the west edge and drives one tree. Each macro clock pin (25 fF) gets its own
 leaf buffer beside the pin, built by the tree step and kept off the leaves of port registers, so
-that it neither loads their leaves nor breaks the 60 ps clock slew. The bank clocks are tapped up to
-150 ps early for the S2 path, and the buffer macros are balanced with the flops. Clock gates are
+that it neither loads their leaves nor breaks the 60 ps clock slew. Clock gates are
 ``hdmb_clock_gate`` instances on the flip entries, queue entries, FIFO entries, boundary data
 registers, counters and macros, with their test enable on ``scan_en``. ``cfg_clk`` has a small tree
 in the south-west corner.
 
+Every pin of both trees (buffers, gates and clock pins) is held to 60 ps of slew at SS, TT and FF on
+the extracted wires. Sign-off asks this only at the register clock pins at TT, but a tree built to
+the slow corner keeps its margin there. The tree step therefore upsizes a clock gate whose net is
+slow, puts repeaters on clock wires over 60 um, and splits a buffered clock net in two when a load
+reads over 45 ps at SS on the placement estimate or a register stands over 25 um from its driver.
+
+The macro clocks are not tapped early. In the first routed layout the paths into the bias banks'
+write data were the worst setup paths of the block (+14.9 ps at SS, with the bank clocks 1 to 49 ps
+after the mean register arrival), while S2 from the bank clock had +46.6 ps. An early tap would have
+traded the first for the second and failed. The buffer macros came out 97 to 122 ps ahead of the
+registers at SS. Every path into them had at least 113 ps of setup slack at SS and 16 ps of hold
+slack at FF, and every path out of them 97 ps of hold slack at FF, so they stay early rather than
+being delayed by some 100 ps of buffers on each of 16 clock pins. The own clock check holds each
+macro clock pin, at every corner, to a window around the mean arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro clock pins
+     - Earliest
+     - Latest
+   * - Bias banks (4)
+     - -40 ps
+     - +80 ps
+   * - Buffer macros (16)
+     - -200 ps
+     - +20 ps
+
 Every flop is a scan flop apart from the reset and level synchronizers, which stay off the chains.
 There are 16 chains, with chains 0 to 14 on ``core_clk``, balanced within 5% of each other, and chain 15
 on ``cfg_clk``, so no chain mixes clocks and no lockup latch is needed. Chains are stitched by
-location after global placement. The platform lists SDF* and ICG* as don't-use, so the flow lifts
-that for the scan flops and the clock-gate cell. In RTL ``scan_out`` is tied to 0 and the chains are
+location after global placement, and within each 20 um of a chain's path the flops behind one
+clock gate follow each other, so that few links join two gated branches. The platform lists SDF*
+and ICG* as don't-use, so the flow lifts that for the scan flops and the clock-gate cell. In RTL ``scan_out`` is tied to 0 and the chains are
 stitched in the netlist.
 
 Spare cells are placed after global placement, at least 1.5% of the standard-cell area in every
@@ -875,11 +904,10 @@ written every cycle from S1, the decision reaches only plain flops.
    * - Slack
      - +295
 
-Without the early tap the estimate still has about 145 ps of slack. The tap is kept because B0
-change 1 adds a term to the enqueue decision and the placed wire may be longer than planned. It is
-paid for by the S1 address path, which has 770 ps for a launch flop, four levels of FIFO and
-enable selection and about 150 um of wire to the bank (about 350 ps estimated). The placed timing
-report names the S2 path and replaces this table.
+Without the early tap the estimate still has about 145 ps of slack. The plan kept the tap, paid
+for by the S1 address path. In the routed layout the bank write-data paths, which the tap also
+shortens, were the ones that bound, so the tree clocks the banks with the registers (section Clock
+tree, scan and spare cells). S2 then had +46.6 ps at SS.
 
 Power and IR drop (review finding B5)
 -------------------------------------

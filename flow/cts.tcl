@@ -146,16 +146,7 @@ foreach entry $macro_clocks {
   incr index
 }
 
-# Long leaf nets
-# Sign-off holds every register clock pin to 60 ps at TT. The gated branches end in leaves of eight
-# to ten registers spread over up to 50 um, whose wires alone gave 120 ps at SS. A leaf net with a
-# clock pin over 50 ps at SS is split in two halves along its longer side, each half behind a
-# BUFx12 at its centre, so that all its registers move by the same buffer delay. The builder's dummy
-# loads stay on the leaf net.
-# The estimate puts clock wires on M5, but the router takes short leaf nets on M2 to M4. A leaf whose
-# driver stands 43 um from its registers read 95 ps at TT once routed, so a leaf with a register
-# farther than 25 um from its driver is split as well.
-set leaf_reach [expr {25 * [$block getDefUnits]}]
+# Worst slew at SS of a pin, and the centre of a group of cells
 proc worst_slew {iterm} {
   set worst 0.0
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -183,67 +174,125 @@ proc centre {iterms} {
   return [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
 }
 
-estimate_parasitics -placement
-set long_leaves {}
+# Slew on the tree
+# Sign-off holds the clock pins to 60 ps at TT, and the own clock check holds every pin of the tree to
+# 60 ps at each corner. The builder left trunk nets of up to 150 um on one BUFx12, and macro clock
+# gates (ICGx1) 26 um from their leaf buffer, which read 90 to 120 ps at SS once routed. A clock gate
+# whose net reads over 40 ps at SS is upsized a step at a time, and clock wires longer than 60 um get
+# repeaters.
+set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set upsized 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    if {![regexp {^(ICGx[0-9])_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]} continue
+    set step [lsearch $gate_steps $size]
+    if {$step < 0 || $step == [llength $gate_steps] - 1} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set worst [expr {max($worst, [worst_slew $iterm])}]
+      }
+    }
+    if {$worst > 40.0} {
+      $driver swapMaster [$db findMaster [lindex $gate_steps [expr {$step + 1}]]_ASAP7_75t_$vt]
+      incr changed
+    }
+  }
+  incr upsized $changed
+  if {!$changed} break
+}
+puts "cts: $upsized clock gate upsizing steps"
+repair_clock_nets -max_wire_length 60
+
+# Long clock nets
+# The gated branches end in leaves of eight to ten registers spread over up to 50 um, whose wires
+# alone gave 120 ps at SS. A buffered clock net with a load over 45 ps at SS is split in two halves
+# along its longer side, each half behind a BUFx12 at its centre, so that all its loads move by the
+# same buffer delay. The builder's dummy loads stay on the net, and nets into a macro are left alone.
+# The estimate puts clock wires on M5, but the router takes short leaf nets on M2 to M4. A leaf whose
+# driver stands 43 um from its registers read 95 ps at TT once routed, so a leaf with a register
+# farther than 25 um from its driver is split as well.
+set leaf_reach [expr {25 * [$block getDefUnits]}]
+
+set split_count 0
+set index 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set long_leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set loads {}
+    set worst 0.0
+    set reach 0
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match clkload* [[$iterm getInst] getName]]} continue
+      if {[$master isBlock]} {
+        set loads {}
+        break
+      }
+      lappend loads $iterm
+      set worst [expr {max($worst, [worst_slew $iterm])}]
+      if {[$master isSequential]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+    }
+    if {[llength $loads] >= 2 && ($worst > 45.0 || $reach > $leaf_reach)} {
+      lappend long_leaves [list $net $loads]
+    }
+  }
+  if {![llength $long_leaves]} break
+
+  foreach entry $long_leaves {
+    lassign $entry net loads
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set ordered {}
+    foreach iterm $loads {
+      set inst_box [[$iterm getInst] getBBox]
+      set position [expr {$axis ? [$inst_box yMin] : [$inst_box xMin]}]
+      lappend ordered [list $position $iterm]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set half [expr {[llength $ordered] / 2}]
+    foreach part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+      set iterms {}
+      set pins {}
+      foreach item $part {
+        set iterm [lindex $item 1]
+        lappend iterms $iterm
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set name "clock_split_$index"
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [sta::find_net [$net getName]] -load_pins $pins \
+        -location [centre $iterms] -buffer_name $name -net_name ${name}_clk
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+      incr index
+    }
+  }
+  incr split_count [llength $long_leaves]
+}
+puts "cts: $split_count long clock nets split, $index buffers"
+
+# Nets behind the repeaters
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
   set driver [driver_of $net]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  set loads {}
-  set worst 0.0
-  set reach 0
-  lassign [$driver getLocation] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[string match clkload* [[$iterm getInst] getName]]} continue
-    if {[$master isBlock] || ![$master isSequential]} {
-      set loads {}
-      break
-    }
-    lappend loads $iterm
-    set worst [expr {max($worst, [worst_slew $iterm])}]
-    lassign [[$iterm getInst] getLocation] x y
-    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-  }
-  if {[llength $loads] >= 2 && ($worst > 50.0 || $reach > $leaf_reach)} {
-    lappend long_leaves [list $net $loads]
-  }
-}
-
-set index 0
-foreach entry $long_leaves {
-  lassign $entry net loads
-  set box [$net getTermBBox]
-  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-  set ordered {}
-  foreach iterm $loads {
-    set inst_box [[$iterm getInst] getBBox]
-    set position [expr {$axis ? [$inst_box yMin] : [$inst_box xMin]}]
-    lappend ordered [list $position $iterm]
-  }
-  set ordered [lsort -integer -index 0 $ordered]
-  set half [expr {[llength $ordered] / 2}]
-  foreach part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
-    set iterms {}
-    set pins {}
-    foreach item $part {
-      set iterm [lindex $item 1]
-      lappend iterms $iterm
-      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    set name "clock_split_$index"
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [sta::find_net [$net getName]] -load_pins $pins \
-      -location [centre $iterms] -buffer_name $name -net_name ${name}_clk
-    incr index
-  }
-}
-foreach net [$block getNets] {
-  if {[string match clock_split_*_clk* [$net getName]]} {
+  set input [[$driver findITerm A] getNet]
+  if {$input ne "NULL" && [$input getSigType] eq "CLOCK"} {
     $net setSigType CLOCK
   }
 }
-puts "cts: [llength $long_leaves] long leaf nets split, $index buffers"
 
 global_connect
 detailed_placement

@@ -9,10 +9,16 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Extracted parasitics
-# The same wires serve both corners, since the kit's extraction rules have one corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_before.spef
+# The extraction runs in a session of its own, because extract_parasitics drops the router's
+# minimum-area patches from the wires in memory. The repair session reads the routes as written and
+# the SPEF that the extraction wrote. The same wires serve both corners, since the kit's extraction
+# rules have one corner.
+if {$::env(STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/5_3_eco_before.spef
+  exit
+}
 read_spef $build_dir/5_3_eco_before.spef
 
 proc report_slack {label} {
@@ -27,14 +33,13 @@ proc report_slack {label} {
 }
 report_slack before
 
-# A routed block that meets setup and hold on its extracted wires goes on unchanged. Any repair
-# costs a full detailed route, since the router rips up every net whose guides are written again.
-# The routed database is copied rather than written, because extract_parasitics drops the router's
-# minimum-area patches from the wires in memory.
+# A routed block that meets setup, and hold by ECO_HOLD_TARGET ps, on its extracted wires goes on
+# unchanged, as a copy of the routed database.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, hold target %.1f ps" $setup_slack $hold_slack $hold_target]
+if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
   puts "eco: no repair needed"
   file copy -force $::env(INPUT_DB) $build_dir/5_3_eco.odb
   exit
@@ -58,12 +63,13 @@ proc net_pins {} {
 set before [net_pins]
 
 # Repair
-# Setup at SS first, then hold at FF with a 5 ps margin, since the parasitics are now extracted.
-# Cells that the repair leaves alone stay where they are.
+# Setup at SS first, then hold at FF with a margin of 5 ps or the hold target, whichever is larger,
+# since the parasitics are now extracted. Cells that the repair leaves alone stay where they are.
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose} message]} {
+set hold_margin [expr {max(5.0, $hold_target)}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose} message]} {
   puts "eco: hold repair stopped: $message"
 }
 
@@ -92,9 +98,12 @@ dict for {name places} $after {
 puts "eco: $changed nets changed"
 global_route -end_incremental
 
+# Reroute
+# Only the changed nets are unrouted, so the router keeps every other wire and its patches.
 if {$changed} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
+source [file join $flow_dir reroute.tcl]
+route_clean $report_dir eco 2
 check_placement -verbose
-
 write_db $build_dir/5_3_eco.odb

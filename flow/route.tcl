@@ -67,6 +67,8 @@ if {$step eq "global"} {
   # The layers come from the setup (signals on M2 to M7, under the M8 and M9 mesh), and the guides
   # come with the database.
   detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  source [file join $flow_dir reroute.tcl]
+  route_clean $report_dir drt 2
 
   write_db $build_dir/5_2_route.odb
 

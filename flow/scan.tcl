@@ -66,12 +66,25 @@ if {$::env(STEP) eq "swap"} {
     }
   }
 
+  # Gating group of each scan flop
+  # The clock gate that drives its clock pin, or the port for a free-running flop.
+  proc gating_group {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+
   set domain_flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set port [clock_port [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set port [clock_port $clock_net]
     set box [$inst getBBox]
-    dict lappend domain_flops $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend domain_flops $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] [gating_group $clock_net]]
   }
 
   # Chain order
@@ -79,11 +92,38 @@ if {$::env(STEP) eq "swap"} {
   # The core flops are cut into 15 bands of equal count by height. Each chain runs east along the
   # upper half of its band and back west along the lower half, so both of its ends are near the
   # west edge where the scan pins are.
+  # Within each half, the flops behind one clock gate follow each other inside windows of 20 um
+  # along x, each gate's run at its mean x in the window. On the first routed run 7,700 of the 13,800
+  # links joined flops of different gates or a gate and the free tree, whose skew cost 7,700 hold
+  # buffers. Whole-band runs joined even fewer gates but quadrupled the scan wire.
+  proc group_runs {flops decreasing} {
+    set window [expr {20 * [[ord::get_db_block] getDefUnits]}]
+    set sums {}
+    set counts {}
+    foreach flop $flops {
+      set key [list [expr {[lindex $flop 1] / $window}] [lindex $flop 3]]
+      dict incr sums $key [lindex $flop 1]
+      dict incr counts $key
+    }
+    set keyed {}
+    foreach flop $flops {
+      set key [list [expr {[lindex $flop 1] / $window}] [lindex $flop 3]]
+      lappend keyed [list [lindex $key 0] [expr {[dict get $sums $key] / [dict get $counts $key]}] \
+        [lindex $key 1] {*}$flop]
+    }
+    set order [expr {$decreasing ? "-decreasing" : "-increasing"}]
+    set keyed [lsort -integer $order -index 4 $keyed]
+    set keyed [lsort -index 2 $keyed]
+    set keyed [lsort -integer $order -index 1 $keyed]
+    set keyed [lsort -integer $order -index 0 $keyed]
+    return [lmap item $keyed { lrange $item 3 end }]
+  }
+
   proc order_band {flops} {
     set flops [lsort -integer -index 2 $flops]
     set half [expr {[llength $flops] / 2}]
-    set west_to_east [lsort -integer -index 1 [lrange $flops $half end]]
-    set east_to_west [lsort -integer -decreasing -index 1 [lrange $flops 0 [expr {$half - 1}]]]
+    set west_to_east [group_runs [lrange $flops $half end] 0]
+    set east_to_west [group_runs [lrange $flops 0 [expr {$half - 1}]] 1]
     return [concat $west_to_east $east_to_west]
   }
 

@@ -11,7 +11,8 @@ suppress_message STA 1212
 
 # Corners
 # Setup is closed at SS and hold at FF. The SRAM macros have a typical view only, so that view
-# stands in both corners and the SDC derates it.
+# stands in every corner and the SDC derates it. The own clock check adds TT, where sign-off holds
+# the clock slew. The Liberty files are the ones that sign-off reads at each corner.
 # A view of one corner is written in a session with only that corner loaded (CORNERS).
 set corners {ss ff}
 if {[info exists ::env(CORNERS)]} {
@@ -19,7 +20,7 @@ if {[info exists ::env(CORNERS)]} {
 }
 define_corners {*}$corners
 foreach vt {LVT RVT SLVT} {
-  foreach {corner kit_corner} {ss SS ff FF} {
+  foreach {corner kit_corner} {ss SS tt TT ff FF} {
     if {$corner ni $corners} continue
     foreach group {AO OA SIMPLE} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_211120.lib.gz

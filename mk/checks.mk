@@ -23,13 +23,13 @@ check-spares:
 check-vt:
 	VT_DB=$(CHECK_DB) openroad -no_init -exit scripts/check_vt.tcl
 
-# Both modes run, each in its own session, before the result is given. SPEF_SS and SPEF_FF, when set,
-# replace the estimated parasitics.
+# Both modes run, each in its own session, before the result is given. SPEF_SS, SPEF_TT and SPEF_FF,
+# when set, replace the estimated parasitics.
 check-clocks:
 	@mkdir -p $(CHECKS)/clocks
 	@status=0; \
 	for mode in func shift; do \
-	  INPUT_DB=$(abspath $(CLOCKS_DB)) BUILD_DIR=$(abspath $(CHECKS)/clocks) SDC_FILE=$(abspath constraints/hdmb_$$mode.sdc) \
+	  INPUT_DB=$(abspath $(CLOCKS_DB)) BUILD_DIR=$(abspath $(CHECKS)/clocks) SDC_FILE=$(abspath constraints/hdmb_$$mode.sdc) CORNERS="ss tt ff" \
 	    openroad -threads 4 -no_init -exit scripts/check_clocks.tcl > $(CHECKS)/clocks/$$mode.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|note|clocks )' $(CHECKS)/clocks/$$mode.log || tail -5 $(CHECKS)/clocks/$$mode.log; \
 	done; \

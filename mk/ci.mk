@@ -6,12 +6,14 @@ PLACED_DB ?= build/hdmb/3_3_place_gp.odb
 
 .PHONY: ci ci-function ci-early ci-floorplan check-floorplan check-selftest
 
+# The function checks and the placement share nothing, so .ci/run starts both at once (make -j 2),
+# each on CI_THREADS threads.
 ci: ci-function ci-early ci-floorplan
 
 ci-function:
 	signoff run signoff/hdmb.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out build/signoff_ci
 
-ci-early: ci-function
+ci-early:
 	$(MAKE) place_ci THREADS=$(CI_THREADS)
 	signoff run signoff/hdmb.toml -j $(CI_THREADS) --early $(PLACED_DB) --out build/signoff_early
 

@@ -35,6 +35,7 @@ signoff:
 # The clock check reads the extracted parasitics of the sign-off run. A sub-make finds them, once
 # they exist, and without them the check estimates from the guides and says so in its log.
 signoff-clocks: SPEF_SS = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/SS*.spef))
+signoff-clocks: SPEF_TT = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/TT*.spef))
 signoff-clocks: SPEF_FF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/FF*.spef))
 signoff-clocks:
-	$(MAKE) check-clocks CLOCKS_DB=$(FINAL_DB) CHECKS=$(SIGNOFF_CHECKS) SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF)
+	$(MAKE) check-clocks CLOCKS_DB=$(FINAL_DB) CHECKS=$(SIGNOFF_CHECKS) SPEF_SS=$(SPEF_SS) SPEF_TT=$(SPEF_TT) SPEF_FF=$(SPEF_FF)

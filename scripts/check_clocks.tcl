@@ -1,4 +1,4 @@
-# Clock trees of hdmb at the ss and ff corners of one mode
+# Clock trees of hdmb at each corner of one mode
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -279,6 +279,13 @@ proc worst_slew {pins corner} {
   return [list $worst $where]
 }
 
+# Macro clock windows and the clock slew limit
+# Arrivals of each macro's clock pins, in ps from the mean arrival at the registers, and the slew at
+# every pin of a tree, at each corner (specification, Clock tree, scan and spare cells). A limit set
+# in the SDC for a clock is used where it is tighter.
+set macro_windows {fakeram_256x128 {-40.0 80.0} fakeregfile_64x64 {-200.0 20.0}}
+set tree_slew_limit 60.0
+
 # Figures by clock and corner
 # Arrivals are the late ones of the rising edge, derates included, counted from the clock's source edge.
 set figures {}
@@ -343,11 +350,10 @@ foreach clock_object [all_clocks] {
     }
 
     # Macros against the registers
-    # The bias banks may be clocked up to 150 ps ahead of the registers, which the S1 address path pays for.
     set macro_times {}
     set macro_sinks {}
     set macro_offsets {fakeram_256x128 {} fakeregfile_64x64 {}}
-    set early_banks {}
+    set outside {}
     foreach iterm $macro_pins {
       set pin [sta_pin $iterm]
       set time [arrival $pin $clock $corner]
@@ -359,25 +365,24 @@ foreach clock_object [all_clocks] {
       set offset [expr {$time - $mean}]
       dict lappend macro_offsets $master $offset
       puts [format "%s macro %s (%s) at %.1f ps, %+.1f ps from the register mean" $tag [get_full_name $pin] $master $time $offset]
-      if {$master eq "fakeram_256x128" && $offset < -150.0} {
-        lappend early_banks [format "%s %.1f ps" [get_full_name $pin] $offset]
+      lassign [dict get $macro_windows $master] low high
+      if {$offset < $low || $offset > $high} {
+        lappend outside [format "%s %+.1f ps (window %+.0f to %+.0f)" [get_full_name $pin] $offset $low $high]
       }
     }
     if {[llength $macro_times]} {
       lassign [spread [concat [dict values $late] $macro_times]] low high
       puts [format "%s insertion with the macros %.1f to %.1f ps" $tag $low $high]
+      set ranges {}
       dict for {master offsets} $macro_offsets {
         if {[llength $offsets]} {
           lassign [spread $offsets] low high
-          puts [format "%s %d %s clock pins from %+.1f to %+.1f ps of the register mean" $tag [llength $offsets] $master $low $high]
+          lappend ranges [format "%d %s from %+.1f to %+.1f ps" [llength $offsets] $master $low $high]
         }
       }
-    }
-    if {[llength [dict get $macro_offsets fakeram_256x128]]} {
-      lassign [spread [dict get $macro_offsets fakeram_256x128]] low
-      check bank_clock [expr {[llength $early_banks] == 0}] \
-        [expr {[llength $early_banks] ? "$tag banks too early: [join $early_banks {, }], limit -150 ps" :
-          [format "%s earliest bank %+.1f ps from the register mean, limit -150 ps" $tag $low]}]
+      check macro_window [expr {[llength $outside] == 0}] \
+        [expr {[llength $outside] ? "$tag [llength $outside] macro clock pins outside their window: [join [lrange $outside 0 3] {, }]" :
+          "$tag [join $ranges {, }] of the register mean, all within their windows"}]
     }
 
     # Port registers against the mean of all registers
@@ -402,22 +407,20 @@ foreach clock_object [all_clocks] {
     dict set figures $clock $corner slew $worst
     lassign [worst_slew $network $corner] worst where
     puts [format "%s worst slew on the tree %.1f ps at %s" $tag $worst $where]
+    set limit $tree_slew_limit
     if {[dict exists $slew_limits $clock]} {
-      set limit [dict get $slew_limits $clock]
-      set over {}
-      foreach pin $network {
-        set value [slew $pin $corner]
-        if {$value > $limit} {
-          lappend over [format "%s %.1f ps" [get_full_name $pin] $value]
-        }
-      }
-      check clock_slew [expr {[llength $over] == 0}] \
-        [expr {[llength $over] ? "$tag [llength $over] of [llength $network] tree pins over [format %.1f $limit] ps, [join [lrange $over 0 2] {, }]" :
-          [format "%s worst %.1f ps on %d tree pins, limit %.1f ps" $tag $worst [llength $network] $limit]}]
+      set limit [expr {min($limit, [dict get $slew_limits $clock] * 1.0)}]
     }
-  }
-  if {![dict exists $slew_limits $clock]} {
-    puts "note: the $mode SDC sets no clock slew limit (set_max_transition -clock_path) for $clock, so slew is a figure only"
+    set over {}
+    foreach pin $network {
+      set value [slew $pin $corner]
+      if {$value > $limit} {
+        lappend over [format "%s %.1f ps" [get_full_name $pin] $value]
+      }
+    }
+    check clock_slew [expr {[llength $over] == 0}] \
+      [expr {[llength $over] ? "$tag [llength $over] of [llength $network] tree pins over [format %.1f $limit] ps, [join [lrange $over 0 2] {, }]" :
+        [format "%s worst %.1f ps on %d tree pins, limit %.1f ps" $tag $worst [llength $network] $limit]}]
   }
 }
 

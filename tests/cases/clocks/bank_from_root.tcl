@@ -1,4 +1,4 @@
-# expect: FAIL bank_clock
+# expect: FAIL macro_window
 set block [ord::get_db_block]
 set root [[$block findBTerm core_clk] getNet]
 
