@@ -16,8 +16,9 @@ RTL_FILES ?= $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json
 TOP_PARAMS ?=
 SYNTH_VT ?= LVT RVT SLVT
 CLOCK_PERIOD ?= 1000
-# Hold slack in ps below which the ECO stage repairs the routed block
-ECO_HOLD_TARGET ?= 0
+# Hold slack in ps below which the ECO stage repairs the routed block. A block read in flat timing at
+# a top loses 4 to 6 ps of hold, so it leaves with 10.
+ECO_HOLD_TARGET ?= 10
 
 .PHONY: synth synth_units floorplan place place_ci place_report place_image cts route eco final views route_image model ci clean FORCE
 
