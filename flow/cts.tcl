@@ -207,6 +207,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {!$changed} break
 }
 puts "cts: $upsized clock gate upsizing steps"
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
 
 # Long clock nets
@@ -214,6 +215,9 @@ repair_clock_nets -max_wire_length 60
 # alone gave 120 ps at SS. A buffered clock net with a load over 45 ps at SS is split in two halves
 # along its longer side, each half behind a BUFx12 at its centre, so that all its loads move by the
 # same buffer delay. The builder's dummy loads stay on the net, and nets into a macro are left alone.
+# Each pass adds a stage to the nets it splits, which moves their registers away from the mean, so
+# there are two passes. Moving the driver and cloning it on its input net kept the depth but spread
+# the gated nets, and left the port registers further apart (66 ps at SS against 57).
 # The estimate puts clock wires on M5, but the router takes short leaf nets on M2 to M4. A leaf whose
 # driver stands 43 um from its registers read 95 ps at TT once routed, so a leaf with a register
 # farther than 25 um from its driver is split as well.
@@ -221,7 +225,7 @@ set leaf_reach [expr {25 * [$block getDefUnits]}]
 
 set split_count 0
 set index 0
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
   set long_leaves {}
   foreach net [$block getNets] {
