@@ -6,7 +6,7 @@ CHECKS := build/checks
 CLOCKS_DB ?= build/hdmb/4_1_cts.odb
 export CLOCKS_DB
 
-.PHONY: checks check-scan check-xreset check-spares check-vt check-clocks checks-selftest
+.PHONY: checks check-scan check-xreset check-spares check-vt check-clocks checks-selftest check-drain-standins
 
 checks: check-scan check-xreset check-spares check-vt check-clocks
 
@@ -39,3 +39,7 @@ check-clocks:
 # which the unchanged input must not show.
 checks-selftest:
 	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) scripts/checks_selftest.sh $(CHECKS)/selftest
+
+# The drain run on copies of the RTL with the drain hold removed, early or late: each copy must fail
+check-drain-standins:
+	tests/drain/run_standins.sh $(CHECKS)/drain

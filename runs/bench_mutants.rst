@@ -233,3 +233,129 @@ and ``--only design,coverage`` on the RTL of 3b7d155, which passed with
 ``bench_host_gbps=63.71`` and ``bench_dmem_latency_cycles=5`` unchanged. No new test failed on the
 RTL. ``--only gatesim`` passed all twelve runs on the synthesized netlist from three random starts
 and from all ones. The final netlist did not exist yet, so that half of the check was not run.
+
+Third round
+===========
+
+The mutant run on the RTL of 3b7d155 (``signoff run signoff/hdmb.toml --only mutants -j 4``)
+still left the two survivors above, with 29 of 30 caught over all modules and 19 of 20 in control
+logic::
+
+    note: survivor 12 (all): rtl/hdmb_sync.sv:14: u_cfg_reset_sync.u_sync.sync_stage is never reset
+    note: survivor 108 (control): rtl/hdmb_regs.sv:93: 'marked_count != '1' stuck at 1, in the logic of u_regs.marked_count
+
+The design review also noted that ``drain`` passed on a design without ``host_hold``. This round
+answers the synchronizer survivor with a test, shows why the counter survivor stays, and makes
+``drain`` check the 64-cycle figure itself.
+
+cfg reset synchronizer
+----------------------
+
+The argument of the second round holds at the nominal clocks only. The minimum length of
+``cfg_rst_n`` is two ``cfg_clk`` cycles and at least four ``core_clk`` cycles (specification,
+section Minimum reset lengths), so the rule also covers a core clock slower than 5 ns, and there
+the sampling point of the acknowledge matters. The RTL's cfg side leaves reset on the second
+``cfg_clk`` edge after the release and samples the core's acknowledge on the third. The mutant's
+first stage keeps loading 1 during the reset, so it leaves one edge earlier and samples on the
+second.
+
+A write that the core starts in the cycle in which the cfg request level falls raises its
+acknowledge on the fourth ``core_clk`` edge after the fall and drops it on the fifth, one more
+than the specification counts. With ``core_clk`` at 9 ns, a 36 ns reset asserted within 4 ns of
+the edge that took the write, and the fall of the request in the right phase of ``core_clk``,
+that acknowledge is high on the second ``cfg_clk`` edge after the release and low on the third.
+The mutant then takes it as the answer to the next access, so a read of ID returns the old
+SCRATCH value that the core had read for the write.
+
+``cfg_reset`` now ends with a second power-on at 9 ns and 90 resets of exactly 36 ns, one for
+each of nine ``core_clk`` phases of the edge that takes the write and ten assertion delays from
+0.5 to 9.5 ns after it. A read of ID and a read of SCRATCH follow each release. On a scratch copy
+of the RTL with the mutant, and in the sign-off's own mutant run, 16 of the 90 fail::
+
+    BENCH FAIL cycle 10316: first read after a 36.0 ns cfg reset, 0.5 ns into a write, returned 600dcafe, expected ID 48444d42
+
+The RTL passes all 90. The first part of ``cfg_reset``, at 1 ns, is unchanged.
+
+MARKED_COUNT saturation
+-----------------------
+
+This mutant is not equivalent, so no proof can replace it. After 2^32 marked requests the RTL
+holds ``32'hFFFFFFFF`` and the mutant wraps to 0, which a read of MARKED_COUNT shows. No bench run
+can get there. A marked request is a host request queued under a to-device flip, at most one a
+cycle, so 2^32 of them take at least 4.3 s of simulated time at 1 GHz. The bench simulates about
+80 us a second (the ``drain`` run does 9 us in 0.11 s), which makes about 15 hours for one run
+against the 40 s that sign-off allows for all twelve. No port loads the counter, a write only
+clears it, and the bench may not reach inside the design. The mutant stays a survivor, which the
+control bar of 14 of 20 allows for.
+
+Drain bound
+-----------
+
+We rebuilt the stand-in of the review, a copy of the RTL with ``host_hold`` tied low. The
+unchanged ``drain`` run fails on it (four errors)::
+
+    BENCH FAIL cycle 3268: device request for a draining page made no progress for 2478 cycles
+
+The run still did not check the 64 cycles, since its limits of 250 and 700 cycles without
+progress let a hold that comes well after 64 cycles pass. ``drain`` now ends with eight directed
+rounds on the DRAIN that follows each recall of its page under steady reads. The first release
+of the page's queue reaches the device-memory port at least four cycles after the entry entered
+DRAIN. A write to another page sent 61 cycles after that release is admitted after more than 64
+cycles of DRAIN, so it must wait until the entry frees, and it may not reach device memory more
+than 12 cycles before the accelerator's next claim of the page. A write sent 40 cycles after the
+release must reach device memory within 12 cycles. On the RTL the first held write is the one
+sent 59 cycles after the release, the 61-cycle write waits 21 cycles and reaches device memory 2
+cycles after the claim, and the 40-cycle write takes 5 cycles.
+
+``tests/drain/run_standins.sh WORK_DIR`` builds the bench on the RTL and on copies patched with
+the cases in ``tests/cases/drain``, runs ``drain`` on each, and fails unless the RTL passes and
+every copy fails with the line given in its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL copy
+     - ``drain``
+   * - unchanged
+     - pass
+   * - ``host_hold`` tied low (``hold_removed``)
+     - fails: ``write to another page reached device memory in cycle 8736, and the draining page
+       was not claimed again: the host was not held after 64 cycles of DRAIN``
+   * - DRAIN_LIMIT 68 (``hold_late``)
+     - fails: ``write to another page reached device memory in cycle 8934, and the draining page
+       was claimed again in cycle 8948``
+   * - DRAIN_LIMIT 40 (``hold_early``)
+     - fails: ``write to another page sent 40 cycles into a drain took 22 cycles to device memory``
+
+By the same sweep, a hold that comes three or more cycles late lets the 61-cycle write through,
+and one that comes 19 or more cycles early holds the 40-cycle write. The directed rounds cover DRAIN only. TD_CANCEL under the same hold is still checked by the
+progress limit of the write stream alone.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants caught, all modules
+     - 29 of 30
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - Simulated time, twelve runs
+     - 111 us
+     - 157 us
+   * - Lines and branches covered
+     - 99.3%, 98.2%
+     - 99.3%, 98.2%
+
+The after figures come from ``signoff run signoff/hdmb.toml --only mutants -j 4`` and
+``--only design,bench,coverage`` on the RTL of 3b7d155, which passed with
+``bench_host_gbps=63.71`` and ``bench_dmem_latency_cycles=5`` unchanged. The gate-level runs
+(``--only gatesim``) were not repeated, so the slow-clock part of ``cfg_reset`` and the drain
+rounds have not run on a netlist.

@@ -295,6 +295,10 @@ module hdmb_tb;
   longint arrivals [$];
   bit watch_drs = 0;
   longint watched_drs_cycle = -1;
+  longint last_ack_cycle [page_t];
+  bit watch_memory = 0;
+  page_t watched_page;
+  longint watched_memory_cycles [$];
 
   // Response payloads of the last cycle, and the device-memory responses of the last three
   logic [15:0] drs_tag_last;
@@ -508,6 +512,8 @@ module hdmb_tb;
         fail("dmem read request sent without a credit");
       else
         rreq_balance--;
+      if (watch_memory && in_window(dmem_rreq_addr) && page_of(dmem_rreq_addr) == watched_page)
+        watched_memory_cycles.push_back(cycle - 1);
       host_tag = memory_read_request(dmem_rreq_addr, dmem_rreq_tag, cycle - 1);
       reply.tag = dmem_rreq_tag;
       reply.due = later(random_between(read_latency_min, read_latency_max));
@@ -522,6 +528,8 @@ module hdmb_tb;
         fail("dmem write request sent without a credit");
       else
         wreq_balance--;
+      if (watch_memory && in_window(dmem_wreq_addr) && page_of(dmem_wreq_addr) == watched_page)
+        watched_memory_cycles.push_back(cycle - 1);
       host_tag = memory_write_request(dmem_wreq_addr, dmem_wreq_tag, dmem_wreq_mask, dmem_wreq_data, cycle - 1);
       reply.tag = dmem_wreq_tag;
       reply.due = later(random_between(write_latency_min, write_latency_max));
@@ -627,9 +635,10 @@ module hdmb_tb;
     if (stray_memory_sent)
       unmatched_expected++;
     if (dev_recall_ack_valid) begin
-      if (recall_page_of.exists(int'(dev_recall_ack_id)))
+      if (recall_page_of.exists(int'(dev_recall_ack_id))) begin
+        last_ack_cycle[page_t'(recall_page_of[int'(dev_recall_ack_id)])] = cycle - 1;
         recall_done(dev_recall_ack_id);
-      else
+      end else
         unmatched_expected++;
     end
     if (dev_req_valid && dev_req_ready) begin
@@ -2328,6 +2337,83 @@ module hdmb_tb;
     end
     stop_traffic();
     finish_test();
+    cfg_reset_slow_core();
+  endtask
+
+  // cfg_rst_n at its minimum length with core_clk at 9 ns, where four core_clk cycles (36 ns) set that length.
+  // A write that the core starts just as the request level falls holds its acknowledge until the fifth core_clk
+  // edge after the fall, so at some phases of the two clocks it is still high on the second cfg_clk edge after
+  // the release. The read of ID right after each release must get its own answer, not that acknowledge.
+  realtime core_edge_time = 0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  function automatic real core_phase(realtime when);
+    real since;
+    since = when - core_edge_time;
+    return since - core_period_ns * $floor(since / core_period_ns);
+  endfunction
+
+  task automatic cfg_reset_slow_core();
+    real nominal_period_ns;
+    real minimum_ns;
+    real phase;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    bit completed;
+    int trials;
+    int waited;
+
+    nominal_period_ns = core_period_ns;
+    core_period_ns = 9.0;
+    minimum_ns = 4.0 * core_period_ns > 20.0 ? 4.0 * core_period_ns : 20.0;
+    default_knobs();
+    clear_statistics();
+    bring_up(23'h00044C);
+    reg_write(REG_SCRATCH, 32'h600D_CAFE);
+
+    // The write is taken on the second cfg_clk edge after register_start. Each trial waits for the edge that
+    // follows the last core_clk edge by the wanted phase, which moves by 1 ns every cfg_clk cycle.
+    trials = 0;
+    for (int phase_step = 0; phase_step < 9; phase_step++) begin
+      for (int delay_step = 0; delay_step < 10; delay_step++) begin
+        waited = 0;
+        do begin
+          @(posedge cfg_clk);
+          phase = core_phase($realtime + 20ns);
+          waited++;
+        end while ((phase < real'(phase_step) || phase >= real'(phase_step) + 1.0) && waited < 20);
+        if (waited >= 20) begin
+          fail($sformatf("bench: no cfg_clk edge %0d ns after a core_clk edge", phase_step));
+          break;
+        end
+        old_value = scratch;
+        value = {$urandom};
+        register_start(1'b1, REG_SCRATCH, value);
+        while (!reg_req)
+          @(posedge cfg_clk);
+        #((real'(delay_step) + 0.5) * 1ns);
+        cfg_rst_n = 1'b0;
+        #(minimum_ns * 1ns);
+        cfg_rst_n = 1'b1;
+        register_finish(data, completed);
+        reg_read(REG_ID, data);
+        if (data !== ID_VALUE)
+          fail($sformatf("first read after a %0.1f ns cfg reset, %0.1f ns into a write, returned %h, expected ID %h",
+                         minimum_ns, real'(delay_step) + 0.5, data, ID_VALUE));
+        reg_read(REG_SCRATCH, data);
+        if (data !== old_value && data !== value)
+          fail($sformatf("SCRATCH reads %h after a cfg reset %0.1f ns into its write, expected %h or %h", data,
+                         real'(delay_step) + 0.5, old_value, value));
+        scratch = data;
+        trials++;
+      end
+    end
+    note($sformatf("%0d cfg resets of %0.1f ns with core_clk at %0.1f ns", trials, minimum_ns, core_period_ns));
+    finish_test();
+    core_period_ns = nominal_period_ns;
   endtask
 
   // Both resets at their minimum length, alone, together and across register transfers
@@ -2520,7 +2606,17 @@ module hdmb_tb;
   // R6: steady host traffic to a draining page while the accelerator waits for it
   task automatic test_drain();
     page_t page;
+    page_t other;
     page_t pages [$];
+    line_address_t probe;
+    int probe_offset;
+    int probe_tag;
+    int waited;
+    longint probe_sent;
+    longint probe_issued;
+    longint first_release;
+    longint last_ack;
+    longint claim;
     longint start_cycle;
     int grants_before;
     int done_before;
@@ -2580,9 +2676,105 @@ module hdmb_tb;
       rreq_credit_interval = 1;
       wait_idle(4000, "drain");
     end
+
+    // R6 at its cycle, on the page's DRAIN after each recall under steady reads. The first release of the queue
+    // is picked no earlier than the first DRAIN cycle, empties S1, takes S3 and is on the port at least 4 cycles
+    // after the entry entered DRAIN. A write to another page on its port 61 cycles after that release is therefore
+    // admitted after more than 64 cycles of DRAIN and must wait until the entry frees, which the accelerator's
+    // next claim of the page follows within a few cycles. One on its port 40 cycles after the release must pass.
+    // After the free the held write reaches device memory at least four cycles later and the claim comes at most
+    // about thirteen cycles later (eight behind ready host requests, then S1, S2 and the D2H register), so a held
+    // write is never more than 12 cycles ahead of the claim.
+    other = pick_page(3, 79);
+    watched_page = page;
+    watched_memory_cycles.delete();
+    watch_memory = 1;
+    recall_delay_min = 20;
+    recall_delay_max = 20;
+    host_req_rate = 100;
+    host_rwd_rate = 0;
+    host_random = 1;
+    last_ack = ack_cycle_of(page);
+    for (int round = 0; round < 8; round++) begin
+      probe_offset = round % 2 == 0 ? 61 : 40;
+      waited = 0;
+      while ((ack_cycle_of(page) == last_ack || first_memory_after(ack_cycle_of(page)) < 0) && waited < 1500) begin
+        drain_step(page);
+        waited++;
+      end
+      if (waited >= 1500) begin
+        fail("no recall acknowledge and release of the draining page within 1500 cycles");
+        break;
+      end
+      last_ack = ack_cycle_of(page);
+      first_release = first_memory_after(last_ack);
+      probe = window_line(other, round);
+      send_write(probe, 0, first_release + longint'(probe_offset));
+      probe_tag = -1;
+      probe_sent = -1;
+      probe_issued = -1;
+      waited = 0;
+      while ((probe_issued < 0 || claim_after(page, last_ack) < 0) && waited < 1500) begin
+        drain_step(page);
+        waited++;
+        if (probe_tag < 0)
+          probe_tag = open_tag_of(probe, 1);
+        if (probe_tag >= 0 && probe_sent < 0)
+          probe_sent = arrival_of(probe_tag);
+        if (probe_tag >= 0 && probe_issued < 0)
+          probe_issued = issue_cycle_of(probe_tag);
+      end
+      claim = claim_after(page, last_ack);
+      note($sformatf("drain round %0d: release %0d cycles after the acknowledge, write sent %0d cycles after the release reached device memory %0d cycles later, claim %0d cycles after that",
+                     round, first_release - last_ack, probe_sent - first_release, probe_issued - probe_sent,
+                     claim - probe_issued));
+      if (probe_issued < 0)
+        fail($sformatf("drain round %0d: write to another page did not reach device memory within 1500 cycles", round));
+      else if (probe_sent - first_release != longint'(probe_offset))
+        fail($sformatf("bench: drain round %0d write sent %0d cycles after the release, planned %0d", round,
+                       probe_sent - first_release, probe_offset));
+      else if (probe_offset == 61 && (claim < 0 || probe_issued < claim - 12))
+        fail($sformatf("write to another page reached device memory in cycle %0d, and the draining page %s: the host was not held after 64 cycles of DRAIN",
+                       probe_issued, claim < 0 ? "was not claimed again" : $sformatf("was claimed again in cycle %0d", claim)));
+      else if (claim < 0)
+        fail($sformatf("drain round %0d: the page was not claimed again within 1500 cycles", round));
+      else if (probe_offset == 40 && probe_issued - probe_sent > 12)
+        fail($sformatf("write to another page sent 40 cycles into a drain took %0d cycles to device memory", probe_issued - probe_sent));
+    end
+    host_random = 0;
+    watch_memory = 0;
+    wait_idle(4000, "drain bound");
     check_flip_count();
     finish_test();
   endtask
+
+  task automatic drain_step(page_t page);
+    if (!page_owned(page) && device_may_ask(page))
+      ask_page(page);
+    cycles(1);
+  endtask
+
+  function automatic longint ack_cycle_of(page_t page);
+    if (!last_ack_cycle.exists(page))
+      return -1;
+    return last_ack_cycle[page];
+  endfunction
+
+  function automatic longint first_memory_after(longint since);
+    foreach (watched_memory_cycles[index])
+      if (watched_memory_cycles[index] > since)
+        return watched_memory_cycles[index];
+    return -1;
+  endfunction
+
+  function automatic longint claim_after(page_t page, longint since);
+    if (!line_zero_cycles.exists(page))
+      return -1;
+    foreach (line_zero_cycles[page][index])
+      if (line_zero_cycles[page][index] > since)
+        return line_zero_cycles[page][index];
+    return -1;
+  endfunction
 
   // Register map, unmatched responses and the window
   task automatic test_regs();
@@ -2820,6 +3012,7 @@ module hdmb_tb;
     reset_junk = 0;
     record_arrivals = 0;
     watch_drs = 0;
+    watch_memory = 0;
   endfunction
 
   function automatic void clear_statistics();
@@ -2837,6 +3030,8 @@ module hdmb_tb;
     line_zero_cycles.delete();
     host_dirty.delete();
     arrivals.delete();
+    last_ack_cycle.delete();
+    watched_memory_cycles.delete();
   endfunction
 
   // Held GOs sent at a chosen cycle

@@ -1,11 +1,10 @@
-// Four-state reset driver: inputs at 0, both resets for their minimum length, no X on a control output after
-// release (+dev_clean holds dev_clean high so that the host channels open)
+// Reset driver for check_xreset.sh
 `timescale 1ns/1ps
 
 module hdmb_xreset_tb;
 
   // Inputs, all held at 0 apart from the clocks and resets
-  logic core_clk = 0, cfg_clk = 0, core_rst_n = 0, cfg_rst_n = 0, scan_en = 0, test_mode = 0;
+  logic core_clk = 0, cfg_clk = 0, core_rst_n = 1, cfg_rst_n = 1, scan_en = 0, test_mode = 0;
   logic [15:0] scan_in = '0;
   logic m2s_req_valid = 0, m2s_rwd_valid = 0, m2s_rwd_poison = 0;
   logic [3:0] m2s_req_opcode = '0, m2s_req_ld_id = '0, m2s_rwd_opcode = '0, m2s_rwd_ld_id = '0;
@@ -49,7 +48,7 @@ module hdmb_xreset_tb;
   always #0.5 core_clk = ~core_clk;
   always #5 cfg_clk = ~cfg_clk;
 
-  // Control outputs
+  // Control outputs, listed in the order of their bits
   logic [29:0] controls;
   string names [30] = '{
     "m2s_req_credit", "m2s_rwd_credit", "s2m_ndr_valid", "s2m_drs_valid", "d2h_req_valid", "h2d_rsp_credit",
@@ -63,41 +62,37 @@ module hdmb_xreset_tb;
                      d2h_req_valid, s2m_drs_valid, s2m_ndr_valid, m2s_rwd_credit, m2s_req_credit};
 
   // Minimum reset lengths
-  // cfg_rst_n sees exactly two cfg_clk edges and core_rst_n 22 core_clk edges, both released
-  // between edges.
+  // Both resets fall before the first clock edge, since the synchronizers clear on that edge and not on a low
+  // level at time 0. cfg_rst_n then sees exactly two cfg_clk edges and core_rst_n 22 core_clk edges, both
+  // released between edges.
   logic released = 0;
   initial begin
     if ($test$plusargs("dev_clean")) begin
       dev_clean = 1;
     end
-    #20.3 cfg_rst_n = 1;
+    foreach (names[bit_index]) begin
+      $display("name %0d %s", bit_index, names[bit_index]);
+    end
+    #0.1;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    #20.2 cfg_rst_n = 1;
     #2 core_rst_n = 1;
     released = 1;
   end
 
-  // Checks on every core_clk falling edge after release
-  int found = 0;
-  logic [29:0] reported = '0;
+  // One line for every core_clk falling edge after release, with the time since core_rst_n rose
   always @(negedge core_clk) begin
     if (released) begin
-      for (int bit_index = 0; bit_index < 30; bit_index++) begin
-        if ($isunknown(controls[bit_index]) && !reported[bit_index]) begin
-          $display("FAIL %s is %b at %0.1f ns, %0.1f ns after core_rst_n rose", names[bit_index],
-                   controls[bit_index], $realtime, $realtime - 22.3);
-          reported[bit_index] = 1;
-          found++;
-        end
-      end
+      $display("controls %0.1f %b", $realtime - 22.3, controls);
     end
   end
 
+  // The response payloads are not reset and nothing loads them here, so they show whether the starts differed.
   initial begin
     #(22.3 + 600);
-    if (found) begin
-      $display("%0d control outputs went X or Z after reset", found);
-      $fatal(1);
-    end
-    $display("PASS no control output X or Z in 600 core_clk cycles after reset");
+    $display("payload %h %h", s2m_drs_data[63:0], dmem_wreq_data[63:0]);
+    $display("done");
     $finish;
   end
 
