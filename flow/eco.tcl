@@ -100,10 +100,10 @@ global_route -end_incremental
 
 # Reroute
 # Only the changed nets are unrouted, so the router keeps every other wire and its patches.
-if {$changed} {
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-}
 source [file join $flow_dir reroute.tcl]
+if {$changed} {
+  detailed_route_retry $report_dir/eco_drc.rpt
+}
 route_clean $report_dir eco 2
 check_placement -verbose
 write_db $build_dir/5_3_eco.odb

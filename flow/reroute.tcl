@@ -72,6 +72,36 @@ proc route_clean {report_dir tag rounds} {
       }
     }
     puts "$tag: rerouting [llength $nets] nets: [join [lrange $nets 0 9] { }]"
-    detailed_route -output_drc $report_dir/${tag}_reroute_$round.rpt -verbose 1
+    detailed_route_retry $report_dir/${tag}_reroute_$round.rpt
   }
+}
+
+# Detailed route of a routed block
+# On a block with most nets routed, the router can stop with DRT-1231 on a pin of a net that was not
+# touched, which then has no access point. That net loses its wires too, and the route starts again,
+# up to four times.
+proc detailed_route_retry {report} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "reroute: $pin has no access point, [$net getName] loses its wires"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed route stopped on pins without access points $attempt times"
 }
