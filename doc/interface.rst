@@ -561,10 +561,12 @@ acknowledged.
      - [22:0] address bits [51:29] of the window. [31:23] read 0.
    * - 0x0C
      - STATUS
-     - RO
+     - RO, [3] W1C in B0
      - [0] sweep done, [1] ``dev_clean`` seen since the core reset, [2] host channels open,
-       [3] reads 0 (B0 sticky all-busy), [4] every flip entry busy (live, registered),
-       [12:8] number of flip entries not FREE. Writes are ignored in A0.
+       [3] B0 only: a device request has found every flip entry busy since the bit was last
+       cleared (sticky, section B0), reads 0 in A0, [4] every flip entry busy (live, registered),
+       [12:8] number of flip entries not FREE. In A0 writes are ignored. In B0 a write with bit 3
+       at 1 clears bit 3, and the other bits ignore writes.
    * - 0x10
      - MARKED_COUNT
      - RO, write clears
@@ -736,6 +738,52 @@ says that the order is free. The cases R1 to R6 are the six cases of the protoco
        to-device flip of that page, the page is recalled right after the grant. If it is in S2
        when a DRAIN or TD_CANCEL entry of that page would free or re-arm, that happens one cycle
        later.
+
+B0
+==
+
+In the B0 stepping a marked host write no longer waits for its page's to-device flip, any write
+queued under a flip can cancel it early, and STATUS[3] records that a device request found every
+flip entry busy. Everything else in this document holds for B0 as written. The rows below replace or extend
+the rows of section Where requests meet that they name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case in B0
+     - Outcome
+   * - A host write to a page that a to-device flip is claiming, before the GO of its line
+     - The write is marked and goes to device memory at once, 5 cycles after its port when
+       nothing else contends, ahead of any request of its page queued under the flip.
+       ``dev_grant`` for the page comes only after device memory has answered the write, and the
+       flip is not cancelled for it. MARKED_COUNT counts it. This replaces the first outcome of
+       the case of a write-back and the GO of its line in the same cycle.
+   * - A host write of a line whose GO the flip already has
+     - Unchanged from A0. The write is unmarked, queues under the flip and cancels it at its
+       commit (R1).
+   * - R4 in B0
+     - When any write is queued under the flip, every RwD credit given has been used, and the
+       free queue entries less one for every pending M2S credit are 4 or fewer, the flip is
+       cancelled at once and re-arms as in R1. In A0 this needs a marked write in the queue.
+   * - Two requests for one page in consecutive cycles
+     - As in A0, except that a marked write does not queue behind the first request. Writes of
+       one line still reach device memory in the order in which they arrive.
+   * - The host holds a GO for its own write
+     - Allowed. The host may hold the GO of a line until the NDR of its write to that line. It
+       must still answer without waiting for its own outstanding read of the line.
+   * - A device request waiting on a full flip table
+     - As in A0, and STATUS[3] is set at the end of every cycle in which the request waits while
+       STATUS[4] is 1.
+   * - A set of STATUS[3] against a clearing write
+     - The set wins and the bit reads 1. While a device request keeps waiting on a full table,
+       a clearing write leaves the bit at 1.
+   * - STATUS[3] across ``core_rst_n``
+     - Cleared. A read in the first cycle after the reset returns 0, and the bit stays 0 at
+       least until the sweep ends.
+   * - STATUS[3] across ``cfg_rst_n``
+     - Kept. A read in the first cycle after the reset returns the value from before it. A
+       clearing write cut by the reset is performed once or not at all, so firmware repeats it.
 
 Resets at the ports
 ===================

@@ -1,0 +1,11 @@
++test=workload
++test=collide
++test=handover
++test=marked
++test=core_reset
++test=cfg_reset
++test=reset_min
++test=writes_inflight +then=read_tags
++test=drain
++test=regs
++test=random +seed=5
