@@ -35,7 +35,8 @@ proc route_check {report} {
     if {[regexp {^violation type: (.+)$} $line -> type]} {
       dict incr counts $type
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources] && $type eq "Short"} {
-      foreach source $sources {
+      # Database names keep their escapes (wdata\[55\]), so the line is split, not read as a list.
+      foreach source [split [string trim $sources] " "] {
         if {[regexp {^net:(.+)$} $source -> name]} {
           set net [$block findNet $name]
           if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
