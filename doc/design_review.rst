@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it, with only the
 requirements and the plan as input. Findings O1 to O4 concern ordinary operation, L1 to L5
 limits, errors and mode changes, and B1 to B5 budgets. A second review of the flip protocol gave
-the cases R1 to R6, the protocol models found M1 to M3, and the top-level testbench found T1 and
+the cases R1 to R6, the protocol models found M1 to M6, and the top-level testbench found T1 and
 T2 in the RTL. Every fix below is part of the specification, and each finding names the testbench
 run or other run that covers it.
 
@@ -162,8 +162,9 @@ run or other run that covers it.
      - medium
      - An entry in DRAIN or TD_CANCEL for more than 64 cycles raises ``host_hold``, which keeps
        host requests out of S1 until the entry frees or re-arms.
-     - ``drain``, which checks forward progress and a bound. A design without the hold also
-       passes it, so the run does not yet show that the hold is needed.
+     - ``drain``, which checks forward progress, that a write sent 61 cycles into a drain is
+       held and one sent 40 cycles in is not. Copies of the RTL without the hold, or with it at
+       40 or 68 cycles, fail it (``tests/drain/run_standins.sh``).
    * - M1
      - The host sends a write-back of line L and then its GO. The GO clears L one cycle after the
        boundary while the write waits for S1, so the snapshot misses the write and the page is
@@ -191,6 +192,33 @@ run or other run that covers it.
        admission stops until then, so S2 cannot enqueue behind the page on that edge.
      - ``make model`` (pipeline_reassign_unchecked), ``full`` and ``handover`` (a second read of
        the waiting page on the first edge that can hand the entry over)
+   * - M4
+     - A host writes a line of a page under a to-device flip after its GO and holds its Req
+       credits idle. The unmarked write queues, the read credits promise the other entries, and
+       the write-back of a dirty line gets no RwD credit. No marked write is queued, so the entry
+       never cancels and waits for ever for that line's GO.
+     - high
+     - Not fixed in A0, whose RTL is frozen. B0 change 1 takes any write queued under the entry,
+       marked or not, for the early cancel together with the early-cancel flag.
+     - ``make model`` (pipeline_a0_writeback fails as expected, pipeline_a0_writeback_any_write
+       passes), ``b0_reserve_cancel`` in the B0 bench
+   * - M5
+     - Review finding L1 with the B0 bypass. Marked write-backs pass S2 and never queue, so the
+       early cancel never triggers, and the M4 case deadlocks whether or not the host waits for
+       its write.
+     - high
+     - B0 change 1 cancels early on any queued write, as in M4.
+     - ``make model`` (pipeline_b0_writeback and pipeline_b0_writeback_wait fail as expected,
+       pipeline_b0 and pipeline_b0_writeback_any_write pass), ``b0_reserve_cancel``
+   * - M6
+     - With the M4 cancel and a host that waits for its write-back, an entry cancelled with a GO
+       owed stays in TD_CANCEL past the drain bound. ``host_hold`` then keeps the write-back in
+       the RwD header FIFO, the GO never comes and the hold never drops.
+     - high
+     - Proposed for B0 change 1 and not yet in its patch: the drain counter counts TD_CANCEL
+       cycles only while no GO is owed.
+     - ``make model`` (pipeline_b0_writeback_wait_any_write fails as expected,
+       pipeline_b0_writeback_wait_fixed passes). No testbench run yet.
    * - T1
      - The host holds the GO of each dirty line of a claimed page until it has sent the line's
        write-back, and sends no reads. Sixteen marked write-backs queue, the 8 idle Req credits

@@ -479,8 +479,8 @@ section Registers.
      - Address bits [51:29] of the window
    * - 0x0C
      - STATUS
-     - Sweep done, ``dev_clean`` seen, host open, the B0 sticky bit (reads 0), all-busy, active
-       flips
+     - Sweep done, ``dev_clean`` seen, host open, all-busy seen (B0 only, sticky and cleared by
+       writing 1, reads 0 in A0), all-busy, active flips
    * - 0x10
      - MARKED_COUNT
      - Requests found marked in S2
@@ -618,7 +618,7 @@ minimum length.
    * - ``cfg_rst_n``
      - Two ``cfg_clk`` edges clear the cfg flops and drop the request level. The core then needs
        two synchronizer stages plus one lost edge to see the drop and one more to drop its
-       acknowledge (4 ``core_clk`` cycles). That must finish before the cfg side samples the
+       acknowledge (4 ``core_clk`` cycles, or 5 when a core access starts as the request falls). That must finish before the cfg side samples the
        acknowledge again, which happens no earlier than the second ``cfg_clk`` edge after
        release, so it adds nothing at these clocks.
      - 2 ``cfg_clk`` cycles, 20 ns (and at least 4 ``core_clk`` cycles)
@@ -975,8 +975,10 @@ A0 relies on the host answering every RdOwnNoData without waiting for the NDR of
 that line. Such a write enqueues under the to-device flip, marked, and is released only when the
 flip ends. A host that holds the GO until the write completes therefore waits for the flip while the
 flip waits for its GO. The entry then stays in TD_ACTIVE until the early-cancel flag is set, which
-never happens while the host keeps RwD credits idle. The message model shows
-this deadlock. B0 change 1 removes the rule for marked writes.
+never happens while the host keeps RwD credits idle. Both models show this deadlock
+(messages_a0_wait, pipeline_a0_writeback_wait). B0 change 1 removes the rule for marked writes, but
+with the patch as it stands a host that holds the GO until its write completes can still deadlock
+on the drain bound (design review M6, section Protocol model results).
 
 The models add four rules for the host and the link, which go to the host vendor's ordering review:
 
@@ -985,8 +987,10 @@ The models add four rules for the host and the link, which go to the host vendor
   H2D GO, no bridge-side fix exists for a host that does not wait, and only B0 with a waiting host
   is safe.
 - A snoop of a dirty line needs an RwD credit for its write-back, and the host may hold the GO until
-  it has one. The early cancel keeps that wait from deadlocking, since its flag is set once the
-  host has no RwD credit left and no queue entry can be promised to a new one.
+  it has one. The early cancel keeps that wait from deadlocking when a marked write is queued
+  under the flip, since its flag is set once the host has no RwD credit left and no queue entry
+  can be promised to a new one. In A0 the wait still deadlocks when the queue under the flip holds
+  only writes sent after their GOs (design review M4). B0 change 1 cancels on any queued write.
 - The host answers a RdOwnNoData without waiting for its own outstanding read of the line, and it
   does not install that read's data in its cache. A read that passed S2 before the flip was
   allocated can reach device memory after the grant, and the write snapshot does not wait for reads.
@@ -998,7 +1002,9 @@ B0 changes
 
 B0 is a metal-only respin of the routed A0 database. Placement, the clock tree and every layer
 through M1 stay as they are. Each change is a script on that database using at most 30 spare
-gates, proved equivalent to the patched RTL and signed off again with the same targets.
+gates, proved equivalent to the patched RTL and signed off again with the same targets. The A0
+files in ``rtl/``, ``tb/`` and ``model/`` stay as they are, so that make still rebuilds the A0
+database, and the RTL, reference model and testbench changes are patches in ``eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -1008,19 +1014,285 @@ gates, proved equivalent to the patched RTL and signed off again with the same t
      - What changes
      - What A0 already provides
    * - 1, marked writes bypass
-     - In S2, a write that is marked passes to S3 instead of enqueuing under its to-device flip.
-       No marked write is then ever queued, so early cancel never triggers and the host need not
-       answer before its marked write completes. The write snapshot still holds the grant until
-       the bypassing write has its ``dmem_wrsp``, and an unmarked write queued at commit still
-       cancels.
-     - ``marked`` computed in S2 on both edges and stored in the queue entry, and the one-cycle
-       enqueue term that the patch edits
+     - In S2, a host write that is marked passes to S3 instead of enqueuing under its flip, so
+       the host may hold a GO until its write to that line has completed. The write snapshot
+       still holds the grant until the bypassing write has its ``dmem_wrsp``, and a write queued
+       at commit, which is now always unmarked, still cancels the flip. Since no marked write is
+       ever queued, the early cancel takes any queued write instead of a marked one.
+     - ``marked``, computed in S2 for every host request with the allocation and re-arm terms,
+       counted in MARKED_COUNT and stored in the queue entry, the one-cycle enqueue and pass
+       terms, and the early-cancel terms of each flip entry with the queue's per-entry
+       summary of queued writes
    * - 2, sticky all-busy
-     - STATUS[3] is set in every cycle in which a device request waits in the ``dev_`` input
-       register while the registered all-busy signal is high, and is cleared by writing 1 to
-       it. A set in the cycle of the clearing write wins.
-     - The registered all-busy signal (STATUS[4]), STATUS[3] reserved and reading 0, and a spare
-       flop on a ``core_clk`` leaf and a scan chain
+     - STATUS[3] is set at the end of every cycle in which the ``dev_`` input register holds a
+       request while the registered all-busy signal is high, and is cleared by writing 1 to it.
+       A set in the cycle of the clearing write wins.
+     - The registered all-busy signal (STATUS[4]), the valid flop of the ``dev_`` input
+       register, STATUS[3] reserved and reading 0, and a spare flop on a ``core_clk`` leaf and a
+       scan chain
+
+Change 1, marked writes bypass the queue
+----------------------------------------
+
+The patch (``eco/b0_change1.patch``) edits the two S2 terms of ``hdmb_lookup`` that decide
+between passing and enqueuing a host request, and the early-cancel terms of
+``hdmb_flip_engine``. With ``bypass`` = ``s2_request.write & marked``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Term
+     - A0
+     - B0
+   * - ``pass``
+     - ``s2_host & (~s2_in_window | (~hit & ~bias_bit))``
+     - ``s2_host & (~s2_in_window | (~hit & ~bias_bit) | bypass)``
+   * - ``enqueue``
+     - ``s2_may_enqueue & (hit | bias_bit)``
+     - ``s2_may_enqueue & (hit | bias_bit) & ~bypass``
+   * - Cancel from TD_ACTIVE
+     - ``flip_has_marked_write & queue_low``
+     - ``flip_has_write & queue_low``
+   * - Cancel from TD_WAITWR
+     - ``(flip_has_marked_write & queue_low) | (~|snapshot & flip_has_write)``
+     - ``flip_has_write & (queue_low | ~|snapshot)``
+
+A marked request always hits a flip entry, so the allocation terms need no change, and every other
+consumer of the decision (queue valid bits, the live bits, the credit returns, the link to the
+previous request of the page) follows ``enqueue`` and ``pass``. ``bypass`` comes from registers
+and the live flip valid bits, ahead of the bias bit. The layout ECO should therefore join it on
+the early inputs of the two terms, so that the path from the bank (+46.6 ps at SS in the routed
+A0 layout) gains no level.
+
+The early cancel exists for a host that holds the GO of a dirty line until it has an RwD credit
+for the line's write-back. In A0 it needs a marked write in the queue. A first B0 patch with the
+S2 edit alone deadlocked in the random run with seed 9: four to-device flips had issued every
+RdOwnNoData and each owed one or two GOs, the 24 queue entries held marked reads and unmarked
+writes under them, and the host had no RwD credit for the write-backs of the lines still owed.
+With no marked write left to queue, nothing could cancel. B0 therefore cancels a to-device flip
+early when any write is queued under it and the early-cancel flag is set. The cancel is the one
+of R1 taken sooner, so it can cost a retry but not safety. A0 has the same hole when the queue
+fills with unmarked writes only, which ``b0_reserve_cancel`` shows on the A0 RTL.
+
+A marked write is a write to a line that its page's to-device flip has not yet been given, or any
+line in the cycle after the flip was allocated or re-armed. The table gives its order against the
+flip and the rest of the bridge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Against
+     - Rule in B0
+   * - The grant
+     - The write's live bit is set when its data reaches the buffer and stays set until its
+       ``dmem_wrsp``, since it is never queued. Its line is still in the bitmap after its S1 edge,
+       so the bitmap empties at the earliest in the cycle after its S2, when the write is live and
+       is taken into the snapshot. The flip waits in TD_WAITWR until the snapshot is empty, so
+       ``dev_grant`` comes after device memory has answered the write. A bypassing write in a
+       cancelled flip (TD_CANCEL) is caught in the same way by the snapshot that the re-armed flip
+       copies.
+   * - The GO of its line
+     - Free. The write does not wait for the flip, so a host may hold the GO until the NDR of its
+       write. Such a write is always marked, because the line's bit stays set until its GO is
+       taken. A0's host rule (section Host rules in A0) remains only for reads.
+   * - Cancel
+     - A write queued under a to-device flip when it commits still cancels it (R1). In B0 such a
+       write is always unmarked, for example a write of a line whose GO the flip already has. The
+       flip also cancels at once when any write is queued under it while the early-cancel flag
+       is set (R4 in B0). A bypassing write never causes a cancel.
+   * - Requests of its page
+     - The write leaves ahead of the requests of its page that are queued under the flip, such as
+       a marked read of another line. It never overtakes a request of its own line. A queued
+       write of that line would be unmarked, and the line's bit stays clear until the flip
+       re-arms, which it does only with no queue entry pointing at it. A read of the same line is
+       excluded by the host rule that a line never has a read and a write outstanding together.
+       Writes of one line therefore reach device memory in the order in which they enter S1.
+   * - Credits
+     - The write is decided in S2 as a pass. Its M2S RwD credit stops counting as pending, it
+       keeps the ``dmem_wreq`` credit reserved at its admission and returns nothing to the pool,
+       and its write-buffer slot frees at its ``dmem_wrsp``. Write-backs therefore no longer fill
+       the queue behind a to-device flip. Unmarked writes still can, and the early cancel on any
+       queued write frees the queue for them.
+   * - Latency and counters
+     - The write reaches device memory 5 cycles after its port when nothing else contends, as a
+       passing request does. MARKED_COUNT counts it as in A0.
+
+Change 2, sticky all-busy (STATUS[3])
+-------------------------------------
+
+The patch (``eco/b0_change2.patch``) takes the valid flop of the ``dev_`` input register out of
+``hdmb_lookup`` as ``dev_waiting`` and adds one flop, ``all_busy_seen``, to ``hdmb_regs``. It is
+a plain flop with a synchronous reset, so the spare scan flop (SDFHx1) serves, with its reset and
+hold built from spare gates. The bit reads as STATUS[3] at offset 0x0C (interface specification,
+section Registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect on STATUS[3]
+   * - Set
+     - At the end of every ``core_clk`` cycle in which ``dev_waiting`` and the registered all-busy
+       signal are both high. The register holds a device request from the cycle after it is taken
+       until S2 grants it or allocates its flip, including its cycles in S1 and S2.
+   * - Clear
+     - A register write to 0x0C with bit 3 of the data at 1, in the ``core_clk`` cycle in which the
+       core performs it. A write with bit 3 at 0 leaves the bit, and the other STATUS bits ignore
+       writes.
+   * - Set and clear in one cycle
+     - The set wins and the bit stays 1. While a device request keeps waiting on a full table the
+       bit therefore cannot be cleared.
+   * - Read
+     - A read returns the bit as it stands in the cycle in which the core performs the access. A
+       set in that cycle shows in the next read.
+   * - ``core_rst_n``
+     - Cleared while the reset is asserted, like every ``core_clk`` flop. It reads 0 in the first
+       access after the reset, and stays 0 at least until the sweep ends, since ``dev_req_ready``
+       stays low until then. A clearing write in flight across the reset may be performed again
+       after it, which clears a bit that is already 0.
+   * - ``cfg_rst_n``
+     - Kept, since the bit is in the ``core_clk`` domain. A read in the first ``cfg_clk`` cycle
+       after the release returns it. A clearing write in flight is performed once or not at all,
+       as for every register, so firmware repeats it after the reset.
+
+Size of the changes
+-------------------
+
+We synthesized the patched RTL with ``flow/synth.tcl`` at the A0 settings, flat and by unit
+(``HIERARCHY=1``). The changed units move by more than the changes themselves, because ABC maps
+each unit afresh, and a unit that a patch does not touch moves too (``hdmb_flip_engine`` by 53
+cells under change 2). The added logic
+was therefore also synthesized on its own with the same script, as a module whose inputs are the
+A0 nets that the change taps, and mapped with Yosys onto the gate types of the spare groups
+(NAND2, NOR2, inverter, AOI21, AOI22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 32 28
+
+   * - Change
+     - Added logic, ``flow/synth.tcl``
+     - Added logic in spare gate types
+     - Changed units, A0 to B0 (by unit)
+   * - 1
+     - 12 cells: 4 for the S2 terms (AND3, AOI21, OR2, inverter) and 8 AND2 for the early-cancel
+       terms
+     - 22 gates (1 AOI21, 9 NAND2, 1 NOR2, 11 inverters), of which 16 are the early-cancel terms
+     - ``hdmb_lookup`` 3,008 to 2,980, ``hdmb_flip_engine`` 9,566 to 9,718
+   * - 2
+     - 9 cells and one flop
+     - 14 gates (1 AOI21, 1 AOI22, 4 NAND2, 4 NOR2, 4 inverters) and one scan flop
+     - ``hdmb_regs`` 1,301 to 1,430
+
+Both changes stay within the 30 spare gates allowed for each. The early-cancel terms are counted as
+new gates, although in the netlist the ECO may only have to move one input of each entry's
+existing gate from the marked-write summary to the queued-write summary. The spare-type figures
+also count the address decode of STATUS and the synchronous reset of the new flop, and they leave
+out any buffer that the layout ECO needs to drive the old loads of ``enqueue`` and ``pass``.
+
+Flat, the A0 RTL gives 52,085 cells with 13,611 flops and the RTL with both patches 51,541 cells
+with 13,588 flops. Synthesis of the patched RTL removes the 24 marked flags of the queue and the
+marked-write summary, which B0 no longer reads, and adds the one flop of change 2. The layout ECO
+leaves that logic in place, so the equivalence check between the B0 database and the patched RTL
+must treat those 24 flops as unread.
+
+B0 testbench runs
+-----------------
+
+``make b0_rtl`` copies ``rtl/``, ``tb/`` and ``model/hdmb_ref.sv`` to ``build/b0/src``, adds the
+B0 runs (``eco/hdmb_tb_b0.svh``) and applies the four patches of ``eco/``, failing on any hunk
+that does not apply exactly. ``make b0_bench`` builds the testbench on the patched copy with
+Verilator and runs the B0 runs of ``eco/b0_runs.txt`` and the A0 runs of ``eco/b0_a0_runs.txt``.
+``make b0_selftest`` runs the B0 runs on the unpatched A0 RTL, where each must fail. A new B0 run
+is a task in ``eco/hdmb_tb_b0.svh``, a line in its ``run_b0_test`` and a line in
+``eco/b0_runs.txt``.
+
+The model patch lets a write pass older writes of other lines of its page while a to-device flip
+claims that page, and never an older write of its own line. With the A0 model, the B0 RTL (S2
+edit alone) stopped five A0 runs (``collide``, ``core_reset``, ``writes_inflight``, ``drain`` and
+``random``) on such a write. The patch also keeps the GOs that the model has seen for a page when
+the accelerator asks again for it while it is still being claimed. The A0 model clears them, and
+on the B0 RTL the random run with seed 2 then reported a grant without a GO that the bridge had in
+fact taken. The A0 model has the same fault, and the A0 runs miss it only by timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Run
+     - Checks
+     - B0 RTL
+     - A0 RTL
+   * - ``b0_bypass``
+     - A marked write passes a marked read queued under a flip that owes every GO, reaches
+       device memory within 5 cycles and gets its NDR before any GO. With device memory slowed to
+       300 cycles the grant comes after the write's response, and neither flip is cancelled.
+     - pass
+     - fails
+   * - ``b0_edges``
+     - Writes 2 cycles before to 3 cycles after the device request, and 3 cycles before to 2
+       cycles after the GO of their line. Marked writes pass without cancelling, unmarked ones
+       queue and cancel the flip once at its commit. MARKED_COUNT after each trial.
+     - pass
+     - fails
+   * - ``b0_writeback_wait``
+     - A host that holds each GO until the NDR of its write-back, on three pages with 1, 4 and 32
+       dirty lines. Every page is granted with no cancel.
+     - pass
+     - fails
+   * - ``b0_reserve_cancel``
+     - RdOwnNoData slowed to one every 10 cycles, 24 writes of lines whose GO has come fill the
+       queue to its reserve, and the last line is dirty. The flip is cancelled before it has
+       claimed every line, and the page is granted after the re-arm.
+     - pass
+     - fails (deadlock)
+   * - ``b0_sticky``
+     - Every flip entry busy without and with a waiting device request, a clearing write while
+       the request waits (set and clear in one cycle), a write with bit 3 at 0, and a clearing
+       write once the request has an entry.
+     - pass
+     - fails
+   * - ``b0_status_reset``
+     - STATUS read in the first ``cfg_clk`` cycle after a cfg reset (bit kept), and a read
+       started during a core reset and performed as the core leaves it (reads 0). The bit sets
+       again after the core reset.
+     - pass
+     - fails
+
+On the patched RTL the A0 runs give the results below (testbench of the working tree, seed as in
+the run list). Three A0 runs check behaviour that B0 changes on purpose, so ``b0_bench`` leaves
+them out and runs ``handover`` and ``marked`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - A0 run
+     - B0 RTL
+     - Reason
+   * - ``full +then=handover``
+     - fails
+     - ``full`` expects STATUS[3] at 0 while device requests wait on a full table, and afterwards.
+       ``handover`` passes.
+   * - ``devflip``
+     - fails
+     - R1 and R4 expect marked write-backs to cancel their flips, early or at commit. They now
+       bypass, so those flips are granted at the first attempt. In the R4 cases the queue holds
+       no write under the flip, so the early cancel has nothing to take.
+   * - ``marked +then=rearm``
+     - fails
+     - ``rearm`` expects a marked write at the queue reserve to cancel its flip early. It now
+       bypasses, so the flip re-arms once instead of twice. ``marked`` passes.
+   * - ``workload``, ``collide``, ``core_reset``, ``cfg_reset``, ``reset_min``,
+       ``writes_inflight +then=read_tags``, ``drain``, ``regs``, ``random +seed=5``
+     - pass
+     -
+
+The random run was also repeated by hand on the patched RTL with seeds 1 to 24, and all 24
+passed. These seeds are not in ``b0_bench``.
 
 Protocol model results
 ======================
@@ -1030,7 +1302,7 @@ The bias protocol is checked by two Murphi models, a message model and a cycle m
 threads, outside CI. A passing variant must end with no error, and a failing variant, which puts
 one fault back into the design, must stop on its own expected error and on no other. Both models
 run at the smallest size at which requests collide: two pages of two lines, two flip entries,
-three queue entries and an RwD reserve of one. Every run below finished in under five minutes. The
+three queue entries and an RwD reserve of one. A run is cut at five minutes and then fails. The
 state counts of failing variants vary from run to run, since the search stops at the first error
 that a thread finds.
 
@@ -1039,14 +1311,18 @@ Message model
 
 The message model has a host with a cache (invalid, clean or dirty per line) and at most one M2S
 transaction per line, carried through S2, the queue and issue to device memory and back as a
-response. It has the flip states above with the bitmap, the write snapshot, cancel, early cancel,
-re-arm, the grant-edge recall and waiting entries, a queue that keeps arrival order, and M2S credits
-that reserve a queue entry for every undecided request. The accelerator has the ``dev_`` input
-register, grant, recall and acknowledge, and its own cache of the pages it holds, and it reads and
-writes device memory directly. Device memory applies a write some time after it is issued, and the
-write response comes later still. Messages carry the CQID, and a GO, grant, recall or acknowledge
-that its receiver does not expect fails an assertion. Each copy of a line (memory, either cache, a
-write in flight) carries one bit saying whether it holds the latest store.
+response. It has the flip states above with the bitmap, the write snapshot with live bits from a
+write's arrival, cancel, early cancel with the flag of section Cancel, re-arm, the grant-edge
+recall, and waiting entries. A freed entry goes to the oldest waiting page in a step of its own, and
+no request is offered a flip entry while a page waits. The queue keeps arrival order. The M2S
+credits follow the pools of section Credits, both kinds given on the same counts, and the host holds
+them until it uses them. A dirty line that RdOwnNoData claims stays at the host until it has an RwD
+credit for the write-back, and its GO waits for that write-back. The accelerator has the ``dev_``
+input register, grant, recall and acknowledge, and its own cache of the pages it holds, and it reads
+and writes device memory directly. Device memory applies a write some time after it is issued, and
+the write response comes later still. Messages carry the CQID, and a GO, grant, recall or
+acknowledge that its receiver does not expect fails an assertion. Each copy of a line (memory,
+either cache, a write in flight) carries one bit saying whether it holds the latest store.
 
 .. list-table::
    :header-rows: 1
@@ -1082,58 +1358,101 @@ the bridge's own steps are not counted.
      - Result
      - States, time
    * - messages_a0
-     - A0, host does not wait
+     - A0 as built, host does not wait
      - pass
-     - 2,655,991, 82 s
+     - 1,208,155, 42 s
    * - messages_b0
-     - B0 bypass, host does not wait
+     - B0 change 1 (bypass, early cancel on any queued write), host does not wait
      - pass
-     - 2,358,713, 73 s
+     - 1,138,959, 38 s
    * - messages_b0_wait
-     - B0 bypass, host waits for its write
+     - B0 change 1, host waits for its write
      - pass
-     - 2,270,233, 71 s
+     - 901,535, 33 s
    * - messages_one_flip
      - A0, one flip entry
      - pass
-     - 518,895, 15 s
+     - 280,581, 10 s
    * - messages_late_write_fix
-     - A0, GO may overtake its write-back, arrived bits and cancel on any queued write
+     - A0, GO may overtake its write-back
      - pass
-     - 2,643,047, 85 s
+     - 1,326,255, 51 s
    * - messages_a0_wait
      - A0, host waits for its write
      - deadlock, as expected
-     - 657,303, 4 s
+     - 97,609, 1 s
    * - messages_race
-     - A0, GO may overtake its write-back, issued bits only
+     - A0, GO may overtake its write-back, live bits only from issue and cancel at commit only on
+       a marked write
      - "device read old data", as expected
-     - 124,258, under 1 s
+     - 87,394, under 1 s
 
-The race is the main result. The host stores to line 1 of page 1, the accelerator asks for page 1,
-and the host answers the RdOwnNoData of line 1 with a write-back followed at once by the GO. The GO
-clears its line one cycle after the boundary while the write-back still waits for S1, so the bitmap
-empties, the issued-bit snapshot misses the write, nothing marked is queued, and the page is
-granted. The accelerator then reads the old line from device memory. The write-back arrives later,
-unmarked, and the newer device data can be lost when it is applied. B0's bypass does not help,
-because the write is not marked. The arrived bits, which the RTL folds into its live bits, and the
-cancel on any queued write (section Write snapshot) remove the race, at the cost of a retry when a
-host write arrives after the last GO. That fix was checked in A0 only, not with the bypass.
+The race is the main result. In the last run the host stores to line 0 of page 0 and writes the line
+back just before the accelerator's request for page 0 allocates its flip. The RdOwnNoData of line 0
+finds the line already gone, and the host's GO overtakes the write-back, which still waits for S1.
+The bitmap empties, the issued-bit snapshot misses the write, nothing marked is queued, and the page
+is granted. The accelerator then reads the old line from device memory. The write-back arrives
+later, unmarked, and the newer device data can be lost when it is applied. B0's bypass does not
+help, because the write is not marked. The arrived bits, which the RTL folds into its live bits, and
+the cancel on any queued write (section Write snapshot) remove the race, at the cost of a retry when
+a host write arrives after the last GO. A GO that overtakes its write-back was checked in A0 only,
+not with the bypass.
 
-The host that waits for its write (messages_a0_wait) deadlocks exactly as the host rules say. With
-one queue entry of three used, the queue never falls to the RwD reserve, so early cancel cannot break
-the loop unless the host has other traffic.
+The host that waits for its write (messages_a0_wait) deadlocks exactly as the host rules say. Its
+marked write-back is queued under the flip, and the host keeps two RwD credits idle in its hand,
+so the early-cancel flag is never set and nothing breaks the loop.
+
+In messages_a0 a cover on the early-cancel flag was never hit. At this size the host does not use
+up its RwD credits while the queue is low, so the early cancel of the message model never fires.
+We removed the cover, and early cancel is checked by the pipeline model. A trial that gave Req and
+RwD credits in separate steps did set the flag, but its state space grew past 10 million states
+and the liveness check was cut at five minutes.
 
 Pipeline model
 --------------
 
-One rule firing is one ``core_clk`` edge, at which the environment picks a host request offered to
-S1 or a device request for the ``dev_`` register, one response (GO, write response or recall
-acknowledge), and whether a waiting bias write takes the bank. S1 and S2 work as in section Request
-pipeline, with the registered match vectors and their correction, the bitmap bit after this edge's
-GO, the candidates, the flip override and ``marked``. Both pages sit in one bank, one row each. Bias
-writes and releases are scheduled a cycle ahead and leave S1 empty, and the queue keeps an age
-matrix. Each run has three host requests and two device requests from reset.
+One rule firing is one ``core_clk`` edge. On each edge the environment picks one host or device
+input (a read offered to S1, a write sent on RwD, a device request for the ``dev_`` register), one
+response (GO, write response or recall acknowledge), and whether a waiting bias write takes the
+bank. S1 and S2 work as in section Request pipeline, with the registered match vectors and their
+correction, the bitmap bit after this edge's GO, the candidates, the flip override and ``marked``.
+Both pages sit in one bank, one row each, and the queue keeps an age matrix. Each run has three host
+requests and two device requests from reset.
+
+The model follows the RTL at the points below, each of which an earlier version had simplified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - As modelled
+   * - Credits
+     - The M2S Req and RwD pools of section Credits, with the registered free count, the pending
+       counts, the held counts and the RTL's give conditions. A host request needs a credit in
+       hand, and the bridge gives credits whether or not the host will use them.
+   * - Early cancel
+     - The registered early-cancel flag of section Cancel, from TD_ACTIVE and TD_WAITWR, and the
+       cancel at commit on any queued write.
+   * - Flip transitions
+     - Taken on the registers before the edge, so an entry leaves TD_ACTIVE on the edge after its
+       last GO and re-arms on the edge after its last owed GO. The grant is on the edge of the row
+       write, and a hold comes only from the queue or a host request in S2.
+   * - Hand-over
+     - A registered request that stops admission, and the hand-over itself only on an edge with
+       S1 and S2 empty, to the lowest free entry.
+   * - Drain bound
+     - A counter per entry in DRAIN or TD_CANCEL and the registered ``host_hold``, which stops host
+       admission only. The limit is 1 cycle at this size instead of 64.
+   * - Releases
+     - Picked from registers a cycle ahead, lowest ready chain head, with one chain releasing at
+       most every other cycle. The released request reaches S3 two edges after its queue entry
+       frees.
+   * - Live bits
+     - A write is live from its arrival until S2 queues it, and again from its release until its
+       write response. The snapshot is taken from them.
+
+The checks are these.
 
 .. list-table::
    :header-rows: 1
@@ -1147,69 +1466,179 @@ matrix. Each run has three host requests and two device requests from reset.
      - In S2 the bank output is valid and belongs to the request's own row.
    * - O2
      - ``marked`` equals the line's bit in the flip table at the start of the S2 cycle.
+   * - Credits
+     - Every enqueue finds the queue entry that its credit reserved.
    * - Ownership
      - No request passes or is released to a device-owned page, a grant is given only when asked
        for, and ownership agrees with bias and flips.
    * - Order
-     - Each release is the oldest of its page, a pass finds nothing of its page queued, and S3
-       never gets a release and a passing request together.
+     - Each release is the oldest of its page, a pass finds nothing of its page queued, a B0
+       bypassing write finds no queued write of its own line, and S3 never gets a release and a
+       passing request together.
    * - Structure
-     - One flip per page, a waiting page has no flip, allocation only into free entries, and a
-       queue entry is always available.
+     - One flip per page, a waiting page has no flip, allocation only into free entries, and under
+       the B0 bypass no marked write is ever queued.
    * - Progress
      - In a state that is not quiet, an edge that changes nothing whatever the inputs is a deadlock.
-       The liveness check did not finish within six minutes at this size and was dropped.
+   * - Reach
+     - Every cover (early cancel with GOs owed, the early-cancel flag, a hand-over held for the
+       pipeline, ``host_hold``, a waited-on snapshot, a bypassing write and others) must be hit, or
+       the run fails.
+
+The write-back variants add a host cache in its simplest form. When RdOwnNoData claims a line, the
+environment may decide that the host holds it dirty. The host then sends a write-back of the line
+on RwD, which needs an RwD credit, and sends the GO only after that (A0 rule), or only after the
+write-back's response (a host that waits). These variants keep the RwD header FIFO, so a write
+sent by the host is live and holds its credit until admission takes it. They run one device
+request and four host requests, the smallest budget at which a write-back can find no RwD credit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 34 16 20
+   :widths: 34 36 12 18
 
    * - Variant
      - Setting
      - Result
      - States, time
    * - pipeline_a0
-     - as specified
+     - as built
      - pass
-     - 5,003,142, 119 s
+     - 5,884,196, 197 s
    * - pipeline_b0
-     - B0 bypass
+     - B0 change 1 (bypass, early cancel on any queued write)
      - pass
-     - 4,415,042, 103 s
+     - 5,495,440, 191 s
    * - pipeline_grant_delay
      - grant one edge after the row write
      - pass
-     - 5,447,062, 135 s
+     - 6,355,028, 213 s
    * - pipeline_free_unchecked
      - grant delay, free ignores the S2 match (L2)
-     - fails as expected
-     - 44,803, under 1 s
+     - "queue entry points at a free flip"
+     - 825,976, 20 s
    * - pipeline_old_bitmap
      - bit selected before this edge's GO (O2)
-     - fails as expected
-     - 11,273, under 1 s
+     - "marked differs from the line's ownership"
+     - 10,884, under 1 s
    * - pipeline_rearm_unmarked
-     - re-arm not taken as an allocation
-     - fails as expected
-     - 103,403, 2 s
+     - re-arm not taken as an allocation (M2)
+     - "marked differs from the line's ownership"
+     - 972,745, 26 s
    * - pipeline_steal_unscheduled
      - bias write not scheduled ahead (O3)
-     - fails as expected
-     - 77,201, 1 s
+     - "bit select used another request's row"
+     - 1,051,155, 29 s
    * - pipeline_reassign_unchecked
-     - waiting page handed a flip while S2 enqueues behind it
-     - fails as expected
-     - 3,088,404, 66 s
+     - hand-over without waiting for S1 and S2 to empty (M3)
+     - "waiting page has no flip"
+     - 2,987,283, 96 s
+   * - pipeline_cancel_off
+     - write-backs, no early cancel (R4)
+     - deadlock
+     - 1,217,785, 70 s
+   * - pipeline_a0_writeback
+     - A0 as built, write-backs
+     - deadlock (M4)
+     - 1,241,148, 70 s
+   * - pipeline_a0_writeback_wait
+     - A0, write-backs, host waits for its write
+     - deadlock, as the host rules say
+     - 312,318, 17 s
+   * - pipeline_a0_writeback_any_write
+     - A0, write-backs, early cancel on any queued write
+     - pass
+     - 2,657,060, 170 s
+   * - pipeline_b0_writeback
+     - B0 bypass alone, write-backs
+     - deadlock (M5)
+     - 1,305,221, 81 s
+   * - pipeline_b0_writeback_wait
+     - B0 bypass alone, write-backs, host waits for its write
+     - deadlock (M5)
+     - 1,048,071, 66 s
+   * - pipeline_b0_writeback_any_write
+     - B0 change 1, write-backs
+     - pass
+     - 2,357,172, 153 s
+   * - pipeline_b0_writeback_wait_any_write
+     - B0 change 1, write-backs, host waits for its write
+     - deadlock (M6)
+     - 676,703, 42 s
+   * - pipeline_b0_writeback_wait_fixed
+     - as above, drain bound not counting while a GO is owed
+     - pass
+     - 1,784,304, 120 s
 
-The pipeline model changed the design in three places, all written into the sections above. A
-re-armed entry counts as allocated for ``marked``, since otherwise a write in S1 on the re-arm edge
-queues unmarked while its line is owed a GO. S1 skips the candidates held by S2, a device request
-with no flip candidate is dropped, a host request with no flip candidate waits, and a free entry
-goes to the oldest waiting page on any edge rather than only when an entry frees. The hand-over is
-held back on an edge where S2 enqueues behind that page's waiting entries, which the RTL ensures
-more simply by handing over only with S1 and S2 empty. It also showed that the
-S2 term in the free condition decides nothing at the present timing, because every free edge
-follows an empty S1 slot. The term is kept, since a grant registered one edge later needs it.
+Every variant ran alone on four threads on the final source and ended within the five-minute
+limit, and every failing variant stopped on its own error. For the deadlocks we read the last state
+of each trace. pipeline_cancel_off ends with a marked write queued and the flag set, and
+pipeline_a0_writeback_wait with a marked write queued, its GO held and two RwD credits idle. The
+other deadlocks end in the states described below. The B0 setting of the model is B0 change 1 as
+patched (``eco/b0_change1.patch``), bypass and early cancel on any queued write together. The drain
+counter of pipeline_b0_writeback_wait_fixed is not in that patch.
+
+The earlier findings stand. A re-armed entry counts as allocated for ``marked`` (M2), S1 skips
+the candidates held by S2, and the hand-over waits for an empty S1 and S2 (M3). With the RTL's
+release timing, admission stops only on the release edge, so a request of the page can still be in
+S2 when a draining entry's queue empties. The S2 term in the free condition therefore decides
+something at the present timing too.
+
+Write-backs and early cancel (M4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+pipeline_a0_writeback deadlocks with a host that keeps every A0 rule. The counterexample runs as
+follows. The device asks for page 0, the host answers the RdOwnNoData of line 0 with a GO and then
+writes line 0 (an ordinary MemWr, not a write-back). That write is unmarked, since its bit is
+clear, and enqueues under the flip. The host holds its two Req credits idle, so the two free
+queue entries are promised to them and no RwD credit can be given. Line 1 is dirty at the host,
+which needs an RwD credit for its write-back and holds the GO until it has one. The early-cancel
+flag is set, but the entry cancels early only on a queued marked write, and none is queued. The
+entry stays in TD_ACTIVE for ever.
+
+At full size the same case needs the host to hold its 8 Req credits idle and to write 16 lines of
+the page after their GOs. The 16 unmarked writes fill the entries that the read credits leave, and
+the next dirty line's write-back gets no credit. pipeline_a0_writeback_any_write passes with the
+early cancel taken on any queued write instead of a queued marked one. The cancel releases the
+writes, the credits return and the write-back goes out.
+
+The B0 bypass and review finding L1 (M5, M6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deadlock that review finding L1 names for the bypass, a marked write that never reaches S2,
+cannot occur as stated, because S2 never holds and the credits keep entries for writes. The model
+shows a credit form of it instead. With the bypass, a marked write-back passes S2 and needs no
+queue entry, but it still needs an RwD credit. pipeline_b0_writeback and pipeline_b0_writeback_wait
+stop in the M4 case above, and in B0 nothing breaks it, since no marked write is ever queued and the
+early cancel as built can never trigger. The bypass does not change the outcome for a host that
+waits and for one that does not.
+
+With the early cancel on any queued write, as B0 change 1 now has it, the host that does not wait
+passes (pipeline_b0_writeback_any_write). The host that waits
+for its write deadlocks in a second way (M6, pipeline_b0_writeback_wait_any_write). The entry
+cancels early with the GO of a dirty line still owed. It stays in TD_CANCEL past the drain bound,
+so ``host_hold`` rises and admission stops taking host requests, including the write that the host
+waits for. The write stays in the RwD header FIFO, the GO never comes, the entry cannot re-arm and
+the hold never drops.
+
+pipeline_b0_writeback_wait_fixed passes with the drain counter counting TD_CANCEL cycles only while
+no GO is owed. B0 is free of these deadlocks at this size under three rules together:
+
+- The write snapshot holds the grant until every write that reached the bridge before the last GO
+  has its write response, and a write still queued at commit cancels, so a bypassing write is in
+  device memory before any grant.
+- A to-device flip cancels early when the early-cancel flag is set and any write, marked or not, is
+  queued under it.
+- The early-cancel flag keeps its credit terms (every RwD credit used, and at most the reserve of
+  queue entries promised to no credit), and the drain bound does not count a cancelled entry that
+  still waits for a GO.
+
+B0 change 1 (``eco/b0_change1.patch``) makes the second rule in the cancel terms of the flip
+engine. The third rule changes the drain counter's condition and is not in the patch, so the
+patched RTL still deadlocks as in pipeline_b0_writeback_wait_any_write when a host holds a GO until
+its write-back completes and a cancelled entry passes the drain bound first. A0 keeps the M4 case,
+since its early cancel still needs a marked write. The model has
+not been run with a waiting host whose write-backs outnumber the queue entries, nor with more than
+one flipping page in the write-back variants.
 
 Decisions and omissions
 -----------------------
@@ -1219,14 +1648,22 @@ grant before a recall of the same page, and a grant and a recall in one cycle co
 device request that hits a flip or queue entry stays in the ``dev_`` register, and the all-busy
 check is made in S2. The accelerator's cache holds only lines of pages that it owns, and it writes
 them back and drops them at a recall. In the pipeline model, RdOwnNoData goes out lowest entry first
-rather than round robin, the 16-cycle bank wait is a free choice of when the steal starts, and a
-device request enters S1 only in a cycle without a host request.
+rather than round robin, the 16-cycle bank wait is a free choice of when the steal starts, a device
+request enters S1 only in a cycle without a host request, and the host has at most one write of a
+line outstanding. A credit can be used one edge after the bridge gives it, earlier than the
+boundary register and FIFO allow, and the runs without write-backs let a write enter S1 on the edge
+it is sent. Both only add behaviour.
 
-Neither model covers the core reset with ``dev_clean``, the 64-cycle drain bound, read tags, D2H
-and S2M credits or write-buffer slot limits, and the pipeline model carries no data. The message
-model starts no second burst after the first, because a refill at every quiet point took the state
-space past 70 million states in ten minutes. These are covered by the testbench runs named in the
-design review.
+Neither model covers the core reset with ``dev_clean``, read tags, D2H and S2M credits, the
+device-memory credits of releases or write-buffer slot limits, and the pipeline model carries no
+data. The drain bound is modelled with a limit of one cycle, and its purpose, ending starvation
+under steady traffic, is not checked, since every run has a finite budget. In the message model the
+bridge gives both kinds of M2S credit on the same counts, a sent write counts as held for the
+early-cancel flag until S2 decides it, since the model has no S1, and the hand-over has no pipeline
+to wait for. Its early cancel never fires at its size (section Message model). It starts no second
+burst after the first, because a refill at
+every quiet point took the state space past 70 million states in ten minutes. These are covered by
+the testbench runs named in the design review.
 
 Open points
 ===========
@@ -1241,12 +1678,14 @@ requirements or the models.
 - Ignored fields. The snoop type and meta fields of M2S Req and RwD, and RspData and PRE of H2D
   Rsp, are not used, and every DRS and NDR carries ``meta_field`` No-Op. A host that keeps meta
   state in device memory gets none back.
-- Rules not model-checked as built. The models cancel early when the free queue entries fall to
-  the RwD reserve, hand a free entry over on any edge on which S2 does not enqueue behind the page,
-  and keep issued and arrived bits. The RTL uses the early-cancel flag of section Cancel, hands
-  over only with S1 and S2 empty, and keeps one live bit per slot. The hand-over is stricter and
-  the live bit changes at the same points as the two bits, but the early-cancel rule is new and the
-  models have not been run with it. It only adds cancels, so it can cost retries but not safety.
+- Early cancel and the drain bound. Both models now run with the RTL's early-cancel flag,
+  hand-over and live bits (section Protocol model results). They show that A0 deadlocks when
+  only unmarked writes are queued under a flip whose host waits for an RwD credit (design review
+  M4), which A0 ships with. B0 change 1 cancels on any queued write, but a host that holds a GO
+  until its write-back completes still deadlocks once a cancelled entry passes the drain bound
+  (M6). The fix that the pipeline model checked, a drain counter that does not count TD_CANCEL
+  cycles while a GO is owed, is in neither the RTL nor the B0 patch. The message model never sets
+  the early-cancel flag at its size, so early cancel is checked in the pipeline model only.
 - Release order and rate. The release pick takes the lowest ready queue entry rather than going
   round robin between flip entries, and one chain releases at most every other cycle. Under steady
   traffic to two draining pages with low-numbered entries, a third flip's queue can wait until

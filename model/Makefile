@@ -1,6 +1,6 @@
 # Murphi models of the bias protocol (rumur)
 
-BUILD := $(abspath $(CURDIR)/../build/model)
+BUILD ?= $(abspath $(CURDIR)/../build/model)
 RUMUR ?= rumur
 CC := cc
 CFLAGS := -std=gnu11 -O2 -mcx16
@@ -12,43 +12,66 @@ RUMURFLAGS := --threads $(THREADS) --quiet
 MESSAGES_DEADLOCK := --deadlock-detection stuck
 PIPELINE_DEADLOCK := --deadlock-detection stuttering
 
-set = -e 's/^  $(1) : .*/  $(1) : $(2);/'
-
 # message model variants
 MESSAGES_PASS := messages_a0 messages_b0 messages_b0_wait messages_one_flip messages_late_write_fix
 MESSAGES_FAIL := messages_a0_wait messages_race
 
-messages_a0_SED :=
-messages_b0_SED := $(call set,BYPASS,true)
-messages_b0_wait_SED := $(call set,BYPASS,true) $(call set,HOST_WAITS_FOR_WRITE,true)
-messages_one_flip_SED := $(call set,FLIPS,1)
-messages_late_write_fix_SED := $(call set,GO_OVERTAKES_WRITE,true) $(call set,LATE_WRITE_FIX,true)
-messages_a0_wait_SED := $(call set,HOST_WAITS_FOR_WRITE,true)
-messages_race_SED := $(call set,GO_OVERTAKES_WRITE,true)
+messages_a0_SET :=
+messages_b0_SET := BYPASS=true CANCEL_ON_ANY_WRITE=true
+messages_b0_wait_SET := BYPASS=true HOST_WAITS_FOR_WRITE=true CANCEL_ON_ANY_WRITE=true
+messages_one_flip_SET := FLIPS=1
+messages_late_write_fix_SET := GO_OVERTAKES_WRITE=true
+messages_a0_wait_SET := HOST_WAITS_FOR_WRITE=true
+messages_race_SET := GO_OVERTAKES_WRITE=true LIVE_FROM_ARRIVAL=false
 
 # expected failures
 messages_a0_wait_EXPECT := deadlock
 messages_race_EXPECT := device read old data
 
 # pipeline model variants
-PIPELINE_PASS := pipeline_a0 pipeline_b0 pipeline_grant_delay
+PIPELINE_PASS := pipeline_a0 pipeline_b0 pipeline_grant_delay \
+                 pipeline_a0_writeback_any_write pipeline_b0_writeback_any_write \
+                 pipeline_b0_writeback_wait_fixed
 PIPELINE_FAIL := pipeline_free_unchecked pipeline_old_bitmap pipeline_rearm_unmarked \
-                 pipeline_steal_unscheduled pipeline_reassign_unchecked
+                 pipeline_steal_unscheduled pipeline_reassign_unchecked pipeline_cancel_off \
+                 pipeline_a0_writeback pipeline_b0_writeback pipeline_b0_writeback_wait \
+                 pipeline_b0_writeback_wait_any_write pipeline_a0_writeback_wait
 
-pipeline_a0_SED :=
-pipeline_b0_SED := $(call set,BYPASS,true)
-pipeline_grant_delay_SED := $(call set,GRANT_DELAY,true)
-pipeline_free_unchecked_SED := $(call set,GRANT_DELAY,true) $(call set,CHECK_S2_HIT_ON_FREE,false)
-pipeline_old_bitmap_SED := $(call set,MARK_AFTER_GO,false)
-pipeline_rearm_unmarked_SED := $(call set,MARK_ON_REARM,false)
-pipeline_steal_unscheduled_SED := $(call set,STEAL_AHEAD,false)
-pipeline_reassign_unchecked_SED := $(call set,REASSIGN_CHECKS_S2,false)
+# The write-back variants keep sent writes in the RwD header FIFO and run one device request and
+# four host requests, the smallest budget at which a write-back can find no RwD credit.
+writeback = WRITE_BACKS=1 WRITE_FIFO=1 DEVICE_REQUESTS=1 HOST_REQUESTS=4
+
+pipeline_a0_SET :=
+pipeline_b0_SET := BYPASS=true CANCEL_ON_ANY_WRITE=true
+pipeline_grant_delay_SET := GRANT_DELAY=true
+pipeline_a0_writeback_any_write_SET := $(writeback) CANCEL_ON_ANY_WRITE=true
+pipeline_b0_writeback_any_write_SET := $(writeback) BYPASS=true CANCEL_ON_ANY_WRITE=true
+pipeline_b0_writeback_wait_fixed_SET := $(writeback) BYPASS=true HOST_WAITS_FOR_WRITE=true \
+  CANCEL_ON_ANY_WRITE=true DRAIN_COUNTS_OWED=false
+pipeline_free_unchecked_SET := GRANT_DELAY=true CHECK_S2_HIT_ON_FREE=false
+pipeline_old_bitmap_SET := MARK_AFTER_GO=false
+pipeline_rearm_unmarked_SET := MARK_ON_REARM=false
+pipeline_steal_unscheduled_SET := STEAL_AHEAD=false
+pipeline_reassign_unchecked_SET := HANDOVER_WAITS_FOR_EMPTY=false
+pipeline_a0_writeback_SET := $(writeback)
+pipeline_b0_writeback_SET := $(writeback) BYPASS=true
+pipeline_b0_writeback_wait_SET := $(writeback) BYPASS=true HOST_WAITS_FOR_WRITE=true
+pipeline_b0_writeback_wait_any_write_SET := $(writeback) BYPASS=true HOST_WAITS_FOR_WRITE=true \
+  CANCEL_ON_ANY_WRITE=true
+pipeline_a0_writeback_wait_SET := $(writeback) HOST_WAITS_FOR_WRITE=true
+pipeline_cancel_off_SET := $(writeback) CANCEL_ON_ANY_WRITE=true EARLY_CANCEL=false
 
 pipeline_free_unchecked_EXPECT := queue entry points at a free flip
 pipeline_old_bitmap_EXPECT := marked differs from the line
 pipeline_rearm_unmarked_EXPECT := marked differs from the line
 pipeline_steal_unscheduled_EXPECT := bit select used another request
 pipeline_reassign_unchecked_EXPECT := waiting page has no flip
+pipeline_a0_writeback_EXPECT := deadlock
+pipeline_b0_writeback_EXPECT := deadlock
+pipeline_b0_writeback_wait_EXPECT := deadlock
+pipeline_b0_writeback_wait_any_write_EXPECT := deadlock
+pipeline_a0_writeback_wait_EXPECT := deadlock
+pipeline_cancel_off_EXPECT := deadlock
 
 PASS := $(MESSAGES_PASS) $(PIPELINE_PASS)
 FAIL := $(MESSAGES_FAIL) $(PIPELINE_FAIL)
@@ -65,10 +88,13 @@ pipeline: $(PIPELINE_PASS) $(PIPELINE_FAIL)
 $(BUILD):
 	mkdir -p $@
 
-# variant source, verifier and run
+# Variant source, verifier and run. A setting that matches no constant stops the build.
 define variant
 $(BUILD)/$(1).m: $(2) Makefile | $(BUILD)
-	sed -e '' $($(1)_SED) $(2) > $$@
+	sed -e '' $(foreach s,$($(1)_SET),-e 's/^  $(firstword $(subst =, ,$(s))) : .*/  $(subst =, : ,$(s));/') $(2) > $$@
+	@for s in $($(1)_SET); do \
+	  grep -qx "  $$$${s%%=*} : $$$${s#*=};" $$@ || { echo "$$$$s matches no constant"; rm -f $$@; exit 1; }; \
+	done
 
 $(BUILD)/$(1): $(BUILD)/$(1).m
 	$(RUMUR) $(RUMURFLAGS) $(3) --output $$@.c $$<
@@ -78,10 +104,13 @@ endef
 $(foreach v,$(MESSAGES_PASS) $(MESSAGES_FAIL),$(eval $(call variant,$(v),hdmb_messages.m,$(MESSAGES_DEADLOCK))))
 $(foreach v,$(PIPELINE_PASS) $(PIPELINE_FAIL),$(eval $(call variant,$(v),hdmb_pipeline.m,$(PIPELINE_DEADLOCK))))
 
-# A passing variant must finish clean with every cover hit.
+# A passing variant must finish clean. The verifier counts a cover that is never hit as an error.
+# A run is cut at TIME_LIMIT seconds, and a cut run fails.
+TIME_LIMIT ?= 300
+
 $(PASS): %: $(BUILD)/%
 	@echo "running $@"
-	@timeout 600 $< > $(BUILD)/$@.log 2>&1; status=$$?; \
+	@timeout $(TIME_LIMIT) $< > $(BUILD)/$@.log 2>&1; status=$$?; \
 	grep -A4 '^Status' $(BUILD)/$@.log | grep -v '^$$'; \
 	grep -E 'states, .* rules fired' $(BUILD)/$@.log; \
 	if [ $$status -eq 0 ] && grep -q 'No error found' $(BUILD)/$@.log; then \
@@ -93,9 +122,9 @@ $(PASS): %: $(BUILD)/%
 # A failing variant must stop on its own expected error and on no other.
 $(FAIL): %: $(BUILD)/%
 	@echo "running $@ (expected to fail: $($@_EXPECT))"
-	@timeout 600 $< > $(BUILD)/$@.log 2>&1; status=$$?; \
+	@timeout $(TIME_LIMIT) $< > $(BUILD)/$@.log 2>&1; status=$$?; \
 	grep -E 'states, .* rules fired' $(BUILD)/$@.log; \
-	if [ $$status -ne 0 ] && grep -A2 'error trace for the error' $(BUILD)/$@.log | grep -q '$($@_EXPECT)'; then \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -A2 'error trace for the error' $(BUILD)/$@.log | grep -q '$($@_EXPECT)'; then \
 	  echo "$@: expected failure seen ($($@_EXPECT))"; \
 	else \
 	  echo "$@: expected failure NOT seen (see $(BUILD)/$@.log)"; exit 1; \

@@ -12,7 +12,8 @@ const
   BYPASS : false;
   HOST_WAITS_FOR_WRITE : false;
   GO_OVERTAKES_WRITE : false;
-  LATE_WRITE_FIX : false;
+  LIVE_FROM_ARRIVAL : true;
+  CANCEL_ON_ANY_WRITE : false;
 
 type
   page_t : 0..PAGES-1;
@@ -82,6 +83,9 @@ var
   flip : array [flip_t] of flip_entry_t;
   queue : array [slot_t] of queue_entry_t;
   queued : count_t;
+  -- M2S credits in the host's hand
+  read_held : count_t;
+  write_held : count_t;
   memory : array [addr_t] of boolean;
   device : device_t;
 
@@ -176,35 +180,79 @@ begin
   error "oldest_under on an empty flip";
 end;
 
--- M2S credits: an entry is held for every request sent and not yet decided
+-- M2S credits. A credit is pending from the cycle it is given until its request is decided in S2.
 
-function undecided() : count_t;
+function undecided(t : txn_t) : count_t;
 var n : count_t;
 begin
   n := 0;
   for a : addr_t do
-    if host[a].txn = RD_SENT | host[a].txn = WR_SENT then
+    if host[a].txn = t then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function write_credit() : boolean;
+function pending_read() : 0..2*QUEUE;
 begin
-  return undecided() < QUEUE - queued;
+  return read_held + undecided(RD_SENT);
 end;
 
-function read_credit() : boolean;
+function pending_write() : 0..2*QUEUE;
 begin
-  return undecided() + RESERVE < QUEUE - queued;
+  return write_held + undecided(WR_SENT);
+end;
+
+-- free queue entries less one for every pending read
+function available() : -2*QUEUE..QUEUE;
+begin
+  return QUEUE - queued - pending_read();
+end;
+
+function give_write() : boolean;
+begin
+  return available() > pending_write();
+end;
+
+function give_read() : boolean;
+begin
+  if pending_write() < RESERVE then
+    return available() > RESERVE;
+  else
+    return available() > pending_write() + 1;
+  end;
+end;
+
+-- The early-cancel flag needs every RwD credit used and at most the reserve of queue entries
+-- promised to no credit. The model has no S1, so a sent write counts as held until S2 decides it.
+function queue_low() : boolean;
+begin
+  return pending_write() = 0 & available() <= RESERVE;
+end;
+
+function cancel_trigger(f : flip_t) : boolean;
+begin
+  if CANCEL_ON_ANY_WRITE then
+    return write_under(f);
+  else
+    return marked_write_under(f);
+  end;
+end;
+
+function waiting_exists() : boolean;
+begin
+  return exists i : slot_t do i < queued & queue[i].waiting end;
 end;
 
 -- GO rule of the host
 
+-- a dirty line's write-back is sent before the GO
 function go_allowed(a : addr_t) : boolean;
 begin
-  if HOST_WAITS_FOR_WRITE then
+  if host[a].cache = DIRTY then
+    return false;
+  elsif HOST_WAITS_FOR_WRITE then
     return !is_write(host[a].txn);
   elsif GO_OVERTAKES_WRITE then
     return true;
@@ -282,37 +330,12 @@ begin
   device.recall_id[p] := f;
 end;
 
--- An entry that frees goes to the oldest waiting page first.
 procedure free_entry(f : flip_t);
-var p : page_t;
-    found : boolean;
 begin
-  found := false;
-  for i : slot_t do
-    if !found & i < queued & queue[i].waiting then
-      found := true;
-      p := page_of(queue[i].addr);
-    end;
-  end;
-  if found then
-    assert bias[p] "waiting page is not device bias";
-    flip[f].state := TH_RECALL;
-    flip[f].page := p;
-    undefine flip[f].bits;
-    undefine flip[f].snapshot;
-    for i : slot_t do
-      if i < queued & queue[i].waiting & page_of(queue[i].addr) = p then
-        queue[i].waiting := false;
-        queue[i].flip := f;
-      end;
-    end;
-    send_recall(f, p);
-  else
-    flip[f].state := FREE;
-    undefine flip[f].page;
-    undefine flip[f].bits;
-    undefine flip[f].snapshot;
-  end;
+  flip[f].state := FREE;
+  undefine flip[f].page;
+  undefine flip[f].bits;
+  undefine flip[f].snapshot;
 end;
 
 -- a new write makes every other copy of the line old
@@ -364,6 +387,8 @@ begin
   device.input_full := false;
   undefine queue;
   queued := 0;
+  read_held := 0;
+  write_held := 0;
   host_budget := HOST_OPS;
   device_budget := DEVICE_OPS;
 end;
@@ -373,10 +398,11 @@ end;
 ruleset a : addr_t do
 
   rule "host read miss"
-    host_budget > 0 & host[a].cache = INVALID & host[a].txn = IDLE & read_credit()
+    host_budget > 0 & host[a].cache = INVALID & host[a].txn = IDLE & read_held > 0
   ==>
   begin
     host_budget := host_budget - 1;
+    read_held := read_held - 1;
     host[a].txn := RD_SENT;
     host[a].no_fill := false;
   end;
@@ -400,9 +426,10 @@ ruleset a : addr_t do
   end;
 
   rule "host writes back dirty line"
-    host[a].cache = DIRTY & host[a].txn = IDLE & write_credit()
+    host[a].cache = DIRTY & host[a].txn = IDLE & write_held > 0
   ==>
   begin
+    write_held := write_held - 1;
     host[a].txn := WR_SENT;
     host[a].data_current := host[a].current;
     host[a].cache := INVALID;
@@ -411,6 +438,22 @@ ruleset a : addr_t do
 
 endruleset;
 
+-- The bridge gives credits whether or not the host will use them, one of each kind at most, both
+-- decided on the same counts as in the RTL.
+rule "bridge gives credits"
+  give_read() | give_write()
+==>
+var read, write : boolean;
+begin
+  read := give_read();
+  write := give_write();
+  if read then
+    read_held := read_held + 1;
+  end;
+  if write then
+    write_held := write_held + 1;
+  end;
+end;
 
 -- S2 decision for a host request
 
@@ -439,7 +482,7 @@ ruleset a : addr_t do
       enqueue(a, 0, true, false);
     elsif !bias[p] then
       issue(a);
-    elsif flip_free() then
+    elsif flip_free() & !waiting_exists() then
       for g : flip_t do
         if flip[g].state = FREE & !flip_hit(p) then
           flip[g].state := TH_RECALL;
@@ -452,7 +495,7 @@ ruleset a : addr_t do
       enqueue(a, 0, true, false);
     end;
 
-    if LATE_WRITE_FIX & host[a].txn = WR_QUEUED then
+    if LIVE_FROM_ARRIVAL & host[a].txn = WR_QUEUED then
       for g : flip_t do
         if flip[g].state = TD_WAITWR then
           flip[g].snapshot[a] := false;
@@ -515,21 +558,17 @@ endruleset;
 
 ruleset f : flip_t; l : line_t do
 
-  -- the host takes the RdOwnNoData as it is sent; a dirty line needs an RwD credit for its writeback
+  -- A dirty line stays at the host until it has an RwD credit for the write-back, and the GO waits
+  -- for that write-back.
   rule "send RdOwnNoData"
     flip[f].state = TD_ACTIVE & flip[f].bits[l] = PENDING
-    & (host[addr_of(flip[f].page, l)].cache = DIRTY -> write_credit())
   ==>
   var a : addr_t;
   begin
     assert snoop[f][l] = NO_SNOOP "CQID reused while busy";
     flip[f].bits[l] := ISSUED;
     a := addr_of(flip[f].page, l);
-    if host[a].cache = DIRTY then
-      host[a].txn := WR_SENT;
-      host[a].data_current := host[a].current;
-    end;
-    if host[a].cache != INVALID then
+    if host[a].cache = CLEAN then
       host[a].cache := INVALID;
       undefine host[a].current;
     end;
@@ -570,9 +609,9 @@ ruleset f : flip_t do
   begin
     flip[f].state := TD_WAITWR;
     undefine flip[f].bits;
-    -- with the fix, writes that have arrived but are not yet decided are waited on too
+    -- live bits also cover writes that have arrived and are not yet decided
     for a : addr_t do
-      flip[f].snapshot[a] := write_issued(a) | (LATE_WRITE_FIX & host[a].txn = WR_SENT);
+      flip[f].snapshot[a] := write_issued(a) | (LIVE_FROM_ARRIVAL & host[a].txn = WR_SENT);
     end;
   end;
 
@@ -581,7 +620,7 @@ ruleset f : flip_t do
   ==>
   begin
     undefine flip[f].snapshot;
-    if marked_write_under(f) | (LATE_WRITE_FIX & write_under(f)) then
+    if marked_write_under(f) | (LIVE_FROM_ARRIVAL & write_under(f)) then
       flip[f].state := TD_CANCEL;
       for l : line_t do
         flip[f].bits[l] := CLEARED;
@@ -593,7 +632,7 @@ ruleset f : flip_t do
 
   rule "early cancel"
     (flip[f].state = TD_ACTIVE | flip[f].state = TD_WAITWR)
-    & marked_write_under(f) & QUEUE - queued <= RESERVE
+    & cancel_trigger(f) & queue_low()
   ==>
   begin
     if flip[f].state = TD_WAITWR then
@@ -671,6 +710,33 @@ ruleset f : flip_t do
     free_entry(f);
   end;
 
+  -- The lowest free entry goes to the oldest waiting page, in a step of its own after the free.
+  rule "hand-over"
+    flip[f].state = FREE & waiting_exists()
+    & !(exists g : flip_t do g < f & flip[g].state = FREE end)
+  ==>
+  var p : page_t;
+      found : boolean;
+  begin
+    found := false;
+    for i : slot_t do
+      if !found & i < queued & queue[i].waiting then
+        found := true;
+        p := page_of(queue[i].addr);
+      end;
+    end;
+    assert bias[p] "waiting page is not device bias";
+    flip[f].state := TH_RECALL;
+    flip[f].page := p;
+    for i : slot_t do
+      if i < queued & queue[i].waiting & page_of(queue[i].addr) = p then
+        queue[i].waiting := false;
+        queue[i].flip := f;
+      end;
+    end;
+    send_recall(f, p);
+  end;
+
 endruleset;
 
 -- accelerator
@@ -687,8 +753,10 @@ ruleset p : page_t do
   end;
 
   -- a request that hits a flip or queue entry stays in the input register
+  -- S1 offers no flip candidate while a page waits, so only a grant at once gets through then
   rule "S2 device request"
     device.input_full & device.input = p & !flip_hit(p) & !queue_hit(p) & flip_free()
+    & (bias[p] | !waiting_exists())
   ==>
   var done : boolean;
   begin

@@ -6,14 +6,21 @@ const
   FLIPS : 2;
   QUEUE : 3;
   RESERVE : 1;
+  DRAIN_LIMIT : 1;
   HOST_REQUESTS : 3;
   DEVICE_REQUESTS : 2;
   BYPASS : false;
+  WRITE_BACKS : 0;
+  WRITE_FIFO : 0;
+  HOST_WAITS_FOR_WRITE : false;
+  CANCEL_ON_ANY_WRITE : false;
+  EARLY_CANCEL : true;
   CHECK_S2_HIT_ON_FREE : true;
   MARK_AFTER_GO : true;
   MARK_ON_REARM : true;
   STEAL_AHEAD : true;
-  REASSIGN_CHECKS_S2 : true;
+  HANDOVER_WAITS_FOR_EMPTY : true;
+  DRAIN_COUNTS_OWED : true;
   GRANT_DELAY : false;
 
 type
@@ -23,6 +30,8 @@ type
   flip_t : 0..FLIPS-1;
   slot_t : 0..QUEUE-1;
   count_t : 0..QUEUE;
+  signed_t : -2*QUEUE..2*QUEUE;
+  drain_t : 0..DRAIN_LIMIT+1;
 
   kind_t : enum { READ, WRITE, DEVICE };
 
@@ -54,7 +63,8 @@ type
     page : page_t;
     bits : array [line_t] of bit_t;
     snapshot : array [addr_t] of boolean;
-    written : boolean;
+    drain : drain_t;
+    grant_wait : boolean;
   end;
 
   queue_entry_t : record
@@ -67,6 +77,13 @@ type
     marked : boolean;
   end;
 
+  -- a released request on its way to S3
+  released_t : record
+    valid : boolean;
+    kind : kind_t;
+    addr : addr_t;
+  end;
+
   -- what the last edge changed, for the S2 correction
   last_edge_t : record
     flip_allocated : boolean;
@@ -74,8 +91,6 @@ type
     to_device : boolean;
     queue_allocated : boolean;
     queue : slot_t;
-    flip_freed : array [flip_t] of boolean;
-    queue_freed : array [slot_t] of boolean;
     rearmed : array [flip_t] of boolean;
   end;
 
@@ -93,11 +108,27 @@ var
   bank_bit : boolean;
   steal_phase : 0..2;
   steal_flip : flip_t;
-  release_slot : slot_t;
   release_scheduled : boolean;
-  release_s2 : boolean;
-  write_in_flight : array [addr_t] of boolean;
+  release_slot : slot_t;
+  release_pending : released_t;
+  release_valid : released_t;
+  write_issued : array [addr_t] of boolean;
+  sent : array [addr_t] of boolean;
+  dirty : array [addr_t] of boolean;
   all_busy : boolean;
+  host_hold : boolean;
+  handover_request : boolean;
+  -- M2S credit pools and the early-cancel flag
+  free_count : count_t;
+  pending_read : count_t;
+  pending_write : count_t;
+  read_held : count_t;
+  write_held : count_t;
+  decided_read : boolean;
+  decided_write : boolean;
+  read_credit : boolean;
+  write_credit : boolean;
+  queue_low : boolean;
   owns : array [page_t] of boolean;
   requested : array [page_t] of boolean;
   recall : array [page_t] of boolean;
@@ -106,16 +137,11 @@ var
   host_budget : 0..HOST_REQUESTS;
   device_budget : 0..DEVICE_REQUESTS;
   idle : boolean;
-  grant_wait : array [flip_t] of boolean;
+  bypassed : boolean;
 
 function addr_of(p : page_t; l : line_t) : addr_t;
 begin
   return p * LINES + l;
-end;
-
-function page_of(a : addr_t) : page_t;
-begin
-  return a / LINES;
 end;
 
 function bitmap_state(s : flip_state_t) : boolean;
@@ -133,20 +159,14 @@ begin
   return exists q : slot_t do under(q, f) end;
 end;
 
+function write_under(f : flip_t) : boolean;
+begin
+  return exists q : slot_t do under(q, f) & queue[q].kind = WRITE end;
+end;
+
 function marked_write_under(f : flip_t) : boolean;
 begin
   return exists q : slot_t do under(q, f) & queue[q].marked & queue[q].kind = WRITE end;
-end;
-
-function oldest_under(f : flip_t; skip : boolean; skipped : slot_t) : slot_t;
-begin
-  for q : slot_t do
-    if under(q, f) & !(skip & q = skipped)
-       & !(exists r : slot_t do under(r, f) & !(skip & r = skipped) & older[r][q] end) then
-      return q;
-    end;
-  end;
-  error "no queue entry under flip";
 end;
 
 function waiting_exists() : boolean;
@@ -177,6 +197,34 @@ begin
   return n;
 end;
 
+-- a chain head under a draining or cancelled flip, as the release pick sees it
+function release_ready(q : slot_t) : boolean;
+begin
+  return queue[q].valid & !queue[q].waiting
+    & (flip[queue[q].flip].state = DRAIN | flip[queue[q].flip].state = TD_CANCEL)
+    & !(exists r : slot_t do queue[r].valid & queue[r].page = queue[q].page & older[r][q] end)
+    & !(release_scheduled & release_slot = q);
+end;
+
+function is_write_at(r : request_t; a : addr_t) : boolean;
+begin
+  return r.valid & r.kind = WRITE & addr_of(r.page, r.line) = a;
+end;
+
+-- live bit of a write: from arrival until S2 queues it, and again from release to response
+function live(a : addr_t) : boolean;
+begin
+  return sent[a] | is_write_at(stage1, a) | is_write_at(stage2.request, a) | write_issued[a];
+end;
+
+function write_outstanding(a : addr_t) : boolean;
+begin
+  return live(a)
+    | (exists q : slot_t do queue[q].valid & queue[q].kind = WRITE & addr_of(queue[q].page, queue[q].line) = a end)
+    | (release_pending.valid & release_pending.kind = WRITE & release_pending.addr = a)
+    | (release_valid.valid & release_valid.kind = WRITE & release_valid.addr = a);
+end;
+
 -- reference for marked: the line's bit in the flip table at the start of the S2 cycle
 function true_marked(p : page_t; l : line_t) : boolean;
 begin
@@ -185,13 +233,76 @@ begin
   end;
 end;
 
+-- RdOwnNoData goes to the lowest active entry, lowest pending line first
+function issue_flip() : flip_t;
+begin
+  for f : flip_t do
+    if flip[f].state = TD_ACTIVE & exists l : line_t do flip[f].bits[l] = PENDING end then
+      return f;
+    end;
+  end;
+  error "nothing to issue";
+end;
+
+function issue_pending() : boolean;
+begin
+  return exists f : flip_t do
+    flip[f].state = TD_ACTIVE & exists l : line_t do flip[f].bits[l] = PENDING end
+  end;
+end;
+
+function issue_line(f : flip_t) : line_t;
+begin
+  for l : line_t do
+    if flip[f].bits[l] = PENDING then
+      return l;
+    end;
+  end;
+  error "no pending line";
+end;
+
+-- a write-back was paid for when its line was found dirty
+function budget_used(input : 0..(2+WRITE_FIFO)*PAGES*LINES+PAGES) : 0..1;
+begin
+  if input > 0 & input <= PAGES*LINES then
+    return 1;
+  elsif input > PAGES*LINES & input <= 2*PAGES*LINES then
+    if dirty[input-PAGES*LINES-1] then
+      return 0;
+    else
+      return 1;
+    end;
+  else
+    return 0;
+  end;
+end;
+
+function sent_writes() : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for a : addr_t do
+    if sent[a] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- S1 takes nothing on an edge that a release, a bias write or a hand-over stops
+function admission_open(steal : boolean) : boolean;
+begin
+  return !release_scheduled & !(STEAL_AHEAD & (steal | steal_phase = 1)) & !handover_request;
+end;
+
 function quiet() : boolean;
 begin
-  return !stage1.valid & !stage2.request.valid & !release_scheduled & !release_s2
+  return !stage1.valid & !stage2.request.valid & !release_scheduled
+    & !release_pending.valid & !release_valid.valid
     & steal_phase = 0 & !device_input_full
     & (forall f : flip_t do flip[f].state = FREE end)
     & (forall q : slot_t do !queue[q].valid end)
-    & (forall a : addr_t do !write_in_flight[a] end)
+    & (forall a : addr_t do !write_issued[a] & !sent[a] & !dirty[a] end)
     & (forall p : page_t do !recall[p] & !requested[p] end);
 end;
 
@@ -201,6 +312,13 @@ begin
   undefine r.kind;
   undefine r.page;
   undefine r.line;
+end;
+
+procedure clear_released(var r : released_t);
+begin
+  r.valid := false;
+  undefine r.kind;
+  undefine r.addr;
 end;
 
 procedure clear_stage2();
@@ -220,7 +338,7 @@ begin
   undefine flip[f].page;
   undefine flip[f].bits;
   undefine flip[f].snapshot;
-  undefine flip[f].written;
+  flip[f].grant_wait := false;
 end;
 
 procedure clear_last();
@@ -231,11 +349,7 @@ begin
   last.queue_allocated := false;
   undefine last.queue;
   for f : flip_t do
-    last.flip_freed[f] := false;
     last.rearmed[f] := false;
-  end;
-  for q : slot_t do
-    last.queue_freed[q] := false;
   end;
 end;
 
@@ -246,6 +360,7 @@ begin
   clear_last();
   for f : flip_t do
     free_flip(f);
+    flip[f].drain := 0;
   end;
   for q : slot_t do
     queue[q].valid := false;
@@ -272,43 +387,76 @@ begin
   undefine steal_flip;
   release_scheduled := false;
   undefine release_slot;
-  release_s2 := false;
+  clear_released(release_pending);
+  clear_released(release_valid);
   for a : addr_t do
-    write_in_flight[a] := false;
+    write_issued[a] := false;
+    sent[a] := false;
+    dirty[a] := false;
   end;
   all_busy := false;
+  host_hold := false;
+  handover_request := false;
+  free_count := QUEUE;
+  pending_read := 0;
+  pending_write := 0;
+  read_held := 0;
+  write_held := 0;
+  decided_read := false;
+  decided_write := false;
+  read_credit := false;
+  write_credit := false;
+  queue_low := false;
   undefine device_input;
   device_input_full := false;
   host_budget := HOST_REQUESTS;
   device_budget := DEVICE_REQUESTS;
   idle := false;
-  for f : flip_t do
-    grant_wait[f] := false;
-  end;
+  bypassed := false;
 end;
 
--- One clock edge. Inputs: a host request offered to S1 or a device request put in the dev_
--- input register (input), one GO, write response or recall acknowledge (response), and
--- whether a waiting bias write takes the bank (steal).
-ruleset input : 0..2*PAGES*LINES+PAGES; response : 0..FLIPS*LINES+PAGES*LINES+PAGES;
-        steal : boolean do
+-- One clock edge. Inputs: a host read offered to S1, a host write sent into the RwD header FIFO,
+-- a device request put in the dev_ input register, or a sent write offered to S1 (input), one
+-- GO, write response or recall acknowledge (response), whether a waiting bias write takes the
+-- bank (steal), and whether the line that RdOwnNoData claims on this edge is dirty at the host
+-- (dirty_line). The FIFO is kept as a set of sent writes, one per line. Without WRITE_FIFO a write
+-- enters S1 on the edge it is sent, which keeps the runs without write-backs within five minutes.
+ruleset input : 0..(2+WRITE_FIFO)*PAGES*LINES+PAGES; response : 0..FLIPS*LINES+PAGES*LINES+PAGES;
+        steal : boolean; dirty_line : 0..WRITE_BACKS do
 
 rule "clock"
-  (input > 0 & input <= 2*PAGES*LINES -> host_budget > 0)
-  & (input > 2*PAGES*LINES ->
+  -- a host request is offered only when S1 can take it, with a credit in hand
+  (input > 0 & input <= PAGES*LINES ->
+     (host_budget > 0 & !host_hold & admission_open(steal)
+      & read_held > (read_credit ? 1 : 0)))
+  & (input > PAGES*LINES & input <= 2*PAGES*LINES ->
+     ((host_budget > 0 | dirty[input-PAGES*LINES-1])
+      & write_held > (write_credit ? 1 : 0) + sent_writes()
+      & (WRITE_FIFO = 1 | (!host_hold & admission_open(steal)))
+      & !write_outstanding(input-PAGES*LINES-1)))
+  & (input > 2*PAGES*LINES+PAGES -> (sent[input-2*PAGES*LINES-PAGES-1] & !host_hold & admission_open(steal)))
+  & (input > 2*PAGES*LINES & input <= 2*PAGES*LINES+PAGES ->
        (device_budget > 0 & !device_input_full
         & !owns[input-2*PAGES*LINES-1] & !requested[input-2*PAGES*LINES-1]))
   & ((response > 0 & response <= FLIPS*LINES) ->
        (flip[(response-1)/LINES].state != FREE & bitmap_state(flip[(response-1)/LINES].state)
-        & flip[(response-1)/LINES].bits[(response-1)%LINES] = ISSUED))
+        & flip[(response-1)/LINES].bits[(response-1)%LINES] = ISSUED
+        & !dirty[addr_of(flip[(response-1)/LINES].page, (response-1)%LINES)]
+        & !(HOST_WAITS_FOR_WRITE
+            & write_outstanding(addr_of(flip[(response-1)/LINES].page, (response-1)%LINES)))))
   & ((response > FLIPS*LINES & response <= FLIPS*LINES+PAGES*LINES) ->
-       write_in_flight[response-FLIPS*LINES-1])
+       write_issued[response-FLIPS*LINES-1])
   & (response > FLIPS*LINES+PAGES*LINES -> recall[response-FLIPS*LINES-PAGES*LINES-1])
   & (steal -> (steal_phase = 0 & exists f : flip_t do
-                 (flip[f].state = TD_BIASWR | flip[f].state = TH_BIASWR) & !flip[f].written end))
+                 (flip[f].state = TD_BIASWR & !flip[f].grant_wait) | flip[f].state = TH_BIASWR end))
+  & (dirty_line = 1 -> (host_budget > budget_used(input) & issue_pending()
+                    & !dirty[addr_of(flip[issue_flip()].page, issue_line(issue_flip()))]
+                    & !write_outstanding(addr_of(flip[issue_flip()].page, issue_line(issue_flip())))))
 ==>
 var
-  offer : 0..2*PAGES*LINES;
+  offer : 0..PAGES*LINES;
+  send : 0..PAGES*LINES;
+  pop : 0..PAGES*LINES;
   go : 0..FLIPS*LINES;
   event : 0..PAGES*LINES+PAGES;
   ask : 0..PAGES;
@@ -318,39 +466,74 @@ var
   flip_hit : boolean;
   hit : flip_t;
   queue_hit : boolean;
-  queue_flip : flip_t;
-  queue_waiting : boolean;
-  enqueue_waiting : boolean;
-  reassign : boolean;
   marked : boolean;
   device_bias : boolean;
+  bypass : boolean;
   pass : boolean;
   enqueue : boolean;
   enqueue_flip : flip_t;
+  enqueue_waiting : boolean;
   allocate : boolean;
   allocate_to_device : boolean;
   grant_now : boolean;
   -- S1
   next2 : stage2_t;
-  -- edge bookkeeping
+  -- flip engine, from the registers before the edge
   next_last : last_edge_t;
   go_flip : flip_t;
   go_line : line_t;
-  issued : boolean;
+  bitmap_empty : array [flip_t] of boolean;
+  owed_none : array [flip_t] of boolean;
+  snapshot_empty : array [flip_t] of boolean;
+  has_queue : array [flip_t] of boolean;
+  has_write : array [flip_t] of boolean;
+  cancel_trigger : array [flip_t] of boolean;
+  s2_match : array [flip_t] of boolean;
+  done : array [flip_t] of boolean;
+  live_before : array [addr_t] of boolean;
+  pipe_empty : boolean;
+  waiting : boolean;
+  any_free : boolean;
+  handover : boolean;
+  handover_flip : flip_t;
+  handover_page : page_t;
+  issuing : boolean;
+  issue_entry : flip_t;
+  issue_at : line_t;
+  hold : boolean;
+  long_drain : boolean;
+  steal_candidate : flip_t;
+  write_page : page_t;
+  write_value : boolean;
+  -- credits
+  available : signed_t;
+  unpromised : signed_t;
+  write_keep : signed_t;
+  give_read : boolean;
+  give_write : boolean;
+  used_before : count_t;
+  -- edge bookkeeping
   q : slot_t;
   p : page_t;
   found : boolean;
   next_release : boolean;
   next_release_slot : slot_t;
   next_steal : 0..2;
-  free_after : 0..QUEUE;
-  undecided : 0..1;
   admit : boolean;
+  admit_read : boolean;
+  admit_write : boolean;
+  released_now : released_t;
 begin
   offer := 0;
+  send := 0;
   ask := 0;
-  if input > 2*PAGES*LINES then
+  pop := 0;
+  if input > 2*PAGES*LINES+PAGES then
+    pop := input - 2*PAGES*LINES - PAGES;
+  elsif input > 2*PAGES*LINES then
     ask := input - 2*PAGES*LINES;
+  elsif input > PAGES*LINES then
+    send := input - PAGES*LINES;
   else
     offer := input;
   end;
@@ -361,20 +544,89 @@ begin
   else
     go := response;
   end;
-
-  next_last.flip_allocated := false;
-  next_last.queue_allocated := false;
-  for f : flip_t do
-    next_last.flip_freed[f] := false;
-    next_last.rearmed[f] := false;
-  end;
-  for r : slot_t do
-    next_last.queue_freed[r] := false;
-  end;
   if go > 0 then
     go_flip := (go-1)/LINES;
     go_line := (go-1)%LINES;
   end;
+
+  next_last.flip_allocated := false;
+  next_last.queue_allocated := false;
+  for f : flip_t do
+    next_last.rearmed[f] := false;
+  end;
+
+  ---------------------------------------------------------------- registers before the edge
+  pipe_empty := !stage1.valid & !stage2.request.valid;
+  admit := admission_open(steal);
+  waiting := waiting_exists();
+  any_free := exists f : flip_t do flip[f].state = FREE end;
+  used_before := queue_used();
+  for a : addr_t do
+    live_before[a] := live(a);
+  end;
+  for f : flip_t do
+    bitmap_empty[f] := bitmap_state(flip[f].state) & forall l : line_t do flip[f].bits[l] = CLEARED end;
+    owed_none[f] := bitmap_state(flip[f].state) & forall l : line_t do flip[f].bits[l] != ISSUED end;
+    snapshot_empty[f] := flip[f].state = TD_WAITWR & forall a : addr_t do !flip[f].snapshot[a] end;
+    has_queue[f] := queue_under(f);
+    has_write[f] := write_under(f);
+    if CANCEL_ON_ANY_WRITE then
+      cancel_trigger[f] := write_under(f);
+    else
+      cancel_trigger[f] := marked_write_under(f);
+    end;
+    -- only a host request holds an entry through the registered S2 match
+    s2_match[f] := stage2.request.valid & stage2.request.kind != DEVICE & stage2.match_flip[f];
+    done[f] := steal_phase = 2 & steal_flip = f;
+  end;
+
+  -- bias write owner, lowest entry first
+  if steal_phase = 2 then
+    assert flip[steal_flip].state = TD_BIASWR | flip[steal_flip].state = TH_BIASWR "bias write without a flip";
+    write_page := flip[steal_flip].page;
+    write_value := flip[steal_flip].state = TD_BIASWR;
+  end;
+  found := false;
+  for f : flip_t do
+    if !found & ((flip[f].state = TD_BIASWR & !flip[f].grant_wait) | flip[f].state = TH_BIASWR) then
+      found := true;
+      steal_candidate := f;
+    end;
+  end;
+
+  -- hand-over to the oldest waiting page, lowest free entry
+  handover := false;
+  if handover_request & waiting & (pipe_empty | !HANDOVER_WAITS_FOR_EMPTY) then
+    for f : flip_t do
+      if !handover & flip[f].state = FREE then
+        handover := true;
+        handover_flip := f;
+      end;
+    end;
+    if handover then
+      handover_page := oldest_waiting_page();
+    end;
+  end;
+
+  -- release pick for the next edge, lowest ready queue entry
+  next_release := false;
+  for r : slot_t do
+    if !next_release & release_ready(r) then
+      next_release := true;
+      next_release_slot := r;
+    end;
+  end;
+
+  -- credit pools
+  available := free_count - pending_read;
+  if pending_write < RESERVE then
+    write_keep := RESERVE;
+  else
+    write_keep := pending_write + 1;
+  end;
+  give_write := available >= 0 & available > pending_write;
+  give_read := available >= 0 & available > write_keep;
+  unpromised := available - pending_write;
 
   ---------------------------------------------------------------- S1
   -- match against this cycle's tables and against the request in S2
@@ -405,7 +657,7 @@ begin
     end;
 
     -- free candidates, skipping the ones S2 may take now; waiting pages go first
-    found := waiting_exists();
+    found := waiting;
     for f : flip_t do
       if !found & flip[f].state = FREE
          & !(stage2.request.valid & !isundefined(stage2.flip_candidate) & stage2.flip_candidate = f) then
@@ -420,7 +672,8 @@ begin
     found := stage1.kind = DEVICE;
     for r : slot_t do
       if !found & !queue[r].valid
-         & !(stage2.request.valid & !isundefined(stage2.queue_candidate) & stage2.queue_candidate = r) then
+         & !(stage2.request.valid & stage2.request.kind != DEVICE
+             & !isundefined(stage2.queue_candidate) & stage2.queue_candidate = r) then
         found := true;
         next2.queue_candidate := r;
       end;
@@ -439,14 +692,16 @@ begin
 
   ---------------------------------------------------------------- S2
   pass := false;
+  bypass := false;
   enqueue := false;
   enqueue_waiting := false;
   allocate := false;
   grant_now := false;
+  marked := false;
   if stage2.request.valid then
-    -- correct the registered vectors for the last edge
+    -- freed entries drop out with the live valid bits, and last edge's allocation joins
     for f : flip_t do
-      hit_flip[f] := stage2.match_flip[f] & !last.flip_freed[f];
+      hit_flip[f] := stage2.match_flip[f] & flip[f].state != FREE;
       if stage2.match_previous & last.flip_allocated then
         if last.flip = f then
           hit_flip[f] := true;
@@ -454,7 +709,7 @@ begin
       end;
     end;
     for r : slot_t do
-      hit_queue[r] := stage2.match_queue[r] & !last.queue_freed[r];
+      hit_queue[r] := stage2.match_queue[r] & queue[r].valid;
       if stage2.match_previous & last.queue_allocated then
         if last.queue = r then
           hit_queue[r] := true;
@@ -474,24 +729,16 @@ begin
     for r : slot_t do
       if hit_queue[r] then
         assert queue[r].valid & queue[r].page = stage2.request.page "S2 matched a stale queue entry";
-        queue_waiting := queue[r].waiting;
-        if !queue[r].waiting then
-          queue_flip := queue[r].flip;
-        end;
       end;
     end;
 
-    -- bias bit with the flip override
-    if flip_hit then
-      device_bias := flip[hit].state = TD_BIASWR | flip[hit].state = TH_RECALL;
-    else
+    if !flip_hit then
       assert bank_valid "bank read of the request was lost";
       assert bank_row = stage2.request.page "bit select used another request's row";
       device_bias := bank_bit;
     end;
 
     if stage2.request.kind != DEVICE then
-      marked := false;
       for f : flip_t do
         if hit_flip[f] & stage2.bit[f] then
           marked := true;
@@ -509,17 +756,15 @@ begin
       assert marked = true_marked(stage2.request.page, stage2.request.line)
         "marked differs from the line's ownership";
 
-      if BYPASS & marked & stage2.request.kind = WRITE then
+      bypass := BYPASS & marked & stage2.request.kind = WRITE;
+      if bypass then
         pass := true;
       elsif flip_hit then
         enqueue := true;
         enqueue_flip := hit;
       elsif queue_hit then
         enqueue := true;
-        enqueue_waiting := queue_waiting;
-        if !queue_waiting then
-          enqueue_flip := queue_flip;
-        end;
+        enqueue_waiting := true;
       elsif !device_bias then
         pass := true;
       elsif isundefined(stage2.flip_candidate) then
@@ -546,15 +791,20 @@ begin
 
     if pass then
       assert !owns[stage2.request.page] "host request passed to a device-owned page";
-      if !(BYPASS & marked & stage2.request.kind = WRITE) then
+      if bypass then
+        assert !(exists r : slot_t do queue[r].valid & queue[r].kind = WRITE
+                 & queue[r].page = stage2.request.page & queue[r].line = stage2.request.line end)
+          "bypassing write overtook a queued write of its line";
+      else
         assert !(exists r : slot_t do queue[r].valid & queue[r].page = stage2.request.page end)
           "request passed a queued request of its page";
       end;
-      assert !release_s2 "S3 taken by a release and a passing request";
+      assert !release_valid.valid "S3 taken by a release and a passing request";
     end;
   end;
 
-  ---------------------------------------------------------------- release in S1 slot
+  ---------------------------------------------------------------- release
+  clear_released(released_now);
   if release_scheduled then
     q := release_slot;
     assert queue[q].valid "release of an empty queue entry";
@@ -563,66 +813,86 @@ begin
     assert !owns[queue[q].page] "queued request released to a device-owned page";
     assert flip[queue[q].flip].state = DRAIN | flip[queue[q].flip].state = TD_CANCEL
       "release from a flip that is not draining";
+    released_now.valid := true;
+    released_now.kind := queue[q].kind;
+    released_now.addr := addr_of(queue[q].page, queue[q].line);
   end;
 
   ---------------------------------------------------------------- flip engine
-  -- GO
+  -- one RdOwnNoData per cycle, decided on the state before the edge
+  issuing := issue_pending();
+  if issuing then
+    issue_entry := issue_flip();
+    issue_at := issue_line(issue_entry);
+  end;
+
   if go > 0 then
     flip[go_flip].bits[go_line] := CLEARED;
   end;
-
-  -- one RdOwnNoData per cycle over all entries
-  issued := false;
-  for f : flip_t do
-    for l : line_t do
-      if !issued & flip[f].state = TD_ACTIVE then
-        if flip[f].bits[l] = PENDING then
-          issued := true;
-          flip[f].bits[l] := ISSUED;
-        end;
-      end;
+  if issuing then
+    flip[issue_entry].bits[issue_at] := ISSUED;
+    if dirty_line = 1 then
+      dirty[addr_of(flip[issue_entry].page, issue_at)] := true;
+      host_budget := host_budget - 1;
     end;
   end;
 
-  -- write responses and recall acknowledges
   if event > 0 & event <= PAGES*LINES then
-    write_in_flight[event-1] := false;
-    for f : flip_t do
-      if flip[f].state = TD_WAITWR then
-        flip[f].snapshot[event-1] := false;
+    write_issued[event-1] := false;
+  end;
+
+  long_drain := false;
+  for f : flip_t do
+    if flip[f].drain > DRAIN_LIMIT then
+      long_drain := true;
+    end;
+    if flip[f].state = DRAIN | (flip[f].state = TD_CANCEL & (DRAIN_COUNTS_OWED | owed_none[f])) then
+      if flip[f].drain <= DRAIN_LIMIT then
+        flip[f].drain := flip[f].drain + 1;
       end;
+    else
+      flip[f].drain := 0;
     end;
   end;
 
   for f : flip_t do
+    hold := has_queue[f] | (CHECK_S2_HIT_ON_FREE & s2_match[f]);
     switch flip[f].state
+    case FREE:
+      if handover & handover_flip = f then
+        flip[f].state := TH_RECALL;
+        flip[f].page := handover_page;
+        assert bias[handover_page] & owns[handover_page] "waiting page is not held by the device";
+        recall[handover_page] := true;
+      end;
     case TD_ACTIVE:
-      if marked_write_under(f) & QUEUE - queue_used() <= RESERVE then
+      if EARLY_CANCEL & cancel_trigger[f] & queue_low then
         flip[f].state := TD_CANCEL;
-      elsif forall l : line_t do flip[f].bits[l] = CLEARED end then
+      elsif bitmap_empty[f] then
         flip[f].state := TD_WAITWR;
         undefine flip[f].bits;
-        for b : addr_t do
-          flip[f].snapshot[b] := write_in_flight[b];
+        for a : addr_t do
+          flip[f].snapshot[a] := live_before[a];
         end;
       end;
     case TD_WAITWR:
-      if forall b : addr_t do !flip[f].snapshot[b] end then
+      -- any write queued at commit cancels, marked or not
+      if (EARLY_CANCEL & cancel_trigger[f] & queue_low) | (snapshot_empty[f] & has_write[f]) then
+        flip[f].state := TD_CANCEL;
         undefine flip[f].snapshot;
-        if marked_write_under(f) then
-          flip[f].state := TD_CANCEL;
-          for l : line_t do
-            flip[f].bits[l] := CLEARED;
-          end;
-        else
-          flip[f].state := TD_BIASWR;
-          flip[f].written := false;
+        for l : line_t do
+          flip[f].bits[l] := CLEARED;
+        end;
+      elsif snapshot_empty[f] then
+        flip[f].state := TD_BIASWR;
+        undefine flip[f].snapshot;
+      else
+        for a : addr_t do
+          flip[f].snapshot[a] := flip[f].snapshot[a] & live_before[a];
         end;
       end;
     case TD_CANCEL:
-      if !queue_under(f)
-         & !(stage2.request.valid & stage2.match_flip[f])
-         & (forall l : line_t do flip[f].bits[l] != ISSUED end) then
+      if !(has_queue[f] | s2_match[f]) & owed_none[f] then
         flip[f].state := TD_ACTIVE;
         for l : line_t do
           flip[f].bits[l] := PENDING;
@@ -631,22 +901,19 @@ begin
       end;
     case TD_BIASWR:
       -- with GRANT_DELAY the grant edge comes a cycle after the row write, as with a registered grant
-      if GRANT_DELAY & flip[f].written & !grant_wait[f] then
-        grant_wait[f] := true;
-      elsif flip[f].written then
-        grant_wait[f] := false;
-        -- grant edge
+      if GRANT_DELAY & done[f] then
+        flip[f].grant_wait := true;
+      elsif done[f] | flip[f].grant_wait then
         p := flip[f].page;
         assert requested[p] & !owns[p] "grant not asked for";
         owns[p] := true;
         requested[p] := false;
-        if queue_under(f) | (CHECK_S2_HIT_ON_FREE & stage2.request.valid & stage2.match_flip[f]) then
+        if hold then
           flip[f].state := TH_RECALL;
-          undefine flip[f].written;
+          flip[f].grant_wait := false;
           recall[p] := true;
         else
           free_flip(f);
-          next_last.flip_freed[f] := true;
         end;
       end;
     case TH_RECALL:
@@ -655,60 +922,28 @@ begin
           recall[flip[f].page] := false;
           owns[flip[f].page] := false;
           flip[f].state := TH_BIASWR;
-          flip[f].written := false;
         end;
       end;
     case TH_BIASWR:
-      if flip[f].written then
+      if done[f] then
         flip[f].state := DRAIN;
-        undefine flip[f].written;
       end;
     case DRAIN:
-      if !queue_under(f) & !(CHECK_S2_HIT_ON_FREE & stage2.request.valid & stage2.match_flip[f]) then
+      if !hold then
         free_flip(f);
-        next_last.flip_freed[f] := true;
       end;
     else
     end;
-
   end;
 
-  -- A free entry goes to the oldest waiting page, but not one S2 may take now, and not while S2
-  -- may still enqueue behind a waiting entry, since that request would miss the new flip. The
-  -- S2 match used here must include the queue entry allocated at the last edge.
-  reassign := waiting_exists();
-  if REASSIGN_CHECKS_S2 & stage2.request.valid then
-    if exists r : slot_t do hit_queue[r] & queue[r].valid & queue[r].waiting end then
-      reassign := false;
-    end;
-  end;
-  for f : flip_t do
-    if reassign & flip[f].state = FREE
-       & !(stage2.request.valid & !isundefined(stage2.flip_candidate) & stage2.flip_candidate = f) then
-      reassign := false;
-      p := oldest_waiting_page();
-      flip[f].state := TH_RECALL;
-      flip[f].page := p;
-      assert bias[p] & owns[p] "waiting page is not held by the device";
-      recall[p] := true;
-      for r : slot_t do
-        if queue[r].valid & queue[r].waiting & queue[r].page = p then
-          queue[r].waiting := false;
-          queue[r].flip := f;
-        end;
+  -- waiting entries of the handed-over page join the new flip
+  if handover then
+    for r : slot_t do
+      if queue[r].valid & queue[r].waiting & queue[r].page = handover_page then
+        queue[r].waiting := false;
+        queue[r].flip := handover_flip;
       end;
     end;
-  end;
-
-  -- bias row write, two bank cycles
-  if steal_phase = 2 then
-    if flip[steal_flip].state = TD_BIASWR then
-      bias[flip[steal_flip].page] := true;
-    else
-      assert flip[steal_flip].state = TH_BIASWR "bias write without a flip";
-      bias[flip[steal_flip].page] := false;
-    end;
-    flip[steal_flip].written := true;
   end;
 
   ---------------------------------------------------------------- S2 writes
@@ -760,16 +995,17 @@ begin
     next_last.queue := q;
   end;
   if pass & stage2.request.kind = WRITE then
-    write_in_flight[addr_of(stage2.request.page, stage2.request.line)] := true;
+    write_issued[addr_of(stage2.request.page, stage2.request.line)] := true;
   end;
 
-  -- released entry leaves the queue
-  release_s2 := release_scheduled;
+  -- a released entry leaves the queue on the edge of its go and reaches S3 two edges later
+  if release_valid.valid & release_valid.kind = WRITE then
+    write_issued[release_valid.addr] := true;
+  end;
+  release_valid := release_pending;
+  release_pending := released_now;
   if release_scheduled then
     q := release_slot;
-    if queue[q].kind = WRITE then
-      write_in_flight[addr_of(queue[q].page, queue[q].line)] := true;
-    end;
     queue[q].valid := false;
     undefine queue[q].kind;
     undefine queue[q].page;
@@ -781,27 +1017,19 @@ begin
       older[r][q] := false;
       older[q][r] := false;
     end;
-    next_last.queue_freed[q] := true;
   end;
 
-  ---------------------------------------------------------------- schedule next cycle
-  next_release := false;
-  for f : flip_t do
-    if !next_release & (flip[f].state = DRAIN | flip[f].state = TD_CANCEL) & queue_under(f) then
-      next_release := true;
-      next_release_slot := oldest_under(f, false, 0);
-    end;
+  ---------------------------------------------------------------- bias row write
+  -- The row is read in phase 1 and written in phase 2, and the owner's state moves on the write edge.
+  if steal_phase = 2 then
+    bias[write_page] := write_value;
   end;
 
   if steal_phase = 1 then
     next_steal := 2;
   elsif steal then
     next_steal := 1;
-    for f : flip_t do
-      if (flip[f].state = TD_BIASWR | flip[f].state = TH_BIASWR) & !flip[f].written then
-        steal_flip := f;
-      end;
-    end;
+    steal_flip := steal_candidate;
   else
     next_steal := 0;
   end;
@@ -829,30 +1057,37 @@ begin
   end;
   steal_phase := next_steal;
 
-  -- admission to S1: releases and bank steals leave it empty
-  free_after := QUEUE - queue_used();
-  if stage1.valid & stage1.kind != DEVICE then
-    undecided := 1;
-  else
-    undecided := 0;
-  end;
-  admit := !next_release & !(STEAL_AHEAD & next_steal != 0);
-  if admit & offer > 0 then
-    p := ((offer-1)/LINES) % PAGES;
-    if (offer-1) >= PAGES*LINES then
-      stage1.kind := WRITE;
+  ---------------------------------------------------------------- admission to S1
+  admit_read := false;
+  admit_write := false;
+  if send > 0 then
+    if dirty[send-1] then
+      dirty[send-1] := false;
     else
-      stage1.kind := READ;
-    end;
-    if (stage1.kind = WRITE & undecided < free_after)
-       | (stage1.kind = READ & undecided + RESERVE < free_after) then
       host_budget := host_budget - 1;
-      stage1.valid := true;
-      stage1.page := p;
-      stage1.line := (offer-1) % LINES;
-    else
-      clear_request(stage1);
     end;
+    if WRITE_FIFO = 1 then
+      sent[send-1] := true;
+    else
+      pop := send;
+    end;
+  end;
+  if admit & offer > 0 then
+    stage1.valid := true;
+    stage1.kind := READ;
+    stage1.page := (offer-1) / LINES;
+    stage1.line := (offer-1) % LINES;
+    admit_read := true;
+    host_budget := host_budget - 1;
+  elsif admit & pop > 0 then
+    stage1.valid := true;
+    stage1.kind := WRITE;
+    stage1.page := (pop-1) / LINES;
+    stage1.line := (pop-1) % LINES;
+    if WRITE_FIFO = 1 then
+      sent[pop-1] := false;
+    end;
+    admit_write := true;
   elsif admit & device_input_full & !all_busy
         & !(stage1.valid & stage1.kind = DEVICE)
         & !(stage2.request.valid & stage2.request.kind = DEVICE) then
@@ -870,6 +1105,23 @@ begin
     device_input_full := true;
   end;
 
+  ---------------------------------------------------------------- registers after the edge
+  -- The early-cancel flag needs every RwD credit used and at most the reserve of queue entries
+  -- promised to no credit. The free count and the flag are both registered, as in the RTL.
+  queue_low := write_held = 0 & unpromised <= RESERVE;
+  read_held := read_held + (give_read ? 1 : 0) - (admit_read ? 1 : 0);
+  write_held := write_held + (give_write ? 1 : 0) - (admit_write ? 1 : 0);
+  pending_read := pending_read + (give_read ? 1 : 0) - (decided_read ? 1 : 0);
+  pending_write := pending_write + (give_write ? 1 : 0) - (decided_write ? 1 : 0);
+  decided_read := stage2.request.valid & stage2.request.kind = READ;
+  decided_write := stage2.request.valid & stage2.request.kind = WRITE;
+  read_credit := give_read;
+  write_credit := give_write;
+  free_count := QUEUE - used_before;
+
+  host_hold := long_drain;
+  handover_request := waiting & any_free & !handover;
+
   release_scheduled := next_release;
   if next_release then
     release_slot := next_release_slot;
@@ -884,6 +1136,7 @@ begin
     clear_stage2();
   end;
   last := next_last;
+  bypassed := bypass;
 end;
 
 endruleset;
@@ -926,27 +1179,53 @@ invariant "host-bias page with no flip is not owned"
     (!bias[p] & !(exists f : flip_t do flip[f].state != FREE & flip[f].page = p end)) -> !owns[p]
   end;
 
+invariant "no marked write queued under the bypass"
+  BYPASS -> !(exists q : slot_t do queue[q].valid & queue[q].marked & queue[q].kind = WRITE end);
+
 
 -- reached cases
 
 cover "flip would free under a request in S2"
   exists f : flip_t do
     (flip[f].state = DRAIN | flip[f].state = TD_BIASWR) & !queue_under(f)
-    & stage2.request.valid & stage2.match_flip[f]
+    & stage2.request.valid & stage2.request.kind != DEVICE & stage2.match_flip[f]
   end;
 
 cover "request follows a to-device allocation"
   stage2.request.valid & stage2.match_previous & last.flip_allocated & last.to_device;
 
+-- these need a second page flipped by the device
 cover "release and bank steal together"
-  release_scheduled & steal_phase != 0;
+  DEVICE_REQUESTS < 2 | release_scheduled & steal_phase != 0;
 
 cover "to-device flip cancelled"
-  BYPASS | exists f : flip_t do flip[f].state = TD_CANCEL end;
+  exists f : flip_t do flip[f].state = TD_CANCEL end;
+
+-- no marked write is ever queued under the bypass, so only a cancel on any write can be early there
+cover "early cancel with GOs owed"
+  (BYPASS & !CANCEL_ON_ANY_WRITE) | exists f : flip_t do flip[f].state = TD_CANCEL & exists l : line_t do flip[f].bits[l] = ISSUED end end;
+
+cover "early-cancel flag set"
+  queue_low;
 
 cover "grant turns into recall"
   exists f : flip_t do flip[f].state = TH_RECALL & requested[flip[f].page] end
   | exists p : page_t do owns[p] & recall[p] end;
 
 cover "request waiting for a flip entry"
-  exists q : slot_t do queue[q].valid & queue[q].waiting end;
+  DEVICE_REQUESTS < 2 | exists q : slot_t do queue[q].valid & queue[q].waiting end;
+
+cover "hand-over held for the pipeline"
+  DEVICE_REQUESTS < 2 | handover_request & !(!stage1.valid & !stage2.request.valid);
+
+cover "host held by the drain bound"
+  host_hold;
+
+cover "write snapshot waited on"
+  exists f : flip_t do flip[f].state = TD_WAITWR & exists a : addr_t do flip[f].snapshot[a] end end;
+
+cover "marked write bypassed the queue"
+  !BYPASS | bypassed;
+
+cover "write-back owed before a GO"
+  WRITE_BACKS = 0 | exists a : addr_t do dirty[a] end;

@@ -1,6 +1,6 @@
-========================================
+==========================================
 Protocol model: GO overtaking a write-back
-========================================
+==========================================
 
 The message model (``make -C model messages_race``) stopped in under a second with "device
 read old data" after 124,258 states. The host had line 1 of page 1 dirty, the accelerator asked
@@ -29,4 +29,5 @@ adds the host and link rule that a write-back reaches the bridge no later than i
      - pass, 2,643,047 states, 85 s
 
 The model checked the fix with A0 only, and with the first early-cancel rule. The RTL's later
-early-cancel rule and hand-over rule were not model-checked again.
+early-cancel and hand-over rules went into the model afterwards, and messages_late_write_fix still
+passes with them (run record Protocol models on the RTL rules).

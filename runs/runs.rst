@@ -64,7 +64,17 @@ parasitics are placement estimates.
      - 0
      - 0 router, 1 short on M4, 2 deck markers
      - 72,449 cells, 60.5%
+   * - `model_rtl_rules`_
+     - fd80cbd with model/ uncommitted
+     - Murphi models, 24 variants, each as expected
+     -
+     -
+     -
+     -
+     -
+     -
 
+.. _model_rtl_rules: model_rtl_rules.rst
 .. _synth_flip_entries: synth_flip_entries.rst
 .. _place_first: place_first.rst
 .. _cts_first: cts_first.rst
