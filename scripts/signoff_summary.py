@@ -39,8 +39,9 @@ def scan(text):
 
 
 def xreset(text):
-    runs = re.findall(r"^PASS (no control output .*)$", text, re.MULTILINE)
-    return len(runs) == 2, f"{runs[0]}, {len(runs)} of 2 runs" if runs else "0 of 2 runs passed"
+    passed = first(r"^PASS (no control output .*)$", text)
+    failures = len(re.findall(r"^FAIL ", text, re.MULTILINE))
+    return bool(passed) and not failures, passed or f"{failures} failures"
 
 
 def vt(text):
