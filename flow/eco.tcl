@@ -42,6 +42,8 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, hold target %.1f ps"
 if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
   puts "eco: no repair needed"
   file copy -force $::env(INPUT_DB) $build_dir/5_3_eco.odb
+  # The copy keeps the routed database's date, which make would read as out of date.
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
 }
 
