@@ -18,7 +18,7 @@ read_spef $view_dir/hdmb.spef
 # One corner a session, since with both loaded the fast view takes slow clock-to-output times. The
 # port drive is cleared so that the integrator's own driver is not counted twice.
 set_drive 0 [all_inputs]
-write_timing_model -corner $corner -library_name hdmb_$corner $view_dir/hdmb_$corner.lib
+write_timing_model -scene $corner -library_name hdmb_$corner $view_dir/hdmb_$corner.lib
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/hdmb.lef
