@@ -64,6 +64,24 @@ parasitics are placement estimates.
      - 0
      - 0 router, 1 short on M4, 2 deck markers
      - 72,449 cells, 60.5%
+   * - `cts_slew`_
+     - 943aa60 to 1f08a56
+     - clock tree on the route_clean placement, four variants
+     -
+     -
+     -
+     -
+     -
+     - worst tree pin at SS 121 to 54 ps (estimate)
+   * - `route_close`_
+     - 159b3f3
+     - GDS from a clean clone, full sign-off run (FAIL: port skew, FF slew, two port buffers)
+     - +5.9
+     - 0
+     - +7.5 (FF, func and shift)
+     - 0
+     - 0 router, 0 sign-off
+     - 77,363 instances without fillers, 14,367 hold buffers
    * - `model_rtl_rules`_
      - fd80cbd with model/ uncommitted
      - Murphi models, 24 variants, each as expected
@@ -80,8 +98,10 @@ parasitics are placement estimates.
 .. _cts_first: cts_first.rst
 .. _route_first: route_first.rst
 .. _route_clean: route_clean.rst
+.. _cts_slew: cts_slew.rst
+.. _route_close: route_close.rst
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in `route_clean`_, against
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in `route_close`_, against
 which later sign-off runs are compared. It is generated and not edited by hand.
 
 Model and bench runs that changed the design are recorded in `model_race`_ and
