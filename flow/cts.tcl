@@ -8,34 +8,42 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Port buffers
-# Sign-off wants a buffer between each switching port and any logic gate. Most ports meet a register,
-# a hold buffer or an inverter already, so only the ports that meet other cells get a BUFx4 (about
-# 30, the valids, credits and resets). Buffering every port crowded the north edge until detailed
-# placement failed.
-proc is_logic {inst} {
+# Sign-off wants a buffer between each switching port and any other cell. Before the tree only the
+# ports that meet logic gates get a BUFx4 (82 on the closing run: valids, credits, resets), so that setup
+# repair sees them. Most inputs meet their registers through hold buffers once hold is repaired, and
+# those left bare (west inputs with a nonzero minimum delay) get a BUFx4 after hold repair. A register
+# that drives an output port counts as its buffer. Buffering every port up front crowded the north
+# edge until detailed placement failed.
+proc needs_port_buffer {inst registers} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} {
+  if {[$master isBlock] || [regexp {^(BUF|INV|HB|TIE)} [$master getName]]} {
     return 0
   }
-  return [expr {![regexp {^(BUF|INV|HB|TIE)} [$master getName]]}]
+  return [expr {$registers || ![$master isSequential]}]
 }
 
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
-  set meets_logic 0
-  foreach iterm [$net getITerms] {
-    if {[is_logic [$iterm getInst]]} {
-      set meets_logic 1
+proc buffer_ports {registers} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {$registers && [$bterm getIoType] ne "INPUT"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {[needs_port_buffer [$iterm getInst] $registers]} {
+        set bare 1
+      }
     }
+    if {!$bare} continue
+    set name port_buffer_[expr {$registers ? "late_" : ""}]$count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name $name -net_name ${name}_net
+    incr count
   }
-  if {!$meets_logic} continue
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
-    -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net
-  incr port_buffers
+  return $count
 }
-puts "cts: $port_buffers ports buffered"
+
+puts "cts: [buffer_ports 0] ports meeting logic buffered"
 
 # Tie cells
 # Synthesis leaves one TIEHI for the reset synchronizers' set pins and one TIELO for the rest, each
@@ -215,15 +223,19 @@ repair_clock_nets -max_wire_length 60
 # alone gave 120 ps at SS. A buffered clock net with a load over 45 ps at SS is split in two halves
 # along its longer side, each half behind a BUFx12 at its centre, so that all its loads move by the
 # same buffer delay. The builder's dummy loads stay on the net, and nets into a macro are left alone.
-# Each pass adds a stage to the nets it splits, which moves their registers away from the mean, so
-# there are two passes. Moving the driver and cloning it on its input net kept the depth but spread
-# the gated nets, and left the port registers further apart (66 ps at SS against 57).
+# Each pass adds a stage to the leaf nets it splits, which moves their registers away from the mean,
+# so there are two passes. A trunk net, whose loads are all buffers, is split without a new stage: its
+# driver takes one half and a copy of the driver on the same input net takes the other. On the
+# closing run, registers behind a split trunk and a split leaf were 53 ps late at SS against the port
+# register mean. Cloning leaf drivers too spread the gated nets and left the port registers further
+# apart (66 ps at SS against 57).
 # The estimate puts clock wires on M5, but the router takes short leaf nets on M2 to M4. A leaf whose
 # driver stands 43 um from its registers read 95 ps at TT once routed, so a leaf with a register
 # farther than 25 um from its driver is split as well.
 set leaf_reach [expr {25 * [$block getDefUnits]}]
 
 set split_count 0
+set cloned 0
 set index 0
 for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
@@ -252,13 +264,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
     }
     if {[llength $loads] >= 2 && ($worst > 45.0 || $reach > $leaf_reach)} {
-      lappend long_leaves [list $net $loads]
+      lappend long_leaves [list $net $driver $loads]
     }
   }
   if {![llength $long_leaves]} break
 
   foreach entry $long_leaves {
-    lassign $entry net loads
+    lassign $entry net driver loads
     set box [$net getTermBBox]
     set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
     set ordered {}
@@ -269,6 +281,42 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     set ordered [lsort -integer -index 0 $ordered]
     set half [expr {[llength $ordered] / 2}]
+
+    set trunk 1
+    foreach iterm $loads {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      set dbu [$block getDefUnits]
+      set name "clock_split_$index"
+      set clone [odb::dbInst_create $block [$driver getMaster] $name]
+      set clone_net [odb::dbNet_create $block ${name}_clk]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect [[$driver findITerm A] getNet]
+      [$clone findITerm Y] connect $clone_net
+      set first {}
+      set second {}
+      foreach item [lrange $ordered 0 [expr {$half - 1}]] {
+        lappend first [lindex $item 1]
+      }
+      foreach item [lrange $ordered $half end] {
+        set iterm [lindex $item 1]
+        lappend second $iterm
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      foreach {inst half_loads} [list $driver $first $clone $second] {
+        lassign [centre $half_loads] x y
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+      }
+      incr cloned
+      incr index
+      continue
+    }
+
     foreach part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
       set iterms {}
       set pins {}
@@ -286,7 +334,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   incr split_count [llength $long_leaves]
 }
-puts "cts: $split_count long clock nets split, $index buffers"
+puts "cts: $split_count long clock nets split, $cloned of them trunks by a copy of the driver, $index buffers"
 
 # Nets behind the repeaters
 foreach net [$block getNets] {
@@ -323,6 +371,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose} message]} {
   puts "cts: hold repair stopped: $message"
 }
+puts "cts: [buffer_ports 1] ports left bare after hold repair buffered"
 
 detailed_placement
 optimize_mirroring

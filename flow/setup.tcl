@@ -50,6 +50,12 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 read_sdc $::env(SDC_FILE)
 
+# Fanout
+# A BUFx10 from placement repair drove 102 loads over 37 um, which passed on estimates and came to
+# 325 ps of slew at FF once routed, against Liberty's 320. The flow holds signal nets to 40 loads. The
+# specification sets no fanout limit, so the SDC has none.
+set_max_fanout 40 [current_design]
+
 # Scan enable
 # The functional SDC holds scan_en low. The flow frees it, so that the resizer buffers its net and,
 # after the clock tree, repairs hold on the shift paths too. test_mode stays low: freed, it would time
