@@ -223,12 +223,14 @@ repair_clock_nets -max_wire_length 60
 # alone gave 120 ps at SS. A buffered clock net with a load over 45 ps at SS is split in two halves
 # along its longer side, each half behind a BUFx12 at its centre, so that all its loads move by the
 # same buffer delay. The builder's dummy loads stay on the net, and nets into a macro are left alone.
-# Each pass adds a stage to the leaf nets it splits, which moves their registers away from the mean,
-# so there are two passes. A trunk net, whose loads are all buffers, is split without a new stage: its
-# driver takes one half and a copy of the driver on the same input net takes the other. On the
-# closing run, registers behind a split trunk and a split leaf were 53 ps late at SS against the port
-# register mean. Cloning leaf drivers too spread the gated nets and left the port registers further
-# apart (66 ps at SS against 57).
+# A leaf net, whose loads are all registers and gates, is split behind a new stage. A net with a buffer
+# among its loads, or one that a split buffer of the first pass drives, is split without a new stage:
+# its driver takes one half and a copy of the driver on the same input net takes the other, where a
+# buffer drives that net. A copy behind a clock gate loaded its ICGx1 to 124 ps, so a net whose driver
+# hangs on a gate gets a new stage too. Registers thus get one added stage, and few get two. On the
+# closing run, registers behind two added stages were 53 ps late at SS against the port register
+# mean. Cloning the drivers of the first leaves too spread the gated nets and left the port registers
+# further apart (66 ps at SS against 57).
 # The estimate puts clock wires on M5, but the router takes short leaf nets on M2 to M4. A leaf whose
 # driver stands 43 um from its registers read 95 ps at TT once routed, so a leaf with a register
 # farther than 25 um from its driver is split as well.
@@ -282,11 +284,15 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set ordered [lsort -integer -index 0 $ordered]
     set half [expr {[llength $ordered] / 2}]
 
-    set trunk 1
+    set trunk [string match clock_split_* [$driver getName]]
     foreach iterm $loads {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set trunk 0
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set trunk 1
       }
+    }
+    set upper [driver_of [[$driver findITerm A] getNet]]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      set trunk 0
     }
     if {$trunk} {
       set dbu [$block getDefUnits]
