@@ -136,12 +136,34 @@ $(BUILD)/6_final.gds: $(BUILD)/.gds.hash
 	$(call run,gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
 	  -r scripts/def_to_gds.py)
 
-# Hand-off views: abstract LEF, Liberty at SS and FF, SPEF, netlist and the SDC of each mode
-views: $(BUILD)/6_final.odb
-	@mkdir -p $(BUILD)/views
-	$(call run,views_ss,$(call openroad,views.tcl,INPUT_DB=$(abspath $(BUILD))/6_final.odb CORNER=ss CORNERS=ss))
-	$(call run,views_ff,$(call openroad,views.tcl,INPUT_DB=$(abspath $(BUILD))/6_final.odb CORNER=ff CORNERS=ff))
-	cp constraints/hdmb_func.sdc constraints/hdmb_shift.sdc $(BUILD)/views/
+# Hand-off views of a final layout, written to views/ beside its database: GDS, netlist, abstract LEF,
+# Liberty at SS and FF, SPEF, the SDC and timing reports of each mode, the pin file and the spare-cell
+# map. VIEWS_DB picks another layout (B0: build/b0/hdmb/6_final.odb), and VIEWS_SPARES_USED is the
+# number of spare cells that its changes use, none in A0.
+VIEWS_DB ?= $(BUILD)/6_final.odb
+VIEWS_SPARES_USED ?= 0
+VIEWS_LAYOUT = $(patsubst %/,%,$(dir $(VIEWS_DB)))
+VIEWS = $(VIEWS_LAYOUT)/views
+views_run = @echo "$(1): $(VIEWS)/logs/$(1).log"; $(2) > $(VIEWS)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$(1).log; exit 1; }
+views_openroad = $(call openroad,views.tcl,BUILD_DIR=$(abspath $(VIEWS_LAYOUT)) INPUT_DB=$(abspath $(VIEWS_DB)) VIEW_DIR=$(abspath $(VIEWS)) CORNERS=$(1) CORNER=$(1) \
+  STEP=$(2) MODE=$(3) SDC_FILE=$(abspath constraints/hdmb_$(3).sdc))
+
+views: $(VIEWS_DB) $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_LAYOUT)/hdmb_north.pins
+	@mkdir -p $(VIEWS)/logs
+	$(call views_run,pins,PINS_DB=$(VIEWS_DB) PIN_FILE=$(VIEWS)/hdmb.pins NORTH_PINS=$(VIEWS_LAYOUT)/hdmb_north.pins \
+	  openroad -no_init -exit scripts/write_pin_file.tcl)
+	$(call views_run,spares,SPARES_DB=$(VIEWS_DB) SPARE_MAP=$(VIEWS)/hdmb_spares.txt SPARES_USED=$(VIEWS_SPARES_USED) \
+	  openroad -no_init -exit scripts/write_spare_map.tcl)
+	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS)/hdmb.gds
+	cp constraints/hdmb_func.sdc constraints/hdmb_shift.sdc $(VIEWS)/
+	$(call views_run,model_ss,$(call views_openroad,ss,model,func))
+	$(call views_run,model_ff,$(call views_openroad,ff,model,func))
+	$(call views_run,timing_func_ss,$(call views_openroad,ss,timing,func))
+	$(call views_run,timing_func_ff,$(call views_openroad,ff,timing,func))
+	$(call views_run,timing_shift_ss,$(call views_openroad,ss,timing,shift))
+	$(call views_run,timing_shift_ff,$(call views_openroad,ff,timing,shift))
+	@grep -h -E '^(pins|spares):' $(VIEWS)/logs/pins.log $(VIEWS)/logs/spares.log
+	@grep -H -E '^(setup|hold):' $(VIEWS)/timing_*.rpt
 
 # Picture of the routed design
 route_image: $(BUILD)/5_2_route.odb
