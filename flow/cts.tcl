@@ -81,9 +81,11 @@ puts "cts: [llength $macro_clocks] macro clock pins lifted"
 # Tree
 # BUFx12 alone, with the clock wires estimated on M5 by the setup. Sign-off holds the slew at every
 # register clock pin to 60 ps at TT. With the default clusters of 20 sinks over 50 um, leaf nets of up
-# to 80 um routed on M2 and M3 gave 120 ps at SS, so clusters stay within 30 um and 16 sinks.
+# to 80 um routed on M2 and M3 gave 120 ps at SS. With clusters of 16 sinks over 30 um, 431 leaves still
+# needed a split afterwards, and the added stages spread the north port registers over 100 ps at SS on
+# estimates, so clusters stay within 20 um and 10 sinks.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
+  -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Delay chains ahead of the macro clock gates
@@ -188,32 +190,38 @@ proc centre {iterms} {
 # gates (ICGx1) 26 um from their leaf buffer, which read 90 to 120 ps at SS once routed. A clock gate
 # whose net reads over 40 ps at SS is upsized a step at a time, and clock wires longer than 60 um get
 # repeaters.
-set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set upsized 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  estimate_parasitics -placement
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver_of $net]
-    if {$driver eq ""} continue
-    if {![regexp {^(ICGx[0-9])_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]} continue
-    set step [lsearch $gate_steps $size]
-    if {$step < 0 || $step == [llength $gate_steps] - 1} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        set worst [expr {max($worst, [worst_slew $iterm])}]
+proc upsize_slow_drivers {steps limit} {
+  set db [ord::get_db]
+  set upsized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      if {![regexp {^([A-Z]+x[0-9]+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]} continue
+      set step [lsearch $steps $size]
+      if {$step < 0 || $step == [llength $steps] - 1} continue
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set worst [expr {max($worst, [worst_slew $iterm])}]
+        }
+      }
+      set master [$db findMaster [lindex $steps [expr {$step + 1}]]_ASAP7_75t_$vt]
+      if {$worst > $limit && $master ne "NULL"} {
+        $driver swapMaster $master
+        incr changed
       }
     }
-    if {$worst > 40.0} {
-      $driver swapMaster [$db findMaster [lindex $gate_steps [expr {$step + 1}]]_ASAP7_75t_$vt]
-      incr changed
-    }
+    incr upsized $changed
+    if {!$changed} break
   }
-  incr upsized $changed
-  if {!$changed} break
+  return $upsized
 }
+
+set upsized [upsize_slow_drivers {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} 40.0]
 puts "cts: $upsized clock gate upsizing steps"
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
@@ -341,6 +349,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
   incr split_count [llength $long_leaves]
 }
 puts "cts: $split_count long clock nets split, $cloned of them trunks by a copy of the driver, $index buffers"
+
+# Drivers of slow clock nets
+# Each copy of a driver loads the net above it, and two such nets read 65 and 69 ps at SS on the
+# placement of commit d52685a. A clock buffer whose net still has a load over 45 ps at SS is upsized
+# a step at a time, which moves no register by a stage.
+puts "cts: [upsize_slow_drivers {BUFx6f BUFx12 BUFx16f BUFx24} 45.0] clock buffer upsizing steps"
 
 # Nets behind the repeaters
 foreach net [$block getNets] {
