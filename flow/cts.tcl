@@ -233,16 +233,18 @@ repair_clock_nets -max_wire_length 60
 # same buffer delay. The builder's dummy loads stay on the net, and nets into a macro are left alone.
 # A leaf net, whose loads are all registers and gates, is split behind a new stage. A net with a buffer
 # among its loads, or one that a split buffer of the first pass drives, is split without a new stage:
-# its driver takes one half and a copy of the driver on the same input net takes the other, where a
-# buffer drives that net. A copy behind a clock gate loaded its ICGx1 to 124 ps, so a net whose driver
-# hangs on a gate gets a new stage too. Registers thus get one added stage, and few get two. On the
-# closing run, registers behind two added stages were 53 ps late at SS against the port register
-# mean. Cloning the drivers of the first leaves too spread the gated nets and left the port registers
-# further apart (66 ps at SS against 57).
+# its driver takes one half and a copy of the driver on the same input net takes the other. That needs
+# a buffer on the input net, since a copy behind a clock gate loaded its ICGx1 to 124 ps, and both
+# halves within 20 um of the driver, since two copies of repeaters moved 60 um off left their input
+# net at 65 and 69 ps. Registers thus get one added stage, and few get two. On the closing run,
+# registers behind two added stages were 53 ps late at SS against the port register mean. Cloning the
+# drivers of the first leaves too spread the gated nets and left the port registers further apart
+# (66 ps at SS against 57).
 # The estimate puts clock wires on M5, but the router takes short leaf nets on M2 to M4. A leaf whose
 # driver stands 43 um from its registers read 95 ps at TT once routed, so a leaf with a register
 # farther than 25 um from its driver is split as well.
 set leaf_reach [expr {25 * [$block getDefUnits]}]
+set copy_reach [expr {20 * [$block getDefUnits]}]
 
 set split_count 0
 set cloned 0
@@ -302,28 +304,39 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
       set trunk 0
     }
+    set first {}
+    set second {}
+    foreach item [lrange $ordered 0 [expr {$half - 1}]] {
+      lappend first [lindex $item 1]
+    }
+    foreach item [lrange $ordered $half end] {
+      lappend second [lindex $item 1]
+    }
+    set dbu [$block getDefUnits]
+    lassign [$driver getLocation] driver_x driver_y
+    set places {}
+    foreach half_loads [list $first $second] {
+      lassign [centre $half_loads] x y
+      set x [expr {round($x * $dbu)}]
+      set y [expr {round($y * $dbu)}]
+      lappend places $x $y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $copy_reach} {
+        set trunk 0
+      }
+    }
     if {$trunk} {
-      set dbu [$block getDefUnits]
       set name "clock_split_$index"
       set clone [odb::dbInst_create $block [$driver getMaster] $name]
       set clone_net [odb::dbNet_create $block ${name}_clk]
       $clone_net setSigType CLOCK
       [$clone findITerm A] connect [[$driver findITerm A] getNet]
       [$clone findITerm Y] connect $clone_net
-      set first {}
-      set second {}
-      foreach item [lrange $ordered 0 [expr {$half - 1}]] {
-        lappend first [lindex $item 1]
-      }
-      foreach item [lrange $ordered $half end] {
-        set iterm [lindex $item 1]
-        lappend second $iterm
+      foreach iterm $second {
         $iterm disconnect
         $iterm connect $clone_net
       }
-      foreach {inst half_loads} [list $driver $first $clone $second] {
-        lassign [centre $half_loads] x y
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      foreach inst [list $driver $clone] {x y} $places {
+        $inst setLocation $x $y
         $inst setPlacementStatus PLACED
       }
       incr cloned
@@ -351,9 +364,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
 puts "cts: $split_count long clock nets split, $cloned of them trunks by a copy of the driver, $index buffers"
 
 # Drivers of slow clock nets
-# Each copy of a driver loads the net above it, and two such nets read 65 and 69 ps at SS on the
-# placement of commit d52685a. A clock buffer whose net still has a load over 45 ps at SS is upsized
-# a step at a time, which moves no register by a stage.
+# Each copy of a driver loads the net above it. A clock buffer whose net still has a load over 45 ps
+# at SS after the splits is upsized a step at a time, which moves no register by a stage.
 puts "cts: [upsize_slow_drivers {BUFx6f BUFx12 BUFx16f BUFx24} 45.0] clock buffer upsizing steps"
 
 # Nets behind the repeaters
