@@ -281,6 +281,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   if {![llength $long_leaves]} break
 
+  set copies {}
   foreach entry $long_leaves {
     lassign $entry net driver loads
     set box [$net getTermBBox]
@@ -325,39 +326,43 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
     }
     if {$trunk} {
-      set name "clock_split_$index"
-      set clone [odb::dbInst_create $block [$driver getMaster] $name]
-      set clone_net [odb::dbNet_create $block ${name}_clk]
-      $clone_net setSigType CLOCK
-      [$clone findITerm A] connect [[$driver findITerm A] getNet]
-      [$clone findITerm Y] connect $clone_net
-      foreach iterm $second {
-        $iterm disconnect
-        $iterm connect $clone_net
-      }
-      foreach inst [list $driver $clone] {x y} $places {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-      }
-      incr cloned
-      incr index
+      lappend copies [list $driver $second $places]
       continue
     }
 
-    foreach part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
-      set iterms {}
+    foreach part [list $first $second] {
+      if {[llength $part] < 2} continue
       set pins {}
-      foreach item $part {
-        set iterm [lindex $item 1]
-        lappend iterms $iterm
+      foreach iterm $part {
         lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
       set name "clock_split_$index"
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [sta::find_net [$net getName]] -load_pins $pins \
-        -location [centre $iterms] -buffer_name $name -net_name ${name}_clk
-      [[lindex $iterms 0] getNet] setSigType CLOCK
+        -location [centre $part] -buffer_name $name -net_name ${name}_clk
+      [[lindex $part 0] getNet] setSigType CLOCK
       incr index
     }
+  }
+
+  # Copies after the new stages, since the resizer reads parasitics that the database edits leave stale
+  foreach copy $copies {
+    lassign $copy driver second places
+    set name "clock_split_$index"
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    set clone_net [odb::dbNet_create $block ${name}_clk]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    foreach inst [list $driver $clone] {x y} $places {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr cloned
+    incr index
   }
   incr split_count [llength $long_leaves]
 }
