@@ -236,10 +236,10 @@ repair_clock_nets -max_wire_length 60
 # its driver takes one half and a copy of the driver on the same input net takes the other. That needs
 # a buffer on the input net, since a copy behind a clock gate loaded its ICGx1 to 124 ps, and both
 # halves within 20 um of the driver, since two copies of repeaters moved 60 um off left their input
-# net at 65 and 69 ps. Registers thus get one added stage, and few get two. On the closing run,
-# registers behind two added stages were 53 ps late at SS against the port register mean. Cloning the
-# drivers of the first leaves too spread the gated nets and left the port registers further apart
-# (66 ps at SS against 57).
+# net at 65 and 69 ps. The second pass adds no stage and leaves the rest to the upsizing below, since
+# registers behind two added stages came out 72 ps after the port register mean at SS (53 ps on the
+# closing run). Cloning the drivers of the first leaves too spread the gated nets and left the port
+# registers further apart (66 ps at SS against 57).
 # The estimate puts clock wires on M5, but the router takes short leaf nets on M2 to M4. A leaf whose
 # driver stands 43 um from its registers read 95 ps at TT once routed, so a leaf with a register
 # farther than 25 um from its driver is split as well.
@@ -329,6 +329,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       lappend copies [list $driver $second $places]
       continue
     }
+    if {$pass > 0} continue
 
     foreach part [list $first $second] {
       if {[llength $part] < 2} continue
@@ -341,6 +342,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         -location [centre $part] -buffer_name $name -net_name ${name}_clk
       [[lindex $part 0] getNet] setSigType CLOCK
       incr index
+      incr split_count
     }
   }
 
@@ -363,10 +365,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     incr cloned
     incr index
+    incr split_count
   }
-  incr split_count [llength $long_leaves]
 }
-puts "cts: $split_count long clock nets split, $cloned of them trunks by a copy of the driver, $index buffers"
+puts "cts: $split_count halves of long clock nets behind a new buffer, $cloned of them behind a copy of the driver"
 
 # Drivers of slow clock nets
 # Each copy of a driver loads the net above it. A clock buffer whose net still has a load over 45 ps
