@@ -215,10 +215,12 @@ run or other run that covers it.
        owed stays in TD_CANCEL past the drain bound. ``host_hold`` then keeps the write-back in
        the RwD header FIFO, the GO never comes and the hold never drops.
      - high
-     - Proposed for B0 change 1 and not yet in its patch: the drain counter counts TD_CANCEL
-       cycles only while no GO is owed.
+     - B0 change 1 lets an entry in TD_CANCEL raise ``host_hold`` only once no GO is owed. The
+       count still runs from the cancel, so the hold comes at once after the last owed GO if the
+       bound has passed.
      - ``make model`` (pipeline_b0_writeback_wait_any_write fails as expected,
-       pipeline_b0_writeback_wait_fixed passes). No testbench run yet.
+       pipeline_b0_writeback_wait_fixed passes), ``b0_drain_go_owed`` in the B0 bench, which
+       also fails on the B0 RTL without the term
    * - T1
      - The host holds the GO of each dirty line of a claimed page until it has sent the line's
        write-back, and sends no reads. Sixteen marked write-backs queue, the 8 idle Req credits

@@ -743,9 +743,10 @@ B0
 ==
 
 In the B0 stepping a marked host write no longer waits for its page's to-device flip, any write
-queued under a flip can cancel it early, and STATUS[3] records that a device request found every
-flip entry busy. Everything else in this document holds for B0 as written. The rows below replace or extend
-the rows of section Where requests meet that they name.
+queued under a flip can cancel it early, a cancelled flip that is still owed a GO holds no host
+request, and STATUS[3] records that a device request found every flip entry busy. Everything else
+in this document holds for B0 as written. The rows below replace or extend the rows of section
+Where requests meet that they name.
 
 .. list-table::
    :header-rows: 1
@@ -772,6 +773,12 @@ the rows of section Where requests meet that they name.
    * - The host holds a GO for its own write
      - Allowed. The host may hold the GO of a line until the NDR of its write to that line. It
        must still answer without waiting for its own outstanding read of the line.
+   * - R6 in B0, a cancelled flip that is owed a GO
+     - The flip (TD_CANCEL) holds no host request while any of its GOs is owed, however long
+       ago it was cancelled, so the write-back of a line whose GO the host holds is admitted.
+       If the flip has been cancelled for more than 64 cycles when its last owed GO is taken,
+       host requests are held from the fourth cycle after that GO is on the H2D port until the
+       flip re-arms. Entries in DRAIN hold host requests as in A0.
    * - A device request waiting on a full flip table
      - As in A0, and STATUS[3] is set at the end of every cycle in which the request waits while
        STATUS[4] is 1.

@@ -976,9 +976,9 @@ that line. Such a write enqueues under the to-device flip, marked, and is releas
 flip ends. A host that holds the GO until the write completes therefore waits for the flip while the
 flip waits for its GO. The entry then stays in TD_ACTIVE until the early-cancel flag is set, which
 never happens while the host keeps RwD credits idle. Both models show this deadlock
-(messages_a0_wait, pipeline_a0_writeback_wait). B0 change 1 removes the rule for marked writes, but
-with the patch as it stands a host that holds the GO until its write completes can still deadlock
-on the drain bound (design review M6, section Protocol model results).
+(messages_a0_wait, pipeline_a0_writeback_wait). B0 change 1 removes the rule for marked writes,
+and a cancelled flip that still waits for the GO no longer holds host requests at the drain bound
+(design review M6, section Change 1, marked writes bypass the queue).
 
 The models add four rules for the host and the link, which go to the host vendor's ordering review:
 
@@ -1018,11 +1018,12 @@ database, and the RTL, reference model and testbench changes are patches in ``ec
        the host may hold a GO until its write to that line has completed. The write snapshot
        still holds the grant until the bypassing write has its ``dmem_wrsp``, and a write queued
        at commit, which is now always unmarked, still cancels the flip. Since no marked write is
-       ever queued, the early cancel takes any queued write instead of a marked one.
+       ever queued, the early cancel takes any queued write instead of a marked one. A cancelled
+       flip that is still owed a GO no longer raises ``host_hold``.
      - ``marked``, computed in S2 for every host request with the allocation and re-arm terms,
        counted in MARKED_COUNT and stored in the queue entry, the one-cycle enqueue and pass
-       terms, and the early-cancel terms of each flip entry with the queue's per-entry
-       summary of queued writes
+       terms, the early-cancel terms of each flip entry with the queue's per-entry
+       summary of queued writes, and each entry's drain counter, state register and re-arm term
    * - 2, sticky all-busy
      - STATUS[3] is set at the end of every cycle in which the ``dev_`` input register holds a
        request while the registered all-busy signal is high, and is cleared by writing 1 to it.
@@ -1035,8 +1036,9 @@ Change 1, marked writes bypass the queue
 ----------------------------------------
 
 The patch (``eco/b0_change1.patch``) edits the two S2 terms of ``hdmb_lookup`` that decide
-between passing and enqueuing a host request, and the early-cancel terms of
-``hdmb_flip_engine``. With ``bypass`` = ``s2_request.write & marked``:
+between passing and enqueuing a host request, and the early-cancel and drain-bound terms of
+``hdmb_flip_engine``. With ``bypass`` = ``s2_request.write & marked`` and ``cancel_settled`` =
+``(state == TD_CANCEL) & (owed == 0)``, the re-arm term without the hold:
 
 .. list-table::
    :header-rows: 1
@@ -1057,6 +1059,9 @@ between passing and enqueuing a host request, and the early-cancel terms of
    * - Cancel from TD_WAITWR
      - ``(flip_has_marked_write & queue_low) | (~|snapshot & flip_has_write)``
      - ``flip_has_write & (queue_low | ~|snapshot)``
+   * - ``draining_long``
+     - ``drain_count > 64``
+     - ``(drain_count > 64) & (state[2] | cancel_settled)``
 
 A marked request always hits a flip entry, so the allocation terms need no change, and every other
 consumer of the decision (queue valid bits, the live bits, the credit returns, the link to the
@@ -1119,6 +1124,52 @@ flip and the rest of the bridge.
      - The write reaches device memory 5 cycles after its port when nothing else contends, as a
        passing request does. MARKED_COUNT counts it as in A0.
 
+Drain bound in B0
+~~~~~~~~~~~~~~~~~
+
+The early cancel on any queued write leaves one more deadlock for a host that holds a GO until its
+write-back has completed (design review M6). The flip is cancelled with that GO owed and stays in
+TD_CANCEL, because it re-arms only once no GO is owed. If the write-back has not been admitted
+when the entry has been in TD_CANCEL for more than 64 cycles, for example because the host had no
+RwD credit until then, A0's drain bound raises ``host_hold``. The write-back then stays in the RwD
+header FIFO, the GO never comes and the hold never drops. In B0 an entry in TD_CANCEL therefore
+raises ``host_hold`` only while it is owed no GO. The count itself is as in A0. It runs from the
+first cycle in DRAIN or TD_CANCEL, whether GOs are owed or not, and clears at the end of the first
+cycle after the entry leaves those states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Entry
+     - Host requests in B0
+   * - In DRAIN for more than 64 cycles
+     - Held as in A0 (section Drain bound)
+   * - In TD_CANCEL and owed a GO
+     - Never held by this entry, however long ago it was cancelled. The write-back of the owed
+       line is admitted when it reaches the head of the RwD FIFO, as far as other entries allow.
+   * - In TD_CANCEL, its last owed GO on the H2D port in cycle g, and in TD_CANCEL for more than
+       64 cycles by cycle g+3
+     - Held from cycle g+4 until the entry re-arms
+   * - In TD_CANCEL, owed no GO, for more than 64 cycles
+     - Held until the entry re-arms
+
+The GO is registered at the boundary in cycle g+1, decoded in cycle g+2 and taken on the edge that
+ends it, so the entry is owed nothing from cycle g+3 and ``host_hold`` follows a cycle later. The
+hold drops in the second cycle after the edge on which the entry re-arms or frees, one cycle
+earlier than in A0, because the count that is left for one cycle after DRAIN or TD_CANCEL no longer
+holds on its own.
+
+The term taps bit 2 of the state register instead of decoding DRAIN. The count is non-zero only in
+DRAIN and TD_CANCEL and in the one cycle after them, in FREE or TD_ACTIVE, and of these states only
+DRAIN has bit 2 set (the pipeline model checks this with an invariant). The A0 netlist has no DRAIN
+decode, but it has the state bits, the count's top bit and the re-arm term of every entry, so the
+term costs one spare gate per entry and one more where synthesis merged the re-arm term with the
+hold (section Size of the changes). The form first proposed for M6, a counter that counts
+TD_CANCEL cycles only while no GO is owed, changes the counter's clear term, which the netlist uses
+in both polarities, and costs two gates per entry. After a long wait for GOs it would also hold
+host requests 64 cycles later than the chosen form, which holds them at once.
+
 Change 2, sticky all-busy (STATUS[3])
 -------------------------------------
 
@@ -1163,7 +1214,7 @@ Size of the changes
 
 We synthesized the patched RTL with ``flow/synth.tcl`` at the A0 settings, flat and by unit
 (``HIERARCHY=1``). The changed units move by more than the changes themselves, because ABC maps
-each unit afresh, and a unit that a patch does not touch moves too (``hdmb_flip_engine`` by 53
+each unit afresh, and a unit that a patch does not touch moves too (``hdmb_flip_engine`` by 25
 cells under change 2). The added logic
 was therefore also synthesized on its own with the same script, as a module whose inputs are the
 A0 nets that the change taps, and mapped with Yosys onto the gate types of the spare groups
@@ -1179,21 +1230,40 @@ A0 nets that the change taps, and mapped with Yosys onto the gate types of the s
      - Changed units, A0 to B0 (by unit)
    * - 1
      - 12 cells: 4 for the S2 terms (AND3, AOI21, OR2, inverter) and 8 AND2 for the early-cancel
-       terms
-     - 22 gates (1 AOI21, 9 NAND2, 1 NOR2, 11 inverters), of which 16 are the early-cancel terms
-     - ``hdmb_lookup`` 3,008 to 2,980, ``hdmb_flip_engine`` 9,566 to 9,718
+       terms. Drain-bound term: 9 cells (8 OAI21, 1 NOR2).
+     - 22 gates (1 AOI21, 9 NAND2, 1 NOR2, 11 inverters), of which 16 are the early-cancel terms.
+       Drain-bound term: 25 gates (8 NAND2, 9 NOR2, 8 inverters), or 9 (8 AOI22, 1 NOR2) mapped
+       by hand.
+     - ``hdmb_lookup`` 3,008 to 2,980, ``hdmb_flip_engine`` 9,566 to 9,399
    * - 2
      - 9 cells and one flop
      - 14 gates (1 AOI21, 1 AOI22, 4 NAND2, 4 NOR2, 4 inverters) and one scan flop
      - ``hdmb_regs`` 1,301 to 1,430
 
-Both changes stay within the 30 spare gates allowed for each. The early-cancel terms are counted as
-new gates, although in the netlist the ECO may only have to move one input of each entry's
-existing gate from the marked-write summary to the queued-write summary. The spare-type figures
-also count the address decode of STATUS and the synchronous reset of the new flop, and they leave
-out any buffer that the layout ECO needs to drive the old loads of ``enqueue`` and ``pass``.
+The early-cancel terms are counted above as new gates, although in the netlist they need no gate.
+Each entry's marked-write summary turns into the queued-write summary when the loads of the queue's
+marked flags read them as set, so the layout ECO only reconnects those loads. Change 1 then needs
+about 6 gates for the S2 terms and 9 for the drain-bound term, 15 of its 30. Counted as new gates
+with the drain-bound term as Yosys maps it, it would need 47, so the hand mapping below is part of
+the change. Change 2 stays within its 30. The spare-type figures also count the address decode of
+STATUS and the synchronous reset of the new flop, and they leave out any buffer that the layout ECO
+needs to drive the old loads of ``enqueue`` and ``pass``.
 
-Flat, the A0 RTL gives 52,085 cells with 13,611 flops and the RTL with both patches 51,541 cells
+Yosys does not map the drain-bound term ``~(drain_count[6] & (state[2] | cancel_settled))`` onto
+an AOI22, because that needs the count's top bit on two pins. The A0 netlist feeds ``host_hold``
+through an OAI22 per pair of entries, which takes ``~(drain_count > 64)`` of each entry as
+``(drain_count[5:0] == 0) | ~drain_count[6]``, the second term straight from the QN of
+``drain_count[6]``. The ECO moves that pin to a spare AOI22 with the inverted QN of
+``drain_count[6]`` on A1 and B1, state bit 2 on A2 and ``cancel_settled`` on B2. Every entry has
+those three nets except entry 2, where synthesis merged the re-arm term with the hold. There a
+NOR2 of the existing nets ``~(state[1] & state[0])`` and ``owed != 0`` makes ``cancel_settled``
+first. We checked the input cone of ``host_hold`` with these 9 gates against the patched RTL term
+with Yosys's SAT prover, on the A0 synthesis netlist and on the routed netlist. It is equivalent,
+and the same check fails against the A0 term and with ``cancel_settled`` left out. In the routed
+layout the state bit and ``cancel_settled`` of each entry are placed 40 to 160 um from its OAI22,
+so every AOI22 brings one or two wires of that length.
+
+Flat, the A0 RTL gives 52,085 cells with 13,611 flops and the RTL with both patches 51,905 cells
 with 13,588 flops. Synthesis of the patched RTL removes the 24 marked flags of the queue and the
 marked-write summary, which B0 no longer reads, and adds the one flop of change 2. The layout ECO
 leaves that logic in place, so the equivalence check between the B0 database and the patched RTL
@@ -1259,6 +1329,13 @@ fact taken. The A0 model has the same fault, and the A0 runs miss it only by tim
      - STATUS read in the first ``cfg_clk`` cycle after a cfg reset (bit kept), and a read
        started during a core reset and performed as the core leaves it (reads 0). The bit sets
        again after the core reset.
+     - pass
+     - fails
+   * - ``b0_drain_go_owed``
+     - A host that holds the GO of a dirty line until the NDR of its write-back. The flip is
+       cancelled early with that GO owed, and the write-back gets an RwD credit only well past
+       the drain bound. It must get its NDR, and a read of another page reach device memory,
+       within 300 cycles, and the flip must re-arm once and be granted.
      - pass
      - fails
 
@@ -1443,7 +1520,8 @@ The model follows the RTL at the points below, each of which an earlier version 
        S1 and S2 empty, to the lowest free entry.
    * - Drain bound
      - A counter per entry in DRAIN or TD_CANCEL and the registered ``host_hold``, which stops host
-       admission only. The limit is 1 cycle at this size instead of 64.
+       admission only. The limit is 1 cycle at this size instead of 64. In B0 an entry in
+       TD_CANCEL raises the hold only while no GO is owed, and DRAIN is taken from state bit 2.
    * - Releases
      - Picked from registers a cycle ahead, lowest ready chain head, with one chain releasing at
        most every other cycle. The released request reaches S3 two edges after its queue entry
@@ -1476,14 +1554,15 @@ The checks are these.
        bypassing write finds no queued write of its own line, and S3 never gets a release and a
        passing request together.
    * - Structure
-     - One flip per page, a waiting page has no flip, allocation only into free entries, and under
-       the B0 bypass no marked write is ever queued.
+     - One flip per page, a waiting page has no flip, allocation only into free entries, under
+       the B0 bypass no marked write is ever queued, and a drain count is left only in DRAIN,
+       TD_CANCEL, or FREE or TD_ACTIVE for one edge after them.
    * - Progress
      - In a state that is not quiet, an edge that changes nothing whatever the inputs is a deadlock.
    * - Reach
      - Every cover (early cancel with GOs owed, the early-cancel flag, a hand-over held for the
-       pipeline, ``host_hold``, a waited-on snapshot, a bypassing write and others) must be hit, or
-       the run fails.
+       pipeline, ``host_hold``, in B0 a cancelled entry past the drain bound with a GO owed, a
+       waited-on snapshot, a bypassing write and others) must be hit, or the run fails.
 
 The write-back variants add a host cache in its simplest form. When RdOwnNoData claims a line, the
 environment may decide that the host holds it dirty. The host then sends a write-back of the line
@@ -1505,9 +1584,9 @@ request and four host requests, the smallest budget at which a write-back can fi
      - pass
      - 5,884,196, 197 s
    * - pipeline_b0
-     - B0 change 1 (bypass, early cancel on any queued write)
+     - B0 change 1 (bypass, early cancel on any queued write, drain bound with GOs owed)
      - pass
-     - 5,495,440, 191 s
+     - 5,626,356, 200 s
    * - pipeline_grant_delay
      - grant one edge after the row write
      - pass
@@ -1559,23 +1638,28 @@ request and four host requests, the smallest budget at which a write-back can fi
    * - pipeline_b0_writeback_any_write
      - B0 change 1, write-backs
      - pass
-     - 2,357,172, 153 s
+     - 2,416,638, 157 s
    * - pipeline_b0_writeback_wait_any_write
-     - B0 change 1, write-backs, host waits for its write
+     - B0 bypass and early cancel on any queued write, drain bound as in A0, write-backs, host
+       waits for its write
      - deadlock (M6)
-     - 676,703, 42 s
+     - 655,479, 40 s
    * - pipeline_b0_writeback_wait_fixed
-     - as above, drain bound not counting while a GO is owed
+     - B0 change 1, write-backs, host waits for its write
      - pass
-     - 1,784,304, 120 s
+     - 1,740,878, 124 s
 
 Every variant ran alone on four threads on the final source and ended within the five-minute
 limit, and every failing variant stopped on its own error. For the deadlocks we read the last state
 of each trace. pipeline_cancel_off ends with a marked write queued and the flag set, and
 pipeline_a0_writeback_wait with a marked write queued, its GO held and two RwD credits idle. The
 other deadlocks end in the states described below. The B0 setting of the model is B0 change 1 as
-patched (``eco/b0_change1.patch``), bypass and early cancel on any queued write together. The drain
-counter of pipeline_b0_writeback_wait_fixed is not in that patch.
+patched (``eco/b0_change1.patch``): the bypass, the early cancel on any queued write and the
+drain-bound term, which takes state bit 2 for DRAIN as the RTL does.
+pipeline_b0_writeback_wait_any_write keeps A0's drain bound to show M6. After the drain-bound term
+was added, every pipeline variant was run again one at a time on four threads, with other jobs
+sharing the machine. Each kept its result, and the passing A0 variants reached the same state
+counts as before.
 
 The earlier findings stand. A re-armed entry counts as allocated for ``marked`` (M2), S1 skips
 the candidates held by S2, and the hand-over waits for an empty S1 and S2 (M3). With the RTL's
@@ -1612,16 +1696,18 @@ stop in the M4 case above, and in B0 nothing breaks it, since no marked write is
 early cancel as built can never trigger. The bypass does not change the outcome for a host that
 waits and for one that does not.
 
-With the early cancel on any queued write, as B0 change 1 now has it, the host that does not wait
-passes (pipeline_b0_writeback_any_write). The host that waits
-for its write deadlocks in a second way (M6, pipeline_b0_writeback_wait_any_write). The entry
+With the early cancel on any queued write and A0's drain bound, the host that does not wait
+passes. The host that waits for its write deadlocks in a second way (M6,
+pipeline_b0_writeback_wait_any_write). The entry
 cancels early with the GO of a dirty line still owed. It stays in TD_CANCEL past the drain bound,
 so ``host_hold`` rises and admission stops taking host requests, including the write that the host
 waits for. The write stays in the RwD header FIFO, the GO never comes, the entry cannot re-arm and
 the hold never drops.
 
-pipeline_b0_writeback_wait_fixed passes with the drain counter counting TD_CANCEL cycles only while
-no GO is owed. B0 is free of these deadlocks at this size under three rules together:
+With the drain-bound term of B0 change 1, under which a cancelled entry raises ``host_hold`` only
+once no GO is owed, both hosts pass (pipeline_b0_writeback_any_write,
+pipeline_b0_writeback_wait_fixed). B0 is free of these deadlocks at this size under three rules
+together:
 
 - The write snapshot holds the grant until every write that reached the bridge before the last GO
   has its write response, and a write still queued at commit cancels, so a bypassing write is in
@@ -1629,14 +1715,12 @@ no GO is owed. B0 is free of these deadlocks at this size under three rules toge
 - A to-device flip cancels early when the early-cancel flag is set and any write, marked or not, is
   queued under it.
 - The early-cancel flag keeps its credit terms (every RwD credit used, and at most the reserve of
-  queue entries promised to no credit), and the drain bound does not count a cancelled entry that
-  still waits for a GO.
+  queue entries promised to no credit), and a cancelled entry that still waits for a GO does not
+  hold host requests at the drain bound.
 
 B0 change 1 (``eco/b0_change1.patch``) makes the second rule in the cancel terms of the flip
-engine. The third rule changes the drain counter's condition and is not in the patch, so the
-patched RTL still deadlocks as in pipeline_b0_writeback_wait_any_write when a host holds a GO until
-its write-back completes and a cancelled entry passes the drain bound first. A0 keeps the M4 case,
-since its early cancel still needs a marked write. The model has
+engine and the third in its drain-bound term, in the form that the model checks (section Drain
+bound in B0). A0 keeps the M4 case, since its early cancel still needs a marked write. The model has
 not been run with a waiting host whose write-backs outnumber the queue entries, nor with more than
 one flipping page in the write-back variants.
 
@@ -1681,11 +1765,10 @@ requirements or the models.
 - Early cancel and the drain bound. Both models now run with the RTL's early-cancel flag,
   hand-over and live bits (section Protocol model results). They show that A0 deadlocks when
   only unmarked writes are queued under a flip whose host waits for an RwD credit (design review
-  M4), which A0 ships with. B0 change 1 cancels on any queued write, but a host that holds a GO
-  until its write-back completes still deadlocks once a cancelled entry passes the drain bound
-  (M6). The fix that the pipeline model checked, a drain counter that does not count TD_CANCEL
-  cycles while a GO is owed, is in neither the RTL nor the B0 patch. The message model never sets
-  the early-cancel flag at its size, so early cancel is checked in the pipeline model only.
+  M4), which A0 ships with. B0 change 1 cancels on any queued write, and its drain-bound term
+  keeps a cancelled entry that is owed a GO from holding host requests (M6). Both are in the B0
+  patch only. The message model never sets the early-cancel flag at its size, so early cancel is
+  checked in the pipeline model only.
 - Release order and rate. The release pick takes the lowest ready queue entry rather than going
   round robin between flip entries, and one chain releases at most every other cycle. Under steady
   traffic to two draining pages with low-numbered entries, a third flip's queue can wait until

@@ -11,7 +11,25 @@
    output logic [FLIP_ENTRIES-1:0] flip_releasing,
    input  logic                    waiting_any,
    input  logic [PAGE_BITS-1:0]    waiting_page,
-@@ -196,7 +199,9 @@
+@@ -161,6 +164,7 @@
+     logic                 hold;
+     logic                 done;
+     logic                 rearm;
++    logic                 cancel_settled;
+     logic [SLOTS-1:0]     snapshot;
+     logic [6:0]           drain_count;
+     logic [6:0]           owed;
+@@ -173,7 +177,8 @@
+     assign go_sent = {1'b0, go_line} < pointer[x];
+     assign hold = flip_has_queue[x] | s2_flip_match[x];
+     assign done = biaswr_done & biaswr_owner[x];
+-    assign rearm = (state[x] == FLIP_TD_CANCEL) & ~hold & (owed == 7'd0);
++    assign cancel_settled = (state[x] == FLIP_TD_CANCEL) & (owed == 7'd0);
++    assign rearm = cancel_settled & ~hold;
+ 
+     assign go_match[x] = go_valid
+                        & (go_entry == 5'(x))
+@@ -196,7 +201,9 @@
            end
          end
          FLIP_TD_ACTIVE: begin
@@ -22,7 +40,7 @@
              next_state = FLIP_TD_CANCEL;
              cancel_edge[x] = 1'b1;
            end else if (~|bitmap[x]) begin
-@@ -205,7 +210,7 @@
+@@ -205,7 +212,7 @@
          end
          FLIP_TD_WAITWR: begin
            // Any write queued under the entry at commit cancels it, marked or not
@@ -31,6 +49,19 @@
              next_state = FLIP_TD_CANCEL;
              cancel_edge[x] = 1'b1;
            end else if (~|snapshot) begin
+@@ -268,7 +275,11 @@
+       end
+     end
+ 
+-    assign draining_long[x] = drain_count > 7'(DRAIN_LIMIT);
++    // A cancelled entry raises no hold while it is owed a GO, since the host may keep that GO until its
++    // write-back is admitted. State bit 2 stands for DRAIN, which the A0 netlist does not decode. Of the
++    // states that a long count reaches (DRAIN, TD_CANCEL, and FREE or TD_ACTIVE for one cycle after), only
++    // DRAIN has the bit set.
++    assign draining_long[x] = (drain_count > 7'(DRAIN_LIMIT)) & (state[x][2] | cancel_settled);
+ 
+     // Entry fields
+     assign data_enable = (state[x] != FLIP_FREE) | alloc_entry[x] | handover_select[x];
 --- a/rtl/hdmb_lookup.sv
 +++ b/rtl/hdmb_lookup.sv
 @@ -373,9 +373,13 @@

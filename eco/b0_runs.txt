@@ -4,3 +4,4 @@
 +test=b0_reserve_cancel
 +test=b0_sticky
 +test=b0_status_reset
++test=b0_drain_go_owed

@@ -9,6 +9,7 @@
       "b0_reserve_cancel": test_b0_reserve_cancel();
       "b0_sticky": test_b0_sticky();
       "b0_status_reset": test_b0_status_reset();
+      "b0_drain_go_owed": test_b0_drain_go_owed();
       default: found = 0;
     endcase
   endtask
@@ -361,6 +362,173 @@
     wait_idle(8000, "flips after the core reset");
     reg_write(REG_STATUS, 32'h0000_0008);
     b0_expect_status(0, 0, 0, "STATUS after the flips ended and a clearing write");
+    check_flip_count();
+    finish_test();
+  endtask
+
+  // Change 1 with a host that holds the GO of a dirty line until its write-back completes. The flip cancels early
+  // with that GO owed, and the write-back gets no RwD credit until well past the drain bound. host_hold must not
+  // then keep the write-back out, or the GO never comes and the hold never drops.
+  task automatic test_b0_drain_go_owed();
+    page_t page;
+    page_t other;
+    line_address_t writeback;
+    line_address_t probe;
+    int queued_tag;
+    int writeback_tag;
+    int probe_tag;
+    int sent;
+    int idle;
+    int waited;
+    longint first_release;
+    longint arrived;
+    longint done;
+    longint probe_arrived;
+    longint probe_issued;
+    longint go_cycle;
+    longint rearm_cycle;
+
+    // Sixteen D2H credits, each back 400 cycles after use, so line 16 is claimed only after the write buffer has
+    // filled up
+    d2h_credits_initial = 16;
+    d2h_credit_delay = 400;
+    bring_up(23'h000B07);
+    clear_counters();
+    go_waits_for_write = 1;
+    go_delay_min = 2;
+    go_delay_max = 4;
+    page = pick_page(1, 80);
+    other = pick_page(2, 81);
+    writeback = window_line(page, 16);
+    host_dirty[page] = 64'h0000_0000_0001_0000;
+    ask_page(page);
+    wait_ownership_requests(page, 16);
+    cycles(10);
+
+    // unmarked write queued under the flip
+    send_write(window_line(page, 0));
+    cycles(20);
+    queued_tag = open_tag_of(window_line(page, 0), 1);
+    if (queued_tag < 0 || issue_cycle_of(queued_tag) >= 0) begin
+      fail("bench: write of a line whose GO the flip has was not queued under it");
+      return;
+    end
+
+    // Writes to another page take every free write-buffer slot, and slow device memory holds them. The host is
+    // left without an RwD credit while the queue is far from its reserve, so the early-cancel flag stays low.
+    write_latency_min = 800;
+    write_latency_max = 800;
+    sent = 0;
+    idle = 0;
+    while (idle < 40 && sent < LINES) begin
+      if (rwd_credits > 0 && rwd_queue.size() == 0) begin
+        send_write(window_line(other, sent));
+        sent++;
+      end
+      idle = rwd_credits == 0 && rwd_queue.size() == 0 ? idle + 1 : 0;
+      cycles(1);
+    end
+    if (idle < 40) begin
+      fail($sformatf("bench: RwD credits still given after %0d writes to another page", sent));
+      return;
+    end
+
+    // line 16 is claimed, and its write-back waits for a credit
+    wait_ownership_requests(page, 17, 800);
+    cycles(2);
+    if (writeback_queue.size() != 1 || open_tag_of(writeback, 1) >= 0) begin
+      fail("bench: write-back of line 16 was sent before the cancel");
+      return;
+    end
+
+    // Marked reads queue under the flip until the queue reaches its reserve. With every RwD credit used the
+    // early-cancel flag rises and the queued write cancels the flip, so the first release is the queued write.
+    for (int line = 40; line < LINES; line++)
+      send_read(window_line(page, line));
+    for (waited = 0; waited < 400 && issue_cycle_of(queued_tag) < 0; waited++)
+      cycles(1);
+    first_release = issue_cycle_of(queued_tag);
+    if (first_release < 0) begin
+      fail("flip with a write queued under it and the queue at its reserve was not cancelled within 400 cycles");
+      show_open_requests();
+      return;
+    end
+    if (writeback_open.num() != 1 || open_tag_of(writeback, 1) >= 0) begin
+      fail("bench: the cancelled flip owes no GO for line 16");
+      return;
+    end
+    d2h_credit_delay = 2;
+
+    // the write-back goes out once the slots free, far past the drain bound
+    for (waited = 0; waited < 1500 && open_tag_of(writeback, 1) < 0; waited++)
+      cycles(1);
+    writeback_tag = open_tag_of(writeback, 1);
+    arrived = arrival_of(writeback_tag);
+    if (writeback_tag < 0) begin
+      fail("bench: write-back of line 16 was not sent within 1500 cycles of the cancel");
+      show_open_requests();
+      return;
+    end
+    if (arrived - first_release < 64 + 20) begin
+      fail($sformatf("bench: write-back of line 16 sent %0d cycles after the cancelled flip's first release, inside the drain bound",
+                     arrived - first_release));
+      return;
+    end
+    write_latency_min = 8;
+    write_latency_max = 40;
+
+    // write-back and a read of another page, each bounded
+    probe = window_line(pick_page(3, 82), 5);
+    send_read(probe);
+    probe_tag = -1;
+    probe_arrived = -1;
+    probe_issued = -1;
+    done = -1;
+    for (waited = 0; waited < 300 && (done < 0 || probe_issued < 0); waited++) begin
+      if (done < 0 && !requests.exists(writeback_tag))
+        done = cycle;
+      if (probe_tag < 0) begin
+        probe_tag = open_tag_of(probe, 0);
+        probe_arrived = arrival_of(probe_tag);
+      end else if (probe_issued < 0)
+        probe_issued = issue_cycle_of(probe_tag);
+      cycles(1);
+    end
+    note($sformatf("cancel released its queue in cycle %0d, write-back of line 16 on its port in cycle %0d, NDR %0d, read of another page on its port in cycle %0d, to device memory %0d",
+                   first_release, arrived, done, probe_arrived, probe_issued));
+    if (done < 0)
+      fail($sformatf("write-back of line 16, on its port in cycle %0d, got no NDR within 300 cycles: the cancelled flip still owes its GO and host_hold keeps the write-back out of admission",
+                     arrived));
+    if (probe_issued < 0)
+      fail("read of another page did not reach device memory within 300 cycles: host traffic is still held");
+    if (done < 0 || probe_issued < 0) begin
+      show_open_requests();
+      return;
+    end
+
+    // the held GO goes out, and the flip re-arms and claims the page again from line 0
+    for (waited = 0; waited < 100 && last_go_of(page) < done; waited++)
+      cycles(1);
+    go_cycle = last_go_of(page);
+    if (go_cycle < done) begin
+      fail("GO of line 16 not sent within 100 cycles of its write-back's NDR");
+      return;
+    end
+    for (waited = 0; waited < 200 && rearms_of(page) < 1; waited++)
+      cycles(1);
+    if (rearms_of(page) < 1) begin
+      fail($sformatf("cancelled flip did not re-arm within 200 cycles of its last owed GO in cycle %0d", go_cycle));
+      return;
+    end
+    rearm_cycle = line_zero_cycles[page][1];
+    note($sformatf("GO of line 16 in cycle %0d, line 0 claimed again in cycle %0d", go_cycle, rearm_cycle));
+    if (first_attempt_lines[page] >= LINES)
+      fail("flip claimed all 64 lines before it was cancelled");
+    wait_granted(page, 1, 3000);
+    if (rearms_of(page) != 1)
+      fail($sformatf("flip was re-armed %0d times, expected once", rearms_of(page)));
+    wait_idle(3000, "cancel with a GO owed");
+    reg_expect(REG_CANCEL_COUNT, 32'd1, "CANCEL_COUNT after one early cancel");
     check_flip_count();
     finish_test();
   endtask

@@ -41,13 +41,15 @@ PIPELINE_FAIL := pipeline_free_unchecked pipeline_old_bitmap pipeline_rearm_unma
 # four host requests, the smallest budget at which a write-back can find no RwD credit.
 writeback = WRITE_BACKS=1 WRITE_FIFO=1 DEVICE_REQUESTS=1 HOST_REQUESTS=4
 
+# B0 change 1 as patched: bypass, early cancel on any queued write, and no drain hold while a GO is owed
+b0 = BYPASS=true CANCEL_ON_ANY_WRITE=true HOLD_WHILE_OWED=false
+
 pipeline_a0_SET :=
-pipeline_b0_SET := BYPASS=true CANCEL_ON_ANY_WRITE=true
+pipeline_b0_SET := $(b0)
 pipeline_grant_delay_SET := GRANT_DELAY=true
 pipeline_a0_writeback_any_write_SET := $(writeback) CANCEL_ON_ANY_WRITE=true
-pipeline_b0_writeback_any_write_SET := $(writeback) BYPASS=true CANCEL_ON_ANY_WRITE=true
-pipeline_b0_writeback_wait_fixed_SET := $(writeback) BYPASS=true HOST_WAITS_FOR_WRITE=true \
-  CANCEL_ON_ANY_WRITE=true DRAIN_COUNTS_OWED=false
+pipeline_b0_writeback_any_write_SET := $(writeback) $(b0)
+pipeline_b0_writeback_wait_fixed_SET := $(writeback) $(b0) HOST_WAITS_FOR_WRITE=true
 pipeline_free_unchecked_SET := GRANT_DELAY=true CHECK_S2_HIT_ON_FREE=false
 pipeline_old_bitmap_SET := MARK_AFTER_GO=false
 pipeline_rearm_unmarked_SET := MARK_ON_REARM=false

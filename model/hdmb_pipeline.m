@@ -20,7 +20,7 @@ const
   MARK_ON_REARM : true;
   STEAL_AHEAD : true;
   HANDOVER_WAITS_FOR_EMPTY : true;
-  DRAIN_COUNTS_OWED : true;
+  HOLD_WHILE_OWED : true;
   GRANT_DELAY : false;
 
 type
@@ -147,6 +147,12 @@ end;
 function bitmap_state(s : flip_state_t) : boolean;
 begin
   return s = TD_ACTIVE | s = TD_CANCEL;
+end;
+
+-- bit 2 of the RTL's state encoding
+function state_bit2(s : flip_state_t) : boolean;
+begin
+  return s = TD_BIASWR | s = TH_RECALL | s = TH_BIASWR | s = DRAIN;
 end;
 
 function under(q : slot_t; f : flip_t) : boolean;
@@ -841,12 +847,14 @@ begin
     write_issued[event-1] := false;
   end;
 
+  -- B0 takes state bit 2 for DRAIN, as the RTL does, and a cancelled entry holds only once no GO is owed
   long_drain := false;
   for f : flip_t do
-    if flip[f].drain > DRAIN_LIMIT then
+    if flip[f].drain > DRAIN_LIMIT
+       & (HOLD_WHILE_OWED | state_bit2(flip[f].state) | (flip[f].state = TD_CANCEL & owed_none[f])) then
       long_drain := true;
     end;
-    if flip[f].state = DRAIN | (flip[f].state = TD_CANCEL & (DRAIN_COUNTS_OWED | owed_none[f])) then
+    if flip[f].state = DRAIN | flip[f].state = TD_CANCEL then
       if flip[f].drain <= DRAIN_LIMIT then
         flip[f].drain := flip[f].drain + 1;
       end;
@@ -1182,6 +1190,13 @@ invariant "host-bias page with no flip is not owned"
 invariant "no marked write queued under the bypass"
   BYPASS -> !(exists q : slot_t do queue[q].valid & queue[q].marked & queue[q].kind = WRITE end);
 
+-- A count is left for one edge after DRAIN or TD_CANCEL, so state bit 2 can stand for DRAIN wherever it counts
+invariant "drain count outside the releasing states"
+  forall f : flip_t do
+    flip[f].drain > 0 -> (flip[f].state = DRAIN | flip[f].state = TD_CANCEL | flip[f].state = FREE
+                          | flip[f].state = TD_ACTIVE)
+  end;
+
 
 -- reached cases
 
@@ -1220,6 +1235,11 @@ cover "hand-over held for the pipeline"
 
 cover "host held by the drain bound"
   host_hold;
+
+cover "cancelled entry past the drain bound with a GO owed"
+  HOLD_WHILE_OWED | exists f : flip_t do
+    flip[f].state = TD_CANCEL & flip[f].drain > DRAIN_LIMIT & exists l : line_t do flip[f].bits[l] = ISSUED end
+  end;
 
 cover "write snapshot waited on"
   exists f : flip_t do flip[f].state = TD_WAITWR & exists a : addr_t do flip[f].snapshot[a] end end;
