@@ -26,3 +26,101 @@ b0_bench: b0_rtl
 # The B0 directed runs on the unpatched A0 RTL, where each must fail
 b0_selftest: b0_rtl
 	eco/b0_bench.sh $(B0)/selftest $(B0_SRC) rtl eco/b0_runs.txt fail
+
+# B0 layout
+# The ECO runs on the A0 final database of the same build unless A0_DB names another. Patched RTL,
+# resynthesis and the ECO each rerun only when the hash of their inputs or settings changes.
+A0_DB ?= $(BUILD)/6_final.odb
+A0_GDS ?= $(basename $(A0_DB)).gds
+B0_LAYOUT := $(B0)/hdmb
+B0_RTL_FILES = $(addprefix $(B0_SRC)/,$(RTL_FILES))
+B0_ECO := flow/b0_eco.tcl flow/b0_change1.tcl flow/b0_change2.tcl flow/setup.tcl $(SDC)
+
+.PHONY: b0_synth b0_design b0_layout b0_timing b0_checks b0_checks_selftest
+
+$(B0) $(B0_LAYOUT):
+	mkdir -p $@
+
+define b0_stamp
+$(B0)/.$(1).hash: $(3) FORCE | $(B0)
+	@{ sha256sum $(2); echo '$(4)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call b0_stamp,synth,$(B0_RTL_FILES) flow/synth.tcl,b0_rtl,$(SYNTH_VT) $(CLOCK_PERIOD) $(TOP_PARAMS)))
+$(eval $(call b0_stamp,layout,$(A0_DB) $(B0_ECO),,$(abspath $(A0_DB))))
+$(eval $(call b0_stamp,gds,$(B0_LAYOUT)/6_final.def scripts/def_to_gds.py,$(B0_LAYOUT)/6_final.def))
+
+# Resynthesis of the patched RTL at the A0 settings, the netlist that sign-off proves B0 against
+b0_synth: $(B0)/1_synth.v
+$(B0)/1_synth.v: $(B0)/.synth.hash | $(B0)/reports $(B0)/logs
+	$(call b0_run,b0_synth,DESIGN=$(DESIGN) OUT_DIR=$(B0) REPORT_DIR=$(B0)/reports HIERARCHY=0 \
+	  RTL_FILES="$(B0_RTL_FILES)" TOP_PARAMS="$(TOP_PARAMS)" SYNTH_VT="$(SYNTH_VT)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	  yosys -c flow/synth.tcl)
+
+$(B0)/reports $(B0)/logs:
+	mkdir -p $@
+
+# Design description of the patched copy for sign-off: the same design with its sources in the copy
+b0_design: $(B0)/design.json
+$(B0)/design.json: design.json b0_rtl
+	python3 -c 'import json, os, sys; design = json.load(open("design.json")); \
+	  copy = lambda path: os.path.join(sys.argv[1], path) if os.path.exists(os.path.join(sys.argv[1], path)) else path; \
+	  design["files"] = [copy(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+	  design["model"] = copy(design["model"]); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(B0_SRC) $@
+
+# ECO: changes on the A0 database, routing of the changed nets alone, and the B0 database
+b0_layout: $(B0_LAYOUT)/6_final.gds
+B0_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(B0_LAYOUT)) SDC_FILE=$(abspath $(SDC)) B0_DIR=$(abspath $(B0_LAYOUT))
+$(B0_LAYOUT)/6_final.odb $(B0_LAYOUT)/6_final.def $(B0_LAYOUT)/6_final.v &: $(B0)/.layout.hash | $(B0_LAYOUT) $(B0)/logs
+	$(call b0_run,b0_edit,$(B0_ENV) INPUT_DB=$(abspath $(A0_DB)) STEP=edit openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
+	$(call b0_run,b0_route,$(B0_ENV) STEP=route openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
+	$(call b0_run,b0_final,$(B0_ENV) INPUT_DB=$(abspath $(B0_LAYOUT))/b0_edit.odb STEP=final \
+	  openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
+
+$(B0_LAYOUT)/6_final.gds: $(B0)/.gds.hash
+	$(call b0_run,b0_gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(B0_LAYOUT)/6_final.def -rd gds_file=$@ \
+	  -r scripts/def_to_gds.py)
+
+define b0_run
+	@echo "$(1): $(B0)/logs/$(1).log"
+	@start=$$(date +%s); \
+	$(2) > $(B0)/logs/$(1).log 2>&1 || { tail -20 $(B0)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(B0)/logs/runtimes.txt
+endef
+
+# Own B0 checks: spare cells per change, and a layout XOR against A0 with nothing changed through M1
+b0_checks:
+	scripts/check_b0_spares.py $(B0_LAYOUT)/b0_spares.rpt
+	$${PYTHON_EXE:-python3} scripts/layout_xor.py $(A0_GDS) $(B0_LAYOUT)/6_final.gds --threads $(B0_THREADS) \
+	  --report $(B0_LAYOUT)/b0_xor.rpt
+
+# Each B0 check on its bad input in tests/cases, where it must fail with the case's expected line,
+# and the XOR on a change above M1 alone, where it must pass
+b0_checks_selftest:
+	@mkdir -p $(B0)/selftest_checks
+	@out=$(B0)/selftest_checks; status=0; \
+	case=tests/cases/b0_spares/change1_31.rpt; expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	if scripts/check_b0_spares.py $$case > $$out/spares.log 2>&1; then echo "FAIL b0_spares: the check passed"; status=1; \
+	elif ! grep -qF -- "$$expect" $$out/spares.log; then echo "FAIL b0_spares: no line with '$$expect'"; status=1; \
+	else echo "PASS b0_spares: $$expect"; fi; \
+	$${PYTHON_EXE:-python3} tests/cases/b0_xor/make_layouts.py $$out/xor || exit 1; \
+	if $${PYTHON_EXE:-python3} scripts/layout_xor.py $$out/xor/a0.gds $$out/xor/b0_m1.gds > $$out/xor_m1.log 2>&1; then \
+	  echo "FAIL b0_xor/m1: the XOR passed"; status=1; \
+	elif ! grep -q '^M1 19/0 *FAIL' $$out/xor_m1.log; then echo "FAIL b0_xor/m1: no M1 difference reported"; status=1; \
+	else echo "PASS b0_xor/m1: $$(grep -m1 '^M1 19/0' $$out/xor_m1.log)"; fi; \
+	if ! $${PYTHON_EXE:-python3} scripts/layout_xor.py $$out/xor/a0.gds $$out/xor/b0_m2.gds > $$out/xor_m2.log 2>&1; then \
+	  echo "FAIL b0_xor/m2: a change on M2 alone failed"; status=1; \
+	else echo "PASS b0_xor/m2: $$(grep -m1 '^M2 20/0' $$out/xor_m2.log)"; fi; \
+	exit $$status
+
+# Slack of the match-term paths and of the block, A0 against B0, both on their own extracted wires
+b0_timing: $(B0_LAYOUT)/6_final.odb
+	$(call b0_run,b0_timing_a0,$(B0_ENV) INPUT_DB=$(abspath $(A0_DB)) STEP=timing \
+	  openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
+	$(call b0_run,b0_timing_b0,$(B0_ENV) INPUT_DB=$(abspath $(B0_LAYOUT))/6_final.odb STEP=timing \
+	  openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
+	@grep -h '^timing:' $(B0)/logs/b0_timing_a0.log | sed 's/^/A0 /'
+	@grep -h '^timing:' $(B0)/logs/b0_timing_b0.log | sed 's/^/B0 /'

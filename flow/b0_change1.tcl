@@ -1,0 +1,404 @@
+# B0 change 1: marked host writes bypass the conflict queue, and the early cancel takes any queued write
+# With bypass = s2_request.write & marked, the S2 terms become (~hit & ~bias) | bypass wherever
+# (~hit & ~bias) decides a host request, which gives the patched pass and enqueue. The bypass joins
+# the early inputs of those gates (~s2_may_enqueue, ~s2_in_window), so the path from the bias bank
+# gains no level, apart from the six queue-valid loads of (~hit & ~bias), which take a copy of it.
+
+set change change1
+
+# Cone registers of a net, up through combinational gates
+proc cone_registers {net depth} {
+  set registers {}
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || $depth == 0} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential]} {
+    return [list $inst]
+  }
+  foreach iterm [input_pins $inst] {
+    lappend registers {*}[cone_registers [$iterm getNet] [expr {$depth - 1}]]
+  }
+  return [lsort -unique $registers]
+}
+
+proc in_tree {net tree} {
+  return [expr {[lsearch -exact [tree_nets $tree] $net] >= 0}]
+}
+
+proc pins_on {inst tree} {
+  set pins {}
+  foreach iterm [input_pins $inst] {
+    if {[in_tree [$iterm getNet] $tree]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# S2 registers
+set valid_n [register_output u_lookup.s2_valid_reg]
+set device_n [register_output u_lookup.s2_dev_reg]
+set window_n [register_output u_lookup.s2_in_window_reg]
+set write_register {}
+foreach register [cone_registers [[[find_inst u_lookup.decided_write_reg] findITerm D] getNet] 4] {
+  if {[string match {u_lookup.s2_request*} [$register getName]]} {
+    lappend write_register $register
+  }
+}
+if {[llength $write_register] != 1} {
+  error "b0: s2_request.write not found in the cone of decided_write"
+}
+set write_tree [net_tree [[$write_register findITerm QN] getNet]]
+set window_tree [net_tree $window_n]
+
+# s2_may_enqueue = s2_valid & ~s2_dev & s2_in_window in both polarities, found by its truth table
+# over the three register outputs (QN, so bit order ~valid, ~dev, ~in_window)
+set may_enqueue {}
+set may_enqueue_n {}
+foreach entry [concat $window_tree [net_tree $valid_n]] {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [output_net [$iterm getInst]]
+    if {$net eq "NULL"} continue
+    switch [truth_table $net [list $valid_n $device_n $window_n]] {
+      00100000 { set may_enqueue $net }
+      11011111 { set may_enqueue_n $net }
+    }
+  }
+}
+if {$may_enqueue_n eq ""} {
+  error "b0: ~s2_may_enqueue not found"
+}
+set may_enqueue_tree [net_tree $may_enqueue_n]
+
+# The enqueue gate feeds prev_enqueued and has ~s2_may_enqueue on one pin. Its other two pins carry
+# ~hit and ~bias_bit.
+set enqueue_gate {}
+set record_gate [[driver_of [[[find_inst u_lookup.prev_enqueued_reg] findITerm D] getNet]] getInst]
+foreach iterm [input_pins $record_gate] {
+  set root [lindex [net_root [$iterm getNet]] 0]
+  set driver [driver_of $root]
+  if {$driver ne "NULL" && [llength [pins_on [$driver getInst] $may_enqueue_tree]] == 1} {
+    set enqueue_gate [$driver getInst]
+  }
+}
+if {$enqueue_gate eq "" || [llength [input_pins $enqueue_gate]] != 3} {
+  error "b0: enqueue gate not found in the cone of prev_enqueued"
+}
+set match_trees {}
+foreach iterm [input_pins $enqueue_gate] {
+  if {[in_tree [$iterm getNet] $may_enqueue_tree]} continue
+  lappend match_trees [net_tree [lindex [net_root [$iterm getNet]] 0]]
+}
+lassign $match_trees first_tree second_tree
+
+# Match-term gates: every gate with ~hit and ~bias_bit on two of its pins
+set match_gates {}
+foreach load [tree_loads $first_tree] {
+  set inst [[lindex $load 0] getInst]
+  if {[llength [pins_on $inst $second_tree]]} {
+    lappend match_gates $inst
+  }
+}
+set match_gates [lsort -unique $match_gates]
+puts "b0: [llength $match_gates] match-term gates: [lmap inst $match_gates { $inst getName }]"
+
+# Match terms
+# A gate with ~s2_may_enqueue on a pin takes ~s2_may_enqueue | bypass there. Otherwise the term comes
+# through an OR gate that feeds only match-term gates, and the loads of that OR take its output ORed
+# with the bypass. A gate with only the two match pins is (~hit & ~bias_bit) itself: its pass load
+# takes ~s2_in_window | bypass on its ~s2_in_window pin, and its other loads move to a copy that
+# includes the bypass.
+set enqueue_pins {}
+set term_gates {}
+set pass_pins {}
+set copy_loads {}
+set product_gate {}
+foreach gate $match_gates {
+  if {[llength [input_pins $gate]] == 2} {
+    set product_gate $gate
+    foreach load [tree_loads [net_tree [output_net $gate]]] {
+      set iterm [lindex $load 0]
+      set window_pins [pins_on [$iterm getInst] $window_tree]
+      if {[llength $window_pins] == 1} {
+        lappend pass_pins [lindex $window_pins 0]
+      } else {
+        lappend copy_loads $iterm
+      }
+    }
+    continue
+  }
+  set early [pins_on $gate $may_enqueue_tree]
+  set through {}
+  if {![llength $early]} {
+    foreach iterm [input_pins $gate] {
+      if {[in_tree [$iterm getNet] $first_tree] || [in_tree [$iterm getNet] $second_tree]} continue
+      set driver [driver_of [lindex [net_root [$iterm getNet]] 0]]
+      if {$driver eq "NULL" || ![regexp {^OR} [master_of [$driver getInst]]]} continue
+      set term_gate [$driver getInst]
+      set feeds_match 1
+      foreach load [tree_loads [net_tree [output_net $term_gate]]] {
+        if {[lsearch $match_gates [[lindex $load 0] getInst]] < 0} {
+          set feeds_match 0
+        }
+      }
+      if {$feeds_match && [llength [pins_on $term_gate $may_enqueue_tree]]} {
+        lappend through $term_gate
+      }
+    }
+  }
+  if {[llength $early] + [llength [lsort -unique $through]] != 1} {
+    error "b0: no single ~s2_may_enqueue term for match-term gate [$gate getName]"
+  }
+  lappend enqueue_pins {*}$early
+  lappend term_gates {*}$through
+}
+set term_gates [lsort -unique $term_gates]
+if {$product_gate eq "" || [llength $pass_pins] != 1} {
+  error "b0: (~hit & ~bias_bit) gate or its pass load not found"
+}
+
+# Bypass from the write bit and marked, the D input of the queue entries' marked flags
+# marked is taken at the root of its tree: its buffers there include a hold buffer, which the
+# bypass must not go through.
+proc pin_insts {pins} {
+  return [lmap iterm $pins { $iterm getInst }]
+}
+set marked_root [lindex [net_root [[[find_inst u_conflict_queue.g_entry\[0\].entry_marked_reg] findITerm D] getNet]] 0]
+set loads [concat [pin_insts $enqueue_pins] $term_gates [pin_insts $pass_pins] $product_gate]
+set point [mean_point [concat [[driver_of $marked_root] getInst] $loads]]
+set write_tap [nearest_tap $write_tree 1 $point]
+if {$write_tap eq "NULL"} {
+  set write_tap [spare_gate $change inv $point [list A [lindex $write_tree 0 0]]]
+}
+set bypass_n [spare_gate $change nand2 $point [list A $write_tap B $marked_root]]
+
+# ~s2_may_enqueue | bypass
+if {[llength $enqueue_pins]} {
+  set point [mean_point [pin_insts $enqueue_pins]]
+  if {$may_enqueue eq ""} {
+    set may_enqueue [spare_gate $change inv $point [list A $may_enqueue_n]]
+  }
+  set enqueue_early [spare_gate $change nand2 $point [list A $may_enqueue B $bypass_n]]
+  foreach iterm $enqueue_pins {
+    reconnect $iterm $enqueue_early
+  }
+}
+
+# OR term | bypass, on the loads of each OR gate
+foreach term_gate $term_gates {
+  set term [output_net $term_gate]
+  set term_loads [lmap load [tree_loads [net_tree $term]] { lindex $load 0 }]
+  set point [mean_point [pin_insts $term_loads]]
+  set term_n [spare_gate $change inv $point [list A $term]]
+  set term_bypass [spare_gate $change nand2 $point [list A $term_n B $bypass_n]]
+  foreach iterm $term_loads {
+    reconnect $iterm $term_bypass
+  }
+}
+
+# ~s2_in_window | bypass, for pass
+set point [mean_point [pin_insts $pass_pins]]
+set window [nearest_tap $window_tree 1 $point]
+if {$window eq "NULL"} {
+  set window [spare_gate $change inv $point [list A $window_n]]
+}
+reconnect [lindex $pass_pins 0] [spare_gate $change nand2 $point [list A $window B $bypass_n]]
+
+# (~hit & ~bias_bit) | bypass, for the other loads of the product
+if {[llength $copy_loads]} {
+  set point [centre $product_gate]
+  set pins [input_pins $product_gate]
+  set product_n [spare_gate $change nand2 $point [list A [[lindex $pins 0] getNet] B [[lindex $pins 1] getNet]]]
+  set copy [spare_gate $change nand2 $point [list A $product_n B $bypass_n]]
+  foreach iterm $copy_loads {
+    reconnect $iterm $copy
+  }
+}
+write_list $out_dir/b0_match_gates.txt [lmap inst $match_gates { $inst getName }]
+
+# Early cancel
+# The per-flip summary of marked queued writes turns into the summary of all queued writes when
+# every marked flag reads as set. The flags' logic loads move to the nearest spare tie net (QN low,
+# flag set); the scan path through each flag's QN stays as it is.
+proc scan_only {iterm} {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  if {![is_buffer $inst] && ![is_inverter $inst]} {
+    return 0
+  }
+  foreach load [[output_net $inst] getITerms] {
+    if {[$load isInputSignal] && ![scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_conflict_queue.g_entry*entry_marked_reg} [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [scan_only $iterm]} continue
+    reconnect $iterm [nearest_low $iterm]
+    incr ties
+  }
+}
+puts "b0: $ties marked-flag loads tied"
+
+# Drain hold
+# host_hold counts a long drain of entry x only while state[x][2] is set (DRAIN) or the entry sits in
+# TD_CANCEL with no GO owed (cancel_settled). The hold gate ORs the entries' drain_count > 64 terms,
+# each with ~drain_count[6] on one pin, and that pin takes ~(drain_count[6] & (state[x][2] |
+# cancel_settled)) instead. cancel_settled is the A0 net of the re-arm term, found by its truth table
+# over the entry's state and owed registers, and is built from spares where A0 has no such net.
+set hold_cone {}
+set hold_gate [[driver_of [[[find_inst u_flip_engine.host_hold_reg] findITerm D] getNet]] getInst]
+set pending [list $hold_gate]
+for {set level 0} {$level < 4} {incr level} {
+  set next {}
+  foreach inst $pending {
+    lappend hold_cone $inst
+    foreach iterm [input_pins $inst] {
+      set driver [driver_of [lindex [net_root [$iterm getNet]] 0]]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+        lappend next [$driver getInst]
+      }
+    }
+  }
+  set pending [lsort -unique $next]
+}
+
+proc register_bits {pattern} {
+  set bits {}
+  for {set bit 0} {1} {incr bit} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [format $pattern $bit]]]
+    if {$inst eq "NULL"} {
+      return $bits
+    }
+    lappend bits [[$inst findITerm QN] getNet]
+  }
+}
+
+# Nets below a set of registers whose cone holds only those registers
+proc cone_within {net allowed depth} {
+  global cone_seen
+  set key "[$net getName] $depth"
+  if {[info exists cone_seen($key)]} {
+    return $cone_seen($key)
+  }
+  set driver [driver_of $net]
+  set result 0
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      set result [expr {[lsearch -exact $allowed $net] >= 0}]
+    } elseif {$depth > 0} {
+      set result 1
+      foreach iterm [input_pins $inst] {
+        if {![cone_within [$iterm getNet] $allowed [expr {$depth - 1}]]} {
+          set result 0
+          break
+        }
+      }
+    }
+  }
+  set cone_seen($key) $result
+  return $result
+}
+
+proc cone_candidates {outputs} {
+  global cone_seen
+  array unset cone_seen
+  set candidates {}
+  set frontier {}
+  foreach net $outputs {
+    lappend frontier {*}[tree_nets [net_tree $net]]
+  }
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} continue
+        set out [output_net $inst]
+        if {$out eq "NULL" || [lsearch -exact $candidates $out] >= 0} continue
+        if {![cone_within $out $outputs 6]} continue
+        lappend candidates $out
+        lappend next $out
+      }
+    }
+    set frontier $next
+  }
+  return $candidates
+}
+
+set drain_gates 0
+for {set entry 0} {[[ord::get_db_block] findInst "u_flip_engine.g_entry\\\[$entry\\\].drain_count\\\[6\\\]_reg"] ne "NULL"} {incr entry} {
+  set count_n [register_output u_flip_engine.g_entry\[$entry\].drain_count\[6\]_reg]
+  set state_n [register_bits "u_flip_engine.state\[$entry\]\[%d\]_reg"]
+  set owed_n [register_bits "u_flip_engine.g_entry\[$entry\].owed\[%d\]_reg"]
+  set pins {}
+  foreach inst $hold_cone {
+    foreach iterm [input_pins $inst] {
+      if {[net_root [$iterm getNet]] eq [list $count_n 0]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {[llength $pins] != 1} {
+    error "b0: no single ~drain_count\[6\] pin of entry $entry in the host_hold cone"
+  }
+  set point [centre [[lindex $pins 0] getInst]]
+
+  # cancel_settled = state 3 & owed 0, with the QN outputs as inputs (bit 0 first)
+  set variables [concat $state_n $owed_n]
+  set settled_table ""
+  for {set row 0} {$row < 1024} {incr row} {
+    append settled_table [expr {($row & 7) == 4 && ($row >> 3) == 127}]
+  }
+  set zero_table "[string repeat 0 127]1"
+  set settled {}
+  set owed_zero {}
+  set owed_zero_n {}
+  foreach net [cone_candidates $variables] {
+    set table [truth_table $net $variables]
+    if {$table eq $settled_table} {
+      set settled $net
+    }
+  }
+  if {$settled eq ""} {
+    foreach net [cone_candidates $owed_n] {
+      set table [truth_table $net $owed_n]
+      if {$table eq $zero_table} { set owed_zero $net }
+      if {$table eq [string map {0 1 1 0} $zero_table]} { set owed_zero_n $net }
+    }
+    if {$owed_zero_n eq ""} {
+      if {$owed_zero eq ""} {
+        error "b0: no owed == 0 net for entry $entry"
+      }
+      set owed_zero_n [spare_gate $change inv $point [list A $owed_zero]]
+    }
+    set low_bits [spare_nor $change $point [lindex $state_n 0] [lindex $state_n 1]]
+    set state_3_n [spare_gate $change nand2 $point [list A $low_bits B [lindex $state_n 2]]]
+    set settled [spare_nor $change $point $state_3_n $owed_zero_n]
+  }
+
+  set count [nearest_tap [net_tree $count_n] 1 $point]
+  if {$count eq "NULL"} {
+    set count [spare_gate $change inv $point [list A $count_n]]
+  }
+  set drain_state [nearest_tap [net_tree [lindex $state_n 2]] 1 $point]
+  if {$drain_state eq "NULL"} {
+    set drain_state [spare_gate $change inv $point [list A [lindex $state_n 2]]]
+  }
+  set qualified_n [spare_gate $change aoi22 $point [list A1 $count A2 $drain_state B1 $count B2 $settled]]
+  reconnect [lindex $pins 0] $qualified_n
+  incr drain_gates
+}
+puts "b0: drain hold qualified on $drain_gates entries"

@@ -1,0 +1,660 @@
+# B0 metal-only ECO on the routed A0 database of hdmb
+# STEP=edit applies the changes to A0's final database, STEP=route routes the changed nets in a
+# session of their own, and STEP=final puts those wires back and writes the B0 database.
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(B0_DIR)
+file mkdir $out_dir
+set changed_file $out_dir/b0_changed_nets.txt
+set routed_file $out_dir/b0_routed_nets.txt
+
+# Netlist queries
+# Buffers and inverters, hold buffers among them, are looked through wherever a tap is traced.
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [master_of $inst]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^INV} [master_of $inst]]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "b0: no instance $name"
+  }
+  return $inst
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Net list of a buffer tree: {net polarity} pairs from the given net down through buffers and
+# inverters, polarity 1 where the signal is inverted
+proc net_tree {net} {
+  set tree [list [list $net 0]]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    lassign [lindex $tree $index] current polarity
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_buffer $inst] && ![is_inverter $inst]} continue
+      set next [output_net $inst]
+      if {$next eq "NULL"} continue
+      lappend tree [list $next [expr {$polarity ^ [is_inverter $inst]}]]
+    }
+  }
+  return $tree
+}
+
+# Root of a net above its buffers and inverters, as {net polarity}
+proc net_root {net} {
+  set polarity 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![is_buffer $inst] && ![is_inverter $inst]} break
+    set polarity [expr {$polarity ^ [is_inverter $inst]}]
+    set net [[lindex [input_pins $inst] 0] getNet]
+  }
+  return [list $net $polarity]
+}
+
+# Load pins of a whole tree that are not buffers or inverters, as {iterm polarity}
+proc tree_loads {tree} {
+  set loads {}
+  foreach entry $tree {
+    lassign $entry net polarity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [is_inverter $inst]} continue
+      lappend loads [list $iterm $polarity]
+    }
+  }
+  return $loads
+}
+
+proc tree_nets {tree} {
+  return [lmap entry $tree { lindex $entry 0 }]
+}
+
+proc register_output {name} {
+  set inst [find_inst $name]
+  return [[$inst findITerm QN] getNet]
+}
+
+# Centre of an instance in DBU
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc mean_point {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Net of a tree in the wanted polarity whose nearest pin is closest to a point
+proc nearest_tap {tree polarity point} {
+  set best NULL
+  set best_cost {}
+  foreach entry $tree {
+    lassign $entry net net_polarity
+    if {$net_polarity != $polarity} continue
+    foreach iterm [$net getITerms] {
+      set cost [distance [centre [$iterm getInst]] $point]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+# Spare cells
+# A spare is free while its inputs are on its group's tie net and its output is open. A taken spare
+# leaves the tie net, so the group's tie net and the spare's new nets are rerouted.
+set spare_pattern {^spare_([0-9]+)_([0-9]+)_([0-9]+)_(nand2|nor2|inv|aoi21|aoi22|flop)_[0-9]+$}
+proc find_free_spares {} {
+  global spare_pattern spares_free
+  set spares_free [dict create nand2 {} nor2 {} inv {} aoi21 {} aoi22 {} flop {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $spare_pattern [$inst getName] -> column row group kind]} continue
+    set low "spare_${column}_${row}_${group}_low"
+    set free 1
+    foreach iterm [input_pins $inst] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK SE SI}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $low} {
+        set free 0
+      }
+    }
+    if {$kind ne "flop" && [output_net $inst] ne "NULL"} {
+      set free 0
+    }
+    if {$free} {
+      dict lappend spares_free $kind $inst
+    }
+  }
+}
+
+set changed_nets {}
+proc mark_changed {net} {
+  global changed_nets
+  if {$net ne "NULL"} {
+    dict set changed_nets [$net getName] 1
+  }
+}
+
+proc reconnect {iterm net} {
+  mark_changed [$iterm getNet]
+  mark_changed $net
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set spare_count {}
+set spare_log {}
+proc take_spare {change kind point} {
+  global spares_free spare_count spare_log
+  set best {}
+  set best_cost {}
+  foreach inst [dict get $spares_free $kind] {
+    set cost [distance [centre $inst] $point]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "b0: no free spare $kind"
+  }
+  dict set spares_free $kind [lsearch -all -inline -not -exact [dict get $spares_free $kind] $best]
+  dict incr spare_count $change
+  lappend spare_log "$change [$best getName] [master_of $best] [format %.1f [expr {$best_cost / 1000.0}]]"
+  $best setDoNotTouch 0
+  return $best
+}
+
+# New gate from a free spare: inputs as {pin net ...}, output on a new net
+set gate_index 0
+proc spare_gate {change kind point inputs} {
+  global gate_index
+  set inst [take_spare $change $kind $point]
+  dict for {pin net} $inputs {
+    reconnect [$inst findITerm $pin] $net
+  }
+  set net [odb::dbNet_create [ord::get_db_block] "b0_${change}_[incr gate_index]"]
+  [$inst findITerm Y] connect $net
+  mark_changed $net
+  $inst setDoNotTouch 1
+  return $net
+}
+
+# A NOR2 also comes from an AOI21 or AOI22 with its pins paired, whichever free spare is nearest.
+proc spare_nor {change point a b} {
+  global spares_free
+  set best {}
+  set best_cost {}
+  foreach kind {nor2 aoi21 aoi22} {
+    foreach inst [dict get $spares_free $kind] {
+      set cost [distance [centre $inst] $point]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $kind
+        set best_cost $cost
+      }
+    }
+  }
+  switch $best {
+    nor2 { set inputs [dict create A $a B $b] }
+    aoi21 { set inputs [dict create A1 $a A2 $a B $b] }
+    aoi22 { set inputs [dict create A1 $a A2 $a B1 $b B2 $b] }
+    default { error "b0: no free spare for a NOR2" }
+  }
+  return [spare_gate $change $best $point $inputs]
+}
+
+# Tie net of the spare group nearest to a pin
+proc nearest_low {iterm} {
+  global spare_pattern
+  set point [centre [$iterm getInst]]
+  set best NULL
+  set best_cost {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_([0-9]+)_([0-9]+)_tie_([0-9]+)$} [$inst getName] -> column row group]} continue
+    set cost [distance [centre $inst] $point]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best [output_net $inst]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Logic function of a cell output, from Liberty, for checks on the traced taps
+proc cell_function {inst pin} {
+  set cell [get_lib_cells */[master_of $inst]]
+  foreach port [get_lib_pins -of_objects $cell] {
+    if {[get_property $port name] eq $pin} {
+      return [$port function]
+    }
+  }
+  error "b0: no function for [master_of $inst]/$pin"
+}
+
+# Value of a net for 0/1 values of some nets, through the gates above it; "" if a net without a value
+# is reached
+proc net_value {net values {depth 6}} {
+  if {[dict exists $values [$net getName]]} {
+    return [dict get $values [$net getName]]
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || $depth == 0} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return ""
+  }
+  set expression [cell_function $inst [[$driver getMTerm] getName]]
+  foreach iterm [input_pins $inst] {
+    set value [net_value [$iterm getNet] $values [expr {$depth - 1}]]
+    if {$value eq ""} {
+      return ""
+    }
+    set expression [regsub -all "\\m[[$iterm getMTerm] getName]\\M" $expression $value]
+  }
+  set expression [string map {* && + || ! !} $expression]
+  return [expr "($expression) ? 1 : 0"]
+}
+
+# Truth table of a net over a list of nets, as a string of 0/1 from all zeros upwards
+proc truth_table {net inputs} {
+  set table ""
+  for {set row 0} {$row < (1 << [llength $inputs])} {incr row} {
+    set values {}
+    set bit 0
+    foreach input $inputs {
+      dict set values [$input getName] [expr {($row >> $bit) & 1}]
+      incr bit
+    }
+    set value [net_value $net $values]
+    if {$value eq ""} {
+      return ""
+    }
+    append table $value
+  }
+  return $table
+}
+
+# Core reset tree, active high at polarity 0
+# The last synchronizer stage drives the test-mode bypass, whose output is the reset with test_mode low.
+proc core_reset_tree {} {
+  set stage [register_output u_core_reset_sync.u_sync.sync_stage\[0\]_reg]
+  set loads [$stage getITerms]
+  set bypass {}
+  foreach iterm $loads {
+    if {[$iterm isInputSignal]} {
+      set bypass [$iterm getInst]
+    }
+  }
+  set root [output_net $bypass]
+  set test_mode [[[ord::get_db_block] findBTerm test_mode] getNet]
+  set port_reset [[[ord::get_db_block] findBTerm core_rst_n] getNet]
+  foreach qn {0 1} {
+    foreach port {0 1} {
+      set values [dict create [$stage getName] $qn [$test_mode getName] 0 [$port_reset getName] $port]
+      if {[net_value $root $values] ne $qn} {
+        error "b0: [$bypass getName] is not the reset bypass of [$stage getName]"
+      }
+    }
+  }
+  return [net_tree $root]
+}
+
+proc write_list {file items} {
+  set channel [open $file w]
+  foreach item $items {
+    puts $channel $item
+  }
+  close $channel
+}
+
+if {$::env(STEP) eq "edit"} {
+
+  source [file join $flow_dir setup.tcl]
+  set block [ord::get_db_block]
+  find_free_spares
+
+  # Changes
+  # Each change script leaves its spare count in spare_count.
+  foreach change {change2 change1} {
+    source [file join $flow_dir b0_$change.tcl]
+    puts "b0: $change uses [dict get $spare_count $change] spare gates"
+  }
+  write_list $out_dir/b0_spares.rpt [concat \
+    [lmap change {change1 change2} { format "%s gates %d" $change [dict get $spare_count $change] }] $spare_log]
+
+  # Changed nets lose their wires, to be routed in the route step
+  set names [lsort [dict keys $changed_nets]]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_list $changed_file $names
+  puts "b0: [llength $names] nets to route"
+  write_db $out_dir/b0_edit.odb
+  write_def $out_dir/b0_edit.def
+  write_verilog $out_dir/b0_edit.v
+
+} elseif {$::env(STEP) eq "route"} {
+
+  # Routing in a scratch session
+  # Every other net is made special, with its shapes as special wires, so that the router sees them
+  # as fixed and works only where the changed nets run. The session starts from the DEF, since nets
+  # made special in a session read from .odb are known to crash the router.
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach tag {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $platform/lef/fakeregfile_64x64.lef
+  read_def $out_dir/b0_edit.def
+  set block [ord::get_db_block]
+
+  set channel [open $changed_file]
+  set routed [split [string trim [read $channel]] "\n"]
+  close $channel
+  set routed_set [dict create]
+  foreach name $routed {
+    dict set routed_set $name 1
+  }
+
+  # Taken spares, by 1 um band of rows
+  # A held net with an M1 or M2 shape or a V1 or V2 via over a taken spare can block the access to
+  # a pin that had none in A0 (a spare's output), which left a short that no routing pass cleared.
+  # Such a net is routed again with the changed nets.
+  set band [expr {[$block getDefUnits]}]
+  set spare_boxes {}
+  set channel [open $out_dir/b0_spares.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^change[0-9]+ (spare_\S+)} $line -> name]} continue
+    set box [[$block findInst $name] getBBox]
+    for {set y [expr {[$box yMin] / $band}]} {$y <= [$box yMax] / $band} {incr y} {
+      dict lappend spare_boxes $y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  close $channel
+
+  proc over_spare {x_min y_min x_max y_max} {
+    global spare_boxes band
+    for {set y [expr {$y_min / $band}]} {$y <= $y_max / $band} {incr y} {
+      if {![dict exists $spare_boxes $y]} continue
+      foreach box [dict get $spare_boxes $y] {
+        lassign $box box_x_min box_y_min box_x_max box_y_max
+        if {$x_min < $box_x_max && $x_max > $box_x_min && $y_min < $box_y_max && $y_max > $box_y_min} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+
+  set held 0
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed_set [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes {}
+      set blocking 0
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set low [[$via getBottomLayer] getName]
+            lassign [$shape getViaXY] x y
+            lappend shapes [list via $via $x $y]
+          } else {
+            set low [[$shape getTechLayer] getName]
+            lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+          if {$low in {M1 M2} && [over_spare [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            set blocking 1
+          }
+        }
+      }
+      if {$blocking} {
+        odb::dbWire_destroy $wire
+        lappend routed [$net getName]
+        dict set routed_set [$net getName] 1
+        incr released
+        continue
+      }
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind via x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          lassign $shape kind layer x_min y_min x_max y_max
+          odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+        }
+      }
+      odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+  }
+  puts "b0: $released nets over taken spares routed again"
+  puts "b0: $held nets held, [llength $routed] nets to route"
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -verbose
+  detailed_route -output_drc $out_dir/b0_route_drc.rpt -droute_end_iter 15 -verbose 1
+
+  # The router stops after 15 passes. A violation left by then is left to sign-off, which fails on it.
+  write_list $routed_file $routed
+
+  # The routed nets go to the final step through the DEF, whose wiring statements the final step reads
+  write_def $out_dir/b0_route.def
+
+} elseif {$::env(STEP) eq "final"} {
+
+  source [file join $flow_dir setup.tcl]
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+
+  # Routed wires back into the edited database
+  # Each routed net's wiring is read from the route step's DEF and encoded as the DEF reader would:
+  # a path for each ROUTED or NEW, its points (with an extension where given), vias and patches.
+  set channel [open $routed_file]
+  set routed [dict create]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set routed $name 1
+  }
+  close $channel
+
+  proc encode_wiring {net statement} {
+    global tech block
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $statement]]
+    set x {}
+    set y {}
+    for {set index 0} {$index < [llength $tokens]} {incr index} {
+      set token [lindex $tokens $index]
+      switch -- $token {
+        + - ROUTED - NEW {
+          if {$token eq "+"} continue
+          set layer [$tech findLayer [lindex $tokens [incr index]]]
+          $encoder newPath $layer ROUTED
+        }
+        ( {
+          set values {}
+          while {[set token [lindex $tokens [incr index]]] ne ")"} {
+            lappend values $token
+          }
+          lassign $values point_x point_y extension
+          if {$point_x ne "*"} { set x $point_x }
+          if {$point_y ne "*"} { set y $point_y }
+          if {$extension eq ""} {
+            $encoder addPoint $x $y
+          } else {
+            $encoder addPoint $x $y $extension
+          }
+        }
+        RECT {
+          set values {}
+          incr index
+          while {[set token [lindex $tokens [incr index]]] ne ")"} {
+            lappend values $token
+          }
+          $encoder addRect {*}$values
+        }
+        default {
+          set via [$tech findVia $token]
+          if {$via ne "NULL"} {
+            $encoder addTechVia $via
+          } elseif {[set via [$block findVia $token]] ne "NULL"} {
+            $encoder addVia $via
+          } else {
+            error "b0: [$net getName]: unknown wiring token $token"
+          }
+        }
+      }
+    }
+    $encoder end
+  }
+
+  set channel [open $out_dir/b0_route.def]
+  set in_nets 0
+  set count 0
+  set entry ""
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    append entry " " [string trim $line]
+    if {![regexp {;$} [string trim $line]]} continue
+    if {[regexp {^\s*-\s+(\S+)} $entry -> name]} {
+      set name [string map {\\ {}} $name]
+      set def_name [lindex [regexp -inline {^\s*-\s+(\S+)} $entry] 1]
+      if {[dict exists $routed $def_name] || [dict exists $routed $name]} {
+        set net [$block findNet $def_name]
+        if {$net eq "NULL"} {
+          set net [$block findNet $name]
+        }
+        if {[regexp {\+ ROUTED (.*?)(\+ [A-Z]+ |;$)} $entry -> statement]} {
+          encode_wiring $net "ROUTED $statement"
+          incr count
+        }
+      }
+    }
+    set entry ""
+  }
+  close $channel
+  set expected 0
+  dict for {name value} $routed {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr expected
+    }
+  }
+  if {$count != $expected} {
+    error "b0: $count of $expected changed nets found routed"
+  }
+  puts "b0: $count nets rerouted"
+
+  write_db $out_dir/6_final.odb
+  write_def $out_dir/6_final.def
+  write_verilog $out_dir/6_final.v
+
+} elseif {$::env(STEP) eq "timing"} {
+
+  # Slack of the match-term paths and of the whole block, on extracted wires at SS and FF
+  source [file join $flow_dir setup.tcl]
+  source [file join $flow_dir modes.tcl]
+  read_flow_constraints
+  # The extracted wires reach the timer only through a SPEF, as in the ECO stage of the A0 flow.
+  if {![info exists ::env(SPEF)]} {
+    set ::env(SPEF) $out_dir/[file rootname [file tail $::env(INPUT_DB)]]_[string range [exec sha1sum $::env(INPUT_DB)] 0 7].spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(SPEF)
+  }
+  read_spef $::env(SPEF)
+  set channel [open $out_dir/b0_match_gates.txt]
+  set gates [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach gate $gates {
+    set pin [get_pins -of_objects [get_cells $gate] -filter "direction == output"]
+    set path [find_timing_paths -through $pin -path_delay max -corner ss]
+    puts [format "timing: %s %s setup %.1f ps at ss" $gate [get_property [get_cells $gate] ref_name] \
+      [get_property $path slack]]
+  }
+  puts [format "timing: worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  report_checks -path_delay max -format end -group_path_count 3 -digits 1
+  report_checks -path_delay min -format end -group_path_count 3 -digits 1
+}
