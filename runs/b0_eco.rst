@@ -149,3 +149,19 @@ Not done
   layout.
 - Routing, DRC, LVS, timing and the other sign-off checks were not run on B0. The bench check would
   run the A0 run list on the patched testbench, three of whose runs B0 changes on purpose.
+
+Rerun through make
+==================
+
+``make b0_synth b0_design b0_layout b0_checks`` then ran on a clean clone of commit a6bc758 against
+the same A0 layout (4 threads). Resynthesis took 91 s, the edit step 394 s, the route step 812 s,
+the final step 22 s and the GDS 10 s. The spare counts and the XOR came out as above::
+
+  change1: 20 spare cells (20 listed), at most 30: ok
+  change2: 15 spare cells (15 listed), at most 30: ok
+  M1 19/0                FAIL          0.0501     282  2.60 1.83 193.12 55.41
+  layout_xor: 1 layers at or below M1 differ
+
+so ``b0_checks`` fails on the M1 landings, as it should. Sign-off's full run on B0 (timing with
+extracted parasitics, routing, DRC, LVS, electrical and the rest) has not been made, and the B0
+views have not been built.

@@ -91,8 +91,18 @@ parasitics are placement estimates.
      -
      -
      -
+   * - `b0_eco`_
+     - a6bc758 (scripts), on route_close's layout
+     - B0 ECO of both changes, changed nets routed, equiv, rtl and frozen checks (frozen FAIL on M1)
+     - -181.3
+     - not read
+     - -5.0 (FF)
+     -
+     - 0 router
+     - 35 spare cells taken, 0 cells moved
 
 .. _model_rtl_rules: model_rtl_rules.rst
+.. _b0_eco: b0_eco.rst
 .. _synth_flip_entries: synth_flip_entries.rst
 .. _place_first: place_first.rst
 .. _cts_first: cts_first.rst
