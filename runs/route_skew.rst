@@ -104,6 +104,75 @@ the earliest to the latest north port register.
      - 51.1
      - mean 390.4 ps, latest 46.1 ps after it; setup +4.0 ps, hold +13.3 ps at the tree
 
+Routed result
+=============
+
+``make signoff`` on a fresh clone, with every stage at the content of commit 3e2cd0f (synthesis and
+placement from d52685a, whose files are unchanged since). Stage times on 8 threads: placement 497 s,
+tree 327 s, global route 3,008 s, detailed route 8,406 s. The detailed route took 77 minutes to its
+first clean state. The router check then found the same bias-bank short as in route_close, rerouted
+``u_bias_table.g_bank[0].u_bank.wdata[55]`` twice (each a whole-die pass of about 30 minutes) and left
+it::
+
+  drt: WARNING 1 shorts left after 2 reroutes, nets: {u_bias_table.g_bank\[0\].u_bank.wdata\[55\]}
+
+Sign-off's routing, DRC and LVS checks all pass on that layout, as in route_close. The ECO stage
+passed the database through (setup +7.9 ps, hold +7.3 ps on its own extraction).
+
+Sign-off ended in SIGNOFF FAIL, but only on rows of ``signoff/pending`` under which nothing failed
+any more (clocks and electrical) and on the record check, where power rose from 69.8 to 71.7 mW
+against an allowance of 1.4 mW, from the larger clock tree. Every other item passed. The own clock
+check failed on the slew at 16 tree pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - route_close
+     - route_skew
+   * - Port-register skew, core_clk, SS / TT / FF (ps)
+     - 53.1 / 41.6 / 34.8
+     - 33.9 / 25.8 / 22.2
+   * - FF slew, worst pin (limit 320 ps)
+     - 325
+     - passes
+   * - Ports without a buffer
+     - 2
+     - 0
+   * - Register clock-pin slew at TT (ps)
+     - 39.8
+     - 40.0
+   * - Worst tree pin, SS / TT / FF (own check, 60 ps)
+     - 55.6 / 49.5 / 48.6
+     - 67.6 / 62.1 / 60.9
+   * - Setup SS, hold FF (ps)
+     - +5.9, +7.5
+     - +7.9, +7.3
+   * - Hold SS, TT (ps)
+     - +28.3, +22.4
+     - +29.1, +18.0
+   * - Clock skew at SS, own check (ps)
+     - 167
+     - 145.7
+   * - Hold buffers
+     - 14,367
+     - 14,488
+   * - SLVT share
+     - 5.15%
+     - 5.09% of 72,385 cells
+   * - Power at TT, IR drop
+     - 69.8 mW, 1.64%
+     - 71.7 mW, 1.64%
+   * - Lowest spare square
+     - 1.556%
+     - 1.547%
+
+The tree now misses the own check's 60 ps at SS on 16 pins, all input pins of split buffers whose
+nets the second pass no longer splits with a stage. The upsizing that takes their place works on
+placement estimates with a 45 ps threshold, which the routed wires exceed by up to 22 ps. The next
+tree run should judge the upsizing with a lower threshold, or upsize on the global-route parasitics.
+
 ECO repair branch
 =================
 

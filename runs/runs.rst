@@ -82,6 +82,15 @@ parasitics are placement estimates.
      - 0
      - 0 router, 0 sign-off
      - 77,363 instances without fillers, 14,367 hold buffers
+   * - `route_skew`_
+     - 3e2cd0f
+     - GDS from a clean clone, full sign-off run (FAIL only on stale pending rows and the power record; own clock check misses tree-pin slew)
+     - +7.9
+     - 0
+     - +7.3 (FF, func and shift)
+     - 0
+     - 0 router, 0 sign-off
+     - 14,488 hold buffers, 72,385 cells counted by the SLVT check
    * - `model_rtl_rules`_
      - fd80cbd with model/ uncommitted
      - Murphi models, 24 variants, each as expected
@@ -110,6 +119,7 @@ parasitics are placement estimates.
 .. _route_clean: route_clean.rst
 .. _cts_slew: cts_slew.rst
 .. _route_close: route_close.rst
+.. _route_skew: route_skew.rst
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in `route_close`_, against
 which later sign-off runs are compared. It is generated and not edited by hand.
