@@ -714,6 +714,10 @@ the extracted wires. Sign-off asks this only at the register clock pins at TT, b
 the slow corner keeps its margin there. The tree step therefore upsizes a clock gate whose net is
 slow, puts repeaters on clock wires over 60 um, and splits a buffered clock net in two when a load
 reads over 45 ps at SS on the placement estimate or a register stands over 25 um from its driver.
+Leaves hold at most 10 registers within 20 um. A leaf split adds a buffer stage, but a net with
+buffer loads is split by a copy of its driver, so that few registers get more than one added
+stage, since port registers must stay within 50 ps of the mean. Buffers on nets still over 45 ps are
+upsized.
 
 The macro clocks are not tapped early. In the first routed layout the paths into the bias banks'
 write data were the worst setup paths of the block (+14.9 ps at SS, with the bank clocks 1 to 49 ps
