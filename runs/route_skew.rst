@@ -168,6 +168,13 @@ check failed on the slew at 16 tree pins.
      - 1.556%
      - 1.547%
 
+With those two rows removed (commit f13f810), ``signoff run --record`` on the same layout gave::
+
+  SIGNOFF PASS hdmb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and wrote its figures, power 71.74 mW among them, to ``runs/signoff.csv``. The own clock check is not
+part of that run, so A0 is still not signed off.
+
 The tree now misses the own check's 60 ps at SS on 16 pins, all input pins of split buffers whose
 nets the second pass no longer splits with a stage. The upsizing that takes their place works on
 placement estimates with a 45 ps threshold, which the routed wires exceed by up to 22 ps. The next

@@ -1,16 +1,16 @@
 name,figure,value
 hdmb,bench_dmem_latency_cycles,5
 hdmb,bench_host_gbps,63.71
-hdmb,cell_area_um2,11194.5
+hdmb,cell_area_um2,11328.1
 hdmb,core_area_um2,31026.2
 hdmb,die_area_um2,31415.8
 hdmb,excepted_endpoints,304
 hdmb,exceptions,17
-hdmb,hold_slack_ns,0.007532
+hdmb,hold_slack_ns,0.007347
 hdmb,max_delays_ns,1
 hdmb,period_ns,1
-hdmb,power_mw,69.8211
-hdmb,setup_slack_ns,0.00593
+hdmb,power_mw,71.7396
+hdmb,setup_slack_ns,0.007918
 hdmb,synth_cells,52073
-hdmb,timed_endpoints,60214
-hdmb,wire_length_um,555455
+hdmb,timed_endpoints,60204
+hdmb,wire_length_um,561403
