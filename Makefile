@@ -20,6 +20,8 @@ CLOCK_PERIOD ?= 1000
 # a top loses 4 to 6 ps of hold. A target of 10 ps was tried on the closing layout, and its reroute
 # ran past the time of the run, so the default repairs only a miss.
 ECO_HOLD_TARGET ?= 0
+# Slew in ps at SS above which the ECO stage gives a clock net wide wires and routes it again
+ECO_CLOCK_SLEW ?= 50
 
 .PHONY: synth synth_units floorplan place place_ci place_report place_image cts route eco final views route_image model ci clean FORCE
 
@@ -67,7 +69,7 @@ $(eval $(call stamp,place_dp,$(BUILD)/3_4_place_repair.odb $(SETUP) flow/place.t
 $(eval $(call stamp,cts,$(BUILD)/3_5_place_dp.odb $(SETUP) flow/cts.tcl flow/modes.tcl))
 $(eval $(call stamp,grt,$(BUILD)/4_1_cts.odb $(SETUP) flow/route.tcl flow/modes.tcl))
 $(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/reroute.tcl flow/modes.tcl))
-$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/reroute.tcl flow/modes.tcl,$(ECO_HOLD_TARGET)))
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/held_route.tcl flow/modes.tcl,$(ECO_HOLD_TARGET) $(ECO_CLOCK_SLEW)))
 $(eval $(call stamp,finish,$(BUILD)/5_3_eco.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/def_to_gds.py))
 
@@ -82,6 +84,7 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
 endef
 openroad = $(OPENROAD_ENV) $(2) openroad -threads $(THREADS) -no_init -exit flow/$(1)
+ECO_HELD_ENV = $(OPENROAD_ENV) HELD_DIR=$(abspath $(BUILD)) HELD_TAG=eco HELD_CLOCK_LAYERS=M6-M7
 
 $(BUILD)/1_synth.v: $(BUILD)/.synth.hash | $(REPORTS)
 	$(call run,synth,DESIGN=$(DESIGN) OUT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) HIERARCHY=0 \
@@ -126,8 +129,11 @@ $(BUILD)/5_2_route.odb: $(BUILD)/.drt.hash | $(REPORTS)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/.eco.hash | $(REPORTS)
 	$(call run,eco_extract,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=extract))
-	$(call run,eco,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=repair \
-	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)))
+	$(call run,eco,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=edit \
+	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)))
+	$(call run,eco_route,$(ECO_HELD_ENV) STEP=route openroad -threads $(THREADS) -no_init -exit flow/held_route.tcl)
+	$(call run,eco_final,$(ECO_HELD_ENV) INPUT_DB=$(abspath $(BUILD))/5_3_eco_edit.odb STEP=final \
+	  OUTPUT_DB=$(abspath $(BUILD))/5_3_eco.odb openroad -threads $(THREADS) -no_init -exit flow/held_route.tcl)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/.finish.hash
 	$(call run,finish,$(call openroad,finish.tcl,INPUT_DB=$(abspath $(BUILD))/5_3_eco.odb))

@@ -1,11 +1,10 @@
 # B0 metal-only ECO on the routed A0 database of hdmb
-# STEP=edit applies the changes to A0's final database, STEP=route routes the changed nets in a
-# session of their own, and STEP=final puts those wires back and writes the B0 database.
+# STEP=edit applies the changes to A0's final database, and held_route.tcl then routes the changed
+# nets with every other wire held. STEP=timing reports the match-term paths.
 set flow_dir [file dirname [file normalize [info script]]]
 set out_dir $::env(B0_DIR)
 file mkdir $out_dir
 set changed_file $out_dir/b0_changed_nets.txt
-set routed_file $out_dir/b0_routed_nets.txt
 
 # Netlist queries
 # Buffers and inverters, hold buffers among them, are looked through wherever a tap is traced.
@@ -386,250 +385,17 @@ if {$::env(STEP) eq "edit"} {
     }
   }
   write_list $changed_file $names
+  set taken {}
+  foreach line $spare_log {
+    if {[regexp {^change[0-9]+ (spare_\S+)} $line -> name]} {
+      lappend taken $name
+    }
+  }
+  write_list $out_dir/b0_release_cells.txt [lsort -unique $taken]
   puts "b0: [llength $names] nets to route"
   write_db $out_dir/b0_edit.odb
   write_def $out_dir/b0_edit.def
   write_verilog $out_dir/b0_edit.v
-
-} elseif {$::env(STEP) eq "route"} {
-
-  # Routing in a scratch session
-  # Every other net is made special, with its shapes as special wires, so that the router sees them
-  # as fixed and works only where the changed nets run. The session starts from the DEF, since nets
-  # made special in a session read from .odb are known to crash the router.
-  set platform $::env(FLOW_HOME)/platforms/asap7
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach tag {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  }
-  read_lef $platform/lef/fakeram_256x128.lef
-  read_lef $platform/lef/fakeregfile_64x64.lef
-  read_def $out_dir/b0_edit.def
-  set block [ord::get_db_block]
-
-  set channel [open $changed_file]
-  set routed [split [string trim [read $channel]] "\n"]
-  close $channel
-  set routed_set [dict create]
-  foreach name $routed {
-    dict set routed_set $name 1
-  }
-
-  # Taken spares, by 1 um band of rows
-  # A held net with an M1 or M2 shape or a V1 or V2 via over a taken spare can block the access to
-  # a pin that had none in A0 (a spare's output), which left a short that no routing pass cleared.
-  # Such a net is routed again with the changed nets.
-  set band [expr {[$block getDefUnits]}]
-  set spare_boxes {}
-  set channel [open $out_dir/b0_spares.rpt]
-  foreach line [split [read $channel] "\n"] {
-    if {![regexp {^change[0-9]+ (spare_\S+)} $line -> name]} continue
-    set box [[$block findInst $name] getBBox]
-    for {set y [expr {[$box yMin] / $band}]} {$y <= [$box yMax] / $band} {incr y} {
-      dict lappend spare_boxes $y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  close $channel
-
-  proc over_spare {x_min y_min x_max y_max} {
-    global spare_boxes band
-    for {set y [expr {$y_min / $band}]} {$y <= $y_max / $band} {incr y} {
-      if {![dict exists $spare_boxes $y]} continue
-      foreach box [dict get $spare_boxes $y] {
-        lassign $box box_x_min box_y_min box_x_max box_y_max
-        if {$x_min < $box_x_max && $x_max > $box_x_min && $y_min < $box_y_max && $y_max > $box_y_min} {
-          return 1
-        }
-      }
-    }
-    return 0
-  }
-
-  set held 0
-  set released 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $routed_set [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set shapes {}
-      set blocking 0
-      set paths [odb::dbWirePathItr]
-      $paths begin $wire
-      set path [odb::dbWirePath]
-      set path_shape [odb::dbWirePathShape]
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            set low [[$via getBottomLayer] getName]
-            lassign [$shape getViaXY] x y
-            lappend shapes [list via $via $x $y]
-          } else {
-            set low [[$shape getTechLayer] getName]
-            lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          }
-          if {$low in {M1 M2} && [over_spare [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-            set blocking 1
-          }
-        }
-      }
-      if {$blocking} {
-        odb::dbWire_destroy $wire
-        lappend routed [$net getName]
-        dict set routed_set [$net getName] 1
-        incr released
-        continue
-      }
-      set swire [odb::dbSWire_create $net ROUTED]
-      foreach shape $shapes {
-        if {[lindex $shape 0] eq "via"} {
-          lassign $shape kind via x y
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          lassign $shape kind layer x_min y_min x_max y_max
-          odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
-        }
-      }
-      odb::dbWire_destroy $wire
-    }
-    $net setSpecial
-    incr held
-  }
-  puts "b0: $released nets over taken spares routed again"
-  puts "b0: $held nets held, [llength $routed] nets to route"
-
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -verbose
-  detailed_route -output_drc $out_dir/b0_route_drc.rpt -droute_end_iter 15 -verbose 1
-
-  # The router stops after 15 passes. A violation left by then is left to sign-off, which fails on it.
-  write_list $routed_file $routed
-
-  # The routed nets go to the final step through the DEF, whose wiring statements the final step reads
-  write_def $out_dir/b0_route.def
-
-} elseif {$::env(STEP) eq "final"} {
-
-  source [file join $flow_dir setup.tcl]
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-
-  # Routed wires back into the edited database
-  # Each routed net's wiring is read from the route step's DEF and encoded as the DEF reader would:
-  # a path for each ROUTED or NEW, its points (with an extension where given), vias and patches.
-  set channel [open $routed_file]
-  set routed [dict create]
-  foreach name [split [string trim [read $channel]] "\n"] {
-    dict set routed $name 1
-  }
-  close $channel
-
-  proc encode_wiring {net statement} {
-    global tech block
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $statement]]
-    set x {}
-    set y {}
-    for {set index 0} {$index < [llength $tokens]} {incr index} {
-      set token [lindex $tokens $index]
-      switch -- $token {
-        + - ROUTED - NEW {
-          if {$token eq "+"} continue
-          set layer [$tech findLayer [lindex $tokens [incr index]]]
-          $encoder newPath $layer ROUTED
-        }
-        ( {
-          set values {}
-          while {[set token [lindex $tokens [incr index]]] ne ")"} {
-            lappend values $token
-          }
-          lassign $values point_x point_y extension
-          if {$point_x ne "*"} { set x $point_x }
-          if {$point_y ne "*"} { set y $point_y }
-          if {$extension eq ""} {
-            $encoder addPoint $x $y
-          } else {
-            $encoder addPoint $x $y $extension
-          }
-        }
-        RECT {
-          set values {}
-          incr index
-          while {[set token [lindex $tokens [incr index]]] ne ")"} {
-            lappend values $token
-          }
-          $encoder addRect {*}$values
-        }
-        default {
-          set via [$tech findVia $token]
-          if {$via ne "NULL"} {
-            $encoder addTechVia $via
-          } elseif {[set via [$block findVia $token]] ne "NULL"} {
-            $encoder addVia $via
-          } else {
-            error "b0: [$net getName]: unknown wiring token $token"
-          }
-        }
-      }
-    }
-    $encoder end
-  }
-
-  set channel [open $out_dir/b0_route.def]
-  set in_nets 0
-  set count 0
-  set entry ""
-  while {[gets $channel line] >= 0} {
-    if {!$in_nets} {
-      set in_nets [regexp {^NETS } $line]
-      continue
-    }
-    if {[regexp {^END NETS} $line]} break
-    append entry " " [string trim $line]
-    if {![regexp {;$} [string trim $line]]} continue
-    if {[regexp {^\s*-\s+(\S+)} $entry -> name]} {
-      set name [string map {\\ {}} $name]
-      set def_name [lindex [regexp -inline {^\s*-\s+(\S+)} $entry] 1]
-      if {[dict exists $routed $def_name] || [dict exists $routed $name]} {
-        set net [$block findNet $def_name]
-        if {$net eq "NULL"} {
-          set net [$block findNet $name]
-        }
-        if {[regexp {\+ ROUTED (.*?)(\+ [A-Z]+ |;$)} $entry -> statement]} {
-          encode_wiring $net "ROUTED $statement"
-          incr count
-        }
-      }
-    }
-    set entry ""
-  }
-  close $channel
-  set expected 0
-  dict for {name value} $routed {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr expected
-    }
-  }
-  if {$count != $expected} {
-    error "b0: $count of $expected changed nets found routed"
-  }
-  puts "b0: $count nets rerouted"
-
-  write_db $out_dir/6_final.odb
-  write_def $out_dir/6_final.def
-  write_verilog $out_dir/6_final.v
 
 } elseif {$::env(STEP) eq "timing"} {
 

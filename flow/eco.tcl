@@ -1,4 +1,6 @@
-# Timing ECO on the routed hdmb
+# Timing and clock-slew ECO on the routed hdmb
+# STEP=extract writes the SPEF of the routed database, STEP=edit repairs on it, and held_route.tcl then
+# routes the changed nets with every other wire held.
 source [file join [file dirname [info script]] setup.tcl]
 
 source [file join [file dirname [info script]] modes.tcl]
@@ -33,21 +35,64 @@ proc report_slack {label} {
 }
 report_slack before
 
-# A routed block that meets setup, and hold by ECO_HOLD_TARGET ps, on its extracted wires goes on
-# unchanged, as a copy of the routed database.
+# Slow clock nets
+# A clock net across a macro runs over it on M5 to M7, and the router took such nets up to twice
+# their pin spread (107 um of wire for 56). The wire then sets the slew: a BUFx24 in place of the
+# BUFx12 took a load from 67.6 to 60.5 ps at SS. A clock net with a load over ECO_CLOCK_SLEW ps at
+# SS on the extracted wires is routed again on M6 and M7 alone, whose resistance per um is about
+# 60% of that of M4 and M5, at twice the spacing. Wider wires are no way out, since the kit allows
+# only 0.024 and 0.12 um and up on M4 and M5, and every shape there must be a rectangle: wires of
+# 0.048 um left 129 such violations.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set value [$vertex slew_scenes_string $edge [sta::find_scene ss] max 0 3]
+        if {[string is double -strict $value] && $value > $worst} {
+          set worst $value
+        }
+      }
+    }
+  }
+  return $worst
+}
+set clock_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50.0}]
+set slow_clocks {}
+set clock_slews {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set slew [worst_load_slew $net]
+  lappend clock_slews [list [$net getName] $slew]
+  if {$slew > $clock_limit} {
+    lappend slow_clocks $net
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $clock_slews] 0 9] {
+  puts [format "eco: clock net %s, worst load %.1f ps at ss" {*}$entry]
+}
+puts "eco: [llength $slow_clocks] clock nets over $clock_limit ps at ss"
+
+# A routed block that meets setup, and hold by ECO_HOLD_TARGET ps, on its extracted wires, and
+# whose clock nets meet the slew above, goes on unchanged.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, hold target %.1f ps" $setup_slack $hold_slack $hold_target]
-if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
+set repair_timing [expr {$setup_slack < 0 || $hold_slack < $hold_target}]
+set changed_file $build_dir/eco_changed_nets.txt
+set release_file $build_dir/eco_release_cells.txt
+if {!$repair_timing && ![llength $slow_clocks]} {
   puts "eco: no repair needed"
-  file copy -force $::env(INPUT_DB) $build_dir/5_3_eco.odb
-  # The copy keeps the routed database's date, which make would read as out of date.
-  file mtime $build_dir/5_3_eco.odb [clock seconds]
+  file copy -force $::env(INPUT_DB) $build_dir/5_3_eco_edit.odb
+  close [open $changed_file w]
+  close [open $release_file w]
   exit
 }
 
-# Pins of every net with their places
+# Pins of every net with their places, and the cells with their masters
 # A net whose pins or cells changed gets its wires removed, so that the router draws it afresh.
 proc net_pins {} {
   set pins {}
@@ -62,50 +107,80 @@ proc net_pins {} {
   }
   return $pins
 }
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
 set before [net_pins]
+set masters_before [cell_masters]
 
-# Repair
+# Timing repair
 # Setup at SS first, then hold at FF with a margin of 5 ps or the hold target, whichever is larger,
 # since the parasitics are now extracted. Cells that the repair leaves alone stay where they are.
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-set hold_margin [expr {max(5.0, $hold_target)}]
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {$repair_timing} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -verbose
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  set hold_margin [expr {max(5.0, $hold_target)}]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose} message]} {
+    puts "eco: hold repair stopped: $message"
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
 }
 
-set changed 0
+set changed {}
 set after [net_pins]
 dict for {name places} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+  lappend changed $name
+}
+set released {}
+dict for {name master} [cell_masters] {
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} {
+    lappend released $name
+  }
+}
+
+# Clock nets on M6 and M7
+if {[llength $slow_clocks]} {
+  create_ndr -name CLOCK_UPPER -spacing {M6:M7 *2}
+  set upper [$block findNonDefaultRule CLOCK_UPPER]
+  foreach net $slow_clocks {
+    $net setNonDefaultRule $upper
+    lappend changed [$net getName]
+  }
+}
+
+set changed [lsort -unique $changed]
+foreach name $changed {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed
 }
-puts "eco: $changed nets changed"
-global_route -end_incremental
+puts "eco: [llength $changed] nets to route, [llength $released] new or resized cells"
+set channel [open $changed_file w]
+puts $channel [join $changed "\n"]
+close $channel
+set channel [open $release_file w]
+puts $channel [join $released "\n"]
+close $channel
 
-# Reroute
-# Only the changed nets are unrouted, so the router keeps every other wire and its patches.
-source [file join $flow_dir reroute.tcl]
-if {$changed} {
-  detailed_route_retry $report_dir/eco_drc.rpt
-}
-route_clean $report_dir eco 2
 check_placement -verbose
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/5_3_eco_edit.odb
+write_def $build_dir/eco_edit.def

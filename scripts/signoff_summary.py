@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sign-off summary of hdmb: signoff_summary.py OUT_DIR [PENDING]"""
+"""Sign-off summary of hdmb: signoff_summary.py OUT_DIR [--level b0] [PENDING]"""
 
 import json
 import re
@@ -81,7 +81,26 @@ def clocks(text):
     return passed, figure
 
 
+def spare_count(text):
+    counts = re.findall(r"^(change\d+): (\d+) spare cells \(\d+ listed\), at most \d+: (\S+)$", text, re.MULTILINE)
+    passed = len(counts) == 2 and all(status == "ok" for _, _, status in counts)
+    return passed, ", ".join(f"{change} {count} spares" for change, count, _ in counts)
+
+
+def xor(text):
+    frozen = re.findall(r"^(\S+ \d+/\d+) +FAIL +([0-9.]+) +(\d+)", text, re.MULTILINE)
+    changed = len(re.findall(r"^\S+ \d+/\d+ +changed ", text, re.MULTILINE))
+    if frozen:
+        figure = ", ".join(f"{layer} differs by {area} um2 in {shapes} shapes" for layer, area, shapes in frozen)
+    else:
+        figure = f"no difference at or below M1, {changed} layers above it changed"
+    return re.search(r"^layout_xor: no difference at or below M1$", text, re.MULTILINE) is not None, figure
+
+
 CHECKS = {"scan": scan, "xreset": xreset, "vt": vt, "spares": spares, "floorplan": floorplan, "clocks": clocks}
+# B0 keeps A0's cells in place, so its own checks are the spare count, the XOR, and the scan and clock
+# checks on its layout. Their rows in signoff/pending carry the prefix b0_.
+CHECKS_B0 = {"spare_count": spare_count, "xor": xor, "scan": scan, "clocks": clocks}
 
 
 def pending_keys(path):
@@ -115,15 +134,27 @@ def verdict_of(out):
 
 
 def main():
-    out = Path(sys.argv[1])
-    pending = pending_keys(Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"))
+    arguments = sys.argv[1:]
+    prefix = ""
+    checks = CHECKS
+    if "--level" in arguments:
+        index = arguments.index("--level")
+        if arguments[index + 1:index + 2] != ["b0"]:
+            sys.stdout.write("signoff_summary: --level takes b0\n")
+            return 1
+        prefix = "b0_"
+        checks = CHECKS_B0
+        del arguments[index:index + 2]
+    out = Path(arguments[0])
+    pending = pending_keys(Path(arguments[1] if len(arguments) > 1 else "signoff/pending"))
     lines = []
     blocking = []
     listed = []
 
-    for key, figures in CHECKS.items():
-        text = read(out / "checks" / f"{key}.log")
-        status = (read(out / "checks" / f"{key}.status") or "").strip()
+    for name, figures in checks.items():
+        key = prefix + name
+        text = read(out / "checks" / f"{name}.log")
+        status = (read(out / "checks" / f"{name}.status") or "").strip()
         if text is None or status == "":
             passed, figure = False, "did not run, no log or exit status"
         else:

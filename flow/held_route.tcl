@@ -1,0 +1,302 @@
+# Routing of changed nets with every other wire held, for the A0 ECO and the B0 respin
+# HELD_DIR holds the edited layout as TAG_edit.def and TAG_edit.odb, the nets to route in
+# TAG_changed_nets.txt and the cells whose pins are new in TAG_release_cells.txt. STEP=route routes
+# the changed nets in a session of their own, and STEP=final puts their wires into the edited
+# database and writes OUTPUT_DB (and OUTPUT_DEF and OUTPUT_V where given).
+set flow_dir [file dirname [file normalize [info script]]]
+set held_dir $::env(HELD_DIR)
+set tag $::env(HELD_TAG)
+set changed_file $held_dir/${tag}_changed_nets.txt
+set release_file $held_dir/${tag}_release_cells.txt
+set routed_file $held_dir/${tag}_routed_nets.txt
+
+proc read_list {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  set items [split [string trim [read $channel]] "\n"]
+  close $channel
+  return [lsearch -all -inline -not -exact $items ""]
+}
+
+proc write_list {file items} {
+  set channel [open $file w]
+  foreach item $items {
+    puts $channel $item
+  }
+  close $channel
+}
+
+if {$::env(STEP) eq "route"} {
+
+  # Routing in a scratch session
+  # Every other net is made special, with its shapes as special wires, so that the router sees them
+  # as fixed and works only where the changed nets run. The session starts from the DEF, since nets
+  # made special in a session read from .odb are known to crash the router.
+  set routed [read_list $changed_file]
+  if {![llength $routed]} {
+    puts "held: no changed nets"
+    write_list $routed_file {}
+    exit
+  }
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach lib_tag {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${lib_tag}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $platform/lef/fakeregfile_64x64.lef
+  read_def $held_dir/${tag}_edit.def
+  set block [ord::get_db_block]
+
+  set routed_set [dict create]
+  foreach name $routed {
+    dict set routed_set $name 1
+  }
+
+  # Released cells, by 1 um band of rows
+  # A held net with an M1 or M2 shape or a V1 or V2 via over a cell with new pins (a taken spare's
+  # output, a new buffer) can block the access to a pin that had none before, which left a short that
+  # no routing pass cleared. Such a net is routed again with the changed nets.
+  set band [expr {[$block getDefUnits]}]
+  set release_boxes {}
+  foreach name [read_list $release_file] {
+    set box [[$block findInst $name] getBBox]
+    for {set y [expr {[$box yMin] / $band}]} {$y <= [$box yMax] / $band} {incr y} {
+      dict lappend release_boxes $y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  proc over_released {x_min y_min x_max y_max} {
+    global release_boxes band
+    for {set y [expr {$y_min / $band}]} {$y <= $y_max / $band} {incr y} {
+      if {![dict exists $release_boxes $y]} continue
+      foreach box [dict get $release_boxes $y] {
+        lassign $box box_x_min box_y_min box_x_max box_y_max
+        if {$x_min < $box_x_max && $x_max > $box_x_min && $y_min < $box_y_max && $y_max > $box_y_min} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+
+  set held 0
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed_set [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes {}
+      set blocking 0
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set low [[$via getBottomLayer] getName]
+            lassign [$shape getViaXY] x y
+            lappend shapes [list via $via $x $y]
+          } else {
+            set low [[$shape getTechLayer] getName]
+            lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+          if {$low in {M1 M2} && [over_released [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            set blocking 1
+          }
+        }
+      }
+      if {$blocking} {
+        odb::dbWire_destroy $wire
+        lappend routed [$net getName]
+        dict set routed_set [$net getName] 1
+        incr released
+        continue
+      }
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind via x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          lassign $shape kind layer x_min y_min x_max y_max
+          odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+        }
+      }
+      odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+  }
+  puts "held: $released nets over released cells routed again"
+  puts "held: $held nets held, [llength $routed] nets to route"
+
+  # HELD_CLOCK_LAYERS narrows the layers of the clock nets to route, which are the only ones here.
+  set clock_layers M4-M7
+  if {[info exists ::env(HELD_CLOCK_LAYERS)]} {
+    set clock_layers $::env(HELD_CLOCK_LAYERS)
+  }
+  set_routing_layers -signal M2-M7 -clock $clock_layers
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -verbose
+
+  # Vias in pins
+  # With HELD_VIA_IN_PIN set, every new V1 lands inside its M1 pin, so that the M1 mask stays as it
+  # was. Without it, the router put 282 V1 landings whose M1 enclosure passed the pin end by 11 nm.
+  set via_in_pin {}
+  if {[info exists ::env(HELD_VIA_IN_PIN)] && $::env(HELD_VIA_IN_PIN)} {
+    set via_in_pin {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+  }
+  detailed_route -output_drc $held_dir/${tag}_route_drc.rpt -droute_end_iter 15 -verbose 1 {*}$via_in_pin
+
+  # The router stops after 15 passes. A violation left by then is left to sign-off, which fails on it.
+  write_list $routed_file $routed
+
+  # The routed nets go to the final step through the DEF, whose wiring statements the final step reads
+  write_def $held_dir/${tag}_route.def
+
+} elseif {$::env(STEP) eq "final"} {
+
+  source [file join $flow_dir setup.tcl]
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+
+  proc write_outputs {} {
+    write_db $::env(OUTPUT_DB)
+    if {[info exists ::env(OUTPUT_DEF)]} {
+      write_def $::env(OUTPUT_DEF)
+    }
+    if {[info exists ::env(OUTPUT_V)]} {
+      write_verilog $::env(OUTPUT_V)
+    }
+  }
+
+  set routed [dict create]
+  foreach name [read_list $routed_file] {
+    dict set routed $name 1
+  }
+  if {![dict size $routed]} {
+    puts "held: no changed nets, the edited database is written as it is"
+    write_outputs
+    exit
+  }
+
+  # Routed wires back into the edited database
+  # Each routed net's wiring is read from the route step's DEF and encoded as the DEF reader would:
+  # a path for each ROUTED or NEW, its points (with an extension where given), vias and patches.
+  proc encode_wiring {net statement} {
+    global tech block
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set rule [$net getNonDefaultRule]
+    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $statement]]
+    set x {}
+    set y {}
+    for {set index 0} {$index < [llength $tokens]} {incr index} {
+      set token [lindex $tokens $index]
+      switch -- $token {
+        + - ROUTED - NEW {
+          if {$token eq "+"} continue
+          set layer [$tech findLayer [lindex $tokens [incr index]]]
+          # A net with a non-default rule takes its width from the rule, except on TAPER paths.
+          if {[lindex $tokens [expr {$index + 1}]] eq "TAPER"} {
+            incr index
+            $encoder newPath $layer ROUTED
+          } elseif {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+            $encoder newPath $layer ROUTED $layer_rule
+          } else {
+            $encoder newPath $layer ROUTED
+          }
+        }
+        ( {
+          set values {}
+          while {[set token [lindex $tokens [incr index]]] ne ")"} {
+            lappend values $token
+          }
+          lassign $values point_x point_y extension
+          if {$point_x ne "*"} { set x $point_x }
+          if {$point_y ne "*"} { set y $point_y }
+          if {$extension eq ""} {
+            $encoder addPoint $x $y
+          } else {
+            $encoder addPoint $x $y $extension
+          }
+        }
+        RECT {
+          set values {}
+          incr index
+          while {[set token [lindex $tokens [incr index]]] ne ")"} {
+            lappend values $token
+          }
+          $encoder addRect {*}$values
+        }
+        default {
+          set via [$tech findVia $token]
+          if {$via ne "NULL"} {
+            $encoder addTechVia $via
+          } elseif {[set via [$block findVia $token]] ne "NULL"} {
+            $encoder addVia $via
+          } else {
+            error "held: [$net getName]: unknown wiring token $token"
+          }
+        }
+      }
+    }
+    $encoder end
+  }
+
+  set channel [open $held_dir/${tag}_route.def]
+  set in_nets 0
+  set count 0
+  set entry ""
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    append entry " " [string trim $line]
+    if {![regexp {;$} [string trim $line]]} continue
+    if {[regexp {^\s*-\s+(\S+)} $entry -> name]} {
+      set name [string map {\\ {}} $name]
+      set def_name [lindex [regexp -inline {^\s*-\s+(\S+)} $entry] 1]
+      if {[dict exists $routed $def_name] || [dict exists $routed $name]} {
+        set net [$block findNet $def_name]
+        if {$net eq "NULL"} {
+          set net [$block findNet $name]
+        }
+        if {[regexp {\+ ROUTED (.*?)(\+ [A-Z]+ |;$)} $entry -> statement]} {
+          encode_wiring $net "ROUTED $statement"
+          incr count
+        }
+      }
+    }
+    set entry ""
+  }
+  close $channel
+  set expected 0
+  dict for {name value} $routed {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr expected
+    }
+  }
+  if {$count != $expected} {
+    error "held: $count of $expected changed nets found routed"
+  }
+  puts "held: $count nets rerouted"
+  write_outputs
+}
