@@ -23,7 +23,7 @@ ECO_HOLD_TARGET ?= 0
 # Slew in ps at SS above which the ECO stage gives a clock net wide wires and routes it again
 ECO_CLOCK_SLEW ?= 50
 
-.PHONY: synth synth_units floorplan place place_ci place_report place_image cts route eco final views route_image model ci clean FORCE
+.PHONY: synth synth_units floorplan place place_ci place_report place_image cts route eco final views views-selftest route_image model ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pdn.odb
@@ -84,7 +84,27 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
 endef
 openroad = $(OPENROAD_ENV) $(2) openroad -threads $(THREADS) -no_init -exit flow/$(1)
-ECO_HELD_ENV = $(OPENROAD_ENV) HELD_DIR=$(abspath $(BUILD)) HELD_TAG=eco HELD_CLOCK_LAYERS=M6-M7
+ECO_HELD_ENV = $(OPENROAD_ENV) HELD_CLOCK_LAYERS=M6-M7
+
+# held_rounds TAG, DIRECTORY, ENVIRONMENT, THREADS, LOG_DIR, FINAL_SETTINGS: routes the changed nets
+# of DIRECTORY with every other wire held and puts them into the database, again with the held nets
+# that the router check finds in a marker with them (final step exit status 3), for at most
+# HELD_ROUNDS rounds.
+HELD_ROUNDS := 5
+define held_rounds
+	@rm -f $(2)/$(1)_extra_nets.txt
+	@for round in $$(seq 0 $$(( $(HELD_ROUNDS) - 1 ))); do \
+	  for step in route final; do \
+	    log=$(5)/$(1)_$${step}_$$round.log; echo "$(1)_$$step round $$round: $$log"; start=$$(date +%s); \
+	    settings=""; [ $$step = final ] && settings="$(6)"; \
+	    env $(3) HELD_DIR=$(2) HELD_TAG=$(1) HELD_ROUND=$$round HELD_ROUNDS=$(HELD_ROUNDS) STEP=$$step $$settings \
+	      openroad -threads $(4) -no_init -exit flow/held_route.tcl > $$log 2>&1; status=$$?; \
+	    echo "$(1)_$$step $$(( $$(date +%s) - start )) s" >> $(5)/runtimes.txt; \
+	    if [ $$status -ne 0 ] && ! { [ $$step = final ] && [ $$status -eq 3 ]; }; then tail -20 $$log; exit 1; fi; \
+	  done; \
+	  [ $$status -eq 3 ] || break; \
+	done
+endef
 
 $(BUILD)/1_synth.v: $(BUILD)/.synth.hash | $(REPORTS)
 	$(call run,synth,DESIGN=$(DESIGN) OUT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) HIERARCHY=0 \
@@ -131,9 +151,8 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/.eco.hash | $(REPORTS)
 	$(call run,eco_extract,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=extract))
 	$(call run,eco,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=edit \
 	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)))
-	$(call run,eco_route,$(ECO_HELD_ENV) STEP=route openroad -threads $(THREADS) -no_init -exit flow/held_route.tcl)
-	$(call run,eco_final,$(ECO_HELD_ENV) INPUT_DB=$(abspath $(BUILD))/5_3_eco_edit.odb STEP=final \
-	  OUTPUT_DB=$(abspath $(BUILD))/5_3_eco.odb openroad -threads $(THREADS) -no_init -exit flow/held_route.tcl)
+	$(call held_rounds,eco,$(abspath $(BUILD)),$(ECO_HELD_ENV),$(THREADS),$(LOGS),\
+	  INPUT_DB=$(abspath $(BUILD))/5_3_eco_edit.odb OUTPUT_DB=$(abspath $(BUILD))/5_3_eco.odb)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/.finish.hash
 	$(call run,finish,$(call openroad,finish.tcl,INPUT_DB=$(abspath $(BUILD))/5_3_eco.odb))
@@ -170,6 +189,10 @@ views: $(VIEWS_DB) $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_LAYOUT)/hdmb_north.pins
 	$(call views_run,timing_shift_ff,$(call views_openroad,ff,timing,shift))
 	@grep -h -E '^(pins|spares):' $(VIEWS)/logs/pins.log $(VIEWS)/logs/spares.log
 	@grep -H -E '^(setup|hold):' $(VIEWS)/timing_*.rpt
+
+# The view checks on their damaged inputs in tests/cases/views, against the views just built
+views-selftest: views
+	scripts/views_selftest.sh $(VIEWS_DB) $(VIEWS) $(VIEWS_LAYOUT)/views_selftest
 
 # Picture of the routed design
 route_image: $(BUILD)/5_2_route.odb

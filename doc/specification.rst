@@ -719,6 +719,15 @@ buffer loads is split by a copy of its driver, so that few registers get more th
 stage, since port registers must stay within 50 ps of the mean. Buffers on nets still over 45 ps are
 upsized.
 
+The placement estimate cannot see a clock net that crosses a macro. Such a net is routed over the
+macro on M5 to M7, and on route_skew's layout the router took some of them to twice their pin
+spread (107 um of wire for a spread of 56 um), which gave 67.6 ps at SS where the estimate read
+45 ps. The wire sets the slew there, so a stronger driver barely helps (BUFx24 for BUFx12 gave
+60.5 ps). The ECO stage therefore reads the slew at every clock-net load on the extracted routed
+wires, and a net over 50 ps at SS is routed again on M6 and M7 alone, at twice the spacing, with
+every other wire held. Those layers have about 60% of the resistance per um of M4 and M5. Wider
+wires are not possible, since the kit allows only 0.024 um and then 0.12 um and up on M4 and M5.
+
 The macro clocks are not tapped early. In the first routed layout the paths into the bias banks'
 write data were the worst setup paths of the block (+14.9 ps at SS, with the bank clocks 1 to 49 ps
 after the mean register arrival), while S2 from the bank clock had +46.6 ps. An early tap would have

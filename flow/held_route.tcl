@@ -2,7 +2,8 @@
 # HELD_DIR holds the edited layout as TAG_edit.def and TAG_edit.odb, the nets to route in
 # TAG_changed_nets.txt and the cells whose pins are new in TAG_release_cells.txt. STEP=route routes
 # the changed nets in a session of their own, and STEP=final puts their wires into the edited
-# database and writes OUTPUT_DB (and OUTPUT_DEF and OUTPUT_V where given).
+# database, writes OUTPUT_DB (and OUTPUT_DEF and OUTPUT_V where given) and exits with 3 where held
+# nets must join another round (HELD_ROUND counts from 0).
 set flow_dir [file dirname [file normalize [info script]]]
 set held_dir $::env(HELD_DIR)
 set tag $::env(HELD_TAG)
@@ -34,7 +35,7 @@ if {$::env(STEP) eq "route"} {
   # Every other net is made special, with its shapes as special wires, so that the router sees them
   # as fixed and works only where the changed nets run. The session starts from the DEF, since nets
   # made special in a session read from .odb are known to crash the router.
-  set routed [read_list $changed_file]
+  set routed [concat [read_list $changed_file] [read_list $held_dir/${tag}_extra_nets.txt]]
   if {![llength $routed]} {
     puts "held: no changed nets"
     write_list $routed_file {}
@@ -85,7 +86,13 @@ if {$::env(STEP) eq "route"} {
   set held 0
   set released 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $routed_set [$net getName]]} continue
+    if {[$net isSpecial]} continue
+    if {[dict exists $routed_set [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set shapes {}
@@ -298,5 +305,58 @@ if {$::env(STEP) eq "route"} {
     error "held: $count of $expected changed nets found routed"
   }
   puts "held: $count nets rerouted"
+
+  # Router check against the held wires
+  # The router sees held wires as special wires, and checks against them less than against nets:
+  # on route_skew's layout it left an end-of-line keep-out on M5 and a corner spacing on M3 between
+  # rerouted clock nets and held ones, which sign-off found. The router's checker on the whole
+  # database sees both. Each net that meets a rerouted net in a marker joins the next round, which
+  # routes it again with the changed nets, up to HELD_ROUNDS rounds.
+  source [file join $flow_dir reroute.tcl]
+  set round [expr {[info exists ::env(HELD_ROUND)] ? $::env(HELD_ROUND) : 0}]
+  set rounds [expr {[info exists ::env(HELD_ROUNDS)] ? $::env(HELD_ROUNDS) : 5}]
+  set report $held_dir/${tag}_check_$round.rpt
+  route_check $report
+  set extra [read_list $held_dir/${tag}_extra_nets.txt]
+  set markers 0
+  set new_nets {}
+  set type ""
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.+)$} $line -> type]} continue
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    set names {}
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+    set touched 0
+    foreach name $names {
+      if {[dict exists $routed $name]} {
+        set touched 1
+      }
+    }
+    if {!$touched} continue
+    incr markers
+    puts "held: $type with [join $names { and }]"
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[dict exists $routed $name] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {$name ni $extra && $name ni $new_nets} {
+        lappend new_nets $name
+      }
+    }
+  }
+  close $channel
+  puts "held: round $round, $markers router markers on rerouted nets, [llength $new_nets] held nets in them"
   write_outputs
+  if {$markers && [llength $new_nets] && $round + 1 < $rounds} {
+    write_list $held_dir/${tag}_extra_nets.txt [concat $extra $new_nets]
+    puts "held: [join $new_nets { }] join the next round"
+    exit 3
+  }
+  if {$markers} {
+    puts "held: WARNING $markers router markers left on rerouted nets after round $round"
+  }
 }

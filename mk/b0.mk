@@ -75,13 +75,12 @@ $(B0)/design.json: design.json b0_rtl
 b0_layout: $(B0_LAYOUT)/6_final.gds
 B0_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(B0_LAYOUT)) SDC_FILE=$(abspath $(SDC)) B0_DIR=$(abspath $(B0_LAYOUT))
 # The B0 route lands every new V1 inside its M1 pin, so that M1 stays as in A0.
-B0_HELD_ENV = $(B0_ENV) HELD_DIR=$(abspath $(B0_LAYOUT)) HELD_TAG=b0 HELD_VIA_IN_PIN=1
+B0_HELD_ENV = $(B0_ENV) HELD_VIA_IN_PIN=1
 $(B0_LAYOUT)/6_final.odb $(B0_LAYOUT)/6_final.def $(B0_LAYOUT)/6_final.v &: $(B0)/.layout.hash | $(B0_LAYOUT) $(B0)/logs
 	$(call b0_run,b0_edit,$(B0_ENV) INPUT_DB=$(abspath $(A0_DB)) STEP=edit openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
-	$(call b0_run,b0_route,$(B0_HELD_ENV) STEP=route openroad -threads $(B0_THREADS) -no_init -exit flow/held_route.tcl)
-	$(call b0_run,b0_final,$(B0_HELD_ENV) INPUT_DB=$(abspath $(B0_LAYOUT))/b0_edit.odb STEP=final \
-	  OUTPUT_DB=$(abspath $(B0_LAYOUT))/6_final.odb OUTPUT_DEF=$(abspath $(B0_LAYOUT))/6_final.def \
-	  OUTPUT_V=$(abspath $(B0_LAYOUT))/6_final.v openroad -threads $(B0_THREADS) -no_init -exit flow/held_route.tcl)
+	$(call held_rounds,b0,$(abspath $(B0_LAYOUT)),$(B0_HELD_ENV),$(B0_THREADS),$(B0)/logs,\
+	  INPUT_DB=$(abspath $(B0_LAYOUT))/b0_edit.odb OUTPUT_DB=$(abspath $(B0_LAYOUT))/6_final.odb \
+	  OUTPUT_DEF=$(abspath $(B0_LAYOUT))/6_final.def OUTPUT_V=$(abspath $(B0_LAYOUT))/6_final.v)
 
 $(B0_LAYOUT)/6_final.gds: $(B0)/.gds.hash
 	$(call b0_run,b0_gds,FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(B0_LAYOUT)/6_final.def -rd gds_file=$@ \
