@@ -107,12 +107,11 @@ puts "b0: [llength $match_gates] match-term gates: [lmap inst $match_gates { $in
 
 # Match terms
 # A gate with ~s2_may_enqueue on a pin takes ~s2_may_enqueue | bypass there. Otherwise the term comes
-# through an OR gate that feeds only match-term gates, and the loads of that OR take its output ORed
-# with the bypass. A gate with only the two match pins is (~hit & ~bias_bit) itself: its pass load
-# takes ~s2_in_window | bypass on its ~s2_in_window pin, and its other loads move to a copy that
-# includes the bypass.
+# through an OR gate that feeds only match-term gates, and the OR's own ~s2_may_enqueue pin takes it
+# instead, so that the hit and bias inputs of the OR gain no level. A gate with only the two match
+# pins is (~hit & ~bias_bit) itself: its pass load takes ~s2_in_window | bypass on its ~s2_in_window
+# pin, and its other loads move to a copy that includes the bypass.
 set enqueue_pins {}
-set term_gates {}
 set pass_pins {}
 set copy_loads {}
 set product_gate {}
@@ -144,77 +143,130 @@ foreach gate $match_gates {
           set feeds_match 0
         }
       }
-      if {$feeds_match && [llength [pins_on $term_gate $may_enqueue_tree]]} {
-        lappend through $term_gate
+      set term_pins [pins_on $term_gate $may_enqueue_tree]
+      if {$feeds_match && [llength $term_pins] == 1} {
+        lappend through {*}$term_pins
       }
     }
   }
-  if {[llength $early] + [llength [lsort -unique $through]] != 1} {
+  set early [lsort -unique [concat $early $through]]
+  if {[llength $early] != 1} {
     error "b0: no single ~s2_may_enqueue term for match-term gate [$gate getName]"
   }
   lappend enqueue_pins {*}$early
-  lappend term_gates {*}$through
 }
-set term_gates [lsort -unique $term_gates]
+set enqueue_pins [lsort -unique $enqueue_pins]
 if {$product_gate eq "" || [llength $pass_pins] != 1} {
   error "b0: (~hit & ~bias_bit) gate or its pass load not found"
 }
 
 # Bypass from the write bit and marked, the D input of the queue entries' marked flags
-# marked is taken at the root of its tree: its buffers there include a hold buffer, which the
-# bypass must not go through.
+# The A0 marked gate drives the flags through hold buffers, and some of its own inputs come through
+# hold buffers too. The bypass therefore takes a spare copy of that gate, with each input taken
+# above its buffers, when the gate is a NAND2 (otherwise the root of the marked tree). Each group of
+# nearby loads has a copy next to the marked gate and its own bypass gate, so that every long wire
+# is driven by a spare of its own and no A0 net carries one.
 proc pin_insts {pins} {
   return [lmap iterm $pins { $iterm getInst }]
 }
 set marked_root [lindex [net_root [[[find_inst u_conflict_queue.g_entry\[0\].entry_marked_reg] findITerm D] getNet]] 0]
-set loads [concat [pin_insts $enqueue_pins] $term_gates [pin_insts $pass_pins] $product_gate]
-set point [mean_point [concat [[driver_of $marked_root] getInst] $loads]]
-set write_tap [nearest_tap $write_tree 1 $point]
-if {$write_tap eq "NULL"} {
-  set write_tap [spare_gate $change inv $point [list A [lindex $write_tree 0 0]]]
-}
-set bypass_n [spare_gate $change nand2 $point [list A $write_tap B $marked_root]]
-
-# ~s2_may_enqueue | bypass
-if {[llength $enqueue_pins]} {
-  set point [mean_point [pin_insts $enqueue_pins]]
-  if {$may_enqueue eq ""} {
-    set may_enqueue [spare_gate $change inv $point [list A $may_enqueue_n]]
-  }
-  set enqueue_early [spare_gate $change nand2 $point [list A $may_enqueue B $bypass_n]]
-  foreach iterm $enqueue_pins {
-    reconnect $iterm $enqueue_early
+set marked_gate [[driver_of $marked_root] getInst]
+set marked_inputs {}
+if {[regexp {^NAND2x} [master_of $marked_gate]]} {
+  foreach iterm [input_pins $marked_gate] {
+    lassign [net_root [$iterm getNet]] root polarity
+    if {$polarity} {
+      set marked_inputs {}
+      break
+    }
+    lappend marked_inputs [[$iterm getMTerm] getName] $root
   }
 }
 
-# OR term | bypass, on the loads of each OR gate
-foreach term_gate $term_gates {
-  set term [output_net $term_gate]
-  set term_loads [lmap load [tree_loads [net_tree $term]] { lindex $load 0 }]
-  set point [mean_point [pin_insts $term_loads]]
-  set term_n [spare_gate $change inv $point [list A $term]]
-  set term_bypass [spare_gate $change nand2 $point [list A $term_n B $bypass_n]]
-  foreach iterm $term_loads {
-    reconnect $iterm $term_bypass
-  }
+# Load groups, each load {kind point pins} joining the first group within 20 um of it
+set group_reach 20000
+set items {}
+foreach iterm $enqueue_pins {
+  lappend items [list enqueue [centre [$iterm getInst]] [list $iterm]]
 }
-
-# ~s2_in_window | bypass, for pass
-set point [mean_point [pin_insts $pass_pins]]
-set window [nearest_tap $window_tree 1 $point]
-if {$window eq "NULL"} {
-  set window [spare_gate $change inv $point [list A $window_n]]
-}
-reconnect [lindex $pass_pins 0] [spare_gate $change nand2 $point [list A $window B $bypass_n]]
-
-# (~hit & ~bias_bit) | bypass, for the other loads of the product
+lappend items [list pass [centre [[lindex $pass_pins 0] getInst]] $pass_pins]
 if {[llength $copy_loads]} {
-  set point [centre $product_gate]
-  set pins [input_pins $product_gate]
-  set product_n [spare_gate $change nand2 $point [list A [[lindex $pins 0] getNet] B [[lindex $pins 1] getNet]]]
-  set copy [spare_gate $change nand2 $point [list A $product_n B $bypass_n]]
-  foreach iterm $copy_loads {
-    reconnect $iterm $copy
+  lappend items [list copy [mean_point [pin_insts $copy_loads]] $copy_loads]
+}
+set groups {}
+foreach item $items {
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set first [lindex $groups $index 0]
+    if {[distance [lindex $first 1] [lindex $item 1]] <= $group_reach} {
+      lset groups $index [concat [lindex $groups $index] [list $item]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $item]
+  }
+}
+
+foreach group $groups {
+  set point [mean_point [concat {*}[lmap item $group { pin_insts [lindex $item 2] }]]]
+  if {[llength $marked_inputs]} {
+    set marked [spare_gate $change nand2 [centre $marked_gate] $marked_inputs]
+  } else {
+    set marked $marked_root
+  }
+  set write_tap [nearest_tap $write_tree 1 $point]
+  if {$write_tap eq "NULL"} {
+    set write_tap [spare_gate $change inv $point [list A [lindex $write_tree 0 0]]]
+  }
+  set bypass_n [spare_gate $change nand2 $point [list A $write_tap B $marked]]
+
+  # ~s2_may_enqueue | bypass
+  set pins {}
+  foreach item $group {
+    if {[lindex $item 0] eq "enqueue"} {
+      lappend pins {*}[lindex $item 2]
+    }
+  }
+  if {[llength $pins]} {
+    set point [mean_point [pin_insts $pins]]
+    set enqueue_tap [nearest_tap [net_tree $may_enqueue_n] 1 $point]
+    if {$enqueue_tap eq "NULL" && $may_enqueue ne ""} {
+      set enqueue_tap $may_enqueue
+    }
+    if {$enqueue_tap eq "NULL"} {
+      set enqueue_tap [spare_gate $change inv $point [list A $may_enqueue_n]]
+    }
+    set enqueue_early [spare_gate $change nand2 $point [list A $enqueue_tap B $bypass_n]]
+    foreach iterm $pins {
+      reconnect $iterm $enqueue_early
+    }
+  }
+
+  foreach item $group {
+    lassign $item kind point pins
+    switch $kind {
+      pass {
+        # ~s2_in_window | bypass, for pass
+        set window [nearest_tap $window_tree 1 $point]
+        if {$window eq "NULL"} {
+          set window [spare_gate $change inv $point [list A $window_n]]
+        }
+        reconnect [lindex $pins 0] [spare_gate $change nand2 $point [list A $window B $bypass_n]]
+      }
+      copy {
+        # (~hit & ~bias_bit) | bypass, for the other loads of the product. The NAND of the two match
+        # nets sits at the product gate, to keep their wires short.
+        set inputs [input_pins $product_gate]
+        set product_n [spare_gate $change nand2 [centre $product_gate] \
+          [list A [[lindex $inputs 0] getNet] B [[lindex $inputs 1] getNet]]]
+        set copy [spare_gate $change nand2 $point [list A $product_n B $bypass_n]]
+        foreach iterm $pins {
+          reconnect $iterm $copy
+        }
+      }
+    }
   }
 }
 write_list $out_dir/b0_match_gates.txt [lmap inst $match_gates { $inst getName }]
@@ -382,21 +434,22 @@ for {set entry 0} {[[ord::get_db_block] findInst "u_flip_engine.g_entry\\\[$entr
       if {$owed_zero eq ""} {
         error "b0: no owed == 0 net for entry $entry"
       }
-      set owed_zero_n [spare_gate $change inv $point [list A $owed_zero]]
+      set owed_zero_n [spare_gate $change inv [centre [[driver_of $owed_zero] getInst]] [list A $owed_zero]]
     }
-    set low_bits [spare_nor $change $point [lindex $state_n 0] [lindex $state_n 1]]
-    set state_3_n [spare_gate $change nand2 $point [list A $low_bits B [lindex $state_n 2]]]
-    set settled [spare_nor $change $point $state_3_n $owed_zero_n]
+    # These gates sit by the state registers, whose outputs are slow already, and only their output
+    # runs to the hold gate.
+    set sources [lmap net [concat $state_n $owed_zero_n] { [driver_of $net] getInst }]
+    set settled_point [mean_point $sources]
+    set low_bits [spare_nor $change $settled_point [lindex $state_n 0] [lindex $state_n 1]]
+    set state_3_n [spare_gate $change nand2 $settled_point [list A $low_bits B [lindex $state_n 2]]]
+    set settled [spare_nor $change $settled_point $state_3_n $owed_zero_n]
   }
 
   set count [nearest_tap [net_tree $count_n] 1 $point]
   if {$count eq "NULL"} {
     set count [spare_gate $change inv $point [list A $count_n]]
   }
-  set drain_state [nearest_tap [net_tree [lindex $state_n 2]] 1 $point]
-  if {$drain_state eq "NULL"} {
-    set drain_state [spare_gate $change inv $point [list A [lindex $state_n 2]]]
-  }
+  set drain_state [local_tap $change [net_tree [lindex $state_n 2]] 1 $point]
   set qualified_n [spare_gate $change aoi22 $point [list A1 $count A2 $drain_state B1 $count B2 $settled]]
   reconnect [lindex $pins 0] $qualified_n
   incr drain_gates

@@ -151,6 +151,21 @@ proc nearest_tap {tree polarity point} {
   return $best
 }
 
+# Centre of the pin of a net nearest to a point
+proc nearest_pin {net point} {
+  set best {}
+  set best_cost {}
+  foreach iterm [$net getITerms] {
+    set at [centre [$iterm getInst]]
+    set cost [distance $at $point]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $at
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 # Spare cells
 # A spare is free while its inputs are on its group's tie net and its output is open. A taken spare
 # leaves the tie net, so the group's tie net and the spare's new nets are rerouted.
@@ -253,6 +268,20 @@ proc spare_nor {change point a b} {
     default { error "b0: no free spare for a NOR2" }
   }
   return [spare_gate $change $best $point $inputs]
+}
+
+# Tap of a tree in the wanted polarity for a load at a point. Where no net of that polarity has a pin
+# within 20 um, a spare inverter by the nearest pin of the other polarity drives the long wire, so
+# that the A0 driver and its other loads do not carry it.
+set tap_reach 20000
+proc local_tap {change tree polarity point} {
+  global tap_reach
+  set net [nearest_tap $tree $polarity $point]
+  if {$net ne "NULL" && [distance [nearest_pin $net $point] $point] <= $tap_reach} {
+    return $net
+  }
+  set source [nearest_tap $tree [expr {1 - $polarity}] $point]
+  return [spare_gate $change inv [nearest_pin $source $point] [list A $source]]
 }
 
 # Tie net of the spare group nearest to a pin
@@ -419,6 +448,28 @@ if {$::env(STEP) eq "edit"} {
     set path [find_timing_paths -through $pin -path_delay max -corner ss]
     puts [format "timing: %s %s setup %.1f ps at ss" $gate [get_property [get_cells $gate] ref_name] \
       [get_property $path slack]]
+  }
+
+  # Paths through the taken spares. In A0 only the spare flops, on their scan chains, have any.
+  set channel [open $out_dir/b0_release_cells.txt]
+  set spares [split [string trim [read $channel]] "\n"]
+  close $channel
+  set worst [dict create max {} min {}]
+  foreach name $spares {
+    set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {![llength [get_nets -quiet -of_objects $pin]]} continue
+    foreach {kind corner} {max ss min ff} {
+      set path [find_timing_paths -through $pin -path_delay $kind -corner $corner]
+      if {![llength $path]} continue
+      set slack [get_property $path slack]
+      if {[dict get $worst $kind] eq "" || $slack < [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slack $name]
+      }
+    }
+  }
+  if {[dict get $worst max] ne "" && [dict get $worst min] ne ""} {
+    puts [format "timing: spares worst setup %.1f ps at ss (%s), worst hold %.1f ps at ff (%s)" \
+      {*}[dict get $worst max] {*}[dict get $worst min]]
   }
   puts [format "timing: worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
   report_checks -path_delay max -format end -group_path_count 3 -digits 1

@@ -165,3 +165,176 @@ the final step 22 s and the GDS 10 s. The spare counts and the XOR came out as a
 so ``b0_checks`` fails on the M1 landings, as it should. Sign-off's full run on B0 (timing with
 extracted parasitics, routing, DRC, LVS, electrical and the rest) has not been made, and the B0
 views have not been built.
+
+Rerun on the present A0 layout
+==============================
+
+The ECO then ran through make on the A0 layout of the present flow (``6_final.odb`` with SHA-1
+258e6ee8), first with the scripts as they stood and the route landing every new V1 inside its M1
+pin, then with the fixes below. Both runs used 4 threads. The second run routed in three rounds of
+the held-net route (9.4 min and 10.5 GB peak in the last), and its edit step took 462 s.
+
+Setup at SS, cause
+------------------
+
+On this layout the hold buffers on ``marked`` are no longer on its critical input, and the misses
+came from long wires hung on A0 nets and on single x1 spares. The first run read, at SS::
+
+  u_flip_engine.state[2][2]_reg/QN      4 loads  31.5 fF   405.7 ps slew
+  _52290_/Y (INVx1_ASAP7_75t_R)         9 loads  38.1 fF   435.8 ps slew   201.1 ps
+  _59884_/Y (NAND2x1, marked)                                               877.0 ps
+  spare_4_1_0_nand2_1/Y (bypass)        5 loads  20.5 fF   267.7 ps slew   128.9 ps
+  spare_4_1_1_nand2_1/Y                 3 loads  12.1 fF   154.4 ps slew    99.4 ps
+
+The drain-hold gates of entry 2 sit at the hold gate, 130 um from the entry's state registers, so
+their inputs put long wires on the state register outputs and on the inverter ``_52290_``. That
+slowed every path from ``state[2]`` (worst −90.9 ps at ``u_lookup.s2_line_bits[2]_reg``). The one
+bypass gate drove five loads spread over 70 um. The OR term of the eight eastern match gates took
+an inverter and a NAND2 behind the OR gate, which put two levels on the bias path (−29.7 ps at
+``_68610_``).
+
+Setup at SS, fix
+----------------
+
+In ``flow/b0_change1.tcl`` and ``flow/b0_eco.tcl``:
+
+- The bypass takes a spare copy of the marked NAND2, with each input taken above its buffers, so
+  that no hold buffer of A0 is on it.
+- Loads of the bypass within 20 um of each other form a group (three here). Each group has its
+  own marked copy next to the marked gate and its own bypass gate, so every long wire is driven by
+  a spare that drives nothing else.
+- Where a match term comes through an OR gate, the OR's own ``~s2_may_enqueue`` pin takes
+  ``~s2_may_enqueue | bypass``. The hit and bias inputs of the OR gain no level.
+- The product copy keeps its NAND of the two match nets at the product gate, and its second NAND
+  sits at its six loads.
+- The ``cancel_settled`` gates of entry 2 sit by the state registers. A state tap with no pin
+  within 20 um of its drain-hold gate goes through a spare inverter next to the tap (all eight
+  entries here), so the long wire is on the inverter.
+
+Every spare is an x1 cell (``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI21x1``, ``AOI22x1``, all
+``_L``), so there is no stronger spare to choose. The nearest free spare of the function is taken.
+Change 1 now uses exactly its 30 spares, 11 for the S2 terms and 19 for the drain hold::
+
+  change1: 30 spare cells (30 listed), at most 30: ok
+  change2: 15 spare cells (15 listed), at most 30: ok
+
+Timing
+------
+
+``make b0_timing`` on both layouts, extracted by ``extract_parasitics``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Slack at SS
+     - A0
+     - B0 before
+     - B0 after
+   * - ``_68704_``, bank to S2
+     - +20.6 ps
+     - −41.2 ps
+     - +21.0 ps
+   * - ``_68610_``, through the OR term
+     - +17.2 ps
+     - −29.7 ps
+     - +14.2 ps
+   * - ``_68719_``
+     - +12.7 ps
+     - −26.9 ps
+     - +12.5 ps
+   * - ``_79796_``
+     - +72.9 ps
+     - +29.1 ps
+     - +15.5 ps
+   * - Pass path, ``_76834_``
+     - +29.9 ps
+     - +47.5 ps
+     - +48.1 ps
+   * - Worst through a taken spare
+     - none
+     - not measured
+     - −16.6 ps
+   * - Worst setup, whole block
+     - +7.9 ps
+     - −90.9 ps
+     - −16.6 ps
+   * - Worst hold at FF, whole block
+     - +7.3 ps
+     - +7.3 ps
+     - +7.3 ps
+   * - Worst hold at FF through a taken spare
+     - none
+     - not measured
+     - +43.5 ps
+
+The marked copy has no hold buffer, and every path through it and the other spares holds by
+43.5 ps or more at FF. The hold miss on a marked flag's scan input from the earlier run does not
+occur on this layout. The one setup miss left is the product copy for the six queue-valid loads
+(``u_conflict_queue.valid[18..23]_reg``, −6.3 to −16.6 ps)::
+
+  place2984/Y (BUFx3_ASAP7_75t_L)        15 loads  24.0 fF     66.1  1103.4
+  spare_3_2_1_nand2_1/Y (NAND2x1_L)       1 load    5.0 fF     60.0  1163.3
+  spare_4_2_1_nand2_1/Y (NAND2x1_L)       6 loads   7.5 fF     47.0  1210.4
+  u_conflict_queue.valid[22]_reg/D                                   1285.4   −16.6
+
+Two x1 NAND2s stand in for A0's AND2x2 on the bias path there.
+
+Sign-off checks
+---------------
+
+::
+
+  PASS  equiv        6 of 6 items passed, 37 s
+  OPEN  frozen       7 of 8 items passed, 106 s
+          fail layer/M1: 312 changes: _01213_ (VIA12 new at 137.835 27.153), ...
+
+The M1 item stands on the pending list, so frozen reads OPEN. It gives ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and
+``nets_rerouted`` 334. The rtl check was not run on this layout.
+
+Layout XOR and the V1 landings
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - M1 XOR
+     - Shapes
+     - Nets routed
+   * - Earlier run (route_close)
+     - 0.0501 um2
+     - 282
+     - 183
+   * - Before the fixes, V1 inside pins
+     - 0.0543 um2
+     - 304
+     - 188
+   * - After the fixes, V1 inside pins
+     - 0.0898 um2
+     - 503
+     - 337
+
+Landing V1 inside the pins does not keep M1 as in A0. Of the 304 shapes of the first run, 233 are
+A0 landings that are gone, because every changed or released net loses its whole wire and the
+router lands elsewhere on its pins. The other 71 are new landings whose M1 enclosure stands past a
+pin edge. Of the 1,197 VIA12 of the routed nets in that run, 166 have an M1 enclosure outside the
+pin shapes, against 326 of 1,164 on the same nets in A0. With ``pin_access
+-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1`` on the edited layout, the preferred access
+point of ``_65692_/Y`` (``INVx1_ASAP7_75t_R``) is at (117, 45) nm in the cell, on the top edge of
+the lower stub of Y. A VIA12 there (18 by 22 nm on M1) stands 11 nm past the stub, although the
+18 nm wide bar of the same pin holds one. So the router's via-in-pin option does not hold the M1
+enclosure inside the pin in this OpenROAD version. The later rounds of the held-net route route
+more nets again, which adds differences of both kinds. After the fixes 402 of the 503 shapes are
+A0 landings that are gone and 101 are new ones.
+
+Not done
+--------
+
+- Setup at SS misses by 16.6 ps on the six queue-valid loads of the product copy.
+- The M1 freeze is open. Keeping it needs the route step to keep each changed net's A0 wiring at
+  the pins that stay on it and to land new connections on the pin bars. The router option alone
+  does not do either.
+- 99 router markers were left on rerouted nets after the three rounds of the held-net route.
+- The rtl check, routing, DRC, LVS and the other sign-off checks were not run on B0.
