@@ -91,6 +91,24 @@ parasitics are placement estimates.
      - 0
      - 0 router, 0 sign-off
      - 14,488 hold buffers, 72,385 cells counted by the SLVT check
+   * - `route_eco`_ (first ECO)
+     - d92ca52, stages through detailed route from route_skew
+     - ECO of 7 clock nets, GDS, full sign-off run (FAIL: routing and drc, 5 markers against held wires)
+     - +8.3
+     - 0
+     - +7.3 (FF, func and shift)
+     - 0
+     - 0 router, 1 deck, 5 sign-off routing
+     - 7 clock nets rerouted on M6 and M7
+   * - `route_eco`_
+     - d995fc2, stages through detailed route from route_skew
+     - ECO in three checker rounds, GDS, full sign-off run (SIGNOFF PASS, every own check passes)
+     - +8.3
+     - 0
+     - +7.3 (FF, func and shift)
+     - 0
+     - 0 router, 0 sign-off
+     - 11 nets rerouted, worst clock-tree pin 49.3 ps at SS
    * - `model_rtl_rules`_
      - fd80cbd with model/ uncommitted
      - Murphi models, 24 variants, each as expected
@@ -120,6 +138,7 @@ parasitics are placement estimates.
 .. _cts_slew: cts_slew.rst
 .. _route_close: route_close.rst
 .. _route_skew: route_skew.rst
+.. _route_eco: route_eco.rst
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in `route_close`_, against
 which later sign-off runs are compared. It is generated and not edited by hand.

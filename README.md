@@ -7,42 +7,42 @@ CXL.cache RdOwnNoData, and recalls it when the host touches it again. Host reque
 page flip wait in a 24-entry conflict queue and leave in order. The block is one flat level,
 `hdmb`, in ASAP7 at 1.0 GHz, with about 52,000 standard cells and 12 SRAM macros.
 
-<img src="runs/route.png" width="420" alt="routed hdmb (run route_close): write-buffer row under the north pins, bias banks in the south-east">
+<img src="runs/route.png" width="420" alt="routed hdmb (run route_skew, the layout under route_eco's ECO): write-buffer row under the north pins, bias banks in the south-east">
 
 ## Targets and results
 
-The A0 figures come from the run [route_skew](runs/route_skew.rst): `make signoff` on a fresh clone
-with every stage at the content of commit 3e2cd0f. The design is not signed off. Sign-off ended in
-SIGNOFF FAIL only on two rows of `signoff/pending` under which nothing failed any more (now removed)
-and on its record check, where power rose by 1.9 mW over the recorded figure; every other item of
-every check passed. A second `signoff run --record` on the same layout with those rows removed (commit
-f13f810) gave **SIGNOFF PASS** with 27 checks passing, and its figures are now in `runs/signoff.csv`.
-The own clock check fails on the slew at 16 clock-tree pins at SS (below). Timing
-into the SRAM macros rests on their typical-only views (derated by 10%), so those figures and the
-power and IR-drop figures are estimates. The B0 figures come from [b0_eco](runs/b0_eco.rst), on the
-layout of the previous run route_close.
+The A0 figures come from the run [route_eco](runs/route_eco.rst): `make signoff` on a fresh clone of
+commit d995fc2, whose build folder held route_skew's stages through detailed routing (their inputs
+are unchanged in content since commit 3e2cd0f, so make did not run them again). The ECO, fill, GDS,
+sign-off and the own checks ran anew. It gave **SIGNOFF PASS** for `hdmb` (28 checks) and every own
+check passed, so A0 passes sign-off on that layout. No rebuild from an empty build folder has
+reached sign-off with this flow yet, and the tree step of such a rebuild mirrors one cell more than
+route_skew's, so its layout will differ slightly. Timing into the SRAM macros rests on their
+typical-only views (derated by 10%), so those figures and the power and IR-drop figures are
+estimates. The B0 figures come from [b0_eco](runs/b0_eco.rst), section "Rerun on the present A0
+layout", on route_skew's A0 layout with the scripts of commit 3229df8; B0 does not pass.
 
-| Target | Limit | A0 (route_skew) | B0 (b0_eco) |
+| Target | Limit | A0 (route_eco) | B0 (b0_eco) |
 |---|---|---|---|
-| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +7.9 ps (func), +798 ps (shift), TNS 0 | **-181.3 ps** on the bypass into the S2 match terms |
-| Hold at SS, TT and FF | 10 ps uncertainty | +29.1, +18.0 and +7.3 ps in `func` and `shift` | **-5.0 ps** at FF |
+| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +8.3 ps (func), +798 ps (shift), TNS 0 | **-16.6 ps** on six queue-valid loads of the bypass |
+| Hold at SS, TT and FF | 10 ps uncertainty | +29.1, +18.0 and +7.3 ps in `func` and `shift` | +7.3 ps at FF |
 | cfg_clk, scan shift | 100 MHz | met in both modes | not run |
-| Register clock-pin slew | 60 ps at TT (sign-off) | 40.0 ps | unchanged tree |
-| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | **67.6, 62.1 and 60.9 ps** (16, 2 and 2 pins over) | unchanged tree |
-| Port-register skew | 50 ps from the mean at every corner | 33.9, 25.8 and 22.2 ps at SS, TT and FF | unchanged tree |
+| Register clock-pin slew | 60 ps at TT (sign-off) | 39.0 ps | unchanged tree |
+| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.3, 43.6 and 42.9 ps | unchanged tree |
+| Port-register skew | 50 ps from the mean at every corner | 34.0, 26.0 and 22.2 ps at SS, TT and FF | unchanged tree |
 | Electrical | Liberty limits, a buffer at each switching port | met | not run |
 | Host throughput | 64 GB/s, one request a cycle | 63.71 GB/s (bench `test=workload`) | B0 bench passes |
 | Host request to device-memory request | at most 5 cycles | 5 cycles (bench `test=workload`) | |
-| Standard cells | about 50,000 planned | 52,073 after synthesis, 14,488 hold buffers | 35 spare cells taken |
+| Standard cells | about 50,000 planned | 52,073 after synthesis, 14,488 hold buffers | 45 spare cells taken |
 | SLVT share | at most 35% of cells | 5.09% of 72,385 cells | |
 | Outline and starting utilization | 3:2, 30,800 to 32,000 um2, 52% | 217.08 x 144.72 um (31,416 um2), 53.1% | unchanged |
-| Routing, DRC, LVS | clean | clean (sign-off) | 0 router violations; DRC and LVS not run |
+| Routing, DRC, LVS | clean | clean (sign-off) | **99 router markers** left on rerouted nets; sign-off not run |
 | Static IR drop | at most 3% per rail | 1.64% (11.5 mV) | not run |
 | Power, workload at TT | | 71.7 mW | not run |
-| Spare cells | 1.5% of cell area in every 20 um square | lowest square 1.547% | |
-| Spare gates per change | at most 30 | | 20 (change 1), 14 and a flop (change 2) |
-| Frozen layout | placement, tree and layers through M1 unchanged | | placement and tree unchanged; **M1 differs** by 282 via landings (0.05 um2) |
-| Equivalence to the RTL | | pass | pass against the patched RTL (equiv, rtl) |
+| Spare cells | 1.5% of cell area in every 20 um square | lowest square 1.547% | not checked after the ECO |
+| Spare gates per change | at most 30 | | 30 (change 1), 14 and a flop (change 2) |
+| Frozen layout | placement, tree and layers through M1 unchanged | | placement and tree unchanged; **M1 differs** (312 nets, 503 shapes in the XOR) |
+| Equivalence to the RTL | | pass | pass against the patched RTL (equiv) |
 | Scan | 16 chains | 16 chains of 74 to 919 flops, each shifted through | |
 | Coverage, mutants | 90% of lines and branches | 99.3% lines, 98.2% branches; mutants 100%, 95% on control | |
 
@@ -54,28 +54,30 @@ review finding or a failing test, and coverage runs in CI.
 Closed: the specification and interface specification (doc/), the design review table, the two
 Murphi models, the RTL and its self-checking testbench with a reference model, the constraints for
 `func` and `shift`, the sign-off configuration, the flow from synthesis to GDS with scan, spare
-cells, clock tree, hold repair, routing, a router check, fill and `make signoff`. In route_skew the
-port-register skew (53.1 to 33.9 ps at SS), the FF slew and the two unbuffered ports of route_close
-are closed, by a fanout limit of 40 in the flow, a second port-buffer pass after hold repair, and a
-tree with smaller clusters whose slow trunk nets are split by a copy of their driver rather than a
-new stage. `make views` builds every hand-off view (GDS, netlist, abstract LEF, Liberty at SS and FF
-written one corner a session without the SDC's drivers and loads, SPEF, SDCs, timing reports of each
-mode and corner, the spare-cell map and the pin file); it ran on the route_close layout only. B0
-change 1 now carries the fix of review finding M6 (a cancelled flip owed a GO raises no hold), with
-the directed run `b0_drain_go_owed` that fails without it.
+cells, clock tree, hold repair, routing, a router check, the ECO stage, fill and `make signoff`.
+A0 passes sign-off and every own check in route_eco. Its ECO stage reads the slew of every clock
+net on its own extraction and routes the 7 slow ones (macro crossings) again on M6 and M7 with
+every other wire held, in rounds that add each held net that the router's checker finds against
+them; that closed the tree-pin slew (67.6 to 49.3 ps at SS) and proved the ECO stage on a routed
+database with routing, DRC and LVS clean. `make signoff` now also builds B0 from the A0 database of
+the same build and runs sign-off and the B0 own checks on it. `make views` builds every hand-off
+view (GDS, netlist, abstract LEF, Liberty at SS and FF written one corner a session without the
+SDC's drivers and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell map and
+the pin file); it has run on the route_close layout only, and `make views-selftest` runs the view
+checks on their damaged inputs after it.
 
 Open, each with its figure in `signoff/pending`:
 
-- Own clock check: 16 clock-tree pins over 60 ps at SS (worst 67.6 ps), inputs of split buffers
-  whose nets the second splitting pass leaves to driver upsizing, which is judged on estimates.
-- B0 setup at SS misses by 181 ps: the bypass term comes late out of A0's hold buffers and crosses
-  two x1 spare gates on long wires. B0's M1 differs by the V1 landings of the rerouted nets. B0's
-  full sign-off run, its views, and `make signoff` building B0 are not done; `make b0_layout` and
-  `make b0_checks` run on their own (the latter fails on the M1 XOR, as it should). Release 1.0 is
-  not made.
-- The ECO stage's repair branch is still unproven to the end: its reroute works through the whole
-  die (23 minutes an iteration) and stopped on a pin without access point (route_skew record). The
-  B0 way of routing the changed nets with the rest held should replace it.
+- B0 setup at SS misses by 16.6 ps on the six queue-valid loads, where two x1 spare NAND2 replace
+  A0's AND2x2 on the bias path. Change 1 uses all 30 of its spares.
+- B0's M1 differs from A0. The held-net route removes every wire of a changed net, so A0 landings
+  on pins that stay on the net disappear, and the router's via-in-pin option does not keep a new
+  V1's M1 enclosure inside the pin. Keeping M1 needs the route to keep each changed net's A0 wiring
+  at its unchanged pins.
+- B0's held-net route leaves router markers against held wires (99 after three rounds, mostly M3
+  corner spacing), which the rounds do not clear at over 300 nets. B0's full sign-off, its views
+  and release 1.0 are not done.
+- No rebuild from an empty build folder has reached sign-off with the ECO stage.
 
 Known weaknesses, not failing any check:
 
@@ -89,7 +91,7 @@ Known weaknesses, not failing any check:
 - One mutant survives, a stuck term of MARKED_COUNT's saturation, which needs 2^32 marked requests.
   The reset check runs Verilator from 18 start states on the RTL as written, so it finds unknown
   values only as outputs that differ between starts.
-- The view self-test (`scripts/views_selftest.sh`) is not yet part of `make checks-selftest`.
+- The own spare-density check counts a taken spare as a spare, so it is not run on B0.
 
 ## Building and testing
 
@@ -102,10 +104,10 @@ four threads (`make -j 2`), and a clean clone took 17 minutes here at low priori
 | Command | Does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make signoff` | rebuilds to GDS, runs `signoff run` in both modes and the own checks, and fails on a miss that `signoff/pending` does not list (about 3 hours on 8 threads) |
+| `make signoff` | rebuilds A0 to GDS with its ECO, builds B0 on it, runs `signoff run` and the own checks on both, and fails on a miss that `signoff/pending` does not list (about 4 hours on 8 threads) |
 | `make model` | the Murphi models, outside CI (needs the Debian package rumur) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, each rerun only when the content of its inputs changes |
-| `make views` | hand-off views of a final layout (`VIEWS_DB`): GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, SDCs, timing reports, spare-cell map, pin file |
+| `make views`, `make views-selftest` | hand-off views of a final layout (`VIEWS_DB`): GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, SDCs, timing reports, spare-cell map, pin file; the view checks on damaged inputs |
 | `make b0_synth b0_design b0_layout b0_checks` | B0: resynthesis of the patched RTL, the ECO of both changes on the A0 layout (`A0_DB`), spare counts and the layout XOR |
 | `make place_image`, `make route_image` | the layout pictures in `runs/` |
 | `make checks`, `make checks-selftest` | scan shift, reset check from random starts, spare density and SLVT checks, and their damaged inputs |
