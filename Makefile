@@ -69,7 +69,7 @@ $(eval $(call stamp,place_dp,$(BUILD)/3_4_place_repair.odb $(SETUP) flow/place.t
 $(eval $(call stamp,cts,$(BUILD)/3_5_place_dp.odb $(SETUP) flow/cts.tcl flow/modes.tcl))
 $(eval $(call stamp,grt,$(BUILD)/4_1_cts.odb $(SETUP) flow/route.tcl flow/modes.tcl))
 $(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/reroute.tcl flow/modes.tcl))
-$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/held_route.tcl flow/modes.tcl,$(ECO_HOLD_TARGET) $(ECO_CLOCK_SLEW)))
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/held_route.tcl flow/lists.tcl flow/modes.tcl,$(ECO_HOLD_TARGET) $(ECO_CLOCK_SLEW)))
 $(eval $(call stamp,finish,$(BUILD)/5_3_eco.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/def_to_gds.py))
 

@@ -188,8 +188,8 @@ block's limit is a static drop of 3% of the supply measured from its M9 pins, wi
 mW per bias bank and 1.5 mW per write-buffer macro. The grid is sized for 120 mW (specification,
 section Power and IR drop).
 
-The closing run of A0 (route_close, at commit 159b3f3) measured 69.8 mW at TT with the activity of
-the testbench workload and a static drop of 1.64% (about 11.5 mV at 0.7 V). Any drop in the chip
+Run route_eco of A0 (commit d995fc2) measured 71.7 mW at TT with the activity of the testbench
+workload and a static drop of 1.64% (about 11.5 mV at 0.7 V). Any drop in the chip
 grid up to the block's M9 pins adds to the block's own, so the chip's IR budget must leave the
 block its 3%.
 
@@ -303,19 +303,20 @@ count differs from ``VIEWS_SPARES_USED``.
      - Setup, FF
      - Hold, FF
    * - Functional
-     - +5.9 ps
-     - +28.3 ps
-     - +250.4 ps
-     - +7.5 ps
+     - +8.3 ps
+     - +29.1 ps
+     - +284.7 ps
+     - +7.3 ps
    * - Shift
-     - +800.1 ps
-     - +7.6 ps
-     - +900.2 ps
-     - +6.1 ps
+     - +797.8 ps
+     - +39.5 ps
+     - +899.8 ps
+     - +13.8 ps
 
-These come from the A0 database of the closing run (route_close). The functional setup at SS and
-hold at FF agree with sign-off's timing of that run. Every one of the 2,610 spare cells in 261
-groups is free, and the north pins match the floorplan's file.
+These come from the A0 database of run route_eco. The functional setup at SS and hold at FF agree
+with sign-off's timing of that run. Every one of the 2,560 spare cells in 256 groups is free, and
+the north pins match the floorplan's file (2,625 north and 180 west). ``make views-selftest`` then
+passed on that database, with each damaged input failing its check.
 
 The damaged inputs under ``tests/cases/views`` must each fail their check, which
 ``scripts/views_selftest.sh`` runs on a database and its views.

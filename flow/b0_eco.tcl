@@ -382,13 +382,7 @@ proc core_reset_tree {} {
   return [net_tree $root]
 }
 
-proc write_list {file items} {
-  set channel [open $file w]
-  foreach item $items {
-    puts $channel $item
-  }
-  close $channel
-}
+source [file join $flow_dir lists.tcl]
 
 if {$::env(STEP) eq "edit"} {
 

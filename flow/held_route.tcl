@@ -11,23 +11,7 @@ set changed_file $held_dir/${tag}_changed_nets.txt
 set release_file $held_dir/${tag}_release_cells.txt
 set routed_file $held_dir/${tag}_routed_nets.txt
 
-proc read_list {file} {
-  if {![file exists $file]} {
-    return {}
-  }
-  set channel [open $file]
-  set items [split [string trim [read $channel]] "\n"]
-  close $channel
-  return [lsearch -all -inline -not -exact $items ""]
-}
-
-proc write_list {file items} {
-  set channel [open $file w]
-  foreach item $items {
-    puts $channel $item
-  }
-  close $channel
-}
+source [file join $flow_dir lists.tcl]
 
 if {$::env(STEP) eq "route"} {
 

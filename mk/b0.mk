@@ -34,7 +34,7 @@ A0_DB ?= $(BUILD)/6_final.odb
 A0_GDS ?= $(basename $(A0_DB)).gds
 B0_LAYOUT := $(B0)/hdmb
 B0_RTL_FILES = $(addprefix $(B0_SRC)/,$(RTL_FILES))
-B0_ECO := flow/b0_eco.tcl flow/b0_change1.tcl flow/b0_change2.tcl flow/held_route.tcl flow/setup.tcl $(SDC)
+B0_ECO := flow/b0_eco.tcl flow/b0_change1.tcl flow/b0_change2.tcl flow/held_route.tcl flow/lists.tcl flow/setup.tcl $(SDC)
 
 .PHONY: b0_synth b0_design b0_layout b0_timing b0_checks b0_checks_selftest
 
