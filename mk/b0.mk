@@ -61,15 +61,17 @@ $(B0)/1_synth.v: $(B0)/.synth.hash | $(B0)/reports $(B0)/logs
 $(B0)/reports $(B0)/logs:
 	mkdir -p $@
 
-# Design description of the patched copy for sign-off: the same design with its sources in the copy
+# Design description of the patched copy for sign-off: the same design with its sources in the copy,
+# and the B0 run list (B0's directed runs and the A0 runs whose results B0 keeps) for the bench
 b0_design: $(B0)/design.json
-$(B0)/design.json: design.json b0_rtl
+$(B0)/design.json: design.json eco/b0_runs.txt eco/b0_a0_runs.txt b0_rtl
 	python3 -c 'import json, os, sys; design = json.load(open("design.json")); \
 	  copy = lambda path: os.path.join(sys.argv[1], path) if os.path.exists(os.path.join(sys.argv[1], path)) else path; \
 	  design["files"] = [copy(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"] = [line.strip() for name in sys.argv[3:5] for line in open(name) if line.strip()]; \
 	  design["model"] = copy(design["model"]); \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(B0_SRC) $@
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(B0_SRC) $@ eco/b0_runs.txt eco/b0_a0_runs.txt
 
 # ECO: changes on the A0 database, routing of the changed nets alone, and the B0 database
 b0_layout: $(B0_LAYOUT)/6_final.gds

@@ -43,7 +43,8 @@ signoff:
 # checks read the B0 layout with A0's chain file, since change 2 keeps its flop in its chain.
 B0_SIGNOFF_OUT := build/signoff_b0
 B0_CHECKS := $(B0_SIGNOFF_OUT)/checks
-B0_FINAL_DB := $(B0)/hdmb/6_final.odb
+# B0 is set in the B0 make file, read after this one.
+B0_FINAL_DB = $(B0)/hdmb/6_final.odb
 
 signoff-b0:
 	$(MAKE) b0_synth b0_design b0_layout
