@@ -338,3 +338,67 @@ Not done
   does not do either.
 - 99 router markers were left on rerouted nets after the three rounds of the held-net route.
 - The rtl check, routing, DRC, LVS and the other sign-off checks were not run on B0.
+
+Full sign-off on route_eco's layout
+===================================
+
+``make signoff`` on the seeded clone of run route_eco built B0 from that run's A0 database with the
+scripts of commit 3229df8 (edit 406 s, five rounds of the held-net route of 608 to 903 s each, on
+4 threads) and ran sign-off on ``signoff/hdmb_b0.toml`` for the first time. The router check's
+markers on rerouted nets did not fall from round to round::
+
+    held: round 0, 84 router markers on rerouted nets, 60 held nets in them
+    held: round 1, 83 router markers on rerouted nets, 59 held nets in them
+    held: round 2, 85 router markers on rerouted nets, 66 held nets in them
+    held: WARNING 151 router markers left on rerouted nets after round 4
+
+The router's checker also reports some 275 markers on route_skew's A0 layout, where sign-off's
+routing check finds none, so part of these markers are ones that sign-off does not judge, and the
+rounds chase them as well. Sign-off ended in SIGNOFF FAIL with 19 checks passing, among them equiv,
+rtl, lvs, clocks, crossings, ir and power. The rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Result and cause
+   * - slack
+     - setup at SS -15.8 ps on 6 endpoints (``u_conflict_queue.valid[22]`` and others), listed in
+       ``signoff/pending``; hold +7.3 ps at FF
+   * - frozen
+     - layer/M1 424 nets with new VIA12, listed; placement, clock tree, base layers, pins, pin order
+       and outline unchanged
+   * - drc
+     - M2.S.6 16, M3.S.6 29 and M4.S.2 2 markers (corner-to-corner and horizontal spacing), between
+       rerouted and held wires
+   * - routing
+     - did not run to the end: a tile of the rule check was killed by the kernel's memory limit while
+       a full detailed route shared the machine
+   * - electrical
+     - 20 pins over 320 ps of slew at SS (worst ``spare_9_0_1_aoi22_7/B2`` 511 ps), inputs on x1
+       spare outputs with long wires
+   * - bench, gatesim, coverage, mutants
+     - the B0 sign-off configuration ran A0's run list, three of whose runs B0 changes on purpose
+       (``full`` then ``handover`` reads the new STATUS bit, ``devflip`` and ``marked`` then ``rearm``
+       meet the bypass). ``make b0_design`` now gives B0's own run list, with which all four pass
+       (below).
+   * - record
+     - ``runs/signoff.csv`` has no B0 row yet
+
+The own checks: ``b0_spare_count`` passes (30 and 15), ``b0_xor`` fails on M1 (700 shapes,
+0.1248 um2, against this A0 layout), and the scan and clock checks did not find the B0 database on
+that run, which commit daa361d corrects.
+
+With commit daa361d, ``signoff run signoff/hdmb_b0.toml --only bench,gatesim,coverage,mutants`` on
+the same B0 layout, now with B0's run list (7 B0 runs and 11 A0 runs whose results B0 keeps), and
+the scan check on the B0 database then passed::
+
+    PASS  bench        22 of 22 items passed, 84 s
+    PASS  coverage     3 of 3 items passed, 85 s
+    PASS  gatesim      36 of 36 items passed, 206 s
+    PASS  mutants      2 of 2 items passed, 278 s
+    scan shift passed on 16 chains, 2805 cycles
+
+Not run on B0: the routing check to its end, the own clock check (started after the scan check),
+a sign-off run with ``--record`` for B0's row in ``runs/signoff.csv``, and the views.

@@ -19,31 +19,32 @@ check passed, so A0 passes sign-off on that layout. No rebuild from an empty bui
 reached sign-off with this flow yet, and the tree step of such a rebuild mirrors one cell more than
 route_skew's, so its layout will differ slightly. Timing into the SRAM macros rests on their
 typical-only views (derated by 10%), so those figures and the power and IR-drop figures are
-estimates. The B0 figures come from [b0_eco](runs/b0_eco.rst), section "Rerun on the present A0
-layout", on route_skew's A0 layout with the scripts of commit 3229df8; B0 does not pass.
+estimates. The B0 figures come from [b0_eco](runs/b0_eco.rst), section "Full sign-off on
+route_eco's layout": `make signoff` built B0 on route_eco's A0 database with the scripts of commit
+3229df8 and ran sign-off on it, which ended in **SIGNOFF FAIL** (19 checks passing).
 
 | Target | Limit | A0 (route_eco) | B0 (b0_eco) |
 |---|---|---|---|
-| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +8.3 ps (func), +798 ps (shift), TNS 0 | **-16.6 ps** on six queue-valid loads of the bypass |
-| Hold at SS, TT and FF | 10 ps uncertainty | +29.1, +18.0 and +7.3 ps in `func` and `shift` | +7.3 ps at FF |
-| cfg_clk, scan shift | 100 MHz | met in both modes | not run |
-| Register clock-pin slew | 60 ps at TT (sign-off) | 39.0 ps | unchanged tree |
-| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.3, 43.6 and 42.9 ps | unchanged tree |
-| Port-register skew | 50 ps from the mean at every corner | 34.0, 26.0 and 22.2 ps at SS, TT and FF | unchanged tree |
-| Electrical | Liberty limits, a buffer at each switching port | met | not run |
-| Host throughput | 64 GB/s, one request a cycle | 63.71 GB/s (bench `test=workload`) | B0 bench passes |
+| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +8.3 ps (func), +798 ps (shift), TNS 0 | **-15.8 ps** on six queue-valid loads of the bypass |
+| Hold at SS, TT and FF | 10 ps uncertainty | +29.1, +18.0 and +7.3 ps in `func` and `shift` | +29.1, +18.0 and +7.3 ps |
+| cfg_clk, scan shift | 100 MHz | met in both modes | met in both modes |
+| Register clock-pin slew | 60 ps at TT (sign-off) | 39.0 ps | 39.1 ps |
+| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.3, 43.6 and 42.9 ps | unchanged tree; own check not yet run on B0 |
+| Port-register skew | 50 ps from the mean at every corner | 34.0, 26.0 and 22.2 ps at SS, TT and FF | 33.9 ps at SS |
+| Electrical | Liberty limits, a buffer at each switching port | met | **20 pins over** 320 ps at SS (x1 spare outputs on long wires) |
+| Host throughput | 64 GB/s, one request a cycle | 63.71 GB/s (bench `test=workload`) | sign-off bench, gate-level runs, coverage and mutants pass on B0's run list |
 | Host request to device-memory request | at most 5 cycles | 5 cycles (bench `test=workload`) | |
 | Standard cells | about 50,000 planned | 52,073 after synthesis, 14,488 hold buffers | 45 spare cells taken |
 | SLVT share | at most 35% of cells | 5.09% of 72,385 cells | |
 | Outline and starting utilization | 3:2, 30,800 to 32,000 um2, 52% | 217.08 x 144.72 um (31,416 um2), 53.1% | unchanged |
-| Routing, DRC, LVS | clean | clean (sign-off) | **99 router markers** left on rerouted nets; sign-off not run |
-| Static IR drop | at most 3% per rail | 1.64% (11.5 mV) | not run |
-| Power, workload at TT | | 71.7 mW | not run |
+| Routing, DRC, LVS | clean | clean (sign-off) | **47 DRC markers** (M2, M3 corner spacing, M4 spacing); routing check stopped on memory; LVS clean |
+| Static IR drop | at most 3% per rail | 1.64% (11.5 mV) | 1.64% |
+| Power, workload at TT | | 71.7 mW | 71.7 mW |
 | Spare cells | 1.5% of cell area in every 20 um square | lowest square 1.547% | not checked after the ECO |
 | Spare gates per change | at most 30 | | 30 (change 1), 14 and a flop (change 2) |
-| Frozen layout | placement, tree and layers through M1 unchanged | | placement and tree unchanged; **M1 differs** (312 nets, 503 shapes in the XOR) |
-| Equivalence to the RTL | | pass | pass against the patched RTL (equiv) |
-| Scan | 16 chains | 16 chains of 74 to 919 flops, each shifted through | |
+| Frozen layout | placement, tree and layers through M1 unchanged | | placement and tree unchanged; **M1 differs** (424 nets with new VIA12, 700 shapes in the XOR) |
+| Equivalence to the RTL | | pass | pass against the patched RTL (equiv, rtl) |
+| Scan | 16 chains | 16 chains of 74 to 919 flops, each shifted through | 16 chains shifted through |
 | Coverage, mutants | 90% of lines and branches | 99.3% lines, 98.2% branches; mutants 100%, 95% on control | |
 
 ## Status
@@ -70,15 +71,18 @@ built.
 
 Open, each with its figure in `signoff/pending`:
 
-- B0 setup at SS misses by 16.6 ps on the six queue-valid loads, where two x1 spare NAND2 replace
-  A0's AND2x2 on the bias path. Change 1 uses all 30 of its spares.
+- B0 setup at SS misses by 15.8 ps on the six queue-valid loads, where two x1 spare NAND2 replace
+  A0's AND2x2 on the bias path. Change 1 uses all 30 of its spares. Twenty inputs behind x1 spares
+  on long wires break the 320 ps slew limit at SS.
 - B0's M1 differs from A0. The held-net route removes every wire of a changed net, so A0 landings
   on pins that stay on the net disappear, and the router's via-in-pin option does not keep a new
   V1's M1 enclosure inside the pin. Keeping M1 needs the route to keep each changed net's A0 wiring
   at its unchanged pins.
-- B0's held-net route leaves router markers against held wires (99 after three rounds, mostly M3
-  corner spacing), which the rounds do not clear at over 300 nets. B0's full sign-off, its views
-  and release 1.0 are not done.
+- B0's held-net route leaves router markers against held wires (151 after five rounds), which the
+  rounds do not clear at over 300 nets, and sign-off's DRC finds 47 (M2 and M3 corner spacing, M4
+  spacing). Part of the router's markers are ones that sign-off does not judge. B0's routing check
+  was stopped by the memory limit. Its bench, gate-level, coverage and mutant checks first ran A0's
+  run list; with B0's (`make b0_design`) all four pass. B0's views and release 1.0 are not done.
 - No rebuild from an empty build folder has reached sign-off with the ECO stage.
 
 Known weaknesses, not failing any check:
