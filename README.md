@@ -29,7 +29,7 @@ route_eco's layout": `make signoff` built B0 on route_eco's A0 database with the
 | Hold at SS, TT and FF | 10 ps uncertainty | +29.1, +18.0 and +7.3 ps in `func` and `shift` | +29.1, +18.0 and +7.3 ps |
 | cfg_clk, scan shift | 100 MHz | met in both modes | met in both modes |
 | Register clock-pin slew | 60 ps at TT (sign-off) | 39.0 ps | 39.1 ps |
-| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.3, 43.6 and 42.9 ps | unchanged tree; own check not yet run on B0 |
+| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.3, 43.6 and 42.9 ps | 49.3, 43.7 and 42.9 ps (own check passes) |
 | Port-register skew | 50 ps from the mean at every corner | 34.0, 26.0 and 22.2 ps at SS, TT and FF | 33.9 ps at SS |
 | Electrical | Liberty limits, a buffer at each switching port | met | **20 pins over** 320 ps at SS (x1 spare outputs on long wires) |
 | Host throughput | 64 GB/s, one request a cycle | 63.71 GB/s (bench `test=workload`) | sign-off bench, gate-level runs, coverage and mutants pass on B0's run list |
