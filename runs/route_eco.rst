@@ -55,11 +55,7 @@ Run
 stages of route_skew through detailed routing, which ``make`` found up to date since none of their
 inputs has changed in content since commit 3e2cd0f, so those stages did not run again. The ECO
 (three rounds of route and check, 1,324 s on 4 threads), fill, GDS, sign-off and the own checks ran anew. A rebuild of every stage
-from an empty folder was started beside it. Its placement matched route_skew's bit for bit, but its
-tree step mirrored one cell more (28,320 against 28,319), so a full rebuild does not repeat
-route_skew exactly from the tree on. Its detailed route was stopped by the kernel's memory limit
-while other runs shared the machine, so no rebuild from an empty folder has reached sign-off
-with this flow yet.
+from an empty folder was started beside it (section Rebuild below).
 
 Result: **SIGNOFF PASS hdmb, 28 checks passed** (lock, frozen, antenna, rebuilt, levels and faults
 not applicable; the lock compare has no lock folder beside a scratch clone and runs in CI), and
@@ -103,5 +99,34 @@ every own check passed::
      - 1.64%, 71.74 mW
      - 1.64%, 71.73 mW
 
-Not checked: the rebuild from an empty folder (above). The ECO's checker rounds ran on a layout with
-seven changed nets; on B0, with over 300, they did not converge (``runs/b0_eco.rst``).
+Rebuild from an empty folder
+============================
+
+``make signoff`` on a fresh clone of commit 3229df8 with an empty build folder, on 8 threads, with
+``HOME`` empty and a clean environment. Placement matched route_skew's bit for bit, but the tree
+step mirrored one cell more (28,320 against 28,319), so the layout differs slightly from the tree
+on. The first detailed route was killed by the kernel's memory limit while other runs shared the
+machine, and was started again. Stage times: global route 2,489 s, detailed route 7,048 s (two
+whole-die reroutes of the bias-bank short that sign-off does not see, as before). The ECO took 7
+clock nets and converged in four rounds (6, 3, 5 and 0 markers on rerouted nets).
+
+Result: **SIGNOFF PASS hdmb, 28 checks passed**, and every own check passed::
+
+    scan       PASS  16 chains shifted through, 74 to 919 flops each
+    xreset     PASS  no control output depends on the start state in 600 core_clk cycles after reset
+    vt         PASS  SLVT 5.09% of 72385 cells, limit 35.0%
+    spares     PASS  0 of 80 squares under 1.5%, lowest 1.547% in square 2,7
+    floorplan  PASS  utilization 53.1%, die 217.08 x 144.72 um, pins 2625 north, 180 west
+    clocks     PASS  func PASS, shift PASS; ... clock-pin slew 45.0 ps, SPEF parasitics
+    signoff    PASS  SIGNOFF PASS (exit status 0)
+    result     PASS  every check passed
+
+Setup at SS +8.7 ps, hold at FF +7.5 ps (SS +29.2, TT +18.2), worst clock-tree pin 49.3, 43.7 and
+42.9 ps at SS, TT and FF, port-register skew 34.0, 26.0 and 22.2 ps, register clock-pin slew
+39.0 ps at TT, IR drop 1.64%, power 71.7 mW, routing, DRC and LVS clean. The clone's
+``signoff/pending`` still held the clocks row, which the summary reported as passing. The B0 part of
+that ``make signoff`` had not finished when the session ended. Commits after 3229df8 change the
+ECO scripts only by moving two list procedures into ``flow/lists.tcl``, and B0's make files.
+
+Not checked: the ECO's checker rounds ran on layouts with seven changed nets; on B0, with over 300,
+they did not converge (``runs/b0_eco.rst``).

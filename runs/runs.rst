@@ -109,6 +109,15 @@ parasitics are placement estimates.
      - 0
      - 0 router, 0 sign-off
      - 11 nets rerouted, worst clock-tree pin 49.3 ps at SS
+   * - `route_eco`_ (rebuild)
+     - 3229df8, empty build folder
+     - GDS from a clean clone, ECO in four checker rounds, full sign-off run (SIGNOFF PASS, every own check passes)
+     - +8.7
+     - 0
+     - +7.5 (FF, func and shift)
+     - 0
+     - 0 router, 0 sign-off
+     - 72,385 cells counted by the SLVT check, worst clock-tree pin 49.3 ps at SS
    * - `model_rtl_rules`_
      - fd80cbd with model/ uncommitted
      - Murphi models, 24 variants, each as expected

@@ -11,30 +11,29 @@ page flip wait in a 24-entry conflict queue and leave in order. The block is one
 
 ## Targets and results
 
-The A0 figures come from the run [route_eco](runs/route_eco.rst): `make signoff` on a fresh clone of
-commit d995fc2, whose build folder held route_skew's stages through detailed routing (their inputs
-are unchanged in content since commit 3e2cd0f, so make did not run them again). The ECO, fill, GDS,
-sign-off and the own checks ran anew. It gave **SIGNOFF PASS** for `hdmb` (28 checks) and every own
-check passed, so A0 passes sign-off on that layout. No rebuild from an empty build folder has
-reached sign-off with this flow yet, and the tree step of such a rebuild mirrors one cell more than
-route_skew's, so its layout will differ slightly. Timing into the SRAM macros rests on their
+The A0 figures come from the run [route_eco](runs/route_eco.rst), section "Rebuild from an empty
+folder": `make signoff` on a fresh clone of commit 3229df8 with an empty build folder. It gave
+**SIGNOFF PASS** for `hdmb` (28 checks) and every own check passed, so **A0 is signed off** on that
+layout. The same run on a build folder seeded from route_skew (commit d995fc2) had passed too.
+Later commits change the ECO scripts only by moving two list procedures into `flow/lists.tcl`, and
+B0's make files. Timing into the SRAM macros rests on their
 typical-only views (derated by 10%), so those figures and the power and IR-drop figures are
 estimates. The B0 figures come from [b0_eco](runs/b0_eco.rst), section "Full sign-off on
 route_eco's layout": `make signoff` built B0 on route_eco's A0 database with the scripts of commit
 3229df8 and ran sign-off on it, which ended in **SIGNOFF FAIL** (19 checks passing).
 
-| Target | Limit | A0 (route_eco) | B0 (b0_eco) |
+| Target | Limit | A0 (route_eco, rebuild) | B0 (b0_eco) |
 |---|---|---|---|
-| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +8.3 ps (func), +798 ps (shift), TNS 0 | **-15.8 ps** on six queue-valid loads of the bypass |
-| Hold at SS, TT and FF | 10 ps uncertainty | +29.1, +18.0 and +7.3 ps in `func` and `shift` | +29.1, +18.0 and +7.3 ps |
+| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +8.7 ps (func), +798 ps (shift), TNS 0 | **-15.8 ps** on six queue-valid loads of the bypass |
+| Hold at SS, TT and FF | 10 ps uncertainty | +29.2, +18.2 and +7.5 ps in `func` and `shift` | +29.1, +18.0 and +7.3 ps |
 | cfg_clk, scan shift | 100 MHz | met in both modes | met in both modes |
 | Register clock-pin slew | 60 ps at TT (sign-off) | 39.0 ps | 39.1 ps |
-| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.3, 43.6 and 42.9 ps | 49.3, 43.7 and 42.9 ps (own check passes) |
+| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.3, 43.7 and 42.9 ps | 49.3, 43.7 and 42.9 ps (own check passes) |
 | Port-register skew | 50 ps from the mean at every corner | 34.0, 26.0 and 22.2 ps at SS, TT and FF | 33.9 ps at SS |
 | Electrical | Liberty limits, a buffer at each switching port | met | **20 pins over** 320 ps at SS (x1 spare outputs on long wires) |
 | Host throughput | 64 GB/s, one request a cycle | 63.71 GB/s (bench `test=workload`) | sign-off bench, gate-level runs, coverage and mutants pass on B0's run list |
 | Host request to device-memory request | at most 5 cycles | 5 cycles (bench `test=workload`) | |
-| Standard cells | about 50,000 planned | 52,073 after synthesis, 14,488 hold buffers | 45 spare cells taken |
+| Standard cells | about 50,000 planned | 52,073 after synthesis, 14,488 hold buffers (route_skew) | 45 spare cells taken |
 | SLVT share | at most 35% of cells | 5.09% of 72,385 cells | |
 | Outline and starting utilization | 3:2, 30,800 to 32,000 um2, 52% | 217.08 x 144.72 um (31,416 um2), 53.1% | unchanged |
 | Routing, DRC, LVS | clean | clean (sign-off) | **47 DRC markers** (M2, M3 corner spacing, M4 spacing); routing check stopped on memory; LVS clean |
@@ -56,7 +55,7 @@ Closed: the specification and interface specification (doc/), the design review 
 Murphi models, the RTL and its self-checking testbench with a reference model, the constraints for
 `func` and `shift`, the sign-off configuration, the flow from synthesis to GDS with scan, spare
 cells, clock tree, hold repair, routing, a router check, the ECO stage, fill and `make signoff`.
-A0 passes sign-off and every own check in route_eco. Its ECO stage reads the slew of every clock
+A0 passes sign-off and every own check in route_eco, on a rebuild from an empty folder. Its ECO stage reads the slew of every clock
 net on its own extraction and routes the 7 slow ones (macro crossings) again on M6 and M7 with
 every other wire held, in rounds that add each held net that the router's checker finds against
 them; that closed the tree-pin slew (67.6 to 49.3 ps at SS) and proved the ECO stage on a routed
@@ -83,7 +82,6 @@ Open, each with its figure in `signoff/pending`:
   spacing). Part of the router's markers are ones that sign-off does not judge. B0's routing check
   was stopped by the memory limit. Its bench, gate-level, coverage and mutant checks first ran A0's
   run list; with B0's (`make b0_design`) all four pass. B0's views and release 1.0 are not done.
-- No rebuild from an empty build folder has reached sign-off with the ECO stage.
 
 Known weaknesses, not failing any check:
 
