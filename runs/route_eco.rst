@@ -125,7 +125,9 @@ Setup at SS +8.7 ps, hold at FF +7.5 ps (SS +29.2, TT +18.2), worst clock-tree p
 42.9 ps at SS, TT and FF, port-register skew 34.0, 26.0 and 22.2 ps, register clock-pin slew
 39.0 ps at TT, IR drop 1.64%, power 71.7 mW, routing, DRC and LVS clean. The clone's
 ``signoff/pending`` still held the clocks row, which the summary reported as passing. The B0 part of
-that ``make signoff`` had not finished when the session ended. Commits after 3229df8 change the
+that ``make signoff`` had not finished when the session ended. ``make views-selftest`` then built
+every view of the rebuild's layout and passed (setup +8.7 ps at SS and hold +7.5 ps at FF in the
+views' own timing, 2,560 free spare cells, 2,625 north and 180 west pins). Commits after 3229df8 change the
 ECO scripts only by moving two list procedures into ``flow/lists.tcl``, and B0's make files.
 
 Not checked: the ECO's checker rounds ran on layouts with seven changed nets; on B0, with over 300,

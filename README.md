@@ -63,10 +63,10 @@ database with routing, DRC and LVS clean. `make signoff` now also builds B0 from
 the same build and runs sign-off and the B0 own checks on it. `make views` builds every hand-off
 view (GDS, netlist, abstract LEF, Liberty at SS and FF written one corner a session without the
 SDC's drivers and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell map and
-the pin file). It ran on route_eco's A0 layout (timing of the views: setup +8.3 ps at SS, hold
-+7.3 ps at FF in `func`; 2,560 free spare cells; 2,625 north and 180 west pins), and
-`make views-selftest` passed there, with each damaged view input failing its check. B0 views are not
-built.
+the pin file). It ran on the rebuild's A0 layout of route_eco and on the seeded one (timing of the
+rebuild's views: setup +8.7 ps at SS, hold +7.5 ps at FF in `func`; 2,560 free spare cells; 2,625
+north and 180 west pins), and `make views-selftest` passed on both, with each damaged view input
+failing its check. B0 views are not built.
 
 Open, each with its figure in `signoff/pending`:
 
