@@ -188,7 +188,7 @@ block's limit is a static drop of 3% of the supply measured from its M9 pins, wi
 mW per bias bank and 1.5 mW per write-buffer macro. The grid is sized for 120 mW (specification,
 section Power and IR drop).
 
-Run route_eco of A0 (commit d995fc2) measured 71.7 mW at TT with the activity of the testbench
+Run route_eco of A0 (rebuild at commit 3229df8) measured 71.7 mW at TT with the activity of the testbench
 workload and a static drop of 1.64% (about 11.5 mV at 0.7 V). Any drop in the chip
 grid up to the block's M9 pins adds to the block's own, so the chip's IR budget must leave the
 block its 3%.
@@ -303,18 +303,18 @@ count differs from ``VIEWS_SPARES_USED``.
      - Setup, FF
      - Hold, FF
    * - Functional
-     - +8.3 ps
-     - +29.1 ps
-     - +284.7 ps
-     - +7.3 ps
+     - +8.7 ps
+     - +29.2 ps
+     - +284.9 ps
+     - +7.5 ps
    * - Shift
      - +797.8 ps
      - +39.5 ps
      - +899.8 ps
      - +13.8 ps
 
-These come from the A0 database of run route_eco. The functional setup at SS and hold at FF agree
-with sign-off's timing of that run. Every one of the 2,560 spare cells in 256 groups is free, and
+These come from the A0 database of run route_eco's rebuild from an empty build folder (commit
+3229df8). The functional setup at SS and hold at FF agree with sign-off's timing of that run. Every one of the 2,560 spare cells in 256 groups is free, and
 the north pins match the floorplan's file (2,625 north and 180 west). ``make views-selftest`` then
 passed on that database, with each damaged input failing its check.
 
