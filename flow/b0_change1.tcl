@@ -20,7 +20,7 @@ proc cone_registers {net depth} {
   foreach iterm [input_pins $inst] {
     lappend registers {*}[cone_registers [$iterm getNet] [expr {$depth - 1}]]
   }
-  return [lsort -unique $registers]
+  return [by_name $registers]
 }
 
 proc in_tree {net tree} {
@@ -102,7 +102,7 @@ foreach load [tree_loads $first_tree] {
     lappend match_gates $inst
   }
 }
-set match_gates [lsort -unique $match_gates]
+set match_gates [by_name $match_gates]
 puts "b0: [llength $match_gates] match-term gates: [lmap inst $match_gates { $inst getName }]"
 
 # Match terms
@@ -149,13 +149,13 @@ foreach gate $match_gates {
       }
     }
   }
-  set early [lsort -unique [concat $early $through]]
+  set early [by_name [concat $early $through]]
   if {[llength $early] != 1} {
     error "b0: no single ~s2_may_enqueue term for match-term gate [$gate getName]"
   }
   lappend enqueue_pins {*}$early
 }
-set enqueue_pins [lsort -unique $enqueue_pins]
+set enqueue_pins [by_name $enqueue_pins]
 if {$product_gate eq "" || [llength $pass_pins] != 1} {
   error "b0: (~hit & ~bias_bit) gate or its pass load not found"
 }
@@ -183,7 +183,9 @@ if {[regexp {^NAND2x} [master_of $marked_gate]]} {
   }
 }
 
-# Load groups, each load {kind point pins} joining the first group within 20 um of it
+# Load groups, each load {kind point pins} joining the group whose mean point is nearest to it, where
+# that is within 20 um. Each group costs a marked copy and a bypass gate, and with the loads in name
+# order, measuring from a group's first load gave four groups and 32 spares.
 set group_reach 20000
 set items {}
 foreach iterm $enqueue_pins {
@@ -193,22 +195,38 @@ lappend items [list pass [centre [[lindex $pass_pins 0] getInst]] $pass_pins]
 if {[llength $copy_loads]} {
   lappend items [list copy [mean_point [pin_insts $copy_loads]] $copy_loads]
 }
+proc item_mean {group} {
+  set x 0
+  set y 0
+  foreach item $group {
+    incr x [lindex $item 1 0]
+    incr y [lindex $item 1 1]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
 set groups {}
 foreach item $items {
-  set placed 0
+  set nearest {}
+  set nearest_cost {}
   for {set index 0} {$index < [llength $groups]} {incr index} {
-    set first [lindex $groups $index 0]
-    if {[distance [lindex $first 1] [lindex $item 1]] <= $group_reach} {
-      lset groups $index [concat [lindex $groups $index] [list $item]]
-      set placed 1
-      break
+    set cost [distance [item_mean [lindex $groups $index]] [lindex $item 1]]
+    if {$cost <= $group_reach && ($nearest_cost eq "" || $cost < $nearest_cost)} {
+      set nearest $index
+      set nearest_cost $cost
     }
   }
-  if {!$placed} {
+  if {$nearest ne ""} {
+    lset groups $nearest [concat [lindex $groups $nearest] [list $item]]
+  } else {
     lappend groups [list $item]
   }
 }
 
+set index 0
+foreach group $groups {
+  puts "b0: load group [incr index]: [lmap item $group { format {%s %.1f %.1f} [lindex $item 0] \
+    [expr {[lindex $item 1 0] / 1000.0}] [expr {[lindex $item 1 1] / 1000.0}] }]"
+}
 foreach group $groups {
   set point [mean_point [concat {*}[lmap item $group { pin_insts [lindex $item 2] }]]]
   if {[llength $marked_inputs]} {
@@ -322,7 +340,7 @@ for {set level 0} {$level < 4} {incr level} {
       }
     }
   }
-  set pending [lsort -unique $next]
+  set pending [by_name $next]
 }
 
 proc register_bits {pattern} {

@@ -112,6 +112,21 @@ proc register_output {name} {
   return [[$inst findITerm QN] getNet]
 }
 
+# Instances or pins without repeats, in name order. Sorting the handles themselves would follow their
+# addresses, which change from run to run, and with them the load groups and the spares taken.
+proc by_name {objects} {
+  set keyed {}
+  foreach object $objects {
+    if {[string match *dbITerm* $object]} {
+      set key "[[$object getInst] getName]/[[$object getMTerm] getName]"
+    } else {
+      set key [$object getName]
+    }
+    lappend keyed [list $key $object]
+  }
+  return [lmap entry [lsort -unique -index 0 $keyed] { lindex $entry 1 }]
+}
+
 # Centre of an instance in DBU
 proc centre {inst} {
   set box [$inst getBBox]
@@ -399,14 +414,8 @@ if {$::env(STEP) eq "edit"} {
   write_list $out_dir/b0_spares.rpt [concat \
     [lmap change {change1 change2} { format "%s gates %d" $change [dict get $spare_count $change] }] $spare_log]
 
-  # Changed nets lose their wires, to be routed in the route step
+  # Changed nets keep their wires here, since the route step keeps their V1 landings.
   set names [lsort [dict keys $changed_nets]]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   write_list $changed_file $names
   set taken {}
   foreach line $spare_log {
@@ -468,4 +477,5 @@ if {$::env(STEP) eq "edit"} {
   puts [format "timing: worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
   report_checks -path_delay max -format end -group_path_count 3 -digits 1
   report_checks -path_delay min -format end -group_path_count 3 -digits 1
+  report_check_types -max_slew -max_capacitance -violators -corner ss
 }

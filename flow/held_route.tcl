@@ -3,13 +3,16 @@
 # TAG_changed_nets.txt and the cells whose pins are new in TAG_release_cells.txt. STEP=route routes
 # the changed nets in a session of their own, and STEP=final puts their wires into the edited
 # database, writes OUTPUT_DB (and OUTPUT_DEF and OUTPUT_V where given) and exits with 3 where held
-# nets must join another round (HELD_ROUND counts from 0).
+# nets must join another round (HELD_ROUND counts from 0). With HELD_INCREMENTAL set, a round after
+# the first starts from the layout of the round before and routes only the nets of its markers.
 set flow_dir [file dirname [file normalize [info script]]]
 set held_dir $::env(HELD_DIR)
 set tag $::env(HELD_TAG)
 set changed_file $held_dir/${tag}_changed_nets.txt
 set release_file $held_dir/${tag}_release_cells.txt
 set routed_file $held_dir/${tag}_routed_nets.txt
+set round [expr {[info exists ::env(HELD_ROUND)] ? $::env(HELD_ROUND) : 0}]
+set incremental [expr {[info exists ::env(HELD_INCREMENTAL)] && $::env(HELD_INCREMENTAL)}]
 
 source [file join $flow_dir lists.tcl]
 
@@ -19,7 +22,13 @@ if {$::env(STEP) eq "route"} {
   # Every other net is made special, with its shapes as special wires, so that the router sees them
   # as fixed and works only where the changed nets run. The session starts from the DEF, since nets
   # made special in a session read from .odb are known to crash the router.
-  set routed [concat [read_list $changed_file] [read_list $held_dir/${tag}_extra_nets.txt]]
+  set start_def $held_dir/${tag}_edit.def
+  if {$incremental && $round > 0} {
+    set routed [read_list $held_dir/${tag}_extra_nets.txt]
+    set start_def $held_dir/${tag}_round_[expr {$round - 1}].def
+  } else {
+    set routed [concat [read_list $changed_file] [read_list $held_dir/${tag}_extra_nets.txt]]
+  }
   if {![llength $routed]} {
     puts "held: no changed nets"
     write_list $routed_file {}
@@ -32,7 +41,7 @@ if {$::env(STEP) eq "route"} {
   }
   read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeregfile_64x64.lef
-  read_def $held_dir/${tag}_edit.def
+  read_def $start_def
   set block [ord::get_db_block]
 
   set routed_set [dict create]
@@ -44,12 +53,39 @@ if {$::env(STEP) eq "route"} {
   # A held net with an M1 or M2 shape or a V1 or V2 via over a cell with new pins (a taken spare's
   # output, a new buffer) can block the access to a pin that had none before, which left a short that
   # no routing pass cleared. Such a net is routed again with the changed nets.
+  # Where landings are kept, only the output pins need new access, as a taken spare's inputs have
+  # landings from their tie net, so only the area around the output pin is released.
+  set keep_landings [expr {[info exists ::env(HELD_KEEP_LANDINGS)] && $::env(HELD_KEEP_LANDINGS)}]
+  if {$keep_landings} {
+    source [file join $flow_dir landings.tcl]
+  }
   set band [expr {[$block getDefUnits]}]
   set release_boxes {}
-  foreach name [read_list $release_file] {
-    set box [[$block findInst $name] getBBox]
-    for {set y [expr {[$box yMin] / $band}]} {$y <= [$box yMax] / $band} {incr y} {
-      dict lappend release_boxes $y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set release_cells [read_list $release_file]
+  if {$incremental && $round > 0} {
+    set release_cells {}
+  }
+  foreach name $release_cells {
+    set inst [$block findInst $name]
+    set boxes {}
+    if {$keep_landings} {
+      set margin 54
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach box [pin_boxes $iterm] {
+          lassign $box x_min y_min x_max y_max
+          lappend boxes [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+        }
+      }
+    } else {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $boxes {
+      lassign $box x_min y_min x_max y_max
+      for {set y [expr {$y_min / $band}]} {$y <= $y_max / $band} {incr y} {
+        dict lappend release_boxes $y $box
+      }
     }
   }
 
@@ -72,7 +108,7 @@ if {$::env(STEP) eq "route"} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[dict exists $routed_set [$net getName]]} {
-      if {[$net getWire] ne "NULL"} {
+      if {!$keep_landings && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       continue
@@ -96,6 +132,9 @@ if {$::env(STEP) eq "route"} {
             set low [[$via getBottomLayer] getName]
             lassign [$shape getViaXY] x y
             lappend shapes [list via $via $x $y]
+            if {$keep_landings && $low eq "M1"} {
+              note_landing $x $y
+            }
           } else {
             set low [[$shape getTechLayer] getName]
             lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
@@ -106,7 +145,9 @@ if {$::env(STEP) eq "route"} {
         }
       }
       if {$blocking} {
-        odb::dbWire_destroy $wire
+        if {!$keep_landings} {
+          odb::dbWire_destroy $wire
+        }
         lappend routed [$net getName]
         dict set routed_set [$net getName] 1
         incr released
@@ -129,6 +170,9 @@ if {$::env(STEP) eq "route"} {
   }
   puts "held: $released nets over released cells routed again"
   puts "held: $held nets held, [llength $routed] nets to route"
+  if {$keep_landings} {
+    landing_terminals $routed $held_dir/${tag}_landings.txt
+  }
 
   # HELD_CLOCK_LAYERS narrows the layers of the clock nets to route, which are the only ones here.
   set clock_layers M4-M7
@@ -146,19 +190,36 @@ if {$::env(STEP) eq "route"} {
   if {[info exists ::env(HELD_VIA_IN_PIN)] && $::env(HELD_VIA_IN_PIN)} {
     set via_in_pin {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
   }
-  detailed_route -output_drc $held_dir/${tag}_route_drc.rpt -droute_end_iter 15 -verbose 1 {*}$via_in_pin
+  # The router stops after 15 passes, or HELD_ROUTE_PASSES. A violation left by then goes to the
+  # checker rounds of the final step, or else to sign-off, which fails on it.
+  set passes [expr {[info exists ::env(HELD_ROUTE_PASSES)] ? $::env(HELD_ROUTE_PASSES) : 15}]
+  detailed_route -output_drc $held_dir/${tag}_route_drc.rpt -droute_end_iter $passes -verbose 1 {*}$via_in_pin
 
-  # The router stops after 15 passes. A violation left by then is left to sign-off, which fails on it.
   write_list $routed_file $routed
 
   # The routed nets go to the final step through the DEF, whose wiring statements the final step reads
   write_def $held_dir/${tag}_route.def
 
+} elseif {$::env(STEP) eq "check"} {
+
+  # Markers of the router's checker on the start layout, which incremental rounds leave aside: A0
+  # signed off with 277 of them, which the sign-off deck does not judge. The check runs in a session
+  # of its own, since the router keeps its copy of the design from one check to the next.
+  source [file join $flow_dir setup.tcl]
+  source [file join $flow_dir reroute.tcl]
+  route_check $held_dir/${tag}_check_base.rpt
+
 } elseif {$::env(STEP) eq "final"} {
 
+  if {$incremental && $round > 0} {
+    set ::env(INPUT_DB) $held_dir/${tag}_round_[expr {$round - 1}].odb
+  }
   source [file join $flow_dir setup.tcl]
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
+  source [file join $flow_dir reroute.tcl]
+
+  set base_report $held_dir/${tag}_check_base.rpt
 
   proc write_outputs {} {
     write_db $::env(OUTPUT_DB)
@@ -252,6 +313,7 @@ if {$::env(STEP) eq "route"} {
   set channel [open $held_dir/${tag}_route.def]
   set in_nets 0
   set count 0
+  set statements [dict create]
   set entry ""
   while {[gets $channel line] >= 0} {
     if {!$in_nets} {
@@ -270,7 +332,7 @@ if {$::env(STEP) eq "route"} {
           set net [$block findNet $name]
         }
         if {[regexp {\+ ROUTED (.*?)(\+ [A-Z]+ |;$)} $entry -> statement]} {
-          encode_wiring $net "ROUTED $statement"
+          dict set statements [$net getName] $statement
           incr count
         }
       }
@@ -278,6 +340,44 @@ if {$::env(STEP) eq "route"} {
     set entry ""
   }
   close $channel
+
+  # A net read from the DEF can carry escapes in its name that the database lacks.
+  proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "held: no net $name"
+    }
+    return $net
+  }
+
+  # Kept landings join the routed wiring of their nets. Every rerouted net then gets its wiring anew,
+  # since a net that was only partly rerouted still has its old wire in the edited database.
+  set landings [dict create]
+  if {[info exists ::env(HELD_KEEP_LANDINGS)] && $::env(HELD_KEEP_LANDINGS)} {
+    foreach line [read_list $held_dir/${tag}_landings.txt] {
+      regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> name x y via
+      dict lappend landings [[find_net $name] getName] "M1 ( $x $y ) $via"
+    }
+    dict for {name value} $routed {
+      set net [find_net $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  dict for {name statement} $statements {
+    if {[dict exists $landings $name]} {
+      set statement "[join [dict get $landings $name] { NEW }] NEW $statement"
+      dict unset landings $name
+    }
+    encode_wiring [find_net $name] "ROUTED $statement"
+  }
+  dict for {name paths} $landings {
+    encode_wiring [find_net $name] "ROUTED [join $paths { NEW }]"
+  }
   set expected 0
   dict for {name value} $routed {
     set net [$block findNet $name]
@@ -296,12 +396,34 @@ if {$::env(STEP) eq "route"} {
   # rerouted clock nets and held ones, which sign-off found. The router's checker on the whole
   # database sees both. Each net that meets a rerouted net in a marker joins the next round, which
   # routes it again with the changed nets, up to HELD_ROUNDS rounds.
-  source [file join $flow_dir reroute.tcl]
-  set round [expr {[info exists ::env(HELD_ROUND)] ? $::env(HELD_ROUND) : 0}]
   set rounds [expr {[info exists ::env(HELD_ROUNDS)] ? $::env(HELD_ROUNDS) : 5}]
   set report $held_dir/${tag}_check_$round.rpt
   route_check $report
   set extra [read_list $held_dir/${tag}_extra_nets.txt]
+  if {$incremental} {
+    set extra {}
+  }
+
+  # Markers as {type sources box}
+  proc read_markers {report} {
+    set markers {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^violation type: (.+)$} $line -> type]} continue
+      if {[regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+      if {[regexp {^\s*bbox = (.*)$} $line -> box]} {
+        lappend markers [list $type $sources $box]
+      }
+    }
+    close $channel
+    return $markers
+  }
+  set base [dict create]
+  if {$incremental} {
+    foreach marker [read_markers $base_report] {
+      dict set base "[lindex $marker 0] [lindex $marker 2]" 1
+    }
+  }
   set markers 0
   set new_nets {}
   set type ""
@@ -309,6 +431,8 @@ if {$::env(STEP) eq "route"} {
   while {[gets $channel line] >= 0} {
     if {[regexp {^violation type: (.+)$} $line -> type]} continue
     if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    gets $channel box_line
+    if {[regexp {^\s*bbox = (.*)$} $box_line -> box] && [dict exists $base "$type $box"]} continue
     set names {}
     foreach source [split [string trim $sources] " "] {
       if {[regexp {^net:(.+)$} $source -> name]} {
@@ -326,7 +450,8 @@ if {$::env(STEP) eq "route"} {
     puts "held: $type with [join $names { and }]"
     foreach name $names {
       set net [$block findNet $name]
-      if {[dict exists $routed $name] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[dict exists $routed $name] && !$incremental} continue
       if {$name ni $extra && $name ni $new_nets} {
         lappend new_nets $name
       }
@@ -335,6 +460,10 @@ if {$::env(STEP) eq "route"} {
   close $channel
   puts "held: round $round, $markers router markers on rerouted nets, [llength $new_nets] held nets in them"
   write_outputs
+  if {$incremental} {
+    write_db $held_dir/${tag}_round_$round.odb
+    write_def $held_dir/${tag}_round_$round.def
+  }
   if {$markers && [llength $new_nets] && $round + 1 < $rounds} {
     write_list $held_dir/${tag}_extra_nets.txt [concat $extra $new_nets]
     puts "held: [join $new_nets { }] join the next round"

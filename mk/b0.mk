@@ -34,7 +34,7 @@ A0_DB ?= $(BUILD)/6_final.odb
 A0_GDS ?= $(basename $(A0_DB)).gds
 B0_LAYOUT := $(B0)/hdmb
 B0_RTL_FILES = $(addprefix $(B0_SRC)/,$(RTL_FILES))
-B0_ECO := flow/b0_eco.tcl flow/b0_change1.tcl flow/b0_change2.tcl flow/held_route.tcl flow/lists.tcl flow/setup.tcl $(SDC)
+B0_ECO := flow/b0_eco.tcl flow/b0_change1.tcl flow/b0_change2.tcl flow/held_route.tcl flow/landings.tcl flow/lists.tcl flow/setup.tcl $(SDC)
 
 .PHONY: b0_synth b0_design b0_layout b0_timing b0_checks b0_checks_selftest
 
@@ -76,10 +76,15 @@ $(B0)/design.json: design.json eco/b0_runs.txt eco/b0_a0_runs.txt b0_rtl
 # ECO: changes on the A0 database, routing of the changed nets alone, and the B0 database
 b0_layout: $(B0_LAYOUT)/6_final.gds
 B0_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(B0_LAYOUT)) SDC_FILE=$(abspath $(SDC)) B0_DIR=$(abspath $(B0_LAYOUT))
-# The B0 route lands every new V1 inside its M1 pin, so that M1 stays as in A0.
-B0_HELD_ENV = $(B0_ENV) HELD_VIA_IN_PIN=1
+# The B0 route keeps the V1 landings of the nets that it routes again and lands every new V1 inside
+# its M1 pin, so that M1 stays as in A0. Each round after the first routes only the nets of its
+# markers, on the layout of the round before. The router's later passes took 35 of 45 minutes to
+# clear 16 of 23 violations, which the next round clears sooner, so each route stops after 6 passes.
+B0_HELD_ENV = $(B0_ENV) HELD_KEEP_LANDINGS=1 HELD_VIA_IN_PIN=1 HELD_INCREMENTAL=1 HELD_ROUTE_PASSES=6
 $(B0_LAYOUT)/6_final.odb $(B0_LAYOUT)/6_final.def $(B0_LAYOUT)/6_final.v &: $(B0)/.layout.hash | $(B0_LAYOUT) $(B0)/logs
 	$(call b0_run,b0_edit,$(B0_ENV) INPUT_DB=$(abspath $(A0_DB)) STEP=edit openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
+	$(call b0_run,b0_check_base,$(B0_ENV) INPUT_DB=$(abspath $(A0_DB)) HELD_DIR=$(abspath $(B0_LAYOUT)) HELD_TAG=b0 STEP=check \
+	  openroad -threads $(B0_THREADS) -no_init -exit flow/held_route.tcl)
 	$(call held_rounds,b0,$(abspath $(B0_LAYOUT)),$(B0_HELD_ENV),$(B0_THREADS),$(B0)/logs,\
 	  INPUT_DB=$(abspath $(B0_LAYOUT))/b0_edit.odb OUTPUT_DB=$(abspath $(B0_LAYOUT))/6_final.odb \
 	  OUTPUT_DEF=$(abspath $(B0_LAYOUT))/6_final.def OUTPUT_V=$(abspath $(B0_LAYOUT))/6_final.v)
@@ -128,3 +133,13 @@ b0_timing: $(B0_LAYOUT)/6_final.odb
 	  openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
 	@grep -h '^timing:' $(B0)/logs/b0_timing_a0.log | sed 's/^/A0 /'
 	@grep -h '^timing:' $(B0)/logs/b0_timing_b0.log | sed 's/^/B0 /'
+
+# B0 hand-off views, as for A0, with the spares that both changes take marked in the spare-cell map.
+# Pins and pin order are frozen, so the north pin list comes from the A0 layout.
+.PHONY: b0_views
+$(B0_LAYOUT)/hdmb_north.pins: $(dir $(A0_DB))hdmb_north.pins | $(B0_LAYOUT)
+	cp $< $@
+
+b0_views: $(B0_LAYOUT)/6_final.gds $(B0_LAYOUT)/hdmb_north.pins
+	$(MAKE) views VIEWS_DB=$(B0_LAYOUT)/6_final.odb \
+	  VIEWS_SPARES_USED=$$(awk '$$2 == "gates" { total += $$3 } END { print total + 0 }' $(B0_LAYOUT)/b0_spares.rpt)
