@@ -53,8 +53,8 @@ if {$::env(STEP) eq "route"} {
   # A held net with an M1 or M2 shape or a V1 or V2 via over a cell with new pins (a taken spare's
   # output, a new buffer) can block the access to a pin that had none before, which left a short that
   # no routing pass cleared. Such a net is routed again with the changed nets.
-  # Where landings are kept, only the output pins need new access, as a taken spare's inputs have
-  # landings from their tie net, so only the area around the output pin is released.
+  # Where landings are kept, every signal pin of a taken spare gets a new one, so the cell and 54 nm
+  # around it are released.
   set keep_landings [expr {[info exists ::env(HELD_KEEP_LANDINGS)] && $::env(HELD_KEEP_LANDINGS)}]
   if {$keep_landings} {
     source [file join $flow_dir landings.tcl]
@@ -68,19 +68,10 @@ if {$::env(STEP) eq "route"} {
   foreach name $release_cells {
     set inst [$block findInst $name]
     set boxes {}
-    if {$keep_landings} {
-      set margin 54
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        foreach box [pin_boxes $iterm] {
-          lassign $box x_min y_min x_max y_max
-          lappend boxes [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
-        }
-      }
-    } else {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    set box [$inst getBBox]
+    set margin [expr {$keep_landings ? 54 : 0}]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     foreach box $boxes {
       lassign $box x_min y_min x_max y_max
       for {set y [expr {$y_min / $band}]} {$y <= $y_max / $band} {incr y} {
@@ -171,7 +162,7 @@ if {$::env(STEP) eq "route"} {
   puts "held: $released nets over released cells routed again"
   puts "held: $held nets held, [llength $routed] nets to route"
   if {$keep_landings} {
-    landing_terminals $routed $held_dir/${tag}_landings.txt
+    landing_terminals $routed $held_dir/${tag}_landings.txt $release_cells $start_def
   }
 
   # HELD_CLOCK_LAYERS narrows the layers of the clock nets to route, which are the only ones here.
@@ -358,8 +349,12 @@ if {$::env(STEP) eq "route"} {
   set landings [dict create]
   if {[info exists ::env(HELD_KEEP_LANDINGS)] && $::env(HELD_KEEP_LANDINGS)} {
     foreach line [read_list $held_dir/${tag}_landings.txt] {
-      regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> name x y via
-      dict lappend landings [[find_net $name] getName] "M1 ( $x $y ) $via"
+      regexp {^(\S+) (\S+) (\S+) (\S+) ?(.*)$} $line -> name x y via patch
+      set path "M1 ( $x $y ) $via"
+      if {$patch ne ""} {
+        append path " NEW M2 ( $x $y ) RECT ( $patch )"
+      }
+      dict lappend landings [[find_net $name] getName] $path
     }
     dict for {name value} $routed {
       set net [find_net $name]

@@ -78,9 +78,10 @@ b0_layout: $(B0_LAYOUT)/6_final.gds
 B0_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(B0_LAYOUT)) SDC_FILE=$(abspath $(SDC)) B0_DIR=$(abspath $(B0_LAYOUT))
 # The B0 route keeps the V1 landings of the nets that it routes again and lands every new V1 inside
 # its M1 pin, so that M1 stays as in A0. Each round after the first routes only the nets of its
-# markers, on the layout of the round before. The router's later passes took 35 of 45 minutes to
-# clear 16 of 23 violations, which the next round clears sooner, so each route stops after 6 passes.
-B0_HELD_ENV = $(B0_ENV) HELD_KEEP_LANDINGS=1 HELD_VIA_IN_PIN=1 HELD_INCREMENTAL=1 HELD_ROUTE_PASSES=6
+# markers, on the layout of the round before. The router's passes after the fifth took 35 of 45
+# minutes to clear 16 of 23 violations, which the next round clears sooner, so each route stops
+# after 5 passes.
+B0_HELD_ENV = $(B0_ENV) HELD_KEEP_LANDINGS=1 HELD_VIA_IN_PIN=1 HELD_INCREMENTAL=1 HELD_ROUTE_PASSES=5
 $(B0_LAYOUT)/6_final.odb $(B0_LAYOUT)/6_final.def $(B0_LAYOUT)/6_final.v &: $(B0)/.layout.hash | $(B0_LAYOUT) $(B0)/logs
 	$(call b0_run,b0_edit,$(B0_ENV) INPUT_DB=$(abspath $(A0_DB)) STEP=edit openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
 	$(call b0_run,b0_check_base,$(B0_ENV) INPUT_DB=$(abspath $(A0_DB)) HELD_DIR=$(abspath $(B0_LAYOUT)) HELD_TAG=b0 STEP=check \
