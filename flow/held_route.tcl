@@ -16,6 +16,30 @@ set incremental [expr {[info exists ::env(HELD_INCREMENTAL)] && $::env(HELD_INCR
 
 source [file join $flow_dir lists.tcl]
 
+# Shapes of a wire, each {via VIA X Y} or {wire LAYER X1 Y1 X2 Y2}
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
 if {$::env(STEP) eq "route"} {
 
   # Routing in a scratch session
@@ -106,33 +130,24 @@ if {$::env(STEP) eq "route"} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set shapes {}
+      set shapes [wire_shapes $wire]
       set blocking 0
-      set paths [odb::dbWirePathItr]
-      $paths begin $wire
-      set path [odb::dbWirePath]
-      set path_shape [odb::dbWirePathShape]
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            set low [[$via getBottomLayer] getName]
-            lassign [$shape getViaXY] x y
-            lappend shapes [list via $via $x $y]
-            if {$keep_landings && $low eq "M1"} {
-              note_landing $x $y
-            }
-          } else {
-            set low [[$shape getTechLayer] getName]
-            lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind via x y
+          set low [[$via getBottomLayer] getName]
+          if {$keep_landings && $low eq "M1"} {
+            note_landing $x $y
           }
-          if {$low in {M1 M2} && [over_released [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-            set blocking 1
-          }
+          set box [$via getBBox]
+          set corners [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        } else {
+          lassign $shape kind layer
+          set low [$layer getName]
+          set corners [lrange $shape 2 5]
+        }
+        if {$low in {M1 M2} && [over_released {*}$corners]} {
+          set blocking 1
         }
       }
       if {$blocking} {

@@ -106,23 +106,16 @@ proc wire_landings {net} {
   if {$wire eq "NULL"} {
     return {}
   }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        if {[[$shape getTechLayer] getName] eq "M1"} {
-          error "landings: [$net getName] has an M1 wire, which a landing cannot keep"
-        }
-        continue
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "wire"} {
+      if {[[lindex $shape 1] getName] eq "M1"} {
+        error "landings: [$net getName] has an M1 wire, which a landing cannot keep"
       }
-      set via [$shape getTechVia]
-      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
-      lappend landings [list $via {*}[$shape getViaXY]]
+      continue
     }
+    lassign $shape kind via x y
+    if {[[$via getBottomLayer] getName] ne "M1"} continue
+    lappend landings [list $via $x $y]
   }
   return $landings
 }
