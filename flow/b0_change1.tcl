@@ -23,6 +23,16 @@ proc cone_registers {net depth} {
   return [by_name $registers]
 }
 
+# Input net of the plain buffer that drives a net, or the net itself. Hold buffers stay in place,
+# since they give their paths the minimum delay.
+proc ahead_of_buffer {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![regexp {^BUF} [master_of [$driver getInst]]]} {
+    return $net
+  }
+  return [[lindex [input_pins [$driver getInst]] 0] getNet]
+}
+
 proc in_tree {net tree} {
   return [expr {[lsearch -exact [tree_nets $tree] $net] >= 0}]
 }
@@ -275,10 +285,11 @@ foreach group $groups {
       }
       copy {
         # (~hit & ~bias_bit) | bypass, for the other loads of the product. The NAND of the two match
-        # nets sits at the product gate, to keep their wires short.
-        set inputs [input_pins $product_gate]
-        set product_n [spare_gate $change nand2 [centre $product_gate] \
-          [list A [[lindex $inputs 0] getNet] B [[lindex $inputs 1] getNet]]]
+        # nets sits at the product gate, to keep their wires short. A match net behind a plain
+        # buffer is taken ahead of it: the BUFx3 on ~hit (fanout 15, 67 ps at SS) made the copy
+        # path the worst of B0 at -15.8 ps.
+        set inputs [lmap iterm [input_pins $product_gate] { ahead_of_buffer [$iterm getNet] }]
+        set product_n [spare_gate $change nand2 [centre $product_gate] [list A [lindex $inputs 0] B [lindex $inputs 1]]]
         set copy [spare_gate $change nand2 $point [list A $product_n B $bypass_n]]
         foreach iterm $pins {
           reconnect $iterm $copy
