@@ -22,6 +22,8 @@ CLOCK_PERIOD ?= 1000
 ECO_HOLD_TARGET ?= 0
 # Slew in ps at SS above which the ECO stage gives a clock net wide wires and routes it again
 ECO_CLOCK_SLEW ?= 50
+# Router check rounds of a held-net route (A0 ECO and B0)
+HELD_ROUNDS := 5
 
 .PHONY: synth synth_units floorplan place place_ci place_report place_image cts route eco final views views-selftest route_image model ci clean FORCE
 
@@ -90,7 +92,6 @@ ECO_HELD_ENV = $(OPENROAD_ENV) HELD_CLOCK_LAYERS=M6-M7
 # of DIRECTORY with every other wire held and puts them into the database, again with the held nets
 # that the router check finds in a marker with them (final step exit status 3), for at most
 # HELD_ROUNDS rounds.
-HELD_ROUNDS := 5
 define held_rounds
 	@rm -f $(2)/$(1)_extra_nets.txt
 	@for round in $$(seq 0 $$(( $(HELD_ROUNDS) - 1 ))); do \

@@ -435,6 +435,7 @@ if {$::env(STEP) eq "route"} {
     }
   }
   set markers 0
+  set all_new 0
   set new_nets {}
   set type ""
   set channel [open $report]
@@ -443,6 +444,7 @@ if {$::env(STEP) eq "route"} {
     if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
     gets $channel box_line
     if {[regexp {^\s*bbox = (.*)$} $box_line -> box] && [dict exists $base "$type $box"]} continue
+    incr all_new
     set names {}
     foreach source [split [string trim $sources] " "] {
       if {[regexp {^net:(.+)$} $source -> name]} {
@@ -469,6 +471,17 @@ if {$::env(STEP) eq "route"} {
   }
   close $channel
   puts "held: round $round, $markers router markers on rerouted nets, [llength $new_nets] held nets in them"
+
+  # An incremental round that leaves more markers than the one before ends the rounds, and the layout
+  # of the round before stands: on B0 the second round raised them from 104 to 139.
+  if {$incremental} {
+    puts "held: round $round, $all_new markers not on the start layout"
+    write_list $held_dir/${tag}_round_$round.count [list $all_new]
+    if {$round > 0 && $all_new >= [lindex [read_list $held_dir/${tag}_round_[expr {$round - 1}].count] 0]} {
+      puts "held: WARNING round $round has no fewer markers than round [expr {$round - 1}], whose layout stands"
+      exit
+    }
+  }
   write_outputs
   if {$incremental} {
     write_db $held_dir/${tag}_round_$round.odb

@@ -48,7 +48,13 @@ $(B0)/.$(1).hash: $(3) FORCE | $(B0)
 endef
 
 $(eval $(call b0_stamp,synth,$(B0_RTL_FILES) flow/synth.tcl,b0_rtl,$(SYNTH_VT) $(CLOCK_PERIOD) $(TOP_PARAMS)))
-$(eval $(call b0_stamp,layout,$(A0_DB) $(B0_ECO),,$(abspath $(A0_DB))))
+# The B0 route keeps the V1 landings of the nets that it routes again and lands every new V1 inside
+# its M1 pin, so that M1 stays as in A0. Each round after the first routes only the nets of its
+# markers, on the layout of the round before. The router's passes after the fifth took 35 of 45
+# minutes to clear 16 of 23 violations, which the next round clears sooner, so each route stops
+# after 5 passes.
+B0_ROUTE_SETTINGS := HELD_KEEP_LANDINGS=1 HELD_VIA_IN_PIN=1 HELD_INCREMENTAL=1 HELD_ROUTE_PASSES=5
+$(eval $(call b0_stamp,layout,$(A0_DB) $(B0_ECO),,$(abspath $(A0_DB)) $(B0_ROUTE_SETTINGS) $(HELD_ROUNDS)))
 $(eval $(call b0_stamp,gds,$(B0_LAYOUT)/6_final.def scripts/def_to_gds.py,$(B0_LAYOUT)/6_final.def))
 
 # Resynthesis of the patched RTL at the A0 settings, the netlist that sign-off proves B0 against
@@ -76,12 +82,7 @@ $(B0)/design.json: design.json eco/b0_runs.txt eco/b0_a0_runs.txt b0_rtl
 # ECO: changes on the A0 database, routing of the changed nets alone, and the B0 database
 b0_layout: $(B0_LAYOUT)/6_final.gds
 B0_ENV = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(B0_LAYOUT)) SDC_FILE=$(abspath $(SDC)) B0_DIR=$(abspath $(B0_LAYOUT))
-# The B0 route keeps the V1 landings of the nets that it routes again and lands every new V1 inside
-# its M1 pin, so that M1 stays as in A0. Each round after the first routes only the nets of its
-# markers, on the layout of the round before. The router's passes after the fifth took 35 of 45
-# minutes to clear 16 of 23 violations, which the next round clears sooner, so each route stops
-# after 5 passes.
-B0_HELD_ENV = $(B0_ENV) HELD_KEEP_LANDINGS=1 HELD_VIA_IN_PIN=1 HELD_INCREMENTAL=1 HELD_ROUTE_PASSES=5
+B0_HELD_ENV = $(B0_ENV) $(B0_ROUTE_SETTINGS)
 $(B0_LAYOUT)/6_final.odb $(B0_LAYOUT)/6_final.def $(B0_LAYOUT)/6_final.v &: $(B0)/.layout.hash | $(B0_LAYOUT) $(B0)/logs
 	$(call b0_run,b0_edit,$(B0_ENV) INPUT_DB=$(abspath $(A0_DB)) STEP=edit openroad -threads $(B0_THREADS) -no_init -exit flow/b0_eco.tcl)
 	$(call b0_run,b0_check_base,$(B0_ENV) INPUT_DB=$(abspath $(A0_DB)) HELD_DIR=$(abspath $(B0_LAYOUT)) HELD_TAG=b0 STEP=check \
