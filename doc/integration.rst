@@ -231,9 +231,8 @@ Hand-off views
 ``build/hdmb/views``. ``VIEWS_DB`` selects another database, whose views go to ``views/`` beside
 it, and ``VIEWS_SPARES_USED`` gives the number of spare cells the layout must use (0 by default).
 The target needs the database, its GDS and its north pin file. Each OpenROAD session loads the
-Liberty of one corner only. For B0::
-
-    make views VIEWS_DB=build/b0/hdmb/6_final.odb VIEWS_SPARES_USED=<cells used> THREADS=4
+Liberty of one corner only. ``make b0_views`` does the same for B0, with A0's north pin file and the
+number of spare cells that the B0 spare report counts.
 
 .. list-table::
    :header-rows: 1

@@ -299,9 +299,11 @@ proc local_tap {change tree polarity point} {
   return [spare_gate $change inv [nearest_pin $source $point] [list A $source]]
 }
 
-# Tie net of the spare group nearest to a pin
+# Tie net of the spare group nearest to a pin. A tie cell is no gate, so it does not count against a
+# change's 30 spares, but the spare report lists each tie that a change uses.
+set tie_cells [dict create]
 proc nearest_low {iterm} {
-  global spare_pattern
+  global spare_pattern change tie_cells
   set point [centre [$iterm getInst]]
   set best NULL
   set best_cost {}
@@ -309,11 +311,12 @@ proc nearest_low {iterm} {
     if {![regexp {^spare_([0-9]+)_([0-9]+)_tie_([0-9]+)$} [$inst getName] -> column row group]} continue
     set cost [distance [centre $inst] $point]
     if {$best_cost eq "" || $cost < $best_cost} {
-      set best [output_net $inst]
+      set best $inst
       set best_cost $cost
     }
   }
-  return $best
+  dict set tie_cells [$best getName] $change
+  return [output_net $best]
 }
 
 # Logic function of a cell output, from Liberty, for checks on the traced taps
@@ -411,8 +414,15 @@ if {$::env(STEP) eq "edit"} {
     source [file join $flow_dir b0_$change.tcl]
     puts "b0: $change uses [dict get $spare_count $change] spare gates"
   }
+  set tie_log {}
+  set tie_count [dict create change1 0 change2 0]
+  foreach name [lsort [dict keys $tie_cells]] {
+    lappend tie_log "[dict get $tie_cells $name] tie $name"
+    dict incr tie_count [dict get $tie_cells $name]
+  }
   write_list $out_dir/b0_spares.rpt [concat \
-    [lmap change {change1 change2} { format "%s gates %d" $change [dict get $spare_count $change] }] $spare_log]
+    [lmap change {change1 change2} { format "%s gates %d" $change [dict get $spare_count $change] }] \
+    [lmap change {change1 change2} { format "%s ties %d" $change [dict get $tie_count $change] }] $spare_log $tie_log]
 
   # Changed nets keep their wires here, since the route step keeps their V1 landings.
   set names [lsort [dict keys $changed_nets]]

@@ -68,14 +68,18 @@ $(B0)/reports $(B0)/logs:
 	mkdir -p $@
 
 # Design description of the patched copy for sign-off: the same design with its sources in the copy,
-# and the B0 run list (B0's directed runs and the A0 runs whose results B0 keeps) for the bench
+# and the B0 run list for the bench. A bench has twelve runs at most, so B0's directed runs form one
+# entry (+test=first +then=the rest, each from its own reset) ahead of the A0 runs whose results B0
+# keeps. b0_bench and b0_selftest still run them one by one.
 b0_design: $(B0)/design.json
 $(B0)/design.json: design.json eco/b0_runs.txt eco/b0_a0_runs.txt b0_rtl
-	python3 -c 'import json, os, sys; design = json.load(open("design.json")); \
+	python3 -c 'import json, os, re, sys; design = json.load(open("design.json")); \
 	  copy = lambda path: os.path.join(sys.argv[1], path) if os.path.exists(os.path.join(sys.argv[1], path)) else path; \
 	  design["files"] = [copy(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
-	  design["bench"]["plusargs"] = [line.strip() for name in sys.argv[3:5] for line in open(name) if line.strip()]; \
+	  tests = [re.fullmatch(r"\+test=(\w+)", line.strip()).group(1) for line in open(sys.argv[3]) if line.strip()]; \
+	  kept = [line.strip() for line in open(sys.argv[4]) if line.strip()]; \
+	  design["bench"]["plusargs"] = ["+test=" + tests[0] + " +then=" + ",".join(tests[1:])] + kept; \
 	  design["model"] = copy(design["model"]); \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(B0_SRC) $@ eco/b0_runs.txt eco/b0_a0_runs.txt
 
@@ -136,7 +140,8 @@ b0_timing: $(B0_LAYOUT)/6_final.odb
 	@grep -h '^timing:' $(B0)/logs/b0_timing_a0.log | sed 's/^/A0 /'
 	@grep -h '^timing:' $(B0)/logs/b0_timing_b0.log | sed 's/^/B0 /'
 
-# B0 hand-off views, as for A0, with the spares that both changes take marked in the spare-cell map.
+# B0 hand-off views, as for A0, with the spares that both changes take marked in the spare-cell map:
+# the gates and the tie cells whose nets now reach loads outside their group.
 # Pins and pin order are frozen, so the north pin list comes from the A0 layout.
 .PHONY: b0_views
 $(B0_LAYOUT)/hdmb_north.pins: $(dir $(A0_DB))hdmb_north.pins | $(B0_LAYOUT)
@@ -144,4 +149,4 @@ $(B0_LAYOUT)/hdmb_north.pins: $(dir $(A0_DB))hdmb_north.pins | $(B0_LAYOUT)
 
 b0_views: $(B0_LAYOUT)/6_final.gds $(B0_LAYOUT)/hdmb_north.pins
 	$(MAKE) views VIEWS_DB=$(B0_LAYOUT)/6_final.odb \
-	  VIEWS_SPARES_USED=$$(awk '$$2 == "gates" { total += $$3 } END { print total + 0 }' $(B0_LAYOUT)/b0_spares.rpt)
+	  VIEWS_SPARES_USED=$$(awk '$$2 == "gates" || $$2 == "ties" { total += $$3 } END { print total + 0 }' $(B0_LAYOUT)/b0_spares.rpt)

@@ -403,3 +403,75 @@ the scan and clock checks on the B0 database then passed (worst clock-tree pin 4
 
 Not run on B0: the routing check to its end, a sign-off run with ``--record`` for B0's row in
 ``runs/signoff.csv``, and the views.
+
+Routing that keeps the landings
+===============================
+
+Cause. The held-net route removed every wire of a changed net, so each V1 landing at a pin that
+stayed on the net was made again, and sign-off's frozen check found 424 nets with a new VIA12.
+That check reads a via by its name and point on every layer that it spans, so a VIA12 at a new point
+counts as an M1 change even where its M1 enclosure (18 by 22 nm) lies inside the cell's M1 pin and
+the M1 mask does not change.
+
+Fix (``flow/landings.tcl``, commits 62acb28 to 47cb338). In the routing session every rerouted net
+keeps the VIA12 landings that its wiring has on cell pins, with the A0 M2 patch where one stands on
+the landing. Each landing goes to the net that now holds its pin. Its M2 enclosure and patch become
+a terminal of that net in place of the pin, and its cut and M1 enclosure stand as obstructions,
+since the global router leaves out a net that has special wires. The router joins the terminals on
+M2 and above. A bare landing takes no V2 on top, which had left M2 under its minimum area (11
+markers in trial L2). Every signal pin of a taken gate spare gets a new landing on a vertical M1 bar
+and an M2 track of its own with 100 nm free on the track, because the tie nets had landed a spare's
+inputs side by side on one track, where pins with different nets could only be reached through
+each other's landing. An old landing is removed only where its M1 enclosure lies inside the pin.
+Rounds after the first route only the nets of markers that A0's own check (277 markers, none of them
+judged by sign-off) does not have, on the layout of the round before.
+
+Trials by hand on the rebuild's A0 layout (run route_eco), round 0 only, then ``make signoff-b0``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 14 22
+
+   * - Trial
+     - Route
+     - Nets
+     - Router left
+     - Markers on rerouted nets, VIA12 gone and new
+   * - L1
+     - landings as special wires of their nets
+     - 211
+     - 1 net routed
+     - the global router skipped every net with special wires
+   * - L2
+     - landings as terminals, 15 passes (45 min)
+     - 204
+     - 7
+     - 90 (66 corner spacing, 11 M2 minimum area, 5 shorts); 0 and 45
+   * - L3
+     - new output landings inside vertical bars, no V2 on landings, 6 passes
+     - 198
+     - 27
+     - 94 (61 corner spacing, 18 shorts); 0 and 45
+   * - L4
+     - every pin of a taken spare landed anew, 5 passes
+     - 250
+     - 33
+     - 110; 73 and 136
+   * - release, round 0
+     - A0 patches kept, V2 allowed on them
+     - 250
+     - 30
+     - 104 (73 corner spacing, 16 shorts)
+   * - release, round 1
+     - the 144 nets of those markers
+     - 144
+     - 36
+     - 139
+
+In L2 the XOR found 28 M1 shapes (0.0055 um2): the router's own landings on spare outputs, placed
+on horizontal pin bars, where a VIA12's 22 nm enclosure does not fit in an 18 nm bar. The script
+now places those itself. The corner spacing markers are between a rerouted wire and a held one. The
+router checks that rule against held wires, which it sees as special, less than against nets, as
+run route_eco found for the A0 ECO. Rerouting the held net of each marker in the next round made new
+ones against other held wires (104, then 139), as the earlier non-incremental rounds had (84, 83,
+85, 96, 151). The rounds now stop when one leaves no fewer markers than the round before.
