@@ -218,10 +218,11 @@ in the registers (interface specification, section B0):
 - STATUS[3] at 0x0C is set while a device request waits on a full flip table and is cleared by
   writing 1 to it. It reads 0 in A0.
 
-In the layout the changes use spare gates and one spare flop, and the routing on M2 to M7 changes
-with them. The LEF and the pin file are expected to be identical to A0's, and the two sets of
-views should be compared to confirm it. The GDS, netlist, SPEF, Liberty, timing reports and
-spare-cell map are new. Every B0 view is made by the same target, pointed at the B0 database,
+In the layout the changes use 44 spare gates, one spare flop and six spare tie cells, and V1 and
+the routing on M2 to M7 change with them. The release views of the two layouts have byte-identical
+LEF and pin files. The GDS, netlist, SPEF, Liberty, timing reports and spare-cell map are new. B0
+is not signed off: its routing has shorts and corner-spacing errors that release 1.0 lists as open
+(README, section Release 1.0). Every B0 view is made by the same target, pointed at the B0 database,
 with the number of spare cells that its changes use.
 
 Hand-off views

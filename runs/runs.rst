@@ -136,7 +136,35 @@ parasitics are placement estimates.
      -
      - 0 router
      - 35 spare cells taken, 0 cells moved
+   * - `b0_eco`_ (full sign-off)
+     - 3229df8, on route_eco's seeded layout
+     - B0 ECO, five checker rounds, first full B0 sign-off (SIGNOFF FAIL, 19 passing)
+     - -15.8
+     - not read
+     - +7.3 (FF)
+     - 0
+     - 47 sign-off DRC, 424 nets with a new VIA12
+     - 45 spare cells taken
+   * - `release_1_0`_ (A0)
+     - 62acb28, stages through detailed route from route_eco's rebuild
+     - ECO again (same DEF), GDS, full sign-off (SIGNOFF PASS, 29 checks, every own check passes)
+     - +8.7
+     - 0
+     - +7.5 (FF, func and shift)
+     - 0
+     - 0 sign-off
+     - worst clock-tree pin 49.3 ps at SS
+   * - `release_1_0`_ (B0)
+     - 47cb338, on the release A0
+     - B0 ECO keeping every landing, two checker rounds (the first stands), full B0 sign-off (SIGNOFF FAIL, 22 passing)
+     - +7.6
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 16 shorts, 19 sign-off DRC; no M1 change in the XOR
+     - 45 spare gates and 6 tie cells taken
 
+.. _release_1_0: release_1_0.rst
 .. _model_rtl_rules: model_rtl_rules.rst
 .. _b0_eco: b0_eco.rst
 .. _synth_flip_entries: synth_flip_entries.rst
