@@ -84,7 +84,20 @@ The B0 own checks all passed::
 
 The worst clock-tree pin reads 49.3, 43.7 and 42.9 ps at SS, TT and FF, as in A0.
 
-RERUN_RESULT
+With commit 10a043a (B0's directed runs in one entry, 12 runs in all, and the new pending rows),
+``signoff run signoff/hdmb_b0.toml --only design,bench,gatesim,coverage,mutants,slack,lvs`` on the
+same B0 layout gave::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    OPEN  lvs          6 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+
+So with the present pending rows every B0 failure is listed, and a full run is expected to end in
+SIGNOFF OPEN. That full run was not made.
 
 Views
 =====

@@ -20,7 +20,8 @@ netlist again. B0: `make signoff-b0` at commit 47cb338 on that A0 database. It e
 FAIL** with 22 checks passing, so **B0 is not signed off**. Of the three failed checks, `slack`
 failed only because `signoff/pending` still listed the old setup miss, and `design` because B0's run
 list had 18 runs where a bench may have 12. Commit 10a043a removes the row and merges B0's directed
-runs into one entry, and the rerun of those checks is in the run record. The third, `lvs`, fails on
+runs into one entry, and a rerun of design, bench, gatesim, coverage, mutants, slack and lvs then
+passed, with lvs open. The third, `lvs`, fails on
 15 shorts, which are now listed. Timing into the SRAM macros rests on their typical-only views
 (derated by 10%), so those figures and the power and IR-drop figures are estimates.
 
@@ -51,8 +52,10 @@ runs into one entry, and the rerun of those checks is in the run record. The thi
 ## Release 1.0
 
 Release 1.0 is the A0 and B0 layouts of the release runs above, built by the scripts of commit
-47cb338 (A0's own scripts act the same from 62acb28 on). Later commits change only B0's run list,
-the spare report's tie lines and documents. A0 is signed off. B0 is not: `signoff run --release`
+47cb338. A0's stages rebuilt at commit 555aefa gave the same DEF and netlist as at 62acb28, and
+47cb338 changes the held-net route only in the incremental mode that B0 alone uses. Later commits
+change B0's run list, the tie lines of the spare report and the view target that counts them,
+`signoff/pending` and documents. A0 is signed off. B0 is not: `signoff run --release`
 cannot pass while items are open, and these stay open in `signoff/pending`:
 
 - B0 routing. The changed nets are routed again with every other wire held, and each rerouted net
