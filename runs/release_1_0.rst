@@ -96,8 +96,14 @@ same B0 layout gave::
     PASS  gatesim      24 of 24 items passed
     PASS  mutants      2 of 2 items passed
 
-So with the present pending rows every B0 failure is listed, and a full run is expected to end in
-SIGNOFF OPEN. That full run was not made.
+A full ``signoff run signoff/hdmb_b0.toml -j 8`` at commit d3ccc36 (the pending rows and run list
+of 10a043a) on the same B0 layout then gave::
+
+    SIGNOFF OPEN hdmb_b0 (not signed off): 24 passed; open: frozen, routing, drc, lvs, electrical,
+      record; not applicable: antenna, rebuilt, levels, faults
+
+The B0 layout was not built again through make at that commit, whose spare report also lists the
+tie cells and so changes the layout step's input hash.
 
 Views
 =====

@@ -19,11 +19,12 @@ same DEF as the rebuild, and a rebuild of that stage at commit 555aefa wrote the
 netlist again. B0: `make signoff-b0` at commit 47cb338 on that A0 database. It ended in **SIGNOFF
 FAIL** with 22 checks passing, so **B0 is not signed off**. Of the three failed checks, `slack`
 failed only because `signoff/pending` still listed the old setup miss, and `design` because B0's run
-list had 18 runs where a bench may have 12. Commit 10a043a removes the row and merges B0's directed
-runs into one entry, and a rerun of design, bench, gatesim, coverage, mutants, slack and lvs then
-passed, with lvs open. The third, `lvs`, fails on
-15 shorts, which are now listed. Timing into the SRAM macros rests on their typical-only views
-(derated by 10%), so those figures and the power and IR-drop figures are estimates.
+list had 18 runs where a bench may have 12. The third, `lvs`, fails on 15 shorts, which
+are now listed. Commit 10a043a removes the stale row and merges B0's directed runs into one entry.
+A full `signoff run signoff/hdmb_b0.toml` at that commit on the same B0 layout then ended in
+**SIGNOFF OPEN**: 24 checks passed, and every failure (frozen, routing, drc, lvs, electrical,
+record) is listed. Timing into the SRAM macros rests on their typical-only views (derated by 10%),
+so those figures and the power and IR-drop figures are estimates.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
