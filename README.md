@@ -75,7 +75,10 @@ cannot pass while items are open, and these stay open in `signoff/pending`:
   M1 or any layer below it.
 - B0's row in `runs/signoff.csv`, which only a passing run may record.
 
-The hand-off views of both layouts were built by `make views` and `make b0_views` (run record).
+`make views` built the hand-off views of both layouts, for B0 with the 51 spare cells that its
+spare map counts (45 gates and 6 tie cells). `make b0_views` at 47cb338 stopped on that count,
+since the spare report did not list the tie cells yet. Commit 10a043a lists them, and the corrected
+target has not run since (run record).
 
 ## Status
 
@@ -90,10 +93,9 @@ A0 passes sign-off and every own check. Its ECO stage reads the slew of every cl
 extraction and routes the 7 slow ones (macro crossings) again on M6 and M7 with every other wire
 held. B0's two changes are proved equal to the patched RTL, meet setup and hold, keep placement, the
 clock tree and every layer through M1, and use at most 30 spare gates each. `make signoff` builds
-both and runs sign-off and the own checks on both. `make views` and `make b0_views` build every
-hand-off view (GDS, netlist, abstract LEF, Liberty at SS and FF written one corner a session without
-the SDC's drivers and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell map
-and the pin file).
+both and runs sign-off and the own checks on both. `make views` builds every hand-off view (GDS,
+netlist, abstract LEF, Liberty at SS and FF written one corner a session without the SDC's drivers
+and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell map and the pin file).
 
 Open: the B0 items of the release list above, each with its figure in `signoff/pending`.
 
