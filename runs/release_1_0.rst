@@ -2,8 +2,8 @@
 Release 1.0 sign-off
 =====================
 
-The release runs sign off A0 and B0 on one build folder. They ran from a clone beside the shared
-lock, so sign-off's lock check compared the locked limits as well.
+The release runs sign off A0 and B0 on one build folder. They ran from a clone in which sign-off's
+lock check could compare the locked limits, so that check ran as well.
 
 A0
 ==
