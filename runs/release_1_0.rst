@@ -103,7 +103,10 @@ of 10a043a) on the same B0 layout then gave::
       record; not applicable: antenna, rebuilt, levels, faults
 
 The B0 layout was not built again through make at that commit, whose spare report also lists the
-tie cells and so changes the layout step's input hash.
+tie cells and so changes the layout step's input hash. The edit step alone, run at commit 933d5ab
+on the release A0 database, wrote ``change1 ties 6`` with the six tie cells that the spare map
+counts, the same 30 and 15 gates, and a report that ``check_b0_spares.py`` passes. With it the
+view target's count is 51.
 
 Views
 =====

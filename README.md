@@ -77,8 +77,8 @@ cannot pass while items are open, and these stay open in `signoff/pending`:
 
 `make views` built the hand-off views of both layouts, for B0 with the 51 spare cells that its
 spare map counts (45 gates and 6 tie cells). `make b0_views` at 47cb338 stopped on that count,
-since the spare report did not list the tie cells yet. Commit 10a043a lists them, and the corrected
-target has not run since (run record).
+since the spare report did not list the tie cells yet. Commit 10a043a lists them. Its edit step was
+seen to write the six ties, which give the count of 51, but the corrected target has not run.
 
 ## Status
 
