@@ -435,7 +435,7 @@ for {set entry 0} {[[ord::get_db_block] findInst "u_flip_engine.g_entry\\\[$entr
   if {[llength $pins] != 1} {
     error "b0: no single ~drain_count\[6\] pin of entry $entry in the host_hold cone"
   }
-  set point [centre [[lindex $pins 0] getInst]]
+  set hold_point [centre [[lindex $pins 0] getInst]]
 
   # cancel_settled = state 3 & owed 0, with the QN outputs as inputs (bit 0 first)
   set variables [concat $state_n $owed_n]
@@ -473,6 +473,16 @@ for {set entry 0} {[[ord::get_db_block] findInst "u_flip_engine.g_entry\\\[$entr
     set state_3_n [spare_gate $change nand2 $settled_point [list A $low_bits B [lindex $state_n 2]]]
     set settled [spare_nor $change $settled_point $state_3_n $owed_zero_n]
   }
+
+  # The drain-hold gate sits halfway between the hold gate and the entry's state register and
+  # cancel_settled, so that no wire into or out of it runs the whole way. At the hold gate, wires of
+  # 90 to 145 um behind x1 drivers had 375 to 445 ps of slew at SS.
+  set state_point [centre [[driver_of [lindex $state_n 2]] getInst]]
+  set settled_pin [nearest_pin $settled $hold_point]
+  set point [list [expr {[lindex $hold_point 0] / 2 + ([lindex $state_point 0] + [lindex $settled_pin 0]) / 4}] \
+    [expr {[lindex $hold_point 1] / 2 + ([lindex $state_point 1] + [lindex $settled_pin 1]) / 4}]]
+  puts "b0: drain hold of entry $entry at [lmap value $point { expr {$value / 1000.0} }] um, hold gate\
+    [lmap value $hold_point { expr {$value / 1000.0} }] um"
 
   set count [nearest_tap [net_tree $count_n] 1 $point]
   if {$count eq "NULL"} {

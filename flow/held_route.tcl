@@ -40,6 +40,34 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# Routing statements of a DEF (the text after "+ ROUTED") for the nets named in WANTED, a dict that
+# holds DEF names or names without escapes
+proc read_def_wiring {def_file wanted} {
+  set statements [dict create]
+  set channel [open $def_file]
+  set in_nets 0
+  set entry ""
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    append entry " " [string trim $line]
+    if {![regexp {;$} [string trim $line]]} continue
+    if {[regexp {^\s*-\s+(\S+)} $entry -> def_name]} {
+      set name [string map {\\ {}} $def_name]
+      if {([dict exists $wanted $def_name] || [dict exists $wanted $name]) &&
+          [regexp {\+ ROUTED (.*?)(\+ [A-Z]+ |;$)} $entry -> statement]} {
+        dict set statements $def_name $statement
+      }
+    }
+    set entry ""
+  }
+  close $channel
+  return $statements
+}
+
 if {$::env(STEP) eq "route"} {
 
   # Routing in a scratch session
@@ -89,18 +117,31 @@ if {$::env(STEP) eq "route"} {
   if {$incremental && $round > 0} {
     set release_cells {}
   }
+  set boxes {}
   foreach name $release_cells {
     set inst [$block findInst $name]
-    set boxes {}
     set box [$inst getBBox]
     set margin [expr {$keep_landings ? 54 : 0}]
     lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    foreach box $boxes {
-      lassign $box x_min y_min x_max y_max
-      for {set y [expr {$y_min / $band}]} {$y <= $y_max / $band} {incr y} {
-        dict lappend release_boxes $y $box
-      }
+  }
+
+  # Markers of the round before
+  # With kept wiring, a round after the first cuts its nets' wiring within 100 nm of each marker, and
+  # a held net with a shape there on M2 or above joins the route.
+  set keep_wiring [expr {$keep_landings && [info exists ::env(HELD_KEEP_WIRING)] && $::env(HELD_KEEP_WIRING)}]
+  set release_layers {M2}
+  if {$keep_wiring && $incremental && $round > 0} {
+    set release_layers {M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7}
+    foreach line [read_list $held_dir/${tag}_extra_boxes.txt] {
+      lassign $line x_min y_min x_max y_max
+      lappend boxes [list [expr {$x_min - 100}] [expr {$y_min - 100}] [expr {$x_max + 100}] [expr {$y_max + 100}]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    for {set y [expr {$y_min / $band}]} {$y <= $y_max / $band} {incr y} {
+      dict lappend release_boxes $y $box
     }
   }
 
@@ -146,7 +187,7 @@ if {$::env(STEP) eq "route"} {
           set low [$layer getName]
           set corners [lrange $shape 2 5]
         }
-        if {$low in {M1 M2} && [over_released {*}$corners]} {
+        if {$low in [concat M1 $release_layers] && [over_released {*}$corners]} {
           set blocking 1
         }
       }
@@ -176,9 +217,21 @@ if {$::env(STEP) eq "route"} {
   }
   puts "held: $released nets over released cells routed again"
   puts "held: $held nets held, [llength $routed] nets to route"
-  if {$keep_landings} {
+  if {$keep_wiring} {
+    landing_terminals $routed $held_dir/${tag}_landings.txt $release_cells $start_def $held_dir/${tag}_kept_wiring.txt
+  } elseif {$keep_landings} {
     landing_terminals $routed $held_dir/${tag}_landings.txt $release_cells $start_def
   }
+
+  # Nets that the router joins: those with two terminals or more
+  set joined {}
+  foreach name $routed {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend joined [$net getName]
+    }
+  }
+  write_list $held_dir/${tag}_joined_nets.txt $joined
 
   # HELD_CLOCK_LAYERS narrows the layers of the clock nets to route, which are the only ones here.
   set clock_layers M4-M7
@@ -316,36 +369,16 @@ if {$::env(STEP) eq "route"} {
     $encoder end
   }
 
-  set channel [open $held_dir/${tag}_route.def]
-  set in_nets 0
   set count 0
   set statements [dict create]
-  set entry ""
-  while {[gets $channel line] >= 0} {
-    if {!$in_nets} {
-      set in_nets [regexp {^NETS } $line]
-      continue
+  dict for {def_name statement} [read_def_wiring $held_dir/${tag}_route.def $routed] {
+    set net [$block findNet $def_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $def_name]]
     }
-    if {[regexp {^END NETS} $line]} break
-    append entry " " [string trim $line]
-    if {![regexp {;$} [string trim $line]]} continue
-    if {[regexp {^\s*-\s+(\S+)} $entry -> name]} {
-      set name [string map {\\ {}} $name]
-      set def_name [lindex [regexp -inline {^\s*-\s+(\S+)} $entry] 1]
-      if {[dict exists $routed $def_name] || [dict exists $routed $name]} {
-        set net [$block findNet $def_name]
-        if {$net eq "NULL"} {
-          set net [$block findNet $name]
-        }
-        if {[regexp {\+ ROUTED (.*?)(\+ [A-Z]+ |;$)} $entry -> statement]} {
-          dict set statements [$net getName] $statement
-          incr count
-        }
-      }
-    }
-    set entry ""
+    dict set statements [$net getName] $statement
+    incr count
   }
-  close $channel
 
   # A net read from the DEF can carry escapes in its name that the database lacks.
   proc find_net {name} {
@@ -371,6 +404,12 @@ if {$::env(STEP) eq "route"} {
       }
       dict lappend landings [[find_net $name] getName] $path
     }
+    if {[info exists ::env(HELD_KEEP_WIRING)] && $::env(HELD_KEEP_WIRING)} {
+      foreach line [read_list $held_dir/${tag}_kept_wiring.txt] {
+        regexp {^(\S+) (.*)$} $line -> name path
+        dict lappend landings [[find_net $name] getName] $path
+      }
+    }
     dict for {name value} $routed {
       set net [find_net $name]
       if {[$net getWire] ne "NULL"} {
@@ -388,12 +427,16 @@ if {$::env(STEP) eq "route"} {
   dict for {name paths} $landings {
     encode_wiring [find_net $name] "ROUTED [join $paths { NEW }]"
   }
+  # With kept wiring, a net whose pieces already join all its pins has nothing to route.
   set expected 0
   dict for {name value} $routed {
     set net [$block findNet $name]
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr expected
     }
+  }
+  if {[info exists ::env(HELD_KEEP_WIRING)] && $::env(HELD_KEEP_WIRING)} {
+    set expected [llength [read_list $held_dir/${tag}_joined_nets.txt]]
   }
   if {$count != $expected} {
     error "held: $count of $expected changed nets found routed"
@@ -435,6 +478,7 @@ if {$::env(STEP) eq "route"} {
     }
   }
   set markers 0
+  set marker_boxes {}
   set all_new 0
   set new_nets {}
   set type ""
@@ -458,6 +502,10 @@ if {$::env(STEP) eq "route"} {
       }
     }
     if {!$touched} continue
+    if {[regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box_line -> x1 y1 x2 y2]} {
+      set units [$block getDbUnitsPerMicron]
+      lappend marker_boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]
+    }
     incr markers
     puts "held: $type with [join $names { and }]"
     foreach name $names {
@@ -489,6 +537,7 @@ if {$::env(STEP) eq "route"} {
   }
   if {$markers && [llength $new_nets] && $round + 1 < $rounds} {
     write_list $held_dir/${tag}_extra_nets.txt [concat $extra $new_nets]
+    write_list $held_dir/${tag}_extra_boxes.txt $marker_boxes
     puts "held: [join $new_nets { }] join the next round"
     exit 3
   }

@@ -4,8 +4,9 @@
 # enclosure becomes a terminal of that net in place of the pin, so that the router joins the
 # terminals on M2 and above. Taken spares get new landings inside their M1 pins.
 
-# M1 shapes of a pin in die coordinates, from the master's shapes and the cell's orientation
-proc pin_boxes {iterm} {
+# Shapes of a pin in die coordinates as {layer x1 y1 x2 y2}, from the master's shapes and the cell's
+# orientation
+proc pin_shapes {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   lassign [$inst getLocation] x0 y0
@@ -15,7 +16,7 @@ proc pin_boxes {iterm} {
   set boxes {}
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] ne "M1"} continue
+      if {[$box getTechLayer] eq "NULL"} continue
       set xs [list [$box xMin] [$box xMax]]
       set ys [list [$box yMin] [$box yMax]]
       if {$orient in {MY R180}} {
@@ -27,8 +28,20 @@ proc pin_boxes {iterm} {
       if {$orient ni {R0 MX MY R180}} {
         error "landings: [$inst getName] has orientation $orient"
       }
-      lappend boxes [list [expr {$x0 + [tcl::mathfunc::min {*}$xs]}] [expr {$y0 + [tcl::mathfunc::min {*}$ys]}] \
+      lappend boxes [list [[$box getTechLayer] getName] \
+        [expr {$x0 + [tcl::mathfunc::min {*}$xs]}] [expr {$y0 + [tcl::mathfunc::min {*}$ys]}] \
         [expr {$x0 + [tcl::mathfunc::max {*}$xs]}] [expr {$y0 + [tcl::mathfunc::max {*}$ys]}]]
+    }
+  }
+  return $boxes
+}
+
+# M1 shapes of a pin as {x1 y1 x2 y2}
+proc pin_boxes {iterm} {
+  set boxes {}
+  foreach shape [pin_shapes $iterm] {
+    if {[lindex $shape 0] eq "M1"} {
+      lappend boxes [lrange $shape 1 4]
     }
   }
   return $boxes
@@ -99,6 +112,43 @@ proc read_patches {def_file} {
   return $patches
 }
 
+# Patch for a new landing, to the left or right, that keeps 20 nm of corner spacing to the landings
+# and patches of the tracks beside it and 31 nm to those on its own track, or none. Patches to the
+# left alone broke corner spacing between the landings of neighbouring spare pins 54 nm apart.
+proc free_patch {x y patches} {
+  global landing_points
+  foreach patch {{-23 -9 0 9} {0 -9 23 9}} {
+    set low [expr {$x + min(-14, [lindex $patch 0])}]
+    set high [expr {$x + max(14, [lindex $patch 2])}]
+    set free 1
+    for {set bx [expr {$x / 1000 - 1}]} {$bx <= $x / 1000 + 1} {incr bx} {
+      for {set by [expr {$y / 1000 - 1}]} {$by <= $y / 1000 + 1} {incr by} {
+        if {![dict exists $landing_points "$bx $by"]} continue
+        foreach point [dict get $landing_points "$bx $by"] {
+          lassign $point px py
+          set dy [expr {abs($py - $y)}]
+          if {($px == $x && $py == $y) || $dy > 36} continue
+          set other_low [expr {$px - 14}]
+          set other_high [expr {$px + 14}]
+          if {[dict exists $patches "$px $py"]} {
+            lassign [dict get $patches "$px $py"] x1 y1 x2 y2
+            set other_low [expr {min($other_low, $px + $x1)}]
+            set other_high [expr {max($other_high, $px + $x2)}]
+          }
+          set gap [expr {max($other_low - $high, $low - $other_high)}]
+          if {($dy == 0 && $gap < 31) || ($dy > 0 && $gap > 0 && $gap < 20)} {
+            set free 0
+          }
+        }
+      }
+    }
+    if {$free} {
+      return $patch
+    }
+  }
+  return {}
+}
+
 # V1 landings of a net's wire, as {via x y}
 proc wire_landings {net} {
   set landings {}
@@ -122,7 +172,7 @@ proc wire_landings {net} {
 
 # Landings of the nets to route, given to their present nets as fixed vias and M2 terminals. The
 # nets lose their other wires. The landings go to FILE as NET X Y VIA, for the final step.
-proc landing_terminals {names file release_cells def_file} {
+proc landing_terminals {names file release_cells def_file {wiring_file ""}} {
   set block [ord::get_db_block]
   set m2 [[[ord::get_db] getTech] findLayer M2]
   set v2 [[[ord::get_db] getTech] findLayer V2]
@@ -169,7 +219,7 @@ proc landing_terminals {names file release_cells def_file} {
         incr loose
         lappend owned [list $net NULL $via $x $y]
       } else {
-        lappend owned [list [$owner getNet] $owner $via $x $y]
+        lappend owned [list [$owner getNet] $owner $via $x $y [$net getName]]
       }
     }
     if {[$net getWire] ne "NULL"} {
@@ -192,10 +242,16 @@ proc landing_terminals {names file release_cells def_file} {
   set kept {}
   set old_place [dict create]
   # A landing moves only where its M1 enclosure lies inside one M1 shape of the pin, since its
-  # removal must leave the M1 mask as it was.
+  # removal must leave the M1 mask as it was, and only where the pin left the net that it landed.
+  # An input that stays on its tie net keeps its landing, which the tie net's wiring reached in A0: a
+  # new one beside it had no way out but through another net's landing.
   foreach entry $owned {
-    lassign $entry net iterm via x y
+    lassign $entry net iterm via x y source
     set inside 0
+    if {$source eq [$net getName]} {
+      lappend kept $entry
+      continue
+    }
     # A flop's M2 obstructions leave no room, so its landings stay.
     if {$iterm ne "NULL" && [dict exists $released [[$iterm getInst] getName]] &&
         ![[[$iterm getInst] getMaster] isSequential]} {
@@ -267,6 +323,12 @@ proc landing_terminals {names file release_cells def_file} {
   }
   puts "landings: $placed new landings on taken spares, $fallback kept"
 
+  # Kept wiring as terminals
+  set in_piece [dict create]
+  if {$wiring_file ne ""} {
+    set in_piece [wiring_terminals $names $owned $def_file $wiring_file]
+  }
+
   # Terminals and obstructions
   # The global router leaves out a net with special wires, so the cut and M1 enclosure of each landing
   # stand as obstructions, and its M2 enclosure and patch as the terminal.
@@ -276,9 +338,23 @@ proc landing_terminals {names file release_cells def_file} {
   set nets [dict create]
   foreach entry $owned {
     lassign $entry net iterm via x y
+    if {[dict exists $in_piece "$x $y"]} {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      continue
+    }
     set patch {}
     if {[dict exists $patches "$x $y"] && [dict exists $old_landings "$x $y"]} {
       set patch [dict get $patches "$x $y"]
+    }
+    # With kept wiring, a new landing gets a patch that brings M2 to its minimum area, so that the
+    # router may leave it by a V2 on top as well as on M2.
+    if {$wiring_file ne "" && ![dict exists $old_landings "$x $y"]} {
+      set patch [free_patch $x $y $patches]
+      if {[llength $patch]} {
+        dict set patches "$x $y" $patch
+      }
     }
     dict set nets [$net getName] 1
     if {[$iterm getNet] ne "NULL"} {
@@ -309,4 +385,384 @@ proc landing_terminals {names file release_cells def_file} {
   }
   close $channel
   puts "landings: $index landings kept on [dict size $nets] nets"
+}
+
+# Kept wiring
+# With HELD_KEEP_WIRING set, a rerouted net also keeps the A0 wiring that still joins its kept
+# landings, and the router adds only the new connections. Each piece of kept wiring becomes one
+# terminal of its net, with its metal on M2 and above as the terminal's shapes and its cuts and M1 as
+# obstructions. A wire, via or patch of the net is cut away where it leads to a pin that left the
+# net, to a landing that moves, or over a taken spare (or a marker of the round before), and every
+# branch that then ends on no terminal goes too.
+
+# Items of a routing statement, each {kind text boxes x y}: a wire segment, a via or a patch, with
+# the path that draws it alone and its shapes as {layer x1 y1 x2 y2}
+proc wiring_items {statement rule} {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set items {}
+  set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $statement]]
+  set layer NULL
+  for {set index 0} {$index < [llength $tokens]} {incr index} {
+    set token [lindex $tokens $index]
+    switch -- $token {
+      ROUTED - NEW {
+        set layer [$tech findLayer [lindex $tokens [incr index]]]
+        set taper ""
+        if {[lindex $tokens [expr {$index + 1}]] eq "TAPER"} {
+          incr index
+          set taper " TAPER"
+        }
+        set width [$layer getWidth]
+        if {$taper eq "" && $rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+          set width [$layer_rule getWidth]
+        }
+        set point {}
+      }
+      ( {
+        set values {}
+        while {[set token [lindex $tokens [incr index]]] ne ")"} {
+          lappend values $token
+        }
+        lassign $values x y extension
+        if {$x eq "*"} { set x [lindex $point 0] }
+        if {$y eq "*"} { set y [lindex $point 1] }
+        set next [list $x $y $extension]
+        if {[llength $point] && ($x != [lindex $point 0] || $y != [lindex $point 1])} {
+          set half [expr {$width / 2}]
+          set ends {}
+          foreach end [list $point $next] {
+            lappend ends [expr {[lindex $end 2] eq "" ? $half : [lindex $end 2]}]
+          }
+          lassign $point x1 y1
+          if {$x1 > $x || $y1 > $y} {
+            set ends [lreverse $ends]
+          }
+          if {$y1 == $y} {
+            set box [list [expr {min($x1, $x) - [lindex $ends 0]}] [expr {$y - $half}] \
+              [expr {max($x1, $x) + [lindex $ends 1]}] [expr {$y + $half}]]
+          } elseif {$x1 == $x} {
+            set box [list [expr {$x - $half}] [expr {min($y1, $y) - [lindex $ends 0]}] \
+              [expr {$x + $half}] [expr {max($y1, $y) + [lindex $ends 1]}]]
+          } else {
+            error "landings: diagonal wire in '$statement'"
+          }
+          set text "[$layer getName]$taper ( [join $point] ) ( [join $next] )"
+          lappend items [list wire $text [list [list [$layer getName] {*}$box]] $x $y]
+        }
+        set point $next
+      }
+      RECT {
+        set values {}
+        incr index
+        while {[set token [lindex $tokens [incr index]]] ne ")"} {
+          lappend values $token
+        }
+        lassign $point x y
+        lassign $values x1 y1 x2 y2
+        set text "[$layer getName]$taper ( $x $y ) RECT ( $x1 $y1 $x2 $y2 )"
+        set box [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        lappend items [list rect $text [list $box] $x $y]
+      }
+      default {
+        set via [$tech findVia $token]
+        if {$via eq "NULL"} {
+          set via [$block findVia $token]
+        }
+        if {$via eq "NULL" || ![llength $point]} {
+          error "landings: cannot read '$token' in '$statement'"
+        }
+        lassign $point x y
+        set boxes {}
+        foreach box [$via getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+        lappend items [list via "[$layer getName]$taper ( $x $y ) $token" $boxes $x $y]
+        if {$layer eq [$via getBottomLayer]} {
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$via getBottomLayer]
+        }
+        set width [$layer getWidth]
+        if {$taper eq "" && $rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+          set width [$layer_rule getWidth]
+        }
+        set point [list $x $y {}]
+      }
+    }
+  }
+  return $items
+}
+
+proc boxes_meet {a b} {
+  lassign $a layer_a ax1 ay1 ax2 ay2
+  lassign $b layer_b bx1 by1 bx2 by2
+  expr {$layer_a eq $layer_b && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
+# Pieces of wiring that stay: the items that join TERMINALS (indices) once REMOVED (indices) are
+# gone, as lists of indices, one list a piece with at least one terminal. A branch is cut back from
+# its end until it meets a terminal or a junction. Patches stay with what they touch.
+proc kept_pieces {items terminals removed} {
+  set tech [[ord::get_db] getTech]
+  set metal [dict create]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      dict set metal [$layer getName] 1
+    }
+  }
+
+  # Items that touch, by 1 um square and layer
+  set buckets [dict create]
+  set count [llength $items]
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index in $removed} continue
+    foreach box [lindex $items $index 2] {
+      lassign $box layer x1 y1 x2 y2
+      if {![dict exists $metal $layer]} continue
+      for {set x [expr {$x1 / 1000}]} {$x <= $x2 / 1000} {incr x} {
+        for {set y [expr {$y1 / 1000}]} {$y <= $y2 / 1000} {incr y} {
+          dict lappend buckets "$layer $x $y" [list $index $box]
+        }
+      }
+    }
+  }
+  set neighbours [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    dict set neighbours $index {}
+  }
+  dict for {key entries} $buckets {
+    foreach a $entries {
+      foreach b $entries {
+        lassign $a index_a box_a
+        lassign $b index_b box_b
+        if {$index_a >= $index_b || ![boxes_meet $box_a $box_b]} continue
+        if {$index_b ni [dict get $neighbours $index_a]} {
+          dict lappend neighbours $index_a $index_b
+          dict lappend neighbours $index_b $index_a
+        }
+      }
+    }
+  }
+
+  # Branch ends cut back
+  # An item goes when it is no terminal and its neighbours all touch each other, since nothing then
+  # needs it to stay joined. A segment that ends at a junction touches the via and the other segment
+  # there, which touch each other.
+  set alive [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index ni $removed} {
+      dict set alive $index 1
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach index [dict keys $alive] {
+      if {$index in $terminals || [lindex $items $index 0] eq "rect"} continue
+      set near {}
+      foreach other [dict get $neighbours $index] {
+        if {[dict exists $alive $other] && [lindex $items $other 0] ne "rect"} {
+          lappend near $other
+        }
+      }
+      set joined 1
+      foreach a $near {
+        foreach b $near {
+          if {$a < $b && $b ni [dict get $neighbours $a]} {
+            set joined 0
+          }
+        }
+      }
+      if {$joined} {
+        dict unset alive $index
+        set changed 1
+      }
+    }
+  }
+  foreach index [dict keys $alive] {
+    if {[lindex $items $index 0] ne "rect"} continue
+    set touching 0
+    foreach other [dict get $neighbours $index] {
+      if {[dict exists $alive $other] && [lindex $items $other 0] ne "rect"} {
+        set touching 1
+      }
+    }
+    if {!$touching} {
+      dict unset alive $index
+    }
+  }
+
+  # Pieces
+  set pieces {}
+  set seen [dict create]
+  foreach start [dict keys $alive] {
+    if {[dict exists $seen $start]} continue
+    set piece {}
+    set queue [list $start]
+    dict set seen $start 1
+    while {[llength $queue]} {
+      set queue [lassign $queue index]
+      lappend piece $index
+      foreach other [dict get $neighbours $index] {
+        if {[dict exists $alive $other] && ![dict exists $seen $other]} {
+          dict set seen $other 1
+          lappend queue $other
+        }
+      }
+    }
+    set has_terminal 0
+    foreach index $piece {
+      if {$index in $terminals} {
+        set has_terminal 1
+      }
+    }
+    if {$has_terminal} {
+      lappend pieces [lsort -integer $piece]
+    }
+  }
+  return $pieces
+}
+
+# Kept wiring of each net to route as terminals of its net, written to WIRING_FILE as NET PATH lines
+# for the final step. Returns the points of the landings that the pieces hold.
+proc wiring_terminals {names owned def_file wiring_file} {
+  global release_layers
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set statements [read_def_wiring $def_file $wanted]
+  # Landings by owner and by 1 um square, with room for a patch to either side on M2
+  set owner_at [dict create]
+  set landing_boxes [dict create]
+  foreach entry $owned {
+    lassign $entry net iterm via x y
+    dict set owner_at "$x $y" [$net getName]
+    dict lappend landing_boxes "[expr {$x / 1000}] [expr {$y / 1000}]" \
+      [list [$net getName] [list M2 [expr {$x - 23}] [expr {$y - 9}] [expr {$x + 23}] [expr {$y + 9}]]]
+  }
+  set in_piece [dict create]
+  set channel [open $wiring_file w]
+  set piece_count 0
+  set item_count 0
+  set kept_count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {![dict exists $statements $name]} continue
+    set items [wiring_items "ROUTED [dict get $statements $name]" [$net getNonDefaultRule]]
+
+    # Pins that kept wiring may end on besides landings: macro pins, ports and the M2 pins of scan
+    # inputs, which A0 reached on M2 with no landing
+    set fixed_shapes {}
+    foreach iterm [$net getITerms] {
+      set block_pin [[[$iterm getInst] getMaster] isBlock]
+      foreach shape [pin_shapes $iterm] {
+        set layer [$tech findLayer [lindex $shape 0]]
+        if {$block_pin || [$layer getType] eq "ROUTING" && [$layer getName] ne "M1"} {
+          lappend fixed_shapes [list $iterm $shape]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend fixed_shapes [list $bterm [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+      }
+    }
+
+    set terminals {}
+    set removed {}
+    set touched [dict create]
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] kind text boxes x y
+      set layers [lmap box $boxes { lindex $box 0 }]
+      if {$kind eq "via" && "M1" in $layers} {
+        if {[dict exists $owner_at "$x $y"] && [dict get $owner_at "$x $y"] eq [$net getName]} {
+          lappend terminals $index
+        } else {
+          lappend removed $index
+        }
+        continue
+      }
+      # A wire that ran over a pin whose landing went to another net, or that a new landing now
+      # stands under, is cut.
+      set cut 0
+      foreach box $boxes {
+        if {[lindex $box 0] in $release_layers && [over_released {*}[lrange $box 1 4]]} {
+          set cut 1
+        }
+        lassign $box layer_name x1 y1 x2 y2
+        for {set bx [expr {$x1 / 1000 - 1}]} {$bx <= $x2 / 1000 + 1} {incr bx} {
+          for {set by [expr {$y1 / 1000 - 1}]} {$by <= $y2 / 1000 + 1} {incr by} {
+            if {![dict exists $landing_boxes "$bx $by"]} continue
+            foreach landing [dict get $landing_boxes "$bx $by"] {
+              lassign $landing owner landing_box
+              if {$owner ne [$net getName] && [boxes_meet $box $landing_box]} {
+                set cut 1
+              }
+            }
+          }
+        }
+      }
+      if {$cut} {
+        lappend removed $index
+        continue
+      }
+      # A via on such a pin stays only while wiring on its other layer needs it: as a terminal of its
+      # own it kept a bare enclosure on M3 (8 minimum-area markers).
+      if {$kind eq "via"} continue
+      foreach fixed $fixed_shapes {
+        lassign $fixed term shape
+        foreach box $boxes {
+          if {[boxes_meet $box $shape]} {
+            lappend terminals $index
+            dict lappend touched $index $term
+          }
+        }
+      }
+    }
+    incr item_count [llength $items]
+
+    foreach piece [kept_pieces $items [lsort -unique $terminals] $removed] {
+      incr kept_count [llength $piece]
+      # A landing alone is a bare landing, which the landing terminals below take.
+      lassign [lindex $items [lindex $piece 0]] kind text boxes
+      if {[llength $piece] == 1 && $kind eq "via" && "M1" in [lmap box $boxes { lindex $box 0 }]} continue
+      set bterm [odb::dbBTerm_create $net "held_piece_[incr piece_count]"]
+      $bterm setIoType INOUT
+      set bpin [odb::dbBPin_create $bterm]
+      foreach index $piece {
+        lassign [lindex $items $index] kind text boxes x y
+        puts $channel "[$net getName] $text"
+        foreach box $boxes {
+          lassign $box layer_name x1 y1 x2 y2
+          set layer [$tech findLayer $layer_name]
+          if {[$layer getType] eq "ROUTING" && $layer_name ne "M1"} {
+            odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+          } else {
+            odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+          }
+        }
+        if {$kind eq "via" && "M1" in [lmap box $boxes { lindex $box 0 }]} {
+          dict set in_piece "$x $y" 1
+        }
+        if {[dict exists $touched $index]} {
+          foreach term [dict get $touched $index] {
+            if {[$term getNet] ne "NULL"} {
+              $term disconnect
+            }
+          }
+        }
+      }
+      $bpin setPlacementStatus FIRM
+    }
+  }
+  close $channel
+  puts "landings: $kept_count of $item_count wiring items kept in $piece_count pieces"
+  return $in_piece
 }

@@ -49,11 +49,12 @@ endef
 
 $(eval $(call b0_stamp,synth,$(B0_RTL_FILES) flow/synth.tcl,b0_rtl,$(SYNTH_VT) $(CLOCK_PERIOD) $(TOP_PARAMS)))
 # The B0 route keeps the V1 landings of the nets that it routes again and lands every new V1 inside
-# its M1 pin, so that M1 stays as in A0. Each round after the first routes only the nets of its
-# markers, on the layout of the round before. The router's passes after the fifth took 35 of 45
+# its M1 pin, so that M1 stays as in A0. It also keeps the A0 wiring that still joins a net's
+# landings, and routes only the new connections. Each round after the first routes only the nets of
+# its markers, on the layout of the round before. The router's passes after the fifth took 35 of 45
 # minutes to clear 16 of 23 violations, which the next round clears sooner, so each route stops
 # after 5 passes.
-B0_ROUTE_SETTINGS := HELD_KEEP_LANDINGS=1 HELD_VIA_IN_PIN=1 HELD_INCREMENTAL=1 HELD_ROUTE_PASSES=5
+B0_ROUTE_SETTINGS := HELD_KEEP_LANDINGS=1 HELD_KEEP_WIRING=1 HELD_VIA_IN_PIN=1 HELD_INCREMENTAL=1 HELD_ROUTE_PASSES=5
 $(eval $(call b0_stamp,layout,$(A0_DB) $(B0_ECO),,$(abspath $(A0_DB)) $(B0_ROUTE_SETTINGS) $(HELD_ROUNDS)))
 $(eval $(call b0_stamp,gds,$(B0_LAYOUT)/6_final.def scripts/def_to_gds.py,$(B0_LAYOUT)/6_final.def))
 
