@@ -1273,8 +1273,9 @@ NOR2 of the existing nets ``~(state[1] & state[0])`` and ``owed != 0`` makes ``c
 first. We checked the input cone of ``host_hold`` with these 9 gates against the patched RTL term
 with Yosys's SAT prover, on the A0 synthesis netlist and on the routed netlist. It is equivalent,
 and the same check fails against the A0 term and with ``cancel_settled`` left out. In the routed
-layout the state bit and ``cancel_settled`` of each entry are placed 40 to 160 um from its OAI22,
-so every AOI22 brings one or two wires of that length.
+layout the state bit and ``cancel_settled`` of each entry are placed 40 to 160 um from its OAI22.
+Each AOI22 therefore sits halfway between the OAI22 and the entry's state register, so that no wire
+into or out of it runs the whole way behind an x1 driver.
 
 Flat, the A0 RTL gives 52,085 cells with 13,611 flops and the RTL with both patches 51,905 cells
 with 13,588 flops. Synthesis of the patched RTL removes the 24 marked flags of the queue and the

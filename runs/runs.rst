@@ -164,6 +164,17 @@ parasitics are placement estimates.
      - 16 shorts, 19 sign-off DRC; no M1 change in the XOR
      - 45 spare gates and 6 tie cells taken
 
+   * - `b0_kept_wiring`_
+     - d798152, on the release A0
+     - B0 route keeping the A0 wiring, drain-hold gates halfway, round 0 stands, full B0 sign-off
+     - -43.4
+     - -246.7
+     - met (sign-off slack)
+     - 0
+     - 6 shorts, 8 sign-off DRC; no slew miss
+     - 45 spare gates taken
+
+.. _b0_kept_wiring: b0_kept_wiring.rst
 .. _release_1_0: release_1_0.rst
 .. _model_rtl_rules: model_rtl_rules.rst
 .. _b0_eco: b0_eco.rst

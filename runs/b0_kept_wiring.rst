@@ -1,0 +1,185 @@
+=====================================
+B0 route that keeps the A0 wiring
+=====================================
+
+The release B0 layout (run release_1_0) left 16 shorts and 68 corner-spacing markers in sign-off's
+routing check and 22 pins over the 320 ps slew limit at SS. This record covers the two fixes that
+followed and the sign-off run on their layout.
+
+Routing: cause
+==============
+
+The held-net route removed every wire of a rerouted net and kept only its V1 landings, each as an
+M2 terminal. The router then drew each net anew between landings, next to held wires that it treats
+as fixed shapes, against which it does not repair corner spacing well. A short came where a kept
+landing could be left only through another net's landing. Two cases read from the release layout:
+
+- ``_11646_`` left its landing at (67.311, 29.511) um in A0 by an 18 nm M2 stub to a V2. In B0 the
+  router came in along M2 from the west, across the landing of ``_03409_`` at (67.203, 29.511) um.
+  Both nets were rerouted; the A0 route of ``_03409_`` was redrawn unchanged.
+- ``_01552_`` against ``_14307_`` at (67.644, 33.939) um: the same pattern, where A0 had left each
+  landing by its own V2.
+
+Most of each rerouted net's A0 wiring still served it: only the branches to pins that changed net,
+and the wiring over taken spares, had to go.
+
+Routing: fix
+============
+
+``flow/landings.tcl`` (``HELD_KEEP_WIRING``, set for B0 in ``mk/b0.mk``). Each rerouted net's
+wiring is read item by item (wire segment, via, patch) from the start DEF. An item is cut where it
+lies over a taken spare (or, in a later round, within 100 nm of a marker), where it runs over a pin
+whose landing went to another net, or where a new landing stands under it. Landings of pins that
+left the net go too. Branches that then end on no landing, macro pin, port or M2 pin are cut back to
+the junction. Each remaining piece becomes one terminal of its net, with its metal on M2 and above
+as pin shapes and its cuts and M1 as obstructions, and the router draws only the connections
+between pieces, bare landings and new pins. The final step writes the kept items back as they were.
+
+Three smaller changes came out of the trials:
+
+- A new landing on a taken spare gets an M2 patch to the side that keeps 20 nm of corner spacing to
+  the landings beside it, so that the router may also leave it by a V2. Patches to the left alone
+  put 15 corner-spacing markers between the landings of spare pins 54 nm apart (trial K2).
+- A pin that stays on the net that landed it keeps its landing.
+- A scan flop's input pin has an M2 shape, which A0 reached with no landing. Such a pin counts as a
+  terminal of the piece that touches it, but a via alone does not: kept as a terminal, the via
+  stood with a bare M3 enclosure (8 minimum-area markers, trial E2).
+
+Trials, by hand with the route and final steps of ``flow/held_route.tcl`` at 6 threads, round 0
+only, on the edit of the release scripts (K) or of commit d798152's change 1 (E). Markers are the
+router check's markers on rerouted nets that A0's own check does not have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 14 16
+
+   * - Trial
+     - Route
+     - Router left
+     - Markers
+     - Of them shorts
+   * - release
+     - landings kept, all other wiring of the net drawn anew
+     - 30
+     - 104
+     - 16
+   * - K1
+     - wiring kept (7,313 of 11,531 items in 225 pieces)
+     - 8
+     - 34
+     - 7
+   * - K1 round 1
+     - the 56 nets of those markers, cut within 100 nm of each marker
+     - 12
+     - 50
+     - 3
+   * - K2
+     - K1, wiring under another net's landing cut, every new landing patched to the left
+     - 6
+     - 50
+     - 4
+   * - E1
+     - K2 with patches placed by corner spacing, E edit
+     - 7
+     - 47
+     - 6
+   * - E2
+     - E1, pieces touching M2 pins kept and their pins taken off the net
+     - 24
+     - 43
+     - 6
+   * - E3
+     - E2 without patches on new landings
+     - 24
+     - 42
+     - 6
+
+E1 also left an open: a piece that was only a V2 on a flop's D pin was dropped while the pin had
+been taken off the net, which the fix of E2 and the via rule above correct.
+
+Slew: cause and fix
+===================
+
+All 22 pins over 320 ps at SS sat on five nets, each crossing from an entry's state register and
+``cancel_settled`` to its drain-hold AOI22, which stood at the OAI22 of ``host_hold``:
+
+::
+
+    pin                       net             driver                span     slew
+    spare_9_0_1_aoi22_7/B2    _24779_         _54404_ AND3x1_R    123.7 um  445 ps
+    spare_9_0_1_aoi22_7/A2    b0_change1_43   INVx1_L (spare)     131.5 um  428 ps
+    spare_9_0_0_aoi22_7/B2    b0_change1_32   NOR2x1_L (spare)    145.4 um  406 ps
+    spare_6_1_1_aoi22_7/B2    _23649_         _52770_ AND3x1_R     99.5 um  403 ps
+    spare_6_1_0_aoi22_7/B2    _22412_         _51155_ AND4x1_R     88.4 um  385 ps
+
+The A0 nets also slowed their own loads (``_54405_/B`` 438 ps). Change 1 now places each
+drain-hold AOI22 halfway between the OAI22 and the mean of the state register and the nearest pin of
+``cancel_settled``, so that each such wire is split in two, with no more spares (change 1 still
+takes 30). On trial E1's layout, extracted by the flow, ``report_check_types -max_slew`` at SS
+listed no violator.
+
+Rerun through make
+==================
+
+``make signoff-b0 A0_DB=... B0_THREADS=6 THREADS=8`` at commit d798152, in a clone whose
+``build/hdmb`` holds the release A0 database (DEF md5 adfc70d0, GDS md5 9422c551), with ``A0_DB``
+naming a copy of that database outside the build so that make could not rebuild it. Resynthesis
+82 s, edit 379 s, base check 84 s, route 563 s and final 92 s for round 0. Round 1 routed the nets of
+round 0's markers and left more of them, so round 0 stands::
+
+    landings: 9188 of 12685 wiring items kept in 249 pieces
+    held: round 0, 40 router markers on rerouted nets, 61 held nets in them
+    held: round 1, 62 router markers on rerouted nets, 86 held nets in them
+
+Sign-off on that layout, against the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Release (47cb338)
+     - d798152
+   * - electrical
+     - 22 pins over 320 ps at SS, worst 445 ps
+     - no pin over; only the stale pending row fails
+   * - slack
+     - setup +7.6 ps at SS
+     - **setup -43.4 ps** at SS on 11 endpoints, TNS -0.247 ns
+   * - routing
+     - 16 shorts, 68 corner spacing, 6 end-of-line, 2 spacing
+     - 6 shorts, 30 corner spacing, 4 end-of-line
+   * - drc (66 of 330 windows)
+     - M2.S.6 5, M3.S.6 14
+     - M2.S.6 2, M3.S.6 6
+   * - lvs
+     - 15 shorts
+     - 5 shorts
+   * - frozen, layer/M1
+     - 108 nets with a VIA12 new or gone
+     - 101 nets
+   * - equiv, bench, gatesim, coverage, mutants, ir, power, crossings
+     - pass
+     - pass
+
+The setup miss is new. Its worst path runs from ``u_lookup.s2_in_window_reg`` through A0 gates
+to ``u_conflict_queue.wait_fifo[18][2]_reg/D``::
+
+    u_lookup.s2_in_window_reg/QN  5 loads  17.5 fF  228 ps slew  0.514
+    _49421_/Y (NAND2x1_R)        11 loads  13.0 fF  204 ps slew  0.910
+    place3041/Y (BUFx2_L)        19 loads  29.5 fF  195 ps slew  1.259
+    wait_fifo[18][2]_reg/D                                       1.339  slack -0.043
+
+None of its gates is a spare, and the register's QN also feeds change 1's pass term. The release
+run's reports do not list this path, so its loads there were not compared, and the cause has not
+been found. One guess to check first: the global router takes a single point for a terminal of many
+shapes, so a new connection may run to that point instead of the nearest kept wire.
+
+Not done
+--------
+
+- The setup miss, the 6 shorts and the 30 corner-spacing markers are open in ``signoff/pending``.
+  Three shorts repeat in every trial at tie nets of spare groups 4_1_x; taking the pins of such
+  terminals off their nets with their M2 shapes left as obstructions (trial E4) changed nothing
+  (41 markers, the same 6 shorts), so that change was not kept.
+- The B0 views, the views self-test and the spare-density check were not run on this layout.

@@ -80,6 +80,26 @@ spare map counts (45 gates and 6 tie cells). `make b0_views` at 47cb338 stopped 
 since the spare report did not list the tie cells yet. Commit 10a043a lists them. Its edit step was
 seen to write the six ties, which give the count of 51, but the corrected target has not run.
 
+## B0 after release 1.0
+
+Commit d798152 changes how B0 is routed and where change 1's drain-hold gates stand (record
+[b0_kept_wiring](runs/b0_kept_wiring.rst)). A rerouted net now keeps the A0 wiring that still joins
+its landings, and the router draws only the new connections. Each drain-hold AOI22 sits halfway
+between the hold gate and its entry's state register. `make signoff-b0` at d798152 on the release A0
+database (same DEF and GDS as release 1.0) rebuilt B0 through make and ran sign-off on it:
+
+- Slew: no pin over 320 ps at any corner (release: 22 pins at SS, worst 445 ps).
+- Routing: 6 shorts, 30 corner-spacing and 4 end-of-line markers in the routing check (release: 16
+  shorts and 76 others), 8 corner-to-corner markers in the DRC deck (release: 19), and 5 shorts in
+  LVS (release: 15).
+- Setup at SS: **-43.4 ps** on 11 endpoints, from `u_lookup.s2_in_window_reg` to
+  `u_conflict_queue.wait_fifo[18][2]_reg` and others (release: +7.6 ps), through A0 gates only.
+  This is a new miss, and its cause has not been found.
+- Frozen: 101 nets with a VIA12 new or gone (release: 108), still the `tool:` row.
+
+B0 is still not signed off. Release 1.0 stays as it was, and `signoff/pending` now lists the figures
+of this run.
+
 ## Status
 
 The RTL is frozen at commit 3b7d155. Since then an RTL change needs a reason from a report, a
@@ -97,7 +117,9 @@ both and runs sign-off and the own checks on both. `make views` builds every han
 netlist, abstract LEF, Liberty at SS and FF written one corner a session without the SDC's drivers
 and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell map and the pin file).
 
-Open: the B0 items of the release list above, each with its figure in `signoff/pending`.
+Open: the B0 items of the release list above, with the figures of commit d798152's run (section
+"B0 after release 1.0") in `signoff/pending`: routing, DRC, LVS, setup and the `tool:` row of
+the frozen check. The slew item is closed at d798152.
 
 Known weaknesses, not failing any check:
 
