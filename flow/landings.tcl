@@ -54,6 +54,20 @@ proc note_landing {x y} {
   dict lappend landing_points "[expr {$x / 1000}] [expr {$y / 1000}]" [list $x $y]
 }
 
+# Landings in the 1 um square of a point and the eight around it
+proc landings_near {x y} {
+  global landing_points
+  set points {}
+  for {set bx [expr {$x / 1000 - 1}]} {$bx <= $x / 1000 + 1} {incr bx} {
+    for {set by [expr {$y / 1000 - 1}]} {$by <= $y / 1000 + 1} {incr by} {
+      if {[dict exists $landing_points "$bx $by"]} {
+        lappend points {*}[dict get $landing_points "$bx $by"]
+      }
+    }
+  }
+  return $points
+}
+
 proc forget_landing {x y} {
   global landing_points
   set key "[expr {$x / 1000}] [expr {$y / 1000}]"
@@ -65,7 +79,6 @@ proc forget_landing {x y} {
 # stays as it was. It keeps 36 nm between V1 centres from every other landing, and no other landing
 # stands on its track within 100 nm, so that the router can leave it on M2 to either side.
 proc landing_places {iterm tracks} {
-  global landing_points
   set places {}
   foreach box [pin_boxes $iterm] {
     lassign $box x_min y_min x_max y_max
@@ -75,19 +88,14 @@ proc landing_places {iterm tracks} {
       if {$y - 11 < $y_min || $y + 11 > $y_max} continue
       set free 1
       set nearest 1000000
-      for {set bx [expr {$x / 1000 - 1}]} {$bx <= $x / 1000 + 1} {incr bx} {
-        for {set by [expr {$y / 1000 - 1}]} {$by <= $y / 1000 + 1} {incr by} {
-          if {![dict exists $landing_points "$bx $by"]} continue
-          foreach point [dict get $landing_points "$bx $by"] {
-            lassign $point px py
-            set dx [expr {abs($px - $x)}]
-            set dy [expr {abs($py - $y)}]
-            if {($dx < 36 && $dy < 36) || ($dy == 0 && $dx < 100)} {
-              set free 0
-            }
-            set nearest [expr {min($nearest, $dx + $dy)}]
-          }
+      foreach point [landings_near $x $y] {
+        lassign $point px py
+        set dx [expr {abs($px - $x)}]
+        set dy [expr {abs($py - $y)}]
+        if {($dx < 36 && $dy < 36) || ($dy == 0 && $dx < 100)} {
+          set free 0
         }
+        set nearest [expr {min($nearest, $dx + $dy)}]
       }
       if {$free} {
         lappend places [list $x $y $nearest]
@@ -116,30 +124,24 @@ proc read_patches {def_file} {
 # and patches of the tracks beside it and 31 nm to those on its own track, or none. Patches to the
 # left alone broke corner spacing between the landings of neighbouring spare pins 54 nm apart.
 proc free_patch {x y patches} {
-  global landing_points
   foreach patch {{-23 -9 0 9} {0 -9 23 9}} {
     set low [expr {$x + min(-14, [lindex $patch 0])}]
     set high [expr {$x + max(14, [lindex $patch 2])}]
     set free 1
-    for {set bx [expr {$x / 1000 - 1}]} {$bx <= $x / 1000 + 1} {incr bx} {
-      for {set by [expr {$y / 1000 - 1}]} {$by <= $y / 1000 + 1} {incr by} {
-        if {![dict exists $landing_points "$bx $by"]} continue
-        foreach point [dict get $landing_points "$bx $by"] {
-          lassign $point px py
-          set dy [expr {abs($py - $y)}]
-          if {($px == $x && $py == $y) || $dy > 36} continue
-          set other_low [expr {$px - 14}]
-          set other_high [expr {$px + 14}]
-          if {[dict exists $patches "$px $py"]} {
-            lassign [dict get $patches "$px $py"] x1 y1 x2 y2
-            set other_low [expr {min($other_low, $px + $x1)}]
-            set other_high [expr {max($other_high, $px + $x2)}]
-          }
-          set gap [expr {max($other_low - $high, $low - $other_high)}]
-          if {($dy == 0 && $gap < 31) || ($dy > 0 && $gap > 0 && $gap < 20)} {
-            set free 0
-          }
-        }
+    foreach point [landings_near $x $y] {
+      lassign $point px py
+      set dy [expr {abs($py - $y)}]
+      if {($px == $x && $py == $y) || $dy > 36} continue
+      set other_low [expr {$px - 14}]
+      set other_high [expr {$px + 14}]
+      if {[dict exists $patches "$px $py"]} {
+        lassign [dict get $patches "$px $py"] x1 y1 x2 y2
+        set other_low [expr {min($other_low, $px + $x1)}]
+        set other_high [expr {max($other_high, $px + $x2)}]
+      }
+      set gap [expr {max($other_low - $high, $low - $other_high)}]
+      if {($dy == 0 && $gap < 31) || ($dy > 0 && $gap > 0 && $gap < 20)} {
+        set free 0
       }
     }
     if {$free} {
