@@ -327,6 +327,7 @@ proc landing_terminals {names file release_cells def_file {wiring_file ""}} {
 
   # Kept wiring as terminals
   set in_piece [dict create]
+  set ::wiring_pieces {}
   if {$wiring_file ne ""} {
     set in_piece [wiring_terminals $names $owned $def_file $wiring_file]
   }
@@ -387,6 +388,9 @@ proc landing_terminals {names file release_cells def_file {wiring_file ""}} {
   }
   close $channel
   puts "landings: $index landings kept on [dict size $nets] nets"
+  if {$wiring_file ne ""} {
+    piece_terminals
+  }
 }
 
 # Kept wiring
@@ -680,6 +684,7 @@ proc wiring_terminals {names owned def_file wiring_file} {
     set terminals {}
     set removed {}
     set touched [dict create]
+    set meeting [dict create]
     for {set index 0} {$index < [llength $items]} {incr index} {
       lassign [lindex $items $index] kind text boxes x y
       set layers [lmap box $boxes { lindex $box 0 }]
@@ -715,37 +720,53 @@ proc wiring_terminals {names owned def_file wiring_file} {
         lappend removed $index
         continue
       }
-      # A via on such a pin stays only while wiring on its other layer needs it: as a terminal of its
-      # own it kept a bare enclosure on M3 (8 minimum-area markers).
-      if {$kind eq "via"} continue
       foreach fixed $fixed_shapes {
         lassign $fixed term shape
         foreach box $boxes {
           if {[boxes_meet $box $shape]} {
-            lappend terminals $index
-            dict lappend touched $index $term
+            dict lappend meeting $term [list $index $kind]
           }
         }
       }
     }
     incr item_count [llength $items]
 
+    # A via on such a pin is a terminal only where no wire or patch meets the pin: beside a wire it
+    # kept a bare enclosure on M3 where the wiring above was cut (minimum-area markers).
+    dict for {term entries} $meeting {
+      set wires [lsearch -all -inline -not -index 1 $entries via]
+      foreach entry [expr {[llength $wires] ? $wires : $entries}] {
+        lassign $entry index kind
+        lappend terminals $index
+        dict lappend touched $index $term
+      }
+    }
+
     foreach piece [kept_pieces $items [lsort -unique $terminals] $removed] {
-      incr kept_count [llength $piece]
-      # A landing alone is a bare landing, which the landing terminals below take.
+      # A landing alone is a bare landing, which the landing terminals below take. Any other via
+      # alone (on an M2 pin, its wiring cut) goes, and its pin stays on the net: kept, it stood with a
+      # bare enclosure on M3 (8 minimum-area markers).
       lassign [lindex $items [lindex $piece 0]] kind text boxes
-      if {[llength $piece] == 1 && $kind eq "via" && "M1" in [lmap box $boxes { lindex $box 0 }]} continue
-      set bterm [odb::dbBTerm_create $net "held_piece_[incr piece_count]"]
-      $bterm setIoType INOUT
-      set bpin [odb::dbBPin_create $bterm]
+      if {[llength $piece] == 1 && $kind eq "via"} {
+        if {"M1" in [lmap box $boxes { lindex $box 0 }]} {
+          incr kept_count
+        }
+        continue
+      }
+      incr kept_count [llength $piece]
+      incr piece_count
+      set shapes {}
+      set upper {}
       foreach index $piece {
         lassign [lindex $items $index] kind text boxes x y
         puts $channel "[$net getName] $text"
         foreach box $boxes {
           lassign $box layer_name x1 y1 x2 y2
           set layer [$tech findLayer $layer_name]
-          if {[$layer getType] eq "ROUTING" && $layer_name ne "M1"} {
-            odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+          if {$layer_name in {M2 M3}} {
+            lappend shapes $box
+          } elseif {[$layer getType] eq "ROUTING" && $layer_name ne "M1"} {
+            lappend upper $box
           } else {
             odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
           }
@@ -761,10 +782,83 @@ proc wiring_terminals {names owned def_file wiring_file} {
           }
         }
       }
-      $bpin setPlacementStatus FIRM
+      # A piece on a macro pin may have nothing on M2 or M3.
+      if {![llength $shapes]} {
+        set shapes $upper
+        set upper {}
+      }
+      foreach box $upper {
+        lassign $box layer_name x1 y1 x2 y2
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+      }
+      lappend ::wiring_pieces [list $net $shapes]
     }
   }
   close $channel
   puts "landings: $kept_count of $item_count wiring items kept in $piece_count pieces"
   return $in_piece
+}
+
+# Terminals of the kept pieces, made once every other terminal is known
+# The global router takes one point of a terminal for all of it, that of its last shape: a new input
+# on the bias net joined its piece by 65 um of M6 at the piece's far end, at the last shape written,
+# which cost 11 ps of setup. A piece therefore offers only its M2 and M3 shapes, the rest standing
+# as obstructions, and its last shape is the one on its top layer nearest to another terminal of
+# its net. The router takes one pin a terminal (DRT-0302).
+proc piece_terminals {} {
+  set tech [[ord::get_db] getTech]
+  set centre {{box} { list [expr {([lindex $box 1] + [lindex $box 3]) / 2}] [expr {([lindex $box 2] + [lindex $box 4]) / 2}] }}
+  set others [dict create]
+  foreach piece $::wiring_pieces {
+    lassign $piece net shapes
+    set points {}
+    foreach iterm [$net getITerms] {
+      foreach shape [pin_shapes $iterm] {
+        lappend points [apply $centre $shape]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+    dict set others $net $points
+  }
+  set count 0
+  foreach piece $::wiring_pieces {
+    lassign $piece net shapes
+    set points [dict get $others $net]
+    foreach other $::wiring_pieces {
+      if {[lindex $other 0] eq $net && $other ne $piece} {
+        foreach shape [lindex $other 1] {
+          lappend points [apply $centre $shape]
+        }
+      }
+    }
+    set layers [lmap shape $shapes { lindex $shape 0 }]
+    set top [expr {"M3" in $layers ? "M3" : [lindex [lsort $layers] end]}]
+    set best 0
+    set best_cost {}
+    for {set index 0} {$index < [llength $shapes]} {incr index} {
+      if {[lindex $shapes $index 0] ne $top} continue
+      lassign [apply $centre [lindex $shapes $index]] x y
+      foreach point $points {
+        set cost [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+        }
+      }
+    }
+    set bterm [odb::dbBTerm_create $net "held_piece_[incr count]"]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape [concat [lreplace $shapes $best $best] [list [lindex $shapes $best]]] {
+      lassign $shape layer_name x1 y1 x2 y2
+      odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    }
+    $bpin setPlacementStatus FIRM
+  }
 }

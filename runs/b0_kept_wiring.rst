@@ -175,11 +175,88 @@ run's reports do not list this path, so its loads there were not compared, and t
 been found. One guess to check first: the global router takes a single point for a terminal of many
 shapes, so a new connection may run to that point instead of the nearest kept wire.
 
+Setup miss: cause and fix
+=========================
+
+The lengths of the nets on the failing path, A0 against d798152's B0, pointed at one net::
+
+    net        A0       release B0   d798152
+    _14307_    56.7 um  51.2 um      91.6 um   s2_in_window QN
+    _20968_    35.8 um  57.7 um      78.1 um
+
+The scan input ``u_flip_engine.d2h_req_addr[12]_reg/SI`` on ``_14307_`` is an M2 pin that A0 reached
+by a V2 on the pin. Under the rule of E2 that V2 was no terminal, so it was cut back with its stub,
+and the router then joined the pin to the net's piece by 44.6 um of new wire, from the piece's far
+end. Two changes followed (trials by hand as above, on the same edit):
+
+- A via on an M2 pin is a terminal where no wire or patch of the net meets that pin. A via alone in
+  its piece goes, and its pin stays on the net (E6: ``_14307_`` back to 47.5 um, no minimum-area
+  marker, 39 markers).
+- On E5's layout the product copy's new input on the bias net ``net2985`` joined the net's piece at
+  its far end, by 65 um of M6 (``net2985`` A0 96.0 um, release 101.0 um, E5 163.8 um). That was
+  the worst remaining path: -3.3 ps at SS in sign-off's slack check on E5's layout, from bias bank
+  3 to ``u_issue.live[1]_reg``, and -3.3 ps on the flow's own extraction. Putting the shape nearest
+  to the new input first, and offering only the piece's M2 and M3 shapes (trial E9), made it longer
+  still (178.5 um): the route ended at the last shape written. With that shape last (trial E10) the
+  net is 100.7 um long, and the flow's extraction reads setup +7.8 ps and hold +7.4 ps.
+
+Trials that were not kept:
+
+- E4: pins taken off their nets for a terminal keep their M2 shapes as obstructions. The same 41
+  markers and 6 shorts.
+- E7: a bare landing with a patch and room above also offers a V2 and its M3 enclosure, which the
+  final step keeps where the route meets it. Only 18 of 55 offers were taken, the same shorts
+  remained, and 7 minimum-area markers on M3 came with them (45 markers). The router's pin access
+  to these terminals is planar: none of 356 bare landings in E5 was left by a V2.
+- E11: as E7 on E10, with 18 nm of room on M3 and an M3 patch to minimum area. 67 of 106 offers
+  were taken, but the router left 8 shorts (3 new on M4, one with VDD) and 44 markers.
+
+Markers of the trials on the rerouted nets (router check, A0's own markers left aside):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 40
+
+   * - Trial
+     - Markers
+     - Shorts
+     - Corner spacing
+     - Other
+     - Worst setup at SS (flow extraction)
+   * - E5
+     - 41
+     - 5
+     - 30
+     - 6
+     - -3.3 ps
+   * - E6
+     - 39
+     - 5
+     - 30
+     - 4
+     - -3.3 ps
+   * - E9
+     - 34
+     - 5
+     - 29
+     - 0
+     - not read
+   * - E10
+     - 41
+     - 4
+     - 32
+     - 5
+     - +7.8 ps
+   * - E11
+     - 44
+     - 8
+     - 26
+     - 10
+     - not read
+
 Not done
 --------
 
-- The setup miss, the 6 shorts and the 30 corner-spacing markers are open in ``signoff/pending``.
-  Three shorts repeat in every trial at tie nets of spare groups 4_1_x; taking the pins of such
-  terminals off their nets with their M2 shapes left as obstructions (trial E4) changed nothing
-  (41 markers, the same 6 shorts), so that change was not kept.
+- The shorts and corner-spacing markers are open in ``signoff/pending``. Five shorts repeat in every
+  trial, at landings whose M2 track is taken on both sides within about 100 nm.
 - The B0 views, the views self-test and the spare-density check were not run on this layout.
