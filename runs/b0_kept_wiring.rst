@@ -254,6 +254,46 @@ Markers of the trials on the rerouted nets (router check, A0's own markers left 
      - 10
      - not read
 
+Rerun through make at 43ec987
+=============================
+
+``make signoff-b0`` as above, at commit 43ec987 (edit 355 s, route 9 min). Round 0 left 41 markers
+on rerouted nets and round 1, on every marker's nets, 57, so round 0 stands. Sign-off::
+
+    SIGNOFF FAIL hdmb_b0 (not signed off): 24 passed; failed: slack; open: frozen, routing, drc, lvs, record
+    FAIL  slack        48 of 49 items passed
+            fail pending/*: nothing fails under the pending row hdmb_b0:slack: remove the row
+    figures: setup_slack_ns=0.007796 hold_slack_ns=0.007518 power_mw=71.742
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - d798152
+     - 43ec987
+   * - slack
+     - setup -43.4 ps at SS
+     - setup +7.8 ps, hold +7.5 ps
+   * - electrical
+     - no pin over
+     - no pin over
+   * - routing
+     - 6 shorts, 30 corner spacing, 4 end-of-line
+     - 4 shorts (M2), 33 corner spacing, 4 end-of-line (M2)
+   * - drc (66 of 330 windows)
+     - M2.S.6 2, M3.S.6 6
+     - M2.S.6 2, M3.S.6 7
+   * - lvs
+     - 5 shorts
+     - 4 shorts
+   * - frozen, layer/M1
+     - 101 nets
+     - 100 nets
+
+The own checks passed on both layouts: 30 and 15 spare cells, no XOR difference at or below M1,
+16 chains shifted through, and every clock-tree pin within 60 ps of slew.
+
 Not done
 --------
 

@@ -174,6 +174,16 @@ parasitics are placement estimates.
      - 6 shorts, 8 sign-off DRC; no slew miss
      - 45 spare gates taken
 
+   * - `b0_kept_wiring`_ (second run)
+     - 43ec987, on the release A0
+     - as above, with the via and last-shape rules of trials E6 and E10
+     - +7.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 4 shorts, 9 sign-off DRC; no slew miss
+     - 45 spare gates taken
+
 .. _b0_kept_wiring: b0_kept_wiring.rst
 .. _release_1_0: release_1_0.rst
 .. _model_rtl_rules: model_rtl_rules.rst

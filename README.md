@@ -82,23 +82,27 @@ seen to write the six ties, which give the count of 51, but the corrected target
 
 ## B0 after release 1.0
 
-Commit d798152 changes how B0 is routed and where change 1's drain-hold gates stand (record
-[b0_kept_wiring](runs/b0_kept_wiring.rst)). A rerouted net now keeps the A0 wiring that still joins
-its landings, and the router draws only the new connections. Each drain-hold AOI22 sits halfway
-between the hold gate and its entry's state register. `make signoff-b0` at d798152 on the release A0
-database (same DEF and GDS as release 1.0) rebuilt B0 through make and ran sign-off on it:
+Commits d798152 and 43ec987 change how B0 is routed and where change 1's drain-hold gates stand
+(record [b0_kept_wiring](runs/b0_kept_wiring.rst)). A rerouted net now keeps the A0 wiring that
+still joins its landings, and the router draws only the new connections. Each drain-hold AOI22 sits
+halfway between the hold gate and its entry's state register. `make signoff-b0` at 43ec987, on the
+release A0 database (the same DEF and GDS as release 1.0), rebuilt B0 through make and ran sign-off
+on it. It ended in SIGNOFF FAIL with 24 checks passing: `slack` failed only on its stale pending
+row (setup is met), which is now removed. Against the release run:
 
-- Slew: no pin over 320 ps at any corner (release: 22 pins at SS, worst 445 ps).
-- Routing: 6 shorts, 30 corner-spacing and 4 end-of-line markers in the routing check (release: 16
-  shorts and 76 others), 8 corner-to-corner markers in the DRC deck (release: 19), and 5 shorts in
-  LVS (release: 15).
-- Setup at SS: **-43.4 ps** on 11 endpoints, from `u_lookup.s2_in_window_reg` to
-  `u_conflict_queue.wait_fifo[18][2]_reg` and others (release: +7.6 ps), through A0 gates only.
-  This is a new miss, and its cause has not been found.
-- Frozen: 101 nets with a VIA12 new or gone (release: 108), still the `tool:` row.
+| Check | Release B0 (47cb338) | B0 at 43ec987 |
+|---|---|---|
+| Setup at SS, hold at FF | +7.6 ps, +7.5 ps | +7.8 ps, +7.5 ps |
+| Slew (Liberty limit 320 ps) | 22 pins over at SS, worst 445 ps | met at every corner |
+| Routing check | 16 shorts, 76 other markers | 4 shorts, 37 other markers |
+| DRC deck (66 of 330 windows) | 19 corner-to-corner markers | 9 |
+| LVS | 15 shorts | 4 shorts |
+| Frozen, layer M1 (`tool:` row) | 108 nets with a VIA12 new or gone | 100 |
+| Own checks: spare count, XOR, scan, clock-tree slew | pass | pass |
 
-B0 is still not signed off. Release 1.0 stays as it was, and `signoff/pending` now lists the figures
-of this run.
+The run at d798152 in between missed setup by 43.4 ps, because a scan input lost its stub and was
+joined to the far end of its net's kept wiring. B0 is still not signed off: the shorts, the
+corner-spacing markers, the `tool:` row and the record row stay in `signoff/pending`.
 
 ## Status
 
@@ -117,9 +121,9 @@ both and runs sign-off and the own checks on both. `make views` builds every han
 netlist, abstract LEF, Liberty at SS and FF written one corner a session without the SDC's drivers
 and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell map and the pin file).
 
-Open: the B0 items of the release list above, with the figures of commit d798152's run (section
-"B0 after release 1.0") in `signoff/pending`: routing, DRC, LVS, setup and the `tool:` row of
-the frozen check. The slew item is closed at d798152.
+Open: the B0 items of the release list above, with the figures of commit 43ec987's run (section
+"B0 after release 1.0") in `signoff/pending`: routing, DRC, LVS and the `tool:` row of the frozen
+check. The slew item is closed since d798152.
 
 Known weaknesses, not failing any check:
 
