@@ -480,7 +480,9 @@ if {$::env(STEP) eq "route"} {
   set markers 0
   set marker_boxes {}
   set all_new 0
+  set new_shorts 0
   set new_nets {}
+  set found {}
   set type ""
   set channel [open $report]
   while {[gets $channel line] >= 0} {
@@ -489,6 +491,9 @@ if {$::env(STEP) eq "route"} {
     gets $channel box_line
     if {[regexp {^\s*bbox = (.*)$} $box_line -> box] && [dict exists $base "$type $box"]} continue
     incr all_new
+    if {$type eq "Short"} {
+      incr new_shorts
+    }
     set names {}
     foreach source [split [string trim $sources] " "] {
       if {[regexp {^net:(.+)$} $source -> name]} {
@@ -502,12 +507,24 @@ if {$::env(STEP) eq "route"} {
       }
     }
     if {!$touched} continue
+    incr markers
+    puts "held: $type with [join $names { and }]"
+    lappend found [list $type $names $box_line]
+  }
+  close $channel
+
+  # Nets for the next round. While shorts remain, an incremental round takes only the nets of the
+  # shorts: on B0 a round on every marker's nets cut the shorts from 7 to 3 but raised the markers
+  # from 34 to 50, while a round on the shorts' nets alone cut them from 4 to 1 for 5 more corner-
+  # spacing markers.
+  set shorts_only [expr {$incremental && [llength [lsearch -all -index 0 $found Short]]}]
+  foreach entry $found {
+    lassign $entry type names box_line
+    if {$shorts_only && $type ne "Short"} continue
     if {[regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $box_line -> x1 y1 x2 y2]} {
       set units [$block getDbUnitsPerMicron]
       lappend marker_boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]
     }
-    incr markers
-    puts "held: $type with [join $names { and }]"
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -517,17 +534,21 @@ if {$::env(STEP) eq "route"} {
       }
     }
   }
-  close $channel
   puts "held: round $round, $markers router markers on rerouted nets, [llength $new_nets] held nets in them"
 
-  # An incremental round that leaves more markers than the one before ends the rounds, and the layout
-  # of the round before stands: on B0 the second round raised them from 104 to 139.
+  # An incremental round stands only if it leaves fewer shorts than the one before, or as many
+  # shorts and fewer markers. Otherwise the rounds end and the layout of the round before stands:
+  # on B0 a second round on every marker's nets raised the markers from 104 to 139.
   if {$incremental} {
-    puts "held: round $round, $all_new markers not on the start layout"
-    write_list $held_dir/${tag}_round_$round.count [list $all_new]
-    if {$round > 0 && $all_new >= [lindex [read_list $held_dir/${tag}_round_[expr {$round - 1}].count] 0]} {
-      puts "held: WARNING round $round has no fewer markers than round [expr {$round - 1}], whose layout stands"
-      exit
+    puts "held: round $round, $all_new markers not on the start layout, $new_shorts of them shorts"
+    write_list $held_dir/${tag}_round_$round.count [list "$all_new $new_shorts"]
+    if {$round > 0} {
+      lassign [lindex [read_list $held_dir/${tag}_round_[expr {$round - 1}].count] 0] last_all last_shorts
+      if {!($new_shorts < $last_shorts || ($new_shorts == $last_shorts && $all_new < $last_all))} {
+        puts "held: WARNING round $round leaves no fewer shorts, or as many and no fewer markers, than round\
+          [expr {$round - 1}], whose layout stands"
+        exit
+      }
     }
   }
   write_outputs

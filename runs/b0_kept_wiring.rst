@@ -294,6 +294,23 @@ on rerouted nets and round 1, on every marker's nets, 57, so round 0 stands. Sig
 The own checks passed on both layouts: 30 and 15 spare cells, no XOR difference at or below M1,
 16 chains shifted through, and every clock-tree pin within 60 ps of slew.
 
+Rounds on the shorts
+====================
+
+A round after the first now takes only the nets of the shorts while any remain, and stands if it
+leaves fewer shorts than the round before, or as many and fewer markers. By hand on trial E9's
+layout (``held_route.tcl`` at 64d11f2 with this change):
+
+::
+
+    held: round 0, 34 markers not on the start layout, 5 of them shorts
+    held: round 1, 42 markers not on the start layout, 1 of them shorts
+    held: round 2, 42 markers not on the start layout, 1 of them shorts
+    held: WARNING round 2 leaves no fewer shorts, or as many and no fewer markers, than round 1, whose layout stands
+
+On E10's layout, a round on the shorts' nets alone had cut them from 4 to 1 for 5 more corner-spacing
+markers (41 to 43), which the old rule discarded.
+
 Not done
 --------
 
