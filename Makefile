@@ -193,7 +193,7 @@ views: $(VIEWS_DB) $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_LAYOUT)/hdmb_north.pins
 
 # The view checks on their damaged inputs in tests/cases/views, against the views just built
 views-selftest: views
-	scripts/views_selftest.sh $(VIEWS_DB) $(VIEWS) $(VIEWS_LAYOUT)/views_selftest
+	scripts/views_selftest.sh $(VIEWS_DB) $(VIEWS) $(VIEWS_LAYOUT)/views_selftest $(VIEWS_SPARES_USED)
 
 # Picture of the routed design
 route_image: $(BUILD)/5_2_route.odb

@@ -311,9 +311,36 @@ layout (``held_route.tcl`` at 64d11f2 with this change):
 On E10's layout, a round on the shorts' nets alone had cut them from 4 to 1 for 5 more corner-spacing
 markers (41 to 43), which the old rule discarded.
 
+Rerun through make at 5c1cdaa
+=============================
+
+``make signoff-b0`` as above, at commit 5c1cdaa, then ``make b0_views``::
+
+    held: round 0, 41 markers not on the start layout, 4 of them shorts
+    held: round 1, 43 markers not on the start layout, 1 of them shorts
+    held: round 2, 43 markers not on the start layout, 1 of them shorts
+    SIGNOFF OPEN hdmb_b0 (not signed off): 25 passed; open: frozen, routing, drc, lvs, record
+    figures: setup_slack_ns=0.007807 hold_slack_ns=0.007518 power_mw=71.742
+
+Round 1 stands. Sign-off's routing check finds the one short (``_12793_`` to ``net2652`` on M2),
+38 corner-spacing markers (M2 4, M3 32, M4 1, M5 1) and 4 end-of-line markers on M2; the DRC deck
+M2.S.6 2 and M3.S.6 8; LVS the same short; frozen 100 nets with a VIA12 new or gone. The own
+checks pass (30 and 15 spares, no XOR difference at or below M1, 16 chains, clock-tree slew). The
+views' timing reports read setup +7.8 ps at SS and hold +7.5 ps at FF in ``func``, and the spare
+map marks 51 cells. The views self-test, which took A0's count of 0 used spares for granted, now
+takes the count as an argument (``make views-selftest`` passes ``VIEWS_SPARES_USED``). Run on B0's
+views with 51, it passed on the unchanged database and failed each of its four damaged cases with
+the expected line::
+
+    PASS model_clock_driver: ... FAIL model constraints keep 1 port drivers or loads ...
+    PASS pins_swapped: FAIL north pin 2: 'm2s_req_opcode[1] M7 1.168' in the layout, ...
+    PASS spare_flop_load: used spare_0_0_0_flop_8: QN drives spare_0_0_0_inv_4/A
+    PASS spare_gate_input: used spare_0_0_0_nand2_0: A on dev_clean
+
 Not done
 --------
 
-- The shorts and corner-spacing markers are open in ``signoff/pending``. Five shorts repeat in every
+- The short and the corner-spacing markers are open in ``signoff/pending``. The short is at a
+  landing whose M2 track is taken on both sides. Five shorts repeat in every
   trial, at landings whose M2 track is taken on both sides within about 100 nm.
-- The B0 views, the views self-test and the spare-density check were not run on this layout.
+- The spare-density check was not run on B0, since it counts a taken spare as a spare.

@@ -184,6 +184,16 @@ parasitics are placement estimates.
      - 4 shorts, 9 sign-off DRC; no slew miss
      - 45 spare gates taken
 
+   * - `b0_kept_wiring`_ (third run)
+     - 5c1cdaa, on the release A0
+     - as above, checker rounds on the shorts' nets (round 1 stands), full B0 sign-off (SIGNOFF OPEN, 25 passing), B0 views
+     - +7.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 1 short, 10 sign-off DRC; no slew miss
+     - 45 spare gates and 6 tie cells taken
+
 .. _b0_kept_wiring: b0_kept_wiring.rst
 .. _release_1_0: release_1_0.rst
 .. _model_rtl_rules: model_rtl_rules.rst

@@ -5,6 +5,8 @@ set -uo pipefail
 database=$1
 views=$2
 work=$3
+# Spare cells that the layout's changes take: 0 for A0, the spare report's count for B0
+spares_used=${4:-0}
 layout=$(dirname "$database")
 mkdir -p "$work/logs"
 ln -sf "$(realpath "$views/hdmb.spef")" "$work/hdmb.spef"
@@ -20,7 +22,7 @@ run_check() {
       PINS_DB=$database PINS_EDIT=$case_file PIN_FILE=$work/$name.pins NORTH_PINS=$layout/hdmb_north.pins \
         openroad -no_init -exit scripts/write_pin_file.tcl ;;
     spare)
-      SPARES_DB=$database SPARES_EDIT=$case_file SPARE_MAP=$work/$name.txt SPARES_USED=0 \
+      SPARES_DB=$database SPARES_EDIT=$case_file SPARE_MAP=$work/$name.txt SPARES_USED=$spares_used \
         openroad -no_init -exit scripts/write_spare_map.tcl ;;
   esac > "$work/$name.log" 2>&1
 }

@@ -82,27 +82,29 @@ seen to write the six ties, which give the count of 51, but the corrected target
 
 ## B0 after release 1.0
 
-Commits d798152 and 43ec987 change how B0 is routed and where change 1's drain-hold gates stand
+Commits d798152 to 5c1cdaa change how B0 is routed and where change 1's drain-hold gates stand
 (record [b0_kept_wiring](runs/b0_kept_wiring.rst)). A rerouted net now keeps the A0 wiring that
-still joins its landings, and the router draws only the new connections. Each drain-hold AOI22 sits
-halfway between the hold gate and its entry's state register. `make signoff-b0` at 43ec987, on the
-release A0 database (the same DEF and GDS as release 1.0), rebuilt B0 through make and ran sign-off
-on it. It ended in SIGNOFF FAIL with 24 checks passing: `slack` failed only on its stale pending
-row (setup is met), which is now removed. Against the release run:
+still joins its landings, and the router draws only the new connections. Checker rounds take the
+nets of the shorts first. Each drain-hold AOI22 sits halfway between the hold gate and its entry's
+state register. `make signoff-b0` at 5c1cdaa, on the release A0 database (the same DEF and GDS as
+release 1.0), rebuilt B0 through make and ran sign-off on it: **SIGNOFF OPEN**, 25 checks passing,
+open frozen, routing, drc, lvs and record, each listed in `signoff/pending`. Against the release
+run:
 
-| Check | Release B0 (47cb338) | B0 at 43ec987 |
+| Check | Release B0 (47cb338) | B0 at 5c1cdaa |
 |---|---|---|
 | Setup at SS, hold at FF | +7.6 ps, +7.5 ps | +7.8 ps, +7.5 ps |
 | Slew (Liberty limit 320 ps) | 22 pins over at SS, worst 445 ps | met at every corner |
-| Routing check | 16 shorts, 76 other markers | 4 shorts, 37 other markers |
-| DRC deck (66 of 330 windows) | 19 corner-to-corner markers | 9 |
-| LVS | 15 shorts | 4 shorts |
+| Routing check | 16 shorts, 76 other markers | 1 short, 42 other markers |
+| DRC deck (66 of 330 windows) | 19 corner-to-corner markers | 10 |
+| LVS | 15 shorts | 1 short |
 | Frozen, layer M1 (`tool:` row) | 108 nets with a VIA12 new or gone | 100 |
 | Own checks: spare count, XOR, scan, clock-tree slew | pass | pass |
 
-The run at d798152 in between missed setup by 43.4 ps, because a scan input lost its stub and was
-joined to the far end of its net's kept wiring. B0 is still not signed off: the shorts, the
-corner-spacing markers, the `tool:` row and the record row stay in `signoff/pending`.
+`make b0_views` built B0's views from that layout, with 51 spare cells marked in the spare map (45
+gates and 6 ties), and their timing reports read setup +7.8 ps at SS and hold +7.5 ps at FF in
+`func`. The views self-test passed on them. B0 is still not signed off: the short, the corner-spacing markers, the `tool:` row and the
+record row stay open.
 
 ## Status
 
@@ -121,7 +123,7 @@ both and runs sign-off and the own checks on both. `make views` builds every han
 netlist, abstract LEF, Liberty at SS and FF written one corner a session without the SDC's drivers
 and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell map and the pin file).
 
-Open: the B0 items of the release list above, with the figures of commit 43ec987's run (section
+Open: the B0 items of the release list above, with the figures of commit 5c1cdaa's run (section
 "B0 after release 1.0") in `signoff/pending`: routing, DRC, LVS and the `tool:` row of the frozen
 check. The slew item is closed since d798152.
 
@@ -138,8 +140,8 @@ Known weaknesses, not failing any check:
   The reset check runs Verilator from 18 start states on the RTL as written, so it finds unknown
   values only as outputs that differ between starts.
 - The own spare-density check counts a taken spare as a spare, so it is not run on B0.
-- B0's second checker round is discarded when it leaves more markers than the first, so the rounds
-  give no gain at present, and each costs about ten minutes.
+- B0's checker rounds trade corner-spacing markers for shorts: at 5c1cdaa the round on the shorts'
+  nets cut them from 4 to 1 and raised the other markers from 37 to 42.
 
 ## Building and testing
 
