@@ -57,7 +57,8 @@ Release 1.0 is the A0 and B0 layouts of the release runs above, built by the scr
 47cb338 changes the held-net route only in the incremental mode that B0 alone uses. Later commits
 change B0's run list, the tie lines of the spare report and the view target that counts them,
 `signoff/pending` and documents. A0 is signed off. B0 is not: `signoff run --release`
-cannot pass while items are open, and these stay open in `signoff/pending`:
+cannot pass while items are open, and these were open at the release (the section below gives
+their state since):
 
 - B0 routing. The changed nets are routed again with every other wire held, and each rerouted net
   keeps the V1 landings that it has on cell pins. The router checks corner spacing against held
