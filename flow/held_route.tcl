@@ -117,6 +117,47 @@ if {$::env(STEP) eq "route"} {
   if {$incremental && $round > 0} {
     set release_cells {}
   }
+
+  # Landings split apart
+  # Two landings of one net less than 59 nm apart on an M2 track were joined by M2. Once their pins
+  # are on different nets, their M2 enclosures stand 26 nm end to end, under the 31 nm of the end-of-
+  # line rule, which no route mends. With HELD_SPLIT_LANDINGS set, the cell of the pin that left the
+  # net is released, so that the pin gets a landing on another track where it has room.
+  if {$keep_landings && [info exists ::env(HELD_SPLIT_LANDINGS)] && $::env(HELD_SPLIT_LANDINGS) && !($incremental && $round > 0)} {
+    set points {}
+    foreach name $routed {
+      set landings [lsort -integer -index 2 [lsort -integer -index 1 [wire_landings [$block findNet $name]]]]
+      for {set index 1} {$index < [llength $landings]} {incr index} {
+        lassign [lindex $landings [expr {$index - 1}]] via x1 y1
+        lassign [lindex $landings $index] via x2 y2
+        if {$y1 == $y2 && $x2 - $x1 < 59} {
+          lappend points [list $name $x1 $y1] [list $name $x2 $y2]
+        }
+      }
+    }
+    set split {}
+    if {[llength $points]} {
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach point $points {
+          lassign $point name x y
+          if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] eq $name} continue
+            foreach pin [pin_boxes $iterm] {
+              lassign $pin x_min y_min x_max y_max
+              if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max && ![[$inst getMaster] isSequential]} {
+                lappend split [$inst getName]
+              }
+            }
+          }
+        }
+      }
+    }
+    set split [lsort -unique $split]
+    puts "held: [llength $split] cells released for landings split apart: [join $split { }]"
+    set release_cells [lsort -unique [concat $release_cells $split]]
+  }
   set boxes {}
   foreach name $release_cells {
     set inst [$block findInst $name]
@@ -158,6 +199,14 @@ if {$::env(STEP) eq "route"} {
     }
     return 0
   }
+
+  # Corner spacing against held wires
+  # The router's checker does not weigh corner spacing between a net and a special wire, so the new
+  # wiring broke it against held wires 38 times, each found only by the check of the whole layout.
+  # With HELD_CORNER_OBSTRUCTIONS set, every held shape on M2 and above also stands as an obstruction
+  # during detailed routing, against which the checker does weigh it.
+  set corner_obstructions [expr {[info exists ::env(HELD_CORNER_OBSTRUCTIONS)] && $::env(HELD_CORNER_OBSTRUCTIONS)}]
+  set held_boxes {}
 
   set held 0
   set released 0
@@ -205,9 +254,21 @@ if {$::env(STEP) eq "route"} {
         if {[lindex $shape 0] eq "via"} {
           lassign $shape kind via x y
           odb::dbSBox_create $swire $via $x $y NONE
+          if {$corner_obstructions} {
+            foreach box [$via getBoxes] {
+              set layer [$box getTechLayer]
+              if {[$layer getType] eq "ROUTING" && [$layer getName] ne "M1"} {
+                lappend held_boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                  [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+              }
+            }
+          }
         } else {
           lassign $shape kind layer x_min y_min x_max y_max
           odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+          if {$corner_obstructions && [$layer getName] ne "M1"} {
+            lappend held_boxes [list $layer $x_min $y_min $x_max $y_max]
+          }
         }
       }
       odb::dbWire_destroy $wire
@@ -242,6 +303,34 @@ if {$::env(STEP) eq "route"} {
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -verbose
 
+  # The obstructions come after global routing, which already counts the special wires, and only
+  # within 1 um of the routed nets' guides: all 1.97 million of them took the router past 23 GB.
+  if {[llength $held_boxes]} {
+    set guide_file $held_dir/${tag}_guides.txt
+    write_guides $guide_file
+    set near [dict create]
+    set channel [open $guide_file]
+    while {[gets $channel line] >= 0} {
+      if {[llength $line] != 5} continue
+      lassign $line x1 y1 x2 y2
+      for {set x [expr {($x1 - 1000) / 1000}]} {$x <= ($x2 + 1000) / 1000} {incr x} {
+        for {set y [expr {($y1 - 1000) / 1000}]} {$y <= ($y2 + 1000) / 1000} {incr y} {
+          dict set near "$x $y" 1
+        }
+      }
+    }
+    close $channel
+    set count 0
+    foreach box $held_boxes {
+      lassign $box layer x1 y1 x2 y2
+      if {[dict exists $near "[expr {$x1 / 1000}] [expr {$y1 / 1000}]"] || [dict exists $near "[expr {$x2 / 1000}] [expr {$y2 / 1000}]"]} {
+        odb::dbObstruction_create $block {*}$box
+        incr count
+      }
+    }
+    puts "held: $count of [llength $held_boxes] held shapes on M2 and above stand as obstructions"
+  }
+
   # Vias in pins
   # With HELD_VIA_IN_PIN set, every new V1 lands inside its M1 pin, so that the M1 mask stays as it
   # was. Without it, the router put 282 V1 landings whose M1 enclosure passed the pin end by 11 nm.
@@ -252,6 +341,10 @@ if {$::env(STEP) eq "route"} {
   # The router stops after 15 passes, or HELD_ROUTE_PASSES. A violation left by then goes to the
   # checker rounds of the final step, or else to sign-off, which fails on it.
   set passes [expr {[info exists ::env(HELD_ROUTE_PASSES)] ? $::env(HELD_ROUTE_PASSES) : 15}]
+  # A round after the first routes a few nets, and HELD_LATER_PASSES gives it more passes.
+  if {$incremental && $round > 0 && [info exists ::env(HELD_LATER_PASSES)]} {
+    set passes $::env(HELD_LATER_PASSES)
+  }
   detailed_route -output_drc $held_dir/${tag}_route_drc.rpt -droute_end_iter $passes -verbose 1 {*}$via_in_pin
 
   write_list $routed_file $routed

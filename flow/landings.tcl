@@ -656,6 +656,7 @@ proc wiring_terminals {names owned def_file wiring_file} {
   set piece_count 0
   set item_count 0
   set kept_count 0
+  set stacked 0
   foreach name $names {
     set net [$block findNet $name]
     if {![dict exists $statements $name]} continue
@@ -731,6 +732,36 @@ proc wiring_terminals {names owned def_file wiring_file} {
     }
     incr item_count [llength $items]
 
+    # Stacks on kept landings
+    # The router leaves a landing terminal only along M2 (none of 356 by a V2), so a landing whose M2
+    # track is taken on both sides could only be left through another net's shape. Where A0 left a
+    # landing by a V2 straight above it, that V2 and its M3 leg (up to 1 um) stay as terminals, and
+    # the router may join the leg on M3.
+    if {[info exists ::env(HELD_KEEP_STACKS)] && $::env(HELD_KEEP_STACKS)} {
+      foreach landing $terminals {
+        lassign [lindex $items $landing] kind text boxes x y
+        for {set index 0} {$index < [llength $items]} {incr index} {
+          lassign [lindex $items $index] stack_kind stack_text stack_boxes stack_x stack_y
+          if {$stack_kind ne "via" || $stack_x != $x || $stack_y != $y || $index in $removed} continue
+          set m3 [lsearch -inline -index 0 $stack_boxes M3]
+          if {![llength $m3] || "M1" in [lmap box $stack_boxes { lindex $box 0 }]} continue
+          set legs {}
+          for {set other 0} {$other < [llength $items]} {incr other} {
+            lassign [lindex $items $other] leg_kind leg_text leg_boxes
+            if {$leg_kind ne "wire" || $other in $removed} continue
+            lassign [lindex $leg_boxes 0] layer_name x1 y1 x2 y2
+            if {$layer_name eq "M3" && [boxes_meet [lindex $leg_boxes 0] $m3] && max($x2 - $x1, $y2 - $y1) <= 1000} {
+              lappend legs $other
+            }
+          }
+          if {[llength $legs]} {
+            lappend terminals $index {*}$legs
+            incr stacked
+          }
+        }
+      }
+    }
+
     # A via on such a pin is a terminal only where no wire or patch meets the pin: beside a wire it
     # kept a bare enclosure on M3 where the wiring above was cut (minimum-area markers).
     dict for {term entries} $meeting {
@@ -795,7 +826,7 @@ proc wiring_terminals {names owned def_file wiring_file} {
     }
   }
   close $channel
-  puts "landings: $kept_count of $item_count wiring items kept in $piece_count pieces"
+  puts "landings: $kept_count of $item_count wiring items kept in $piece_count pieces, $stacked stacks kept on landings"
   return $in_piece
 }
 

@@ -18,7 +18,7 @@ check-xreset:
 
 check-spares:
 	@mkdir -p $(CHECKS)
-	SPARES_DB=$(CHECK_DB) SPARES_MAP=$(CHECKS)/spare_map.txt openroad -no_init -exit scripts/check_spares.tcl
+	SPARES_DB=$(CHECK_DB) SPARES_TAKEN=$(SPARES_TAKEN) SPARES_MAP=$(CHECKS)/spare_map.txt openroad -no_init -exit scripts/check_spares.tcl
 
 check-vt:
 	VT_DB=$(CHECK_DB) openroad -no_init -exit scripts/check_vt.tcl

@@ -57,6 +57,7 @@ signoff-b0:
 	$(call own_b0,spare_count,scripts/check_b0_spares.py $(B0)/hdmb/b0_spares.rpt)
 	$(call own_b0,xor,$${PYTHON_EXE:-python3} scripts/layout_xor.py $(A0_GDS) $(B0)/hdmb/6_final.gds \
 	  --threads $(THREADS) --report $(B0_CHECKS)/xor.rpt)
+	$(call own_b0,spares,$(MAKE) check-spares CHECK_DB=$(B0_FINAL_DB) CHECKS=$(B0_CHECKS) SPARES_TAKEN=$(B0)/hdmb/b0_spares.rpt)
 	$(call own_b0,scan,$(MAKE) check-scan CHECK_DB=$(B0_FINAL_DB) CHECK_CHAINS=$(BUILD)/hdmb_scan_chains.txt CHECKS=$(B0_CHECKS))
 	$(call own_b0,clocks,$(MAKE) signoff-clocks FINAL_DB=$(B0_FINAL_DB) SIGNOFF_OUT=$(B0_SIGNOFF_OUT) SIGNOFF_CHECKS=$(B0_CHECKS))
 	@scripts/signoff_summary.py $(B0_SIGNOFF_OUT) --level b0; echo $$? > $(B0_SIGNOFF_OUT)/result.status

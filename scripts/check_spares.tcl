@@ -6,6 +6,25 @@ if {[info exists ::env(SPARES_EDIT)] && $::env(SPARES_EDIT) ne ""} {
 }
 set map_file $::env(SPARES_MAP)
 
+# Spares that a respin has taken, from its spare report (changeN NAME CELL DISTANCE), count as
+# ordinary cells. Tie cells count as no spare anyway, and every other line must be a count or a
+# comment.
+set taken [dict create]
+if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
+  set channel [open $::env(SPARES_TAKEN)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^change\d+ (spare_\S+) \S+ \S+$} $line -> name]} {
+      dict set taken $name 1
+    } elseif {![regexp {^(#.*|change\d+ (gates|ties) \d+|change\d+ tie spare_\S+|\s*)$} $line]} {
+      error "spares: cannot read '$line' in $::env(SPARES_TAKEN)"
+    }
+  }
+  close $channel
+  if {![dict size $taken]} {
+    error "spares: $::env(SPARES_TAKEN) lists no taken spare"
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set square [expr {20 * $dbu}]
@@ -29,7 +48,8 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $squares $key] area spare_area gates flops
   set area [expr {$area + [$master getArea]}]
-  if {[regexp {^spare_[0-9]+_[0-9]+_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} {
+  if {[regexp {^spare_[0-9]+_[0-9]+_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind] &&
+      ![dict exists $taken [$inst getName]]} {
     set spare_area [expr {$spare_area + [$master getArea]}]
     if {$kind eq "flop"} {
       incr flops
@@ -39,6 +59,12 @@ foreach inst [$block getInsts] {
     }
   }
   dict set squares $key [list $area $spare_area $gates $flops]
+}
+
+foreach name [dict keys $taken] {
+  if {[$block findInst $name] eq "NULL"} {
+    error "spares: taken spare $name is not in the layout"
+  }
 }
 
 # Map and density
@@ -73,6 +99,9 @@ foreach key [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $square
 close $map
 puts [format "spares: %d gates and %d flops in %d squares, lowest share %.3f%% in square %s, map in %s" \
   $total_gates $total_flops [dict size $squares] $lowest $lowest_key $map_file]
+if {[dict size $taken]} {
+  puts "spares: [dict size $taken] taken spares counted as ordinary cells"
+}
 
 # Spare flops
 # Each must be a scan flop whose clock and scan enable go back to core_clk and scan_en through

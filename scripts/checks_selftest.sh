@@ -11,7 +11,8 @@ run_check() {
   case $check in
     scan) scripts/check_scan.sh "$CHECK_DB" "$CHECK_CHAINS" "$work/scan_$name" "$case_file" ;;
     xreset) scripts/check_xreset.sh "$work/xreset_$name" "$case_file" ;;
-    spares) SPARES_DB=$CHECK_DB SPARES_EDIT=$case_file SPARES_MAP=$work/spare_map_$name.txt \
+    spares) if [ "${case_file##*.}" = rpt ]; then taken=$case_file; edit=; else taken=; edit=$case_file; fi
+            SPARES_DB=$CHECK_DB SPARES_EDIT=$edit SPARES_TAKEN=$taken SPARES_MAP=$work/spare_map_$name.txt \
               openroad -no_init -exit scripts/check_spares.tcl ;;
     vt) VT_DB=$CHECK_DB VT_EDIT=$case_file openroad -no_init -exit scripts/check_vt.tcl ;;
     clocks) INPUT_DB=${CLOCKS_DB:-build/hdmb/4_1_cts.odb} CLOCKS_EDIT=$case_file BUILD_DIR=$work SDC_FILE=$PWD/constraints/hdmb_func.sdc \

@@ -98,9 +98,10 @@ def xor(text):
 
 
 CHECKS = {"scan": scan, "xreset": xreset, "vt": vt, "spares": spares, "floorplan": floorplan, "clocks": clocks}
-# B0 keeps A0's cells in place, so its own checks are the spare count, the XOR, and the scan and clock
-# checks on its layout. Their rows in signoff/pending carry the prefix b0_.
-CHECKS_B0 = {"spare_count": spare_count, "xor": xor, "scan": scan, "clocks": clocks}
+# B0 keeps A0's cells in place, so its own checks are the spare count, the spare density without the
+# taken spares, the XOR, and the scan and clock checks on its layout. Their rows in signoff/pending
+# carry the prefix b0_.
+CHECKS_B0 = {"spare_count": spare_count, "spares": spares, "xor": xor, "scan": scan, "clocks": clocks}
 
 
 def pending_keys(path):
