@@ -657,6 +657,7 @@ proc wiring_terminals {names owned def_file wiring_file} {
   set item_count 0
   set kept_count 0
   set stacked 0
+  set legged 0
   foreach name $names {
     set net [$block findNet $name]
     if {![dict exists $statements $name]} continue
@@ -732,32 +733,60 @@ proc wiring_terminals {names owned def_file wiring_file} {
     }
     incr item_count [llength $items]
 
-    # Stacks on kept landings
+    # Stacks and legs on kept landings
     # The router leaves a landing terminal only along M2 (none of 356 by a V2), so a landing whose M2
     # track is taken on both sides could only be left through another net's shape. Where A0 left a
     # landing by a V2 straight above it, that V2 and its M3 leg (up to 1 um) stay as terminals, and
-    # the router may join the leg on M3.
-    if {[info exists ::env(HELD_KEEP_STACKS)] && $::env(HELD_KEEP_STACKS)} {
-      foreach landing $terminals {
-        lassign [lindex $items $landing] kind text boxes x y
-        for {set index 0} {$index < [llength $items]} {incr index} {
-          lassign [lindex $items $index] stack_kind stack_text stack_boxes stack_x stack_y
-          if {$stack_kind ne "via" || $stack_x != $x || $stack_y != $y || $index in $removed} continue
-          set m3 [lsearch -inline -index 0 $stack_boxes M3]
-          if {![llength $m3] || "M1" in [lmap box $stack_boxes { lindex $box 0 }]} continue
-          set legs {}
-          for {set other 0} {$other < [llength $items]} {incr other} {
-            lassign [lindex $items $other] leg_kind leg_text leg_boxes
-            if {$leg_kind ne "wire" || $other in $removed} continue
-            lassign [lindex $leg_boxes 0] layer_name x1 y1 x2 y2
-            if {$layer_name eq "M3" && [boxes_meet [lindex $leg_boxes 0] $m3] && max($x2 - $x1, $y2 - $y1) <= 1000} {
-              lappend legs $other
+    # the router may join the leg on M3. With HELD_KEEP_LEGS, an M2 leg (up to 1 um) that left the
+    # landing for a via stays too, since a landing end where A0 ran on made a corner 19.7 nm from a
+    # held V2. A leg whose via goes keeps that via's enclosure on its own layer as a patch, so that
+    # its end stays as long as in A0.
+    set keep_stacks [expr {[info exists ::env(HELD_KEEP_STACKS)] && $::env(HELD_KEEP_STACKS)}]
+    set keep_legs [expr {[info exists ::env(HELD_KEEP_LEGS)] && $::env(HELD_KEEP_LEGS)}]
+    foreach landing [expr {$keep_stacks || $keep_legs ? $terminals : {}}] {
+      lassign [lindex $items $landing] kind text boxes x y
+      set m2 [lsearch -inline -index 0 $boxes M2]
+      set anchors {}
+      if {$keep_legs} {
+        lappend anchors [list $landing M2 $m2]
+      }
+      for {set index 0} {$keep_stacks && $index < [llength $items]} {incr index} {
+        lassign [lindex $items $index] stack_kind stack_text stack_boxes stack_x stack_y
+        if {$stack_kind ne "via" || $stack_x != $x || $stack_y != $y || $index in $removed} continue
+        set m3 [lsearch -inline -index 0 $stack_boxes M3]
+        if {![llength $m3] || "M1" in [lmap box $stack_boxes { lindex $box 0 }]} continue
+        lappend anchors [list $index M3 $m3]
+      }
+      foreach anchor $anchors {
+        lassign $anchor anchor_index layer_name anchor_box
+        set legs {}
+        for {set other 0} {$other < [llength $items]} {incr other} {
+          lassign [lindex $items $other] leg_kind leg_text leg_boxes
+          if {$leg_kind ne "wire" || $other in $removed} continue
+          lassign [lindex $leg_boxes 0] leg_layer x1 y1 x2 y2
+          if {$leg_layer ne $layer_name || ![boxes_meet [lindex $leg_boxes 0] $anchor_box] || max($x2 - $x1, $y2 - $y1) > 1000} continue
+          if {![regexp {\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*\(\s*(-?\d+)\s+(-?\d+)[^)]*\)} $leg_text -> ax ay bx by]} continue
+          lassign [expr {$ax == $x && $ay == $y ? [list $bx $by] : [list $ax $ay]}] far_x far_y
+          set patch {}
+          for {set via 0} {$via < [llength $items]} {incr via} {
+            lassign [lindex $items $via] via_kind via_text via_boxes via_x via_y
+            if {$via_kind ne "via" || $via_x != $far_x || $via_y != $far_y} continue
+            set via_box [lsearch -inline -index 0 $via_boxes $leg_layer]
+            if {[llength $via_box] && "M1" ni [lmap box $via_boxes { lindex $box 0 }]} {
+              lassign $via_box -> px1 py1 px2 py2
+              set patch [list rect "$leg_layer ( $far_x $far_y ) RECT ( [expr {$px1 - $far_x}] [expr {$py1 - $far_y}] [expr {$px2 - $far_x}] [expr {$py2 - $far_y}] )" \
+                [list $via_box] $far_x $far_y]
             }
           }
-          if {[llength $legs]} {
-            lappend terminals $index {*}$legs
-            incr stacked
+          if {$layer_name eq "M2" && ![llength $patch]} continue
+          lappend legs $other
+          if {[llength $patch]} {
+            lappend items $patch
           }
+        }
+        if {[llength $legs]} {
+          lappend terminals $anchor_index {*}$legs
+          incr [expr {$layer_name eq "M3" ? "stacked" : "legged"}]
         }
       }
     }
@@ -826,7 +855,7 @@ proc wiring_terminals {names owned def_file wiring_file} {
     }
   }
   close $channel
-  puts "landings: $kept_count of $item_count wiring items kept in $piece_count pieces, $stacked stacks kept on landings"
+  puts "landings: $kept_count of $item_count wiring items kept in $piece_count pieces, $stacked stacks and $legged M2 legs kept on landings"
   return $in_piece
 }
 

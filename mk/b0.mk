@@ -54,11 +54,11 @@ $(eval $(call b0_stamp,synth,$(B0_RTL_FILES) flow/synth.tcl,b0_rtl,$(SYNTH_VT) $
 # its markers, on the layout of the round before. The router's passes after the fifth took 35 of 45
 # minutes to clear 16 of 23 violations, which the next round clears sooner, so the first route stops
 # after 5 passes, and the later ones, on a few nets, after 15. A kept landing also keeps the V2 and
-# M3 leg that A0 left it by, held shapes near the routed nets stand as obstructions as well, since
-# the router weighs corner spacing only against those, and a pin whose landing stood too close to
-# another of its old net's is landed anew.
+# M3 leg and the M2 legs that A0 left it by, held shapes near the routed nets stand as obstructions
+# as well, since the router weighs corner spacing only against those, and a pin whose landing stood
+# too close to another of its old net's is landed anew.
 B0_ROUTE_SETTINGS := HELD_KEEP_LANDINGS=1 HELD_KEEP_WIRING=1 HELD_VIA_IN_PIN=1 HELD_INCREMENTAL=1 HELD_ROUTE_PASSES=5 \
-  HELD_LATER_PASSES=15 HELD_KEEP_STACKS=1 HELD_CORNER_OBSTRUCTIONS=1 HELD_SPLIT_LANDINGS=1
+  HELD_LATER_PASSES=15 HELD_KEEP_STACKS=1 HELD_KEEP_LEGS=1 HELD_CORNER_OBSTRUCTIONS=1 HELD_SPLIT_LANDINGS=1
 $(eval $(call b0_stamp,layout,$(A0_DB) $(B0_ECO),,$(abspath $(A0_DB)) $(B0_ROUTE_SETTINGS) $(HELD_ROUNDS)))
 $(eval $(call b0_stamp,gds,$(B0_LAYOUT)/6_final.def scripts/def_to_gds.py,$(B0_LAYOUT)/6_final.def))
 
