@@ -221,8 +221,9 @@ in the registers (interface specification, section B0):
 In the layout the changes use 44 spare gates, one spare flop and six spare tie cells, and V1 and
 the routing on M2 to M7 change with them. The release views of the two layouts have byte-identical
 LEF and pin files. The GDS, netlist, SPEF, Liberty, timing reports and spare-cell map are new. B0
-is not signed off: its routing has shorts and corner-spacing errors that release 1.0 lists as open
-(README, section Release 1.0). Every B0 view is made by the same target, pointed at the B0 database,
+is not signed off. Since the full sign-off run after release 1.0 its routing, DRC and LVS are clean,
+and only sign-off's check of the frozen M1 layer stays open, on a fault of that check for which the
+project's layout XOR stands in (README, section Status). Every B0 view is made by the same target, pointed at the B0 database,
 with the number of spare cells that its changes use.
 
 Hand-off views

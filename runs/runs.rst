@@ -194,7 +194,29 @@ parasitics are placement estimates.
      - 1 short, 10 sign-off DRC; no slew miss
      - 45 spare gates and 6 tie cells taken
 
+   * - `b0_corner_spacing`_ (trial T4)
+     - 5f5de85's route settings, on 5c1cdaa's B0 edit
+     - B0 route with obstructions, stacks, legs and split landings, four rounds; sign-off routing, drc, lvs, slack, electrical, frozen
+     - +7.7
+     - 0
+     - +7.5 (FF)
+     - 0
+     - no short, clean routing, DRC and LVS; frozen M1 101 nets (tool row)
+     - 45 spare gates and 6 tie cells taken
+
+   * - `signoff_clean`_
+     - 604d8db, clean clone
+     - A0 from synthesis to GDS and B0 on it, full sign-off of both: A0 SIGNOFF PASS, B0 SIGNOFF OPEN (frozen tool row, record), every own check passing, B0 views
+     - +8.7 (A0), +7.7 (B0)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - clean in both; A0 DEF equal to release 1.0's
+     - 72,385 cells (A0); 45 spare gates and 6 tie cells taken (B0)
+
 .. _b0_kept_wiring: b0_kept_wiring.rst
+.. _b0_corner_spacing: b0_corner_spacing.rst
+.. _signoff_clean: signoff_clean.rst
 .. _release_1_0: release_1_0.rst
 .. _model_rtl_rules: model_rtl_rules.rst
 .. _b0_eco: b0_eco.rst

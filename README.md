@@ -11,49 +11,46 @@ page flip wait in a 24-entry conflict queue and leave in order. The block is one
 
 ## Targets and results
 
-Both columns come from the release runs of [release_1_0](runs/release_1_0.rst), on one build folder.
-A0: `make signoff` at commit 62acb28, on a build seeded through detailed routing from the rebuild of
-run [route_eco](runs/route_eco.rst). It gave **SIGNOFF PASS** for `hdmb` (29 checks, the lock
-included) and every own check passed, so **A0 is signed off**. Its ECO stage ran again and wrote the
-same DEF as the rebuild, and a rebuild of that stage at commit 555aefa wrote the same DEF and
-netlist again. B0: `make signoff-b0` at commit 47cb338 on that A0 database. It ended in **SIGNOFF
-FAIL** with 22 checks passing, so **B0 is not signed off**. Of the three failed checks, `slack`
-failed only because `signoff/pending` still listed the old setup miss, and `design` because B0's run
-list had 18 runs where a bench may have 12. The third, `lvs`, fails on 15 shorts, which
-are now listed. Commit 10a043a removes the stale row and merges B0's directed runs into one entry.
-A full `signoff run signoff/hdmb_b0.toml` at that commit on the same B0 layout then ended in
-**SIGNOFF OPEN**: 24 checks passed, and every failure (frozen, routing, drc, lvs, electrical,
-record) is listed. Timing into the SRAM macros rests on their typical-only views (derated by 10%),
-so those figures and the power and IR-drop figures are estimates.
+Both columns come from run [signoff_clean](runs/signoff_clean.rst): `make signoff` in a fresh clone
+with an empty build folder, on the files of commit 604d8db. It rebuilt A0 from synthesis to GDS,
+ECO stage included, and gave **SIGNOFF PASS** for `hdmb` (28 checks; the lock had nothing to
+compare in a clone outside the project's folder) with every own check passing, so **A0 is signed
+off**. Its final DEF is the release 1.0 DEF byte for byte. B0 was built on that database and ended
+in **SIGNOFF OPEN** with 27 checks passing and every own check passing. Open are `frozen`, on a
+fault of the check (a `tool:` row in `signoff/pending`), and `record`, since B0 had no row in
+`runs/signoff.csv` yet, so **B0 is not signed off**. Timing into the SRAM macros rests on their
+typical-only views (derated by 10%), so those figures and the power and IR-drop figures are
+estimates.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +8.7 ps (func), +797.8 ps (shift), TNS 0 | WNS +7.6 ps (func), +794.4 ps (shift), TNS 0 |
+| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +8.7 ps (func), +797.8 ps (shift), TNS 0 | WNS +7.7 ps (func), +797.7 ps (shift), TNS 0 |
 | Hold at SS, TT and FF | 10 ps uncertainty | +29.2, +18.2 and +7.5 ps | +29.2 ps at SS and +7.5 ps at FF |
 | cfg_clk, scan shift | 100 MHz | met in both modes | met in both modes |
-| Register clock-pin slew | 60 ps at TT (sign-off) | 39.0 ps | met (sign-off `clocks`) |
+| Register clock-pin slew | 60 ps at TT (sign-off) | 39.0 ps | 39.0 ps |
 | Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.3, 43.7 and 42.9 ps | 49.3, 43.7 and 42.9 ps |
-| Port-register skew | 50 ps from the mean at every corner | north within 37.5 ps, west within 25.7 ps at SS | met (sign-off `clocks`) |
-| Electrical | Liberty limits, a buffer at each switching port | met | **22 pins over** 320 ps at SS (worst 445 ps), drain-hold wires behind x1 spares |
+| Port-register skew | 50 ps from the mean at every corner | north within 37.5 ps, west within 25.7 ps at SS | north within 37.4 ps, west within 25.6 ps at SS |
+| Electrical | Liberty limits, a buffer at each switching port | met | met |
 | Host throughput | 64 GB/s, one request a cycle | 63.71 GB/s (bench `test=workload`) | 63.71 GB/s |
 | Host request to device-memory request | at most 5 cycles | 5 cycles (bench `test=workload`) | 5 cycles |
 | Standard cells | about 50,000 planned | 52,073 after synthesis, 72,385 placed with buffers | 51,893 after resynthesis of the patched RTL, 45 spare gates and 6 spare tie cells taken |
 | SLVT share | at most 35% of cells | 5.09% of 72,385 cells | unchanged cells |
 | Outline and starting utilization | 3:2, 30,800 to 32,000 um2, 52% | 217.08 x 144.72 um (31,416 um2), 53.1% | unchanged |
-| Routing, DRC, LVS | clean | clean (sign-off) | **16 shorts** and 80 rule markers in the routing check, **19 DRC markers** (corner to corner on M2 and M3), LVS fails on 15 of the shorts |
+| Routing, DRC, LVS | clean | clean (sign-off) | clean (sign-off; the DRC deck on 66 of 330 windows in both) |
 | Static IR drop | at most 3% per rail | 1.64% (11.5 mV) | passes |
 | Power, workload at TT | | 71.7 mW | 71.7 mW |
-| Spare cells | 1.5% of cell area in every 20 um square | lowest square 1.547% | not checked after the ECO |
+| Spare cells | 1.5% of cell area in every 20 um square | lowest square 1.547% | lowest square 1.547%, taken spares counted as ordinary cells |
 | Spare gates per change | at most 30 | | 30 (change 1), 14 and a flop (change 2) |
-| Frozen layout | placement, tree and layers through M1 unchanged | | placement, tree, base layers, pins and outline unchanged; the own XOR finds **no change on M1 or below**; sign-off's `frozen` counts 108 nets with a VIA12 new or gone at a taken spare's pin (listed as a `tool:` row) |
+| Frozen layout | placement, tree and layers through M1 unchanged | | placement, tree, base layers, pins and outline unchanged; the own XOR finds **no change on M1 or below**; sign-off's `frozen` counts 101 nets with a VIA12 new or gone at a taken spare's pin (listed as a `tool:` row) |
 | Equivalence to the RTL | | pass | pass against the patched RTL (equiv, rtl) |
 | Scan | 16 chains | 16 chains of 74 to 919 flops, each shifted through | 16 chains shifted through |
 | Coverage, mutants | 90% of lines and branches | 99.3% lines, 98.2% branches; mutants 100%, 95% on control | coverage and mutants pass on B0's run list |
 
 ## Release 1.0
 
-Release 1.0 is the A0 and B0 layouts of the release runs above, built by the scripts of commit
-47cb338. A0's stages rebuilt at commit 555aefa gave the same DEF and netlist as at 62acb28, and
+Release 1.0 is the A0 and B0 layouts of the release runs of [release_1_0](runs/release_1_0.rst),
+built by the scripts of commit 47cb338. A0 was signed off there with 29 checks by `make signoff` at
+62acb28; B0 (`make signoff-b0` at 47cb338) was not. A0's stages rebuilt at commit 555aefa gave the same DEF and netlist as at 62acb28, and
 47cb338 changes the held-net route only in the incremental mode that B0 alone uses. Later commits
 change B0's run list, the tie lines of the spare report and the view target that counts them,
 `signoff/pending` and documents. A0 is signed off. B0 is not: `signoff run --release`
@@ -81,31 +78,44 @@ spare map counts (45 gates and 6 tie cells). `make b0_views` at 47cb338 stopped 
 since the spare report did not list the tie cells yet. Commit 10a043a lists them. Its edit step was
 seen to write the six ties, which give the count of 51, but the corrected target has not run.
 
+## Release 1.1
+
+Release 1.1 is the A0 and B0 layouts of run [signoff_clean](runs/signoff_clean.rst), built from a
+clean clone by the scripts of commit 604d8db. A0 is signed off and is the release 1.0 layout, the
+same DEF. B0 is not signed off, and `signoff run --release` cannot pass, while `frozen` on layer M1
+is open on a fault of the check (its `tool:` row in `signoff/pending`). The own layout XOR stands
+in for it and finds no change on M1 or any layer below it. B0's hand-off views are those that
+`make b0_views` built on that layout. A0's views are the release 1.0 views, since its layout is the
+same.
+
 ## B0 after release 1.0
 
-Commits d798152 to 5c1cdaa change how B0 is routed and where change 1's drain-hold gates stand
-(record [b0_kept_wiring](runs/b0_kept_wiring.rst)). A rerouted net now keeps the A0 wiring that
-still joins its landings, and the router draws only the new connections. Checker rounds take the
-nets of the shorts first. Each drain-hold AOI22 sits halfway between the hold gate and its entry's
-state register. `make signoff-b0` at 5c1cdaa, on the release A0 database (the same DEF and GDS as
-release 1.0), rebuilt B0 through make and ran sign-off on it: **SIGNOFF OPEN**, 25 checks passing,
-open frozen, routing, drc, lvs and record, each listed in `signoff/pending`. Against the release
-run:
+Commits d798152 to 5c1cdaa changed how B0 is routed and where change 1's drain-hold gates stand
+(record [b0_kept_wiring](runs/b0_kept_wiring.rst)). A rerouted net keeps the A0 wiring that still
+joins its landings, and the router draws only the new connections. Each drain-hold AOI22 sits
+halfway between the hold gate and its entry's state register. Commits 8ae789d and 5f5de85 then
+removed the last short and the corner-spacing markers (record
+[b0_corner_spacing](runs/b0_corner_spacing.rst)). The router's checker does not weigh corner spacing
+against the special wires by which the held nets are shown to it, so held shapes near the routed
+nets now stand as obstructions as well. A kept landing also keeps the V2, M3 leg and M2 legs by which
+A0 left it, and a pin whose landing stood 54 nm from another landing of its old net is landed anew.
+Against the release run:
 
-| Check | Release B0 (47cb338) | B0 at 5c1cdaa |
-|---|---|---|
-| Setup at SS, hold at FF | +7.6 ps, +7.5 ps | +7.8 ps, +7.5 ps |
-| Slew (Liberty limit 320 ps) | 22 pins over at SS, worst 445 ps | met at every corner |
-| Routing check | 16 shorts, 76 other markers | 1 short, 42 other markers |
-| DRC deck (66 of 330 windows) | 19 corner-to-corner markers | 10 |
-| LVS | 15 shorts | 1 short |
-| Frozen, layer M1 (`tool:` row) | 108 nets with a VIA12 new or gone | 100 |
-| Own checks: spare count, XOR, scan, clock-tree slew | pass | pass |
+| Check | Release B0 (47cb338) | B0 at 5c1cdaa | B0 of run signoff_clean (604d8db) |
+|---|---|---|---|
+| Verdict | SIGNOFF FAIL, 22 passing | SIGNOFF OPEN, 25 passing | SIGNOFF OPEN, 27 passing |
+| Setup at SS, hold at FF | +7.6 ps, +7.5 ps | +7.8 ps, +7.5 ps | +7.7 ps, +7.5 ps |
+| Slew (Liberty limit 320 ps) | 22 pins over at SS, worst 445 ps | met at every corner | met at every corner |
+| Routing check | 16 shorts, 76 other markers | 1 short, 42 other markers | clean |
+| DRC deck (66 of 330 windows) | 19 corner-to-corner markers | 10 | clean |
+| LVS | 15 shorts | 1 short | clean |
+| Frozen, layer M1 (`tool:` row) | 108 nets with a VIA12 new or gone | 100 | 101 |
+| Own checks | spare count, XOR, scan, clock-tree slew pass | the same pass | the same pass, and spare density (lowest square 1.547%) |
 
-`make b0_views` built B0's views from that layout, with 51 spare cells marked in the spare map (45
-gates and 6 ties), and their timing reports read setup +7.8 ps at SS and hold +7.5 ps at FF in
-`func`. The views self-test passed on them. B0 is still not signed off: the short, the corner-spacing markers, the `tool:` row and the
-record row stay open.
+`make b0_views` built B0's views from the layout of run signoff_clean, with 51 spare cells marked in
+the spare map (45 gates and 6 ties). Their timing reports read setup +7.7 ps at SS and hold +7.5 ps
+at FF in `func`, and the views self-test passed on them, its four damaged cases failing as they
+should.
 
 ## Status
 
@@ -124,9 +134,9 @@ both and runs sign-off and the own checks on both. `make views` builds every han
 netlist, abstract LEF, Liberty at SS and FF written one corner a session without the SDC's drivers
 and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell map and the pin file).
 
-Open: the B0 items of the release list above, with the figures of commit 5c1cdaa's run (section
-"B0 after release 1.0") in `signoff/pending`: routing, DRC, LVS and the `tool:` row of the frozen
-check. The slew item is closed since d798152.
+Open: B0's `frozen` check on layer M1, a `tool:` row in `signoff/pending`, for which the own layout
+XOR stands in, and B0's `record` row until its figures are recorded. Routing, DRC, LVS and slew
+have been closed on B0 since release 1.0.
 
 Known weaknesses, not failing any check:
 
@@ -140,9 +150,12 @@ Known weaknesses, not failing any check:
 - One mutant survives, a stuck term of MARKED_COUNT's saturation, which needs 2^32 marked requests.
   The reset check runs Verilator from 18 start states on the RTL as written, so it finds unknown
   values only as outputs that differ between starts.
-- The own spare-density check counts a taken spare as a spare, so it is not run on B0.
-- B0's checker rounds trade corner-spacing markers for shorts: at 5c1cdaa the round on the shorts'
-  nets cut them from 4 to 1 and raised the other markers from 37 to 42.
+- The B0 route needs about 32 GB to itself: with held shapes as obstructions, the router's first
+  pass on stubborn tiles grew past 30 GB in a trial, and three trials beside an A0 rebuild were
+  stopped by the kernel.
+- The DRC deck runs on 66 of the die's 330 windows in every sign-off run, so B0's clean result
+  covers a fifth of the die. The router's own check of the whole layout finds no marker on B0 that
+  A0 does not have.
 
 ## Building and testing
 
