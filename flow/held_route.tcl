@@ -304,7 +304,8 @@ if {$::env(STEP) eq "route"} {
   global_route -verbose
 
   # The obstructions come after global routing, which already counts the special wires, and only
-  # within 1 um of the routed nets' guides: all 1.97 million of them took the router past 23 GB.
+  # where a shape ends within 1 um of a routed net's guides (320,574 of 1.97 million on B0). Even so,
+  # the router's first pass on stubborn tiles grows past 23 GB.
   if {[llength $held_boxes]} {
     set guide_file $held_dir/${tag}_guides.txt
     write_guides $guide_file

@@ -14,3 +14,18 @@ hdmb,setup_slack_ns,0.007918
 hdmb,synth_cells,52073
 hdmb,timed_endpoints,60204
 hdmb,wire_length_um,561403
+hdmb_b0,bench_dmem_latency_cycles,5
+hdmb_b0,bench_host_gbps,63.71
+hdmb_b0,cell_area_um2,11328.1
+hdmb_b0,core_area_um2,31026.2
+hdmb_b0,die_area_um2,31415.8
+hdmb_b0,excepted_endpoints,304
+hdmb_b0,exceptions,17
+hdmb_b0,hold_slack_ns,0.007518
+hdmb_b0,max_delays_ns,1
+hdmb_b0,period_ns,1
+hdmb_b0,power_mw,71.7456
+hdmb_b0,setup_slack_ns,0.007685
+hdmb_b0,synth_cells,51893
+hdmb_b0,timed_endpoints,60206
+hdmb_b0,wire_length_um,564219

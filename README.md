@@ -135,8 +135,10 @@ netlist, abstract LEF, Liberty at SS and FF written one corner a session without
 and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell map and the pin file).
 
 Open: B0's `frozen` check on layer M1, a `tool:` row in `signoff/pending`, for which the own layout
-XOR stands in, and B0's `record` row until its figures are recorded. Routing, DRC, LVS and slew
-have been closed on B0 since release 1.0.
+XOR stands in. Routing, DRC, LVS and slew have been closed on B0 since release 1.0. B0's figures
+stand in `runs/signoff.csv` since a second B0 sign-off run with `--record` on the layout of run
+signoff_clean (commit 931da0c), which passed the same 27 checks and failed `record` only on its
+then stale pending row.
 
 Known weaknesses, not failing any check:
 
@@ -148,6 +150,12 @@ Known weaknesses, not failing any check:
 - Scan links still take a hold buffer each, since the flow's 15 and 20 ps hold margins exceed a bare
   link's slack.
 - One mutant survives, a stuck term of MARKED_COUNT's saturation, which needs 2^32 marked requests.
+- On B0's patched RTL two more mutants survive, and no better B0 test has been written for them yet
+  (the mutants check passes on its score): the write bit of queue entry 3 inverted in the per-flip
+  "has a queued write" term (`hdmb_conflict_queue.sv`, early cancel of change 1), and
+  `cancel_settled` of flip entry 5 inverted in its long-drain term (`hdmb_flip_engine.sv`). A run
+  that queues four or more reads under a to-device flip, and one that holds entry 5 in a long
+  drain after a cancel, would be the tests to add to B0's run list.
   The reset check runs Verilator from 18 start states on the RTL as written, so it finds unknown
   values only as outputs that differ between starts.
 - The B0 route needs about 32 GB to itself: with held shapes as obstructions, the router's first
