@@ -70,3 +70,18 @@ timing reports read setup +7.7 ps and hold +29.2 ps at SS, setup +284.8 ps and h
 ``func``, the spare map marks 51 cells, and the self-test's four damaged cases fail with their
 expected lines. A0's views were not rebuilt, since its DEF is the release 1.0 DEF, whose views
 ``make views`` built at the release.
+
+Recording B0's figures
+======================
+
+``signoff run signoff/hdmb_b0.toml --record`` then ran in the same clone on the same B0 layout. It
+wrote 15 B0 figures to ``runs/signoff.csv`` and passed the same 27 checks; ``record`` failed only
+because ``signoff/pending`` still listed it::
+
+    fail pending/*: nothing fails under the pending row hdmb_b0:record: remove the row
+    note: 15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL hdmb_b0 (not signed off): 27 passed; failed: record; open: frozen; ...
+
+The file was committed and the row removed, so a B0 run now ends open on the ``tool:`` row alone.
+The mutants check passed in both B0 runs, with two survivors in B0's patched RTL (listed in the
+README) besides A0's known one.

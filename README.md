@@ -137,7 +137,7 @@ and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell ma
 Open: B0's `frozen` check on layer M1, a `tool:` row in `signoff/pending`, for which the own layout
 XOR stands in. Routing, DRC, LVS and slew have been closed on B0 since release 1.0. B0's figures
 stand in `runs/signoff.csv` since a second B0 sign-off run with `--record` on the layout of run
-signoff_clean (commit 931da0c), which passed the same 27 checks and failed `record` only on its
+signoff_clean, in the same clone at 604d8db, which passed the same 27 checks and failed `record` only on its
 then stale pending row.
 
 Known weaknesses, not failing any check:
