@@ -82,6 +82,6 @@ because ``signoff/pending`` still listed it::
     note: 15 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL hdmb_b0 (not signed off): 27 passed; failed: record; open: frozen; ...
 
-The file was committed and the row removed, so a B0 run now ends open on the ``tool:`` row alone.
+The file was committed and the row removed, so the pending list holds only the ``tool:`` row for B0. No B0 run has been made since to show that verdict.
 The mutants check passed in both B0 runs, with two survivors in B0's patched RTL (listed in the
 README) besides A0's known one.
