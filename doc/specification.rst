@@ -1352,6 +1352,24 @@ fact taken. The A0 model has the same fault, and the A0 runs miss it only by tim
        within 300 cycles, and the flip must re-arm once and be granted.
      - pass
      - fails
+   * - ``b0_queued_reads``
+     - Sixteen writes under a held recall take queue entries 0 to 15 while the Req credits are
+       idle, and eight marked reads then take entries 16 to 23 under a flip that owes every GO.
+       No read leaves the queue while the early-cancel flag is set, and after the recall drains
+       the flip commits and is granted and recalled without a cancel. An unmarked write at the
+       queue reserve then cancels a flip at once, while 63 GOs are still owed.
+     - pass
+     - fails
+   * - ``b0_cancel_hold``
+     - Five held flips take entries 0 to 4, so the flip under test is placed in entry 5. It is
+       cancelled early with the GO of a dirty line owed and that line's write-back sent 120 cycles
+       later. A write and a read of another page sent 80 cycles after the cancel reach device
+       memory within 12 cycles, and the write-back, the GO and the re-arm follow. The flip is then
+       cancelled at its commit with no GO owed, under steady reads of its page. It must re-arm
+       within 600 cycles, and a write to another page sent 70 cycles after the cancel must not
+       reach device memory more than 12 cycles before the re-arm.
+     - pass
+     - fails
 
 On the patched RTL the A0 runs give the results below (testbench of the working tree, seed as in
 the run list). Three A0 runs check behaviour that B0 changes on purpose, so ``b0_bench`` leaves

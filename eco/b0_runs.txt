@@ -5,3 +5,5 @@
 +test=b0_sticky
 +test=b0_status_reset
 +test=b0_drain_go_owed
++test=b0_queued_reads
++test=b0_cancel_hold

@@ -10,6 +10,8 @@
       "b0_sticky": test_b0_sticky();
       "b0_status_reset": test_b0_status_reset();
       "b0_drain_go_owed": test_b0_drain_go_owed();
+      "b0_queued_reads": test_b0_queued_reads();
+      "b0_cancel_hold": test_b0_cancel_hold();
       default: found = 0;
     endcase
   endtask
@@ -529,6 +531,403 @@
       fail($sformatf("flip was re-armed %0d times, expected once", rearms_of(page)));
     wait_idle(3000, "cancel with a GO owed");
     reg_expect(REG_CANCEL_COUNT, 32'd1, "CANCEL_COUNT after one early cancel");
+    check_flip_count();
+    finish_test();
+  endtask
+
+  // Follows one read for up to limit cycles and gives the cycles in which it was on its port and on dmem_rreq, each
+  // -1 if not seen
+  task automatic b0_watch_read(line_address_t address, int limit, output longint arrived, output longint issued);
+    int tag;
+    tag = -1;
+    arrived = -1;
+    issued = -1;
+    for (int waited = 0; waited < limit && issued < 0; waited++) begin
+      if (tag < 0) begin
+        tag = open_tag_of(address, 0);
+        arrived = arrival_of(tag);
+      end else
+        issued = issue_cycle_of(tag);
+      cycles(1);
+    end
+  endtask
+
+  function automatic int b0_issued_count(line_address_t addresses [$], bit write);
+    int count = 0;
+    foreach (addresses[index])
+      if (issue_cycle_of(open_tag_of(addresses[index], write)) >= 0)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int b0_open_count(line_address_t addresses [$], bit write);
+    int count = 0;
+    foreach (addresses[index])
+      if (open_tag_of(addresses[index], write) >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // Change 1: reads alone under a to-device flip never cancel it, with the early-cancel flag set or at its commit,
+  // also in the top entries of the queue. An unmarked write under a flip with the flag set cancels it at once.
+  task automatic test_b0_queued_reads();
+    page_t other;
+    page_t page;
+    line_address_t reads [$];
+    line_address_t write;
+    int waited;
+    longint arrived;
+    longint issued;
+    longint answered;
+    longint done;
+
+    bring_up(23'h000B08);
+    clear_counters();
+    go_delay_min = 2;
+    go_delay_max = 4;
+
+    // writes to a page whose recall is held stay queued under its to-host flip
+    other = pick_page(0, 90);
+    ask_page(other);
+    wait_owned(other);
+    recall_hold = 1;
+    send_write(window_line(other, 0));
+    wait_recall(other, 1);
+
+    page = pick_page(1, 91);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    cycles(10);
+    if (req_credits != M2S_CREDITS) begin
+      fail($sformatf("bench: host holds %0d Req credits before the queue fills, expected %0d", req_credits,
+                     M2S_CREDITS));
+      return;
+    end
+
+    // With the 8 Req credits idle, 16 writes under the to-host flip take queue entries 0 to 15 and the last RwD
+    // credit. The 8 reads then take entries 16 to 23 under the to-device flip. The queue is full, every RwD credit
+    // has been used, so the early-cancel flag is set.
+    for (int line = 1; line < 16; line++)
+      send_write(window_line(other, line));
+    for (waited = 0; waited < 200 && (rwd_queue.size() != 0 || open_requests_to_page(window_page(other)) != 16);
+         waited++)
+      cycles(1);
+    cycles(10);
+    for (int line = 10; line < 18; line++) begin
+      reads.push_back(window_line(page, line));
+      send_read(reads[$]);
+    end
+
+    // reads alone with the flag set
+    cycles(100);
+    if (req_queue.size() == 0 && b0_open_count(reads, 0) - b0_issued_count(reads, 0) != 8) begin
+      fail($sformatf("%0d of the 8 reads queued under a flip that owes every GO reached device memory with the early-cancel flag set: the flip was cancelled for reads",
+                     8 - b0_open_count(reads, 0) + b0_issued_count(reads, 0)));
+      return;
+    end
+    if (req_queue.size() != 0 || b0_open_count(reads, 0) != 8 || open_requests_to_page(window_page(other)) != 16 ||
+        req_credits != 0 || rwd_credits != 0) begin
+      fail($sformatf("bench: queue not full as planned: %0d reads and %0d writes open, host holds %0d Req and %0d RwD credits",
+                     b0_open_count(reads, 0), open_requests_to_page(window_page(other)), req_credits, rwd_credits));
+      show_open_requests();
+      return;
+    end
+    reg_expect(REG_CANCEL_COUNT, 32'd0, "CANCEL_COUNT with reads alone queued under a flip and the early-cancel flag set");
+
+    // The to-host flip drains and the host keeps its credits idle, so the flag is clear when the flip commits with
+    // its reads still in entries 16 to 23
+    recall_hold = 0;
+    for (waited = 0; waited < 1000 && open_requests_to_page(window_page(other)) != 0; waited++)
+      cycles(1);
+    cycles(20);
+    if (open_requests_to_page(window_page(other)) != 0) begin
+      fail("writes queued under a recalled page did not complete within 1000 cycles of the acknowledge");
+      return;
+    end
+    if (rwd_credits == 0) begin
+      fail("bench: host holds no RwD credit before the commit, so the early-cancel flag may be set");
+      return;
+    end
+    if (b0_open_count(reads, 0) - b0_issued_count(reads, 0) != 8)
+      fail("a read queued under a flip that owes every GO reached device memory before the flip committed");
+    go_hold_page.delete(page);
+    wait_granted(page, 1, 2000);
+    wait_recall(page, 1);
+    if (rearms_of(page) != 0)
+      fail($sformatf("flip with reads alone queued under it was cancelled and re-armed %0d times, expected a grant and a recall",
+                     rearms_of(page)));
+    wait_host_idle(2000, "reads queued under a granted and recalled flip");
+    reg_expect(REG_CANCEL_COUNT, 32'd0, "CANCEL_COUNT after a flip committed with reads alone queued under it");
+
+    // An unmarked write, of a line whose GO has come, with 15 writes under another held recall brings the queue
+    // to its reserve. The flag rises and the flip is cancelled at once, so the write reaches device memory while
+    // 63 GOs are still owed.
+    other = pick_page(2, 92);
+    ask_page(other);
+    wait_owned(other);
+    recall_hold = 1;
+    send_write(window_line(other, 0));
+    wait_recall(other, 1);
+    page = pick_page(3, 93);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    void'(send_held_go(page, 30, cycle));
+    wait_gos_sent();
+    for (int line = 1; line < 15; line++)
+      send_write(window_line(other, line));
+    write = window_line(page, 30);
+    send_write(write);
+    b0_watch_write(write, 300, arrived, issued, answered, done);
+    if (arrived < 0) begin
+      fail("bench: write of a line whose GO has come was not sent within 300 cycles");
+      return;
+    end
+    if (issued < 0) begin
+      fail("unmarked write queued under a to-device flip with the queue at its reserve did not cancel the flip within 300 cycles");
+      show_open_requests();
+      return;
+    end
+    note($sformatf("unmarked write on its port in cycle %0d released by the early cancel to device memory in cycle %0d",
+                   arrived, issued));
+    if (rearms_of(page) != 0)
+      fail("flip cancelled early re-armed while it still owed GOs");
+    go_hold_page.delete();
+    recall_hold = 0;
+    wait_granted(page, 1, 4000);
+    if (rearms_of(page) != 1)
+      fail($sformatf("flip cancelled early was re-armed %0d times, expected once", rearms_of(page)));
+    wait_idle(4000, "early cancel on an unmarked write");
+    reg_expect(REG_CANCEL_COUNT, 32'd1, "CANCEL_COUNT after one early cancel");
+    check_flip_count();
+    finish_test();
+  endtask
+
+  // Change 1 on flip entry 5. A cancelled flip that is owed a GO never holds host requests, however long it waits.
+  // Once it is owed none and has been cancelled for more than 64 cycles, steady reads of its page are held until
+  // the queue under it empties and it re-arms.
+  task automatic test_b0_cancel_hold();
+    page_t held [$];
+    page_t page;
+    page_t other;
+    m2s_item_t writeback;
+    line_address_t writes [$];
+    line_address_t probe;
+    int keep [$];
+    int index;
+    int waited;
+    int stream;
+    longint first_release;
+    longint arrived;
+    longint issued;
+    longint answered;
+    longint done;
+    longint go_cycle;
+    longint claim;
+
+    bring_up(23'h000B09);
+    clear_counters();
+    go_delay_min = 2;
+    go_delay_max = 4;
+
+    // flips whose GOs are held take entries 0 to 4, so the next one is placed in entry 5
+    for (index = 0; index < 5; index++) begin
+      held.push_back(pick_page(index % 4, 100 + index));
+      go_hold_page[held[index]] = 1;
+      ask_page(held[index]);
+      wait_ownership_requests(held[index], 1);
+    end
+    page = pick_page(1, 106);
+    other = pick_page(3, 107);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    if (!flip_entry_of.exists(page) || flip_entry_of[page] != 5) begin
+      fail($sformatf("bench: flip of page %h is not in entry 5", page));
+      return;
+    end
+
+    // Line 63 is dirty. The host sends its write-back late and holds the GO of line 63 until the write-back's
+    // NDR. Every other GO comes now.
+    index = take_held_go(page, 63);
+    if (index < 0) begin
+      fail("bench: no held GO for line 63");
+      return;
+    end
+    go_waits_for_write = 1;
+    writebacks++;
+    writeback_open[writebacks] = 1;
+    go_queue[index].writeback = writebacks;
+    writeback.opcode = OPCODE_MEM_WR;
+    writeback.address = window_line(page, 63);
+    writeback.byte_en = '1;
+    writeback.data = random_line();
+    writeback.not_before = 0;
+    writeback.writeback = writebacks;
+    keep = '{63};
+    send_held_gos_except(page, keep);
+    go_hold_page.delete(page);
+    wait_gos_sent();
+
+    // Unmarked writes fill the queue to its reserve with the Req credits idle, so the flip is cancelled early with
+    // the GO of line 63 owed
+    for (int line = 0; line < 24; line++) begin
+      writes.push_back(window_line(page, line));
+      send_write(writes[$]);
+    end
+    for (waited = 0; waited < 400 && b0_issued_count(writes, 1) == 0; waited++)
+      cycles(1);
+    if (b0_issued_count(writes, 1) == 0) begin
+      fail("flip in entry 5 with writes queued under it and the queue at its reserve was not cancelled within 400 cycles");
+      show_open_requests();
+      return;
+    end
+    first_release = issue_cycle_of(open_tag_of(writes[0], 1));
+    if (first_release < 0) begin
+      fail("the first write queued under the cancelled flip was not the first to leave the queue");
+      return;
+    end
+    for (waited = 0; waited < 400 && b0_open_count(writes, 1) != 0; waited++)
+      cycles(1);
+    if (b0_open_count(writes, 1) != 0) begin
+      fail("writes queued under the cancelled flip did not complete within 400 cycles");
+      return;
+    end
+
+    // other pages past the drain bound, GO owed
+    while (cycle < first_release + 80)
+      cycles(1);
+    probe = window_line(other, 0);
+    send_write(probe);
+    b0_watch_write(probe, 60, arrived, issued, answered, done);
+    note($sformatf("cancel released its queue from cycle %0d, write to another page on its port in cycle %0d, to device memory %0d",
+                   first_release, arrived, issued));
+    if (arrived < 0 || issued < 0 || issued - arrived > 12) begin
+      fail($sformatf("write to another page, %0d cycles after the cancelled flip in entry 5 released its queue, did not reach device memory within 12 cycles of its port: host_hold raised by a flip still owed a GO",
+                     arrived - first_release));
+      show_open_requests();
+      return;
+    end
+    probe = window_line(other, 1);
+    send_read(probe);
+    b0_watch_read(probe, 60, arrived, issued);
+    if (arrived < 0 || issued < 0 || issued - arrived > 12) begin
+      fail("read of another page did not reach device memory within 12 cycles of its port while the cancelled flip in entry 5 was owed a GO");
+      show_open_requests();
+      return;
+    end
+
+    // late write-back, GO and re-arm
+    while (cycle < first_release + 120)
+      cycles(1);
+    writeback_queue.push_back(writeback);
+    b0_watch_write(writeback.address, 300, arrived, issued, answered, done);
+    if (done < 0) begin
+      fail($sformatf("write-back of line 63, on its port in cycle %0d, got no NDR within 300 cycles: host_hold keeps it out while the cancelled flip in entry 5 is owed its GO",
+                     arrived));
+      show_open_requests();
+      return;
+    end
+    for (waited = 0; waited < 100 && last_go_of(page) < done; waited++)
+      cycles(1);
+    go_cycle = last_go_of(page);
+    if (go_cycle < done) begin
+      fail("GO of line 63 not sent within 100 cycles of its write-back's NDR");
+      return;
+    end
+
+    // the GOs of the re-armed flip are held, so that it owes line 63 alone before its next commit
+    go_hold_page[page] = 1;
+    for (waited = 0; waited < 200 && rearms_of(page) < 1; waited++)
+      cycles(1);
+    if (rearms_of(page) < 1) begin
+      fail($sformatf("cancelled flip in entry 5 did not re-arm within 200 cycles of its last owed GO in cycle %0d",
+                     go_cycle));
+      return;
+    end
+    note($sformatf("write-back on its port in cycle %0d, NDR %0d, GO %0d, line 0 claimed again in cycle %0d", arrived,
+                   done, go_cycle, line_zero_cycles[page][1]));
+    wait_ownership_requests(page, 2 * LINES);
+    send_held_gos_except(page, keep);
+    wait_gos_sent();
+
+    // An unmarked write queued at the commit cancels the flip with no GO owed. The host keeps RwD credits idle, so
+    // the flag stays clear and the flip commits first.
+    send_write(window_line(page, 5));
+    cycles(20);
+    if (issue_cycle_of(open_tag_of(window_line(page, 5), 1)) >= 0) begin
+      fail("write of a line whose GO has come passed a to-device flip");
+      return;
+    end
+    if (rwd_credits == 0) begin
+      fail("bench: host holds no RwD credit, so the early-cancel flag may be set");
+      return;
+    end
+
+    // Steady reads of the page keep entries pointing at it. The last GO ends the claim, the write cancels the flip
+    // and leaves first, and a write to another page follows 70 cycles after it. That write must wait until the flip
+    // re-arms, which the steady reads must not put off.
+    stream = 0;
+    for (int count = 0; count < 12; count++) begin
+      send_read(window_line(page, 8 + stream % 50));
+      stream++;
+      cycles(2);
+    end
+    void'(send_held_go(page, 63, cycle));
+    go_hold_page.delete(page);
+    first_release = -1;
+    for (waited = 0; waited < 300 && first_release < 0; waited++) begin
+      if (req_queue.size() < 2) begin
+        send_read(window_line(page, 8 + stream % 50));
+        stream++;
+      end
+      first_release = issue_cycle_of(open_tag_of(window_line(page, 5), 1));
+      cycles(1);
+    end
+    if (first_release < 0) begin
+      fail("flip with a write queued under it at its commit was not cancelled within 300 cycles of its last GO");
+      show_open_requests();
+      return;
+    end
+    probe = window_line(other, 2);
+    send_write(probe, 0, first_release + 70);
+    claim = -1;
+    issued = -1;
+    arrived = -1;
+    for (waited = 0; waited < 600 && (claim < 0 || issued < 0); waited++) begin
+      if (claim < 0 && req_queue.size() < 2) begin
+        send_read(window_line(page, 8 + stream % 50));
+        stream++;
+      end
+      if (claim < 0 && line_zero_cycles[page].size() >= 3)
+        claim = line_zero_cycles[page][2];
+      if (arrived < 0)
+        arrived = arrival_of(open_tag_of(probe, 1));
+      if (issued < 0)
+        issued = issue_cycle_of(open_tag_of(probe, 1));
+      cycles(1);
+    end
+    note($sformatf("cancel with no GO owed released its queue from cycle %0d, write to another page on its port in cycle %0d, to device memory %0d, line 0 claimed again in cycle %0d, %0d reads of the page sent",
+                   first_release, arrived, issued, claim, stream));
+    if (claim < 0)
+      fail("cancelled flip in entry 5, owed no GO, was not re-armed within 600 cycles of its first release under steady reads of its page: host requests were not held at the drain bound");
+    if (issued < 0)
+      fail("write to another page did not reach device memory within 600 cycles");
+    else if (claim >= 0 && issued < claim - 12)
+      fail($sformatf("write to another page, on its port %0d cycles after the cancelled flip in entry 5 released its queue, reached device memory in cycle %0d, before the flip re-armed in cycle %0d: host requests were not held at the drain bound",
+                     arrived - first_release, issued, claim));
+    if (claim < 0 || issued < 0) begin
+      show_open_requests();
+      return;
+    end
+
+    go_hold_page.delete();
+    wait_granted(page, 1, 4000);
+    if (rearms_of(page) != 2)
+      fail($sformatf("flip in entry 5 was re-armed %0d times, expected twice", rearms_of(page)));
+    wait_idle(8000, "cancels in entry 5");
+    reg_expect(REG_CANCEL_COUNT, 32'd2, "CANCEL_COUNT after an early cancel and a cancel at the commit");
     check_flip_count();
     finish_test();
   endtask
