@@ -213,7 +213,17 @@ parasitics are placement estimates.
      - 0
      - clean in both; A0 DEF equal to release 1.0's
      - 72,385 cells (A0); 45 spare gates and 6 tie cells taken (B0)
+   * - `b0_mutant_runs`_
+     - 024429e and 6c7c21b, clone of signoff_clean
+     - B0 layout rebuilt to the same DEF, two B0 sign-off runs: SIGNOFF OPEN with only the frozen tool row open; two new B0 runs, mutants 30 of 30 and 19 of 20
+     - +7.7
+     - 0
+     - +7.5 (FF)
+     - 0
+     - clean
+     - unchanged
 
+.. _b0_mutant_runs: b0_mutant_runs.rst
 .. _b0_kept_wiring: b0_kept_wiring.rst
 .. _b0_corner_spacing: b0_corner_spacing.rst
 .. _signoff_clean: signoff_clean.rst

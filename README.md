@@ -18,7 +18,10 @@ compare in a clone outside the project's folder) with every own check passing, s
 off**. Its final DEF is the release 1.0 DEF byte for byte. B0 was built on that database and ended
 in **SIGNOFF OPEN** with 27 checks passing and every own check passing. Open are `frozen`, on a
 fault of the check (a `tool:` row in `signoff/pending`), and `record`, since B0 had no row in
-`runs/signoff.csv` yet, so **B0 is not signed off**. Timing into the SRAM macros rests on their
+`runs/signoff.csv` yet, so **B0 is not signed off**. Two later B0 sign-off runs on the same layout
+(record [b0_mutant_runs](runs/b0_mutant_runs.rst), commits 024429e and 6c7c21b) pass 28 checks,
+`record` among them, with the same figures, and leave only `frozen` open. The B0 coverage and
+mutant figures come from the second. Timing into the SRAM macros rests on their
 typical-only views (derated by 10%), so those figures and the power and IR-drop figures are
 estimates.
 
@@ -44,7 +47,7 @@ estimates.
 | Frozen layout | placement, tree and layers through M1 unchanged | | placement, tree, base layers, pins and outline unchanged; the own XOR finds **no change on M1 or below**; sign-off's `frozen` counts 101 nets with a VIA12 new or gone at a taken spare's pin (listed as a `tool:` row) |
 | Equivalence to the RTL | | pass | pass against the patched RTL (equiv, rtl) |
 | Scan | 16 chains | 16 chains of 74 to 919 flops, each shifted through | 16 chains shifted through |
-| Coverage, mutants | 90% of lines and branches | 99.3% lines, 98.2% branches; mutants 100%, 95% on control | coverage and mutants pass on B0's run list |
+| Coverage, mutants | 90% of lines and branches | 99.3% lines, 98.2% branches; mutants 100%, 95% on control | 99.3% lines, 98.2% branches; mutants 100%, 95% on control (run b0_mutant_runs at 6c7c21b) |
 
 ## Release 1.0
 
@@ -136,9 +139,10 @@ and loads, SPEF, SDCs, timing reports of each mode and corner, the spare-cell ma
 
 Open: B0's `frozen` check on layer M1, a `tool:` row in `signoff/pending`, for which the own layout
 XOR stands in. Routing, DRC, LVS and slew have been closed on B0 since release 1.0. B0's figures
-stand in `runs/signoff.csv` since a second B0 sign-off run with `--record` on the layout of run
-signoff_clean, in the same clone at 604d8db, which passed the same 27 checks and failed `record` only on its
-then stale pending row.
+stand in `runs/signoff.csv` since a B0 sign-off run with `--record` on the layout of run
+signoff_clean. The B0 sign-off runs of record [b0_mutant_runs](runs/b0_mutant_runs.rst), at 024429e
+and 6c7c21b on that layout, pass 28 checks and leave only `frozen` open, so B0 is not signed off
+on that one item alone.
 
 Known weaknesses, not failing any check:
 
@@ -149,13 +153,8 @@ Known weaknesses, not failing any check:
   find, and each reroute of that net costs a whole-die router pass (about 30 minutes).
 - Scan links still take a hold buffer each, since the flow's 15 and 20 ps hold margins exceed a bare
   link's slack.
-- One mutant survives, a stuck term of MARKED_COUNT's saturation, which needs 2^32 marked requests.
-- On B0's patched RTL two more mutants survive, and no better B0 test has been written for them yet
-  (the mutants check passes on its score): the write bit of queue entry 3 inverted in the per-flip
-  "has a queued write" term (`hdmb_conflict_queue.sv`, early cancel of change 1), and
-  `cancel_settled` of flip entry 5 inverted in its long-drain term (`hdmb_flip_engine.sv`). A run
-  that queues four or more reads under a to-device flip, and one that holds entry 5 in a long
-  drain after a cancel, would be the tests to add to B0's run list.
+- One mutant survives in A0 and in B0, a stuck term of MARKED_COUNT's saturation, which needs 2^32
+  marked requests. The testbench may not reach inside the design to preset the counter.
   The reset check runs Verilator from 18 start states on the RTL as written, so it finds unknown
   values only as outputs that differ between starts.
 - The B0 route needs about 32 GB to itself: with held shapes as obstructions, the router's first
