@@ -83,3 +83,15 @@ Every own B0 check passed in both runs (spare count 30 and 15, lowest spare squa
 no change at or below M1, 16 scan chains, clock-tree slew). Sign-off's ``bench`` and ``gatesim``
 checks ran the new runs on the patched RTL, on the resynthesized netlist and on the B0 final
 netlist, and passed.
+
+Release bars
+============
+
+``signoff run --release`` ran in the project's folder at 6c7c21b on the same two layouts (A0 of run
+signoff_clean, B0 of this record), so the lock was compared as well::
+
+    SIGNOFF PASS hdmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL hdmb_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+A0 passes the release bars. B0 fails them on ``frozen`` alone, whose ``tool:`` row a release run
+does not accept. Every other B0 check, the lock included, passes.

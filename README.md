@@ -21,7 +21,9 @@ fault of the check (a `tool:` row in `signoff/pending`), and `record`, since B0 
 `runs/signoff.csv` yet, so **B0 is not signed off**. Two later B0 sign-off runs on the same layout
 (record [b0_mutant_runs](runs/b0_mutant_runs.rst), commits 024429e and 6c7c21b) pass 28 checks,
 `record` among them, with the same figures, and leave only `frozen` open. The B0 coverage and
-mutant figures come from the second. Timing into the SRAM macros rests on their
+mutant figures come from the second. In the project's folder at 6c7c21b, `signoff run --release`
+on the same layouts gave **SIGNOFF PASS** for A0 (29 checks, lock included) and SIGNOFF FAIL for B0
+on `frozen` alone (29 checks passing). Timing into the SRAM macros rests on their
 typical-only views (derated by 10%), so those figures and the power and IR-drop figures are
 estimates.
 
