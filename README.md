@@ -87,8 +87,9 @@ seen to write the six ties, which give the count of 51, but the corrected target
 
 Release 1.1 is the A0 and B0 layouts of run [signoff_clean](runs/signoff_clean.rst), built from a
 clean clone by the scripts of commit 604d8db. A0 is signed off and is the release 1.0 layout, the
-same DEF. B0 is not signed off, and `signoff run --release` cannot pass, while `frozen` on layer M1
-is open on a fault of the check (its `tool:` row in `signoff/pending`). The own layout XOR stands
+same DEF, and it passes `signoff run --release` (record [b0_mutant_runs](runs/b0_mutant_runs.rst)).
+B0 is not signed off: `signoff run --release` fails on `frozen` on layer M1 alone, which is open on
+a fault of the check (its `tool:` row in `signoff/pending`). The own layout XOR stands
 in for it and finds no change on M1 or any layer below it. B0's hand-off views are those that
 `make b0_views` built on that layout. A0's views are the release 1.0 views, since its layout is the
 same.
