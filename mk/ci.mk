@@ -4,14 +4,19 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS ?= 4
 PLACED_DB ?= build/hdmb/3_3_place_gp.odb
 
-.PHONY: ci ci-function ci-early ci-floorplan check-floorplan check-selftest
+.PHONY: ci ci-function ci-early ci-floorplan ci-b0 check-floorplan check-selftest
 
 # The function checks and the placement share nothing, so .ci/run starts both at once (make -j 2),
 # each on CI_THREADS threads.
-ci: ci-function ci-early ci-floorplan
+ci: ci-function ci-early ci-floorplan ci-b0
 
 ci-function:
 	signoff run signoff/hdmb.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out build/signoff_ci
+
+# B0 runs on the patched copy and on A0, then B0's function checks, which hold its mutant score
+ci-b0:
+	$(MAKE) b0_bench b0_selftest b0_design B0_THREADS=$(CI_THREADS)
+	signoff run signoff/hdmb_b0.toml -j $(CI_THREADS) --only design,bench,coverage,mutants --out build/signoff_b0_ci
 
 ci-early:
 	$(MAKE) place_ci THREADS=$(CI_THREADS)
