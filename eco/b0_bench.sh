@@ -25,7 +25,9 @@ hash=$(cat $sources "$src"/tb/*.svh | sha256sum | cut -d' ' -f1)
 if [ ! -x "$out/obj/Vhdmb_tb" ] || [ "$(cat "$out/sources.hash" 2>/dev/null)" != "$hash" ]; then
   echo "verilator: $out/verilator.log"
   rm -rf "$out/obj" "$out/sources.hash"
+  # Unoptimized C++, since the trigger function of the testbench took 16 minutes to compile at -Os
   verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --top-module hdmb_tb \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     -I"$src/tb" $sources -Mdir "$out/obj" > "$out/verilator.log" 2>&1 || { tail -20 "$out/verilator.log"; exit 1; }
   echo "$hash" > "$out/sources.hash"
 fi
