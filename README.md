@@ -174,7 +174,7 @@ The test command is `make ci`, which `.ci/run` calls after installing its Debian
 placement, `signoff run --early` on the placed database, and the floorplan and scan check with
 its self-test on damaged databases. For B0 it runs `make b0_bench b0_selftest` and
 `signoff run signoff/hdmb_b0.toml --only design,bench,coverage,mutants` on the patched copy. The function checks and the placement run side by side, each on
-four threads (`make -j 2`), and a clean clone took 17 minutes here at low priority beside a flow run (commit 75587b1).
+four threads (`make -j 2`), and the B0 part follows. A clean clone with an empty HOME took 11 minutes here (commit b61e4f3).
 
 | Command | Does |
 |---|---|
