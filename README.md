@@ -172,9 +172,10 @@ Known weaknesses, not failing any check:
 The test command is `make ci`, which `.ci/run` calls after installing its Debian packages. It runs
 `signoff run signoff/hdmb.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan and scan check with
-its self-test on damaged databases. For B0 it runs `make b0_bench b0_selftest` and
-`signoff run signoff/hdmb_b0.toml --only design,bench,coverage,mutants` on the patched copy. The function checks and the placement run side by side, each on
-four threads (`make -j 2`), and the B0 part follows. A clean clone with an empty HOME took 11 minutes here (commit b61e4f3).
+its self-test on damaged databases. The function checks and the placement run side by side, each on
+four threads (`make -j 2`). For B0 it then runs `make b0_bench b0_selftest` and
+`signoff run signoff/hdmb_b0.toml --only design,bench,coverage,mutants` on the patched copy. A clean
+clone with an empty HOME took 11 minutes here (commit b61e4f3).
 
 | Command | Does |
 |---|---|
