@@ -246,7 +246,7 @@ D2H Req and H2D Rsp (CXL.cache)
    * - ``d2h_req_opcode``
      - out
      - 5
-     - RdOwnNoData, 00110
+     - RdOwnNoData, 00101
    * - ``d2h_req_cqid``
      - out
      - 12

@@ -24,7 +24,7 @@ package hdmb_ref;
   localparam logic [3:0] OPCODE_MEM_WR_PTL = 4'b0010;
   localparam logic [2:0] OPCODE_MEM_DATA = 3'b000;
   localparam logic [2:0] OPCODE_CMP = 3'b000;
-  localparam logic [4:0] OPCODE_RD_OWN_NO_DATA = 5'b00110;
+  localparam logic [4:0] OPCODE_RD_OWN_NO_DATA = 5'b00101;
   localparam logic [3:0] OPCODE_GO = 4'b0100;
 
   typedef logic [45:0] line_address_t;

@@ -183,7 +183,7 @@ module hdmb
   logic       go_unmatched;
   logic       ack_unmatched;
   logic       flip_done_event;
-  logic       cancel_event;
+  logic [4:0] cancel_event;
 
   hdmb_regs #(
     .FLIP_ENTRIES(F)
@@ -308,7 +308,6 @@ module hdmb
   logic                 enqueue_waiting;
   logic                 enqueue_pred_valid;
   logic [4:0]           enqueue_pred;
-  logic                 enqueue_marked;
 
   logic                 pass_candidate;
   logic                 pass;
@@ -376,7 +375,6 @@ module hdmb
     .enqueue_waiting   (enqueue_waiting),
     .enqueue_pred_valid(enqueue_pred_valid),
     .enqueue_pred      (enqueue_pred),
-    .enqueue_marked    (enqueue_marked),
     .pass_candidate    (pass_candidate),
     .pass              (pass),
     .pass_request      (pass_request),
@@ -409,7 +407,6 @@ module hdmb
   // Flip engine
   logic [F-1:0]         flip_has_queue;
   logic [F-1:0]         flip_has_write;
-  logic [F-1:0]         flip_has_marked_write;
   logic [F-1:0]         flip_releasing;
   logic                 waiting_any;
   logic [PAGE_BITS-1:0] waiting_page;
@@ -445,7 +442,6 @@ module hdmb
     .queue_low            (queue_low),
     .flip_has_queue       (flip_has_queue),
     .flip_has_write       (flip_has_write),
-    .flip_has_marked_write(flip_has_marked_write),
     .flip_releasing       (flip_releasing),
     .waiting_any          (waiting_any),
     .waiting_page         (waiting_page),
@@ -501,7 +497,6 @@ module hdmb
     .enqueue_waiting      (enqueue_waiting),
     .enqueue_pred_valid   (enqueue_pred_valid),
     .enqueue_pred         (enqueue_pred),
-    .enqueue_marked       (enqueue_marked),
     .flip_releasing       (flip_releasing),
     .release_ready        (release_ready),
     .release_write        (release_write),
@@ -510,7 +505,6 @@ module hdmb
     .release_request      (release_request),
     .flip_has_queue       (flip_has_queue),
     .flip_has_write       (flip_has_write),
-    .flip_has_marked_write(flip_has_marked_write),
     .waiting_any          (waiting_any),
     .waiting_page         (waiting_page),
     .handover             (handover),

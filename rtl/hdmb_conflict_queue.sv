@@ -24,7 +24,6 @@ module hdmb_conflict_queue
   input  logic                     enqueue_waiting,
   input  logic                     enqueue_pred_valid,
   input  logic [4:0]               enqueue_pred,
-  input  logic                     enqueue_marked,
 
   input  logic [FLIP_ENTRIES-1:0]  flip_releasing,
   output logic                     release_ready,
@@ -35,7 +34,6 @@ module hdmb_conflict_queue
 
   output logic [FLIP_ENTRIES-1:0]  flip_has_queue,
   output logic [FLIP_ENTRIES-1:0]  flip_has_write,
-  output logic [FLIP_ENTRIES-1:0]  flip_has_marked_write,
 
   output logic                     waiting_any,
   output logic [PAGE_BITS-1:0]     waiting_page,
@@ -53,7 +51,6 @@ module hdmb_conflict_queue
   logic [Q-1:0] waiting;
   logic [4:0]   flip [Q];
   logic [4:0]   pred [Q];
-  logic [Q-1:0] marked;
   request_t     request [Q];
   logic [Q-1:0] convert;
   logic [31:0]  releasing;
@@ -92,7 +89,6 @@ module hdmb_conflict_queue
     logic       released;
     request_t   entry_request;
     logic [4:0] entry_pred;
-    logic       entry_marked;
 
     assign enqueued = enqueue & enqueue_entry[q];
     assign released = release_go & pick[q];
@@ -109,12 +105,10 @@ module hdmb_conflict_queue
     always_ff @(posedge entry_clk) begin
       entry_request <= enqueue_request;
       entry_pred <= enqueue_pred;
-      entry_marked <= enqueue_marked;
     end
 
     assign request[q] = entry_request;
     assign pred[q] = entry_pred;
-    assign marked[q] = entry_marked;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -174,13 +168,11 @@ module hdmb_conflict_queue
   always_comb begin
     flip_has_queue = '0;
     flip_has_write = '0;
-    flip_has_marked_write = '0;
     for (int q = 0; q < Q; q++) begin
       for (int x = 0; x < F; x++) begin
         if (valid[q] & ~waiting[q] & (flip[q] == 5'(x))) begin
           flip_has_queue[x] = 1'b1;
           flip_has_write[x] = flip_has_write[x] | request[q].write;
-          flip_has_marked_write[x] = flip_has_marked_write[x] | (request[q].write & marked[q]);
         end
       end
     end

@@ -36,7 +36,6 @@ module hdmb_flip_engine
   input  logic                    queue_low,
   input  logic [FLIP_ENTRIES-1:0] flip_has_queue,
   input  logic [FLIP_ENTRIES-1:0] flip_has_write,
-  input  logic [FLIP_ENTRIES-1:0] flip_has_marked_write,
   output logic [FLIP_ENTRIES-1:0] flip_releasing,
   input  logic                    waiting_any,
   input  logic [PAGE_BITS-1:0]    waiting_page,
@@ -72,7 +71,7 @@ module hdmb_flip_engine
 
   output logic [4:0]              active_flips,
   output logic                    flip_done_event,
-  output logic                    cancel_event,
+  output logic [4:0]              cancel_event,
   output logic                    go_unmatched,
   output logic                    ack_unmatched
 );
@@ -196,7 +195,9 @@ module hdmb_flip_engine
           end
         end
         FLIP_TD_ACTIVE: begin
-          if (flip_has_marked_write[x] & queue_low) begin
+          // Any queued write at the queue reserve cancels early, since the host may hold a GO until it
+          // has the RwD credit for that line's write-back
+          if (flip_has_write[x] & queue_low) begin
             next_state = FLIP_TD_CANCEL;
             cancel_edge[x] = 1'b1;
           end else if (~|bitmap[x]) begin
@@ -205,7 +206,7 @@ module hdmb_flip_engine
         end
         FLIP_TD_WAITWR: begin
           // Any write queued under the entry at commit cancels it, marked or not
-          if ((flip_has_marked_write[x] & queue_low) | (~|snapshot & flip_has_write[x])) begin
+          if (flip_has_write[x] & (queue_low | ~|snapshot)) begin
             next_state = FLIP_TD_CANCEL;
             cancel_edge[x] = 1'b1;
           end else if (~|snapshot) begin
@@ -341,11 +342,14 @@ module hdmb_flip_engine
 
   // Table summaries
   logic [4:0] active_total;
+  logic [4:0] cancel_total;
 
   always_comb begin
     active_total = 5'd0;
+    cancel_total = 5'd0;
     for (int x = 0; x < F; x++) begin
       active_total = active_total + 5'(flip_valid[x]);
+      cancel_total = cancel_total + 5'(cancel_edge[x]);
     end
   end
 
@@ -530,12 +534,12 @@ module hdmb_flip_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       flip_done_event <= 1'b0;
-      cancel_event <= 1'b0;
+      cancel_event <= 5'd0;
       go_unmatched <= 1'b0;
       ack_unmatched <= 1'b0;
     end else begin
       flip_done_event <= |grant_edge | |retire_edge;
-      cancel_event <= |cancel_edge;
+      cancel_event <= cancel_total;
       go_unmatched <= go_other | (go_valid & ~|go_match);
       ack_unmatched <= ack_valid_q & ~|ack_match;
     end

@@ -76,7 +76,6 @@ module hdmb_lookup
   output logic                     enqueue_waiting,
   output logic                     enqueue_pred_valid,
   output logic [4:0]               enqueue_pred,
-  output logic                     enqueue_marked,
 
   output logic                     pass_candidate,
   output logic                     pass,
@@ -395,7 +394,6 @@ module hdmb_lookup
   assign enqueue_waiting = ~flip_hit & (queue_hit | ~s2_flip_cand_any);
   assign enqueue_pred_valid = prev_queue_hit | |(s2_pred_vector & queue_valid);
   assign enqueue_pred = prev_queue_hit ? prev_queue_index : s2_pred_index;
-  assign enqueue_marked = marked;
 
   assign pass_candidate = s2_host;
   assign pass_request = s2_request;

@@ -29,7 +29,7 @@ package hdmb_pkg;
 
   // Opcodes
   localparam logic [3:0] M2S_RWD_MEMWRPTL = 4'b0010;
-  localparam logic [4:0] D2H_RDOWNNODATA = 5'b00110;
+  localparam logic [4:0] D2H_RDOWNNODATA = 5'b00101;
   localparam logic [3:0] H2D_GO = 4'b0100;
 
   // Host request as it travels from the header FIFOs to the device-memory port

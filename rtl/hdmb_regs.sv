@@ -28,7 +28,7 @@ module hdmb_regs #(
   input  logic        marked_event,
   input  logic [3:0]  unmatched_event,
   input  logic        flip_done_event,
-  input  logic        cancel_event
+  input  logic [4:0]  cancel_event
 );
 
   localparam logic [31:0] ID_VALUE = 32'h48444D42;
@@ -56,14 +56,14 @@ module hdmb_regs #(
   logic       marked_q;
   logic [2:0] unmatched_q;
   logic       flip_done_q;
-  logic       cancel_q;
+  logic [4:0] cancel_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       marked_q <= 1'b0;
       unmatched_q <= 3'd0;
       flip_done_q <= 1'b0;
-      cancel_q <= 1'b0;
+      cancel_q <= 5'd0;
     end else begin
       marked_q <= marked_event;
       unmatched_q <= 3'(unmatched_event[0]) + 3'(unmatched_event[1]) + 3'(unmatched_event[2]) + 3'(unmatched_event[3]);
@@ -78,8 +78,10 @@ module hdmb_regs #(
   logic [31:0] flip_count;
   logic [31:0] cancel_count;
   logic [32:0] unmatched_sum;
+  logic [32:0] cancel_sum;
 
   assign unmatched_sum = {1'b0, unmatched_count} + 33'(unmatched_q);
+  assign cancel_sum = {1'b0, cancel_count} + 33'(cancel_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,8 +112,10 @@ module hdmb_regs #(
 
       if (write && word == OFFSET_CANCEL_COUNT) begin
         cancel_count <= 32'(cancel_q);
-      end else if (cancel_q && cancel_count != '1) begin
-        cancel_count <= cancel_count + 32'd1;
+      end else if (cancel_sum[32]) begin
+        cancel_count <= '1;
+      end else begin
+        cancel_count <= cancel_sum[31:0];
       end
     end
   end
