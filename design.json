@@ -57,8 +57,8 @@
       "+test=workload",
       "+test=collide",
       "+test=full +then=handover",
-      "+test=devflip",
-      "+test=marked +then=rearm",
+      "+test=devflip +then=cancel_count,writeback_credit,reserve_cancel",
+      "+test=marked +then=rearm,queued_reads",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=reset_min",

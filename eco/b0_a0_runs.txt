@@ -1,7 +1,7 @@
 +test=workload
 +test=collide
-+test=handover
-+test=marked
++test=handover +then=cancel_count,writeback_credit,reserve_cancel
++test=marked +then=queued_reads
 +test=core_reset
 +test=cfg_reset
 +test=reset_min

@@ -1,6 +1,6 @@
 --- a/model/hdmb_ref.sv
 +++ b/model/hdmb_ref.sv
-@@ -166,6 +166,11 @@
+@@ -168,6 +168,11 @@
      return owned.exists(page) && owned[page];
    endfunction
  
@@ -12,7 +12,7 @@
    function automatic int owned_pages();
      int count = 0;
      foreach (owned[page])
-@@ -223,6 +228,7 @@
+@@ -225,6 +230,7 @@
                                                logic [511:0] data, longint port_cycle);
      page_address_t page_address;
      int host_tag;
@@ -20,7 +20,7 @@
      logic [63:0] expected_mask;
      page_address = page_address_of(address);
      if (memory_tag[7:6] != 2'b00)
-@@ -234,10 +240,23 @@
+@@ -236,10 +242,23 @@
        fail($sformatf("dmem write of %h matches no host write", address));
        return -1;
      end
@@ -45,7 +45,7 @@
      expected_mask = requests[host_tag].opcode == OPCODE_MEM_WR_PTL ? requests[host_tag].mask : '1;
      if (mask != expected_mask)
        fail($sformatf("dmem write of %h (host tag %h) has mask %h, expected %h", address, host_tag, mask, expected_mask));
-@@ -331,7 +350,8 @@
+@@ -333,7 +352,8 @@
      if (!device_pending.exists(page))
        device_pending[page] = 0;
      device_pending[page]++;

@@ -1,6 +1,6 @@
 --- a/tb/hdmb_tb.sv
 +++ b/tb/hdmb_tb.sv
-@@ -3508,7 +3508,14 @@
+@@ -3981,7 +3981,14 @@
      $finish;
    end
  

@@ -6,11 +6,9 @@
       "b0_bypass": test_b0_bypass();
       "b0_edges": test_b0_edges();
       "b0_writeback_wait": test_b0_writeback_wait();
-      "b0_reserve_cancel": test_b0_reserve_cancel();
       "b0_sticky": test_b0_sticky();
       "b0_status_reset": test_b0_status_reset();
       "b0_drain_go_owed": test_b0_drain_go_owed();
-      "b0_queued_reads": test_b0_queued_reads();
       "b0_cancel_hold": test_b0_cancel_hold();
       default: found = 0;
     endcase
@@ -33,32 +31,6 @@
     end
     foreach (b0_held[index])
       wait_ownership_requests(b0_held[index], 1);
-  endtask
-
-  // Follows one write for up to limit cycles. Gives the cycles in which it was on its port and on dmem_wreq, in
-  // which device memory answered it and in which its NDR came, each -1 if not seen.
-  task automatic b0_watch_write(line_address_t address, int limit, output longint arrived, output longint issued,
-                                output longint answered, output longint done);
-    int tag;
-    tag = -1;
-    arrived = -1;
-    issued = -1;
-    answered = -1;
-    done = -1;
-    for (int waited = 0; waited < limit && done < 0; waited++) begin
-      if (tag < 0) begin
-        tag = open_tag_of(address, 1);
-        arrived = arrival_of(tag);
-      end else if (!requests.exists(tag))
-        done = cycle;
-      else begin
-        if (issued < 0 && requests[tag].issued)
-          issued = requests[tag].issue_cycle;
-        if (answered < 0 && requests[tag].memory_done)
-          answered = cycle;
-      end
-      cycles(1);
-    end
   endtask
 
   function automatic longint b0_last_grant(page_t page);
@@ -92,7 +64,7 @@
 
     // the write of line 7 goes ahead of the read and completes while every GO is held
     send_write(window_line(page, 7));
-    b0_watch_write(window_line(page, 7), 300, arrived, issued, answered, done);
+    watch_write(window_line(page, 7), 300, arrived, issued, answered, done);
     if (issued < 0)
       fail("marked write did not reach device memory while its flip owed every GO");
     else if (issued - arrived > longint'(LATENCY_LIMIT))
@@ -120,7 +92,7 @@
     ask_page(page);
     wait_ownership_requests(page, 8);
     send_write(window_line(page, 60));
-    b0_watch_write(window_line(page, 60), 600, arrived, issued, answered, done);
+    watch_write(window_line(page, 60), 600, arrived, issued, answered, done);
     if (issued < 0 || issued - arrived > longint'(LATENCY_LIMIT))
       fail("marked write did not pass while its flip was claiming the page");
     wait_granted(page, 1, 3000);
@@ -135,7 +107,7 @@
     write_latency_max = 40;
     wait_idle(3000, "slow bypassing write");
     reg_expect(REG_CANCEL_COUNT, 32'd0, "CANCEL_COUNT after bypassing writes");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -190,7 +162,7 @@
       if (!send_held_go(page, line, start))
         continue;
       send_write(window_line(page, line), 0, start + longint'(offset));
-      b0_watch_write(window_line(page, line), 40, arrived, issued, answered, done);
+      watch_write(window_line(page, line), 40, arrived, issued, answered, done);
       if (offset < 0) begin
         expected++;
         if (issued < 0)
@@ -210,7 +182,7 @@
                      rearms_of(page)));
     wait_idle(3000, "GO-edge trials");
     reg_expect(REG_CANCEL_COUNT, 32'd1, "CANCEL_COUNT after the GO-edge trials");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -240,36 +212,7 @@
     wait_idle(3000, "host waiting for its write-backs");
     reg_expect(REG_MARKED_COUNT, 32'd37, "MARKED_COUNT after 37 write-backs");
     reg_expect(REG_CANCEL_COUNT, 32'd0, "CANCEL_COUNT after write-backs that bypass");
-    check_flip_count();
-    finish_test();
-  endtask
-
-  // Change 1: unmarked writes under a flip fill the queue to its reserve before the write-back of the flip's last
-  // line needs an RwD credit. Only a cancel on any queued write frees the credit, since no marked write queues.
-  task automatic test_b0_reserve_cancel();
-    page_t page;
-
-    // two D2H credits, each back 20 cycles after use, so the lines are claimed slowly
-    d2h_credits_initial = 2;
-    d2h_credit_delay = 20;
-    bring_up(23'h000B06);
-    clear_counters();
-    go_delay_min = 2;
-    go_delay_max = 4;
-    page = pick_page(2, 60);
-    host_dirty[page] = 64'h8000_0000_0000_0000;
-    ask_page(page);
-    wait_ownership_requests(page, 24);
-    cycles(10);
-    for (int line = 0; line < 24; line++)
-      send_write(window_line(page, line));
-    wait_granted(page, 1, 8000);
-    if (rearms_of(page) == 0)
-      fail("flip with unmarked writes at the queue reserve was not cancelled");
-    else if (first_attempt_lines[page] >= 64)
-      fail("flip claimed all 64 lines before it was cancelled at the queue reserve");
-    wait_idle(3000, "cancel at the queue reserve");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -312,7 +255,7 @@
     wait_idle(8000, "flips of the full table");
     cycles(20);
     b0_expect_status(0, 0, 0, "STATUS after the flips ended");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -364,7 +307,7 @@
     wait_idle(8000, "flips after the core reset");
     reg_write(REG_STATUS, 32'h0000_0008);
     b0_expect_status(0, 0, 0, "STATUS after the flips ended and a clearing write");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -531,176 +474,7 @@
       fail($sformatf("flip was re-armed %0d times, expected once", rearms_of(page)));
     wait_idle(3000, "cancel with a GO owed");
     reg_expect(REG_CANCEL_COUNT, 32'd1, "CANCEL_COUNT after one early cancel");
-    check_flip_count();
-    finish_test();
-  endtask
-
-  // Follows one read for up to limit cycles and gives the cycles in which it was on its port and on dmem_rreq, each
-  // -1 if not seen
-  task automatic b0_watch_read(line_address_t address, int limit, output longint arrived, output longint issued);
-    int tag;
-    tag = -1;
-    arrived = -1;
-    issued = -1;
-    for (int waited = 0; waited < limit && issued < 0; waited++) begin
-      if (tag < 0) begin
-        tag = open_tag_of(address, 0);
-        arrived = arrival_of(tag);
-      end else
-        issued = issue_cycle_of(tag);
-      cycles(1);
-    end
-  endtask
-
-  function automatic int b0_issued_count(line_address_t addresses [$], bit write);
-    int count = 0;
-    foreach (addresses[index])
-      if (issue_cycle_of(open_tag_of(addresses[index], write)) >= 0)
-        count++;
-    return count;
-  endfunction
-
-  function automatic int b0_open_count(line_address_t addresses [$], bit write);
-    int count = 0;
-    foreach (addresses[index])
-      if (open_tag_of(addresses[index], write) >= 0)
-        count++;
-    return count;
-  endfunction
-
-  // Change 1: reads alone under a to-device flip never cancel it, with the early-cancel flag set or at its commit,
-  // also in the top entries of the queue. An unmarked write under a flip with the flag set cancels it at once.
-  task automatic test_b0_queued_reads();
-    page_t other;
-    page_t page;
-    line_address_t reads [$];
-    line_address_t write;
-    int waited;
-    longint arrived;
-    longint issued;
-    longint answered;
-    longint done;
-
-    bring_up(23'h000B08);
-    clear_counters();
-    go_delay_min = 2;
-    go_delay_max = 4;
-
-    // writes to a page whose recall is held stay queued under its to-host flip
-    other = pick_page(0, 90);
-    ask_page(other);
-    wait_owned(other);
-    recall_hold = 1;
-    send_write(window_line(other, 0));
-    wait_recall(other, 1);
-
-    page = pick_page(1, 91);
-    go_hold_page[page] = 1;
-    ask_page(page);
-    wait_ownership_requests(page, 64);
-    cycles(10);
-    if (req_credits != M2S_CREDITS) begin
-      fail($sformatf("bench: host holds %0d Req credits before the queue fills, expected %0d", req_credits,
-                     M2S_CREDITS));
-      return;
-    end
-
-    // With the 8 Req credits idle, 16 writes under the to-host flip take queue entries 0 to 15 and the last RwD
-    // credit. The 8 reads then take entries 16 to 23 under the to-device flip. The queue is full, every RwD credit
-    // has been used, so the early-cancel flag is set.
-    for (int line = 1; line < 16; line++)
-      send_write(window_line(other, line));
-    for (waited = 0; waited < 200 && (rwd_queue.size() != 0 || open_requests_to_page(window_page(other)) != 16);
-         waited++)
-      cycles(1);
-    cycles(10);
-    for (int line = 10; line < 18; line++) begin
-      reads.push_back(window_line(page, line));
-      send_read(reads[$]);
-    end
-
-    // reads alone with the flag set
-    cycles(100);
-    if (req_queue.size() == 0 && b0_open_count(reads, 0) - b0_issued_count(reads, 0) != 8) begin
-      fail($sformatf("%0d of the 8 reads queued under a flip that owes every GO reached device memory with the early-cancel flag set: the flip was cancelled for reads",
-                     8 - b0_open_count(reads, 0) + b0_issued_count(reads, 0)));
-      return;
-    end
-    if (req_queue.size() != 0 || b0_open_count(reads, 0) != 8 || open_requests_to_page(window_page(other)) != 16 ||
-        req_credits != 0 || rwd_credits != 0) begin
-      fail($sformatf("bench: queue not full as planned: %0d reads and %0d writes open, host holds %0d Req and %0d RwD credits",
-                     b0_open_count(reads, 0), open_requests_to_page(window_page(other)), req_credits, rwd_credits));
-      show_open_requests();
-      return;
-    end
-    reg_expect(REG_CANCEL_COUNT, 32'd0, "CANCEL_COUNT with reads alone queued under a flip and the early-cancel flag set");
-
-    // The to-host flip drains and the host keeps its credits idle, so the flag is clear when the flip commits with
-    // its reads still in entries 16 to 23
-    recall_hold = 0;
-    for (waited = 0; waited < 1000 && open_requests_to_page(window_page(other)) != 0; waited++)
-      cycles(1);
-    cycles(20);
-    if (open_requests_to_page(window_page(other)) != 0) begin
-      fail("writes queued under a recalled page did not complete within 1000 cycles of the acknowledge");
-      return;
-    end
-    if (rwd_credits == 0) begin
-      fail("bench: host holds no RwD credit before the commit, so the early-cancel flag may be set");
-      return;
-    end
-    if (b0_open_count(reads, 0) - b0_issued_count(reads, 0) != 8)
-      fail("a read queued under a flip that owes every GO reached device memory before the flip committed");
-    go_hold_page.delete(page);
-    wait_granted(page, 1, 2000);
-    wait_recall(page, 1);
-    if (rearms_of(page) != 0)
-      fail($sformatf("flip with reads alone queued under it was cancelled and re-armed %0d times, expected a grant and a recall",
-                     rearms_of(page)));
-    wait_host_idle(2000, "reads queued under a granted and recalled flip");
-    reg_expect(REG_CANCEL_COUNT, 32'd0, "CANCEL_COUNT after a flip committed with reads alone queued under it");
-
-    // An unmarked write, of a line whose GO has come, with 15 writes under another held recall brings the queue
-    // to its reserve. The flag rises and the flip is cancelled at once, so the write reaches device memory while
-    // 63 GOs are still owed.
-    other = pick_page(2, 92);
-    ask_page(other);
-    wait_owned(other);
-    recall_hold = 1;
-    send_write(window_line(other, 0));
-    wait_recall(other, 1);
-    page = pick_page(3, 93);
-    go_hold_page[page] = 1;
-    ask_page(page);
-    wait_ownership_requests(page, 64);
-    void'(send_held_go(page, 30, cycle));
-    wait_gos_sent();
-    for (int line = 1; line < 15; line++)
-      send_write(window_line(other, line));
-    write = window_line(page, 30);
-    send_write(write);
-    b0_watch_write(write, 300, arrived, issued, answered, done);
-    if (arrived < 0) begin
-      fail("bench: write of a line whose GO has come was not sent within 300 cycles");
-      return;
-    end
-    if (issued < 0) begin
-      fail("unmarked write queued under a to-device flip with the queue at its reserve did not cancel the flip within 300 cycles");
-      show_open_requests();
-      return;
-    end
-    note($sformatf("unmarked write on its port in cycle %0d released by the early cancel to device memory in cycle %0d",
-                   arrived, issued));
-    if (rearms_of(page) != 0)
-      fail("flip cancelled early re-armed while it still owed GOs");
-    go_hold_page.delete();
-    recall_hold = 0;
-    wait_granted(page, 1, 4000);
-    if (rearms_of(page) != 1)
-      fail($sformatf("flip cancelled early was re-armed %0d times, expected once", rearms_of(page)));
-    wait_idle(4000, "early cancel on an unmarked write");
-    reg_expect(REG_CANCEL_COUNT, 32'd1, "CANCEL_COUNT after one early cancel");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -776,9 +550,9 @@
       writes.push_back(window_line(page, line));
       send_write(writes[$]);
     end
-    for (waited = 0; waited < 400 && b0_issued_count(writes, 1) == 0; waited++)
+    for (waited = 0; waited < 400 && issued_count(writes, 1) == 0; waited++)
       cycles(1);
-    if (b0_issued_count(writes, 1) == 0) begin
+    if (issued_count(writes, 1) == 0) begin
       fail("flip in entry 5 with writes queued under it and the queue at its reserve was not cancelled within 400 cycles");
       show_open_requests();
       return;
@@ -788,9 +562,9 @@
       fail("the first write queued under the cancelled flip was not the first to leave the queue");
       return;
     end
-    for (waited = 0; waited < 400 && b0_open_count(writes, 1) != 0; waited++)
+    for (waited = 0; waited < 400 && open_count(writes, 1) != 0; waited++)
       cycles(1);
-    if (b0_open_count(writes, 1) != 0) begin
+    if (open_count(writes, 1) != 0) begin
       fail("writes queued under the cancelled flip did not complete within 400 cycles");
       return;
     end
@@ -800,7 +574,7 @@
       cycles(1);
     probe = window_line(other, 0);
     send_write(probe);
-    b0_watch_write(probe, 60, arrived, issued, answered, done);
+    watch_write(probe, 60, arrived, issued, answered, done);
     note($sformatf("cancel released its queue from cycle %0d, write to another page on its port in cycle %0d, to device memory %0d",
                    first_release, arrived, issued));
     if (arrived < 0 || issued < 0 || issued - arrived > 12) begin
@@ -811,7 +585,7 @@
     end
     probe = window_line(other, 1);
     send_read(probe);
-    b0_watch_read(probe, 60, arrived, issued);
+    watch_read(probe, 60, arrived, issued);
     if (arrived < 0 || issued < 0 || issued - arrived > 12) begin
       fail("read of another page did not reach device memory within 12 cycles of its port while the cancelled flip in entry 5 was owed a GO");
       show_open_requests();
@@ -822,7 +596,7 @@
     while (cycle < first_release + 120)
       cycles(1);
     writeback_queue.push_back(writeback);
-    b0_watch_write(writeback.address, 300, arrived, issued, answered, done);
+    watch_write(writeback.address, 300, arrived, issued, answered, done);
     if (done < 0) begin
       fail($sformatf("write-back of line 63, on its port in cycle %0d, got no NDR within 300 cycles: host_hold keeps it out while the cancelled flip in entry 5 is owed its GO",
                      arrived));
@@ -928,6 +702,6 @@
       fail($sformatf("flip in entry 5 was re-armed %0d times, expected twice", rearms_of(page)));
     wait_idle(8000, "cancels in entry 5");
     reg_expect(REG_CANCEL_COUNT, 32'd2, "CANCEL_COUNT after an early cancel and a cancel at the commit");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask

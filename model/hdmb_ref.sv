@@ -159,6 +159,8 @@ package hdmb_ref;
   int recall_page_of [int];
   bit recall_open [page_t];
   int flips_expected = 0;
+  int cancels_expected = 0;
+  bit claim_started [page_t];
   int ownership_requests = 0;
   longint last_go_cycle [page_t];
 
@@ -361,6 +363,15 @@ package hdmb_ref;
     if (!go_seen.exists(page))
       go_seen[page] = '0;
     go_seen[page][line_of(address)] = 1'b0;
+
+    // A claim that starts again from line 0 before its grant is a re-arm, and every re-arm follows one cancel. A flip
+    // cancelled again before its re-arm has sent line 0 is counted once, so a run that starves D2H credits across a
+    // re-arm checks CANCEL_COUNT itself.
+    if (line_of(address) == 6'd0) begin
+      if (claim_started.exists(page) && claim_started[page])
+        cancels_expected++;
+      claim_started[page] = 1;
+    end
   endfunction
 
   function automatic bit cqid_open(logic [11:0] cqid);
@@ -402,6 +413,7 @@ package hdmb_ref;
     end
     device_pending[page]--;
     owned[page] = 1;
+    claim_started.delete(page);
   endfunction
 
   function automatic void recall(page_t page, logic [4:0] id);
@@ -445,6 +457,8 @@ package hdmb_ref;
     recall_page_of.delete();
     recall_open.delete();
     flips_expected = 0;
+    cancels_expected = 0;
+    claim_started.delete();
     register_core_reset();
   endfunction
 

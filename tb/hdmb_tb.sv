@@ -148,6 +148,7 @@ module hdmb_tb;
   int d2h_credits_initial = 16;
   int host_credit_delay = 2;
   int d2h_credit_delay = 2;
+  bit d2h_credit_return = 1;
   bit host_credit_hold = 0;
   int neighbour_start = 2;
 
@@ -182,6 +183,7 @@ module hdmb_tb;
   longint device_start_cycle = 0;
   bit reset_junk = 0;
   int flip_count_base = 0;
+  int cancel_count_base = 0;
 
   // Bench state
   longint cycle = 0;
@@ -416,6 +418,7 @@ module hdmb_tb;
     first_credit_cycle = -1;
     give_up_cycle = -1;
     flip_count_base = 0;
+    cancel_count_base = 0;
   endfunction
 
   // Bridge outputs of this cycle, in an order that puts each cause before its effect
@@ -583,7 +586,8 @@ module hdmb_tb;
         item.writeback = writebacks;
       end
       go_queue.push_back(item);
-      d2h_due.push_back(later(d2h_credit_delay));
+      if (d2h_credit_return)
+        d2h_due.push_back(later(d2h_credit_delay));
     end
   endfunction
 
@@ -1484,8 +1488,8 @@ module hdmb_tb;
     wait_idle(limit, "final drain");
     cycles(50);
     check_idle_credits("at the end");
-    $display("summary: %0d reads, %0d writes, %0d grants, %0d recalls, %0d RdOwnNoData, %0d core resets",
-             reads_done, writes_done, grants_seen, recalls_seen, ownership_requests, core_resets);
+    $display("summary: %0d reads, %0d writes, %0d grants, %0d recalls, %0d RdOwnNoData, %0d cancels, %0d core resets",
+             reads_done, writes_done, grants_seen, recalls_seen, ownership_requests, cancels_expected, core_resets);
   endtask
 
 
@@ -1541,8 +1545,9 @@ module hdmb_tb;
 
   // Counter registers against the model
 
-  task automatic check_flip_count();
+  task automatic check_flip_counters();
     reg_expect(REG_FLIP_COUNT, 32'(flips_expected - flip_count_base), "FLIP_COUNT");
+    reg_expect(REG_CANCEL_COUNT, 32'(cancels_expected - cancel_count_base), "CANCEL_COUNT");
   endtask
 
   task automatic clear_counters();
@@ -1551,6 +1556,7 @@ module hdmb_tb;
     reg_write(REG_FLIP_COUNT, '0);
     reg_write(REG_CANCEL_COUNT, '0);
     flip_count_base = flips_expected;
+    cancel_count_base = cancels_expected;
     unmatched_expected = 0;
   endtask
 
@@ -1727,7 +1733,7 @@ module hdmb_tb;
       send_read(window_line(page, offset), last_ownership_cycle[page] + longint'(offset));
       wait_idle(1500, "grant-edge offset");
     end
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -1830,7 +1836,7 @@ module hdmb_tb;
     wait_idle(8000, "full table and queue");
     cycles(20);
     check_status(0, 0, "STATUS after the flips retired");
-    check_flip_count();
+    check_flip_counters();
 
     // one flip entry left: requests right behind the one that takes it find no candidate
     own_pages(waiting);
@@ -1899,7 +1905,7 @@ module hdmb_tb;
     end
     go_hold_page.delete();
     wait_idle(8000, "one free entry");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -2120,7 +2126,7 @@ module hdmb_tb;
     wait_idle(4000, "early cancel deep in the queue");
     reg_expect(REG_CANCEL_COUNT, 32'(cancels), "CANCEL_COUNT at the end");
     reg_expect(REG_CANCEL_COUNT, 32'(cancels), "CANCEL_COUNT after the early cancel");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -2199,7 +2205,7 @@ module hdmb_tb;
     if (rearms_of(page) != 1)
       fail($sformatf("flip with two writes queued at its commit was re-armed %0d times, expected once", rearms_of(page)));
     reg_expect(REG_MARKED_COUNT, 32'(expected), "MARKED_COUNT at the end");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -2285,7 +2291,7 @@ module hdmb_tb;
     cycles(800);
     stop_traffic();
     wait_idle(4000, "traffic after core reset");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -2444,7 +2450,7 @@ module hdmb_tb;
     reg_expect(REG_UNMATCHED_COUNT, 32'h0, "UNMATCHED_COUNT after core reset");
     wait_idle(2000, "first accesses after core reset");
     check_idle_credits("after core reset");
-    check_flip_count();
+    check_flip_counters();
     reg_write(REG_WINDOW_BASE, {9'd0, window});
   endtask
 
@@ -2531,7 +2537,7 @@ module hdmb_tb;
     random_state(500);
     stop_traffic();
     wait_idle(4000, "traffic after the resets");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -2599,7 +2605,7 @@ module hdmb_tb;
     host_random = 0;
     wait_idle(6000, "write-backs racing their GO");
     dirty_percent = 0;
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -2744,7 +2750,7 @@ module hdmb_tb;
     host_random = 0;
     watch_memory = 0;
     wait_idle(4000, "drain bound");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -2829,7 +2835,7 @@ module hdmb_tb;
     host_random = 0;
     send_read(window_line(page, 9));
     wait_idle(2000, "window traffic");
-    check_flip_count();
+    check_flip_counters();
 
     // flips in progress show in STATUS and the marked counter
     page = pick_page(2, 155);
@@ -2882,10 +2888,10 @@ module hdmb_tb;
     reg_write(REG_UNMATCHED_COUNT, 32'h0);
     unmatched_expected = 0;
     reg_expect(REG_UNMATCHED_COUNT, 32'h0, "UNMATCHED_COUNT after clearing");
-    check_flip_count();
+    check_flip_counters();
     reg_write(REG_FLIP_COUNT, 32'h0);
     flip_count_base = flips_expected;
-    check_flip_count();
+    check_flip_counters();
 
     // recall acknowledges with an id that no open recall carries, while every flip entry waits for one
     held.delete();
@@ -2959,12 +2965,12 @@ module hdmb_tb;
       if (phase == phases / 2) begin
         stop_traffic();
         wait_idle(6000, "random phase");
-        check_flip_count();
+        check_flip_counters();
       end
     end
     stop_traffic();
     wait_idle(8000, "random traffic");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -2983,6 +2989,7 @@ module hdmb_tb;
     d2h_credits_initial = 16;
     host_credit_delay = 2;
     d2h_credit_delay = 2;
+    d2h_credit_return = 1;
     host_credit_hold = 0;
     neighbour_start = 2;
     go_delay_min = 2;
@@ -3219,7 +3226,7 @@ module hdmb_tb;
     wait_idle(4000, "re-armed flip");
     reg_expect(REG_MARKED_COUNT, 32'd2, "MARKED_COUNT after the marked write and the write at the re-arm edge");
     reg_expect(REG_CANCEL_COUNT, 32'd2, "CANCEL_COUNT after two early cancels");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -3447,7 +3454,7 @@ module hdmb_tb;
                      flip_entries - 1));
     go_hold_page.delete();
     wait_idle(6000, "held flips with reads queued");
-    check_flip_count();
+    check_flip_counters();
     finish_test();
   endtask
 
@@ -3497,6 +3504,472 @@ module hdmb_tb;
     finish_test();
   endtask
 
+  // Follows one write for up to limit cycles. Gives the cycles in which it was on its port and on dmem_wreq, in
+  // which device memory answered it and in which its NDR came, each -1 if not seen.
+  task automatic watch_write(line_address_t address, int limit, output longint arrived, output longint issued,
+                             output longint answered, output longint done);
+    int tag;
+    tag = -1;
+    arrived = -1;
+    issued = -1;
+    answered = -1;
+    done = -1;
+    for (int waited = 0; waited < limit && done < 0; waited++) begin
+      if (tag < 0) begin
+        tag = open_tag_of(address, 1);
+        arrived = arrival_of(tag);
+      end else if (!requests.exists(tag))
+        done = cycle;
+      else begin
+        if (issued < 0 && requests[tag].issued)
+          issued = requests[tag].issue_cycle;
+        if (answered < 0 && requests[tag].memory_done)
+          answered = cycle;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Follows one read for up to limit cycles and gives the cycles in which it was on its port and on dmem_rreq, each
+  // -1 if not seen
+  task automatic watch_read(line_address_t address, int limit, output longint arrived, output longint issued);
+    int tag;
+    tag = -1;
+    arrived = -1;
+    issued = -1;
+    for (int waited = 0; waited < limit && issued < 0; waited++) begin
+      if (tag < 0) begin
+        tag = open_tag_of(address, 0);
+        arrived = arrival_of(tag);
+      end else
+        issued = issue_cycle_of(tag);
+      cycles(1);
+    end
+  endtask
+
+  function automatic int issued_count(line_address_t addresses [$], bit write);
+    int count = 0;
+    foreach (addresses[index])
+      if (issue_cycle_of(open_tag_of(addresses[index], write)) >= 0)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int open_count(line_address_t addresses [$], bit write);
+    int count = 0;
+    foreach (addresses[index])
+      if (open_tag_of(addresses[index], write) >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // Host writes to a page that have no NDR yet
+  function automatic int open_writes_to_page(page_t page);
+    int count = 0;
+    foreach (requests[tag])
+      if (requests[tag].write && in_window(requests[tag].address) && page_of(requests[tag].address) == page)
+        count++;
+    return count;
+  endfunction
+
+  // Host requests to the pages that have not yet reached device memory
+  function automatic int unissued_to_pages(page_t pages [$]);
+    int count = 0;
+    foreach (pages[index])
+      count += open_requests_to_page(window_page(pages[index]));
+    return count;
+  endfunction
+
+  task automatic wait_gos_taken(int limit = 400);
+    int waited = 0;
+    while (go_queue.size() != 0 || stray_go_queue.size() != 0) begin
+      cycles(1);
+      if (++waited > limit) begin
+        fail("bench: GOs answering every RdOwnNoData were not sent");
+        return;
+      end
+    end
+    cycles(8);
+  endtask
+
+  // Writes on RwD while the host holds credits, taken in turn from a list of lines, until the credits stop or count
+  // writes have gone. The Req credits stay idle. Returns the number sent.
+  task automatic write_until_no_credit(line_address_t lines [$], int count, output int sent);
+    sent = 0;
+    while (sent < count && (rwd_credits > 0 || rwd_queue.size() != 0)) begin
+      if (rwd_queue.size() == 0) begin
+        send_write(lines[sent % lines.size()]);
+        sent++;
+      end
+      cycles(1);
+    end
+    while (rwd_queue.size() != 0)
+      cycles(1);
+  endtask
+
+  // CANCEL_COUNT when four flip entries are cancelled on one edge, early at the queue reserve and at the commit
+  task automatic test_cancel_count();
+    page_t pages [$];
+    line_address_t lines [$];
+    line_address_t slow;
+    int slow_tag;
+    int sent;
+    int waited;
+    bit all_given;
+
+    // The host gives D2H credits for four lines of each claim, none back after use, and answers each RdOwnNoData
+    // with a GO at once
+    d2h_credits_initial = 0;
+    d2h_credit_return = 0;
+    bring_up(23'h000C4C);
+    clear_counters();
+    go_delay_min = 0;
+    go_delay_max = 0;
+
+    // Four flips are allocated before the first credit, so the round robin gives each four lines. They then owe no
+    // GO and have lines 4 to 63 still to claim.
+    for (int index = 0; index < 4; index++) begin
+      pages.push_back(pick_page(index, 40 + index));
+      ask_page(pages[index]);
+    end
+    for (waited = 0; waited < 200 && (device_queue.size() != 0 || dev_req_valid || !dev_req_ready); waited++)
+      cycles(1);
+    cycles(10);
+    d2h_backlog += 16;
+    foreach (pages[index])
+      wait_ownership_requests(pages[index], 4);
+    wait_gos_taken();
+    foreach (pages[index])
+      if (ownership_of(pages[index]) != 4)
+        fail($sformatf("bench: %0d RdOwnNoData for page %h on four D2H credits", ownership_of(pages[index]),
+                       pages[index]));
+
+    // Writes of lines 0 to 3 of the four pages in turn, with the Req credits idle, fill the queue to its reserve
+    // and use up the RwD credits. Each flip then has a write queued under it when the early-cancel flag rises.
+    for (int line = 0; line < 4; line++)
+      foreach (pages[index])
+        lines.push_back(window_line(pages[index], line));
+    write_until_no_credit(lines, 30, sent);
+    for (waited = 0; waited < 300 && unissued_to_pages(pages) != 0; waited++)
+      cycles(1);
+    note($sformatf("%0d writes of lines whose GO has come sent until the RwD credits stopped, %0d not in device memory 300 cycles later",
+                   sent, unissued_to_pages(pages)));
+    if (unissued_to_pages(pages) != 0)
+      fail($sformatf("%0d writes queued under four flips at the queue reserve did not reach device memory within 300 cycles: the flips were not cancelled early",
+                     unissued_to_pages(pages)));
+
+    // the re-armed flips claim every line again from line 0
+    d2h_credit_return = 1;
+    d2h_backlog += 16;
+    foreach (pages[index])
+      wait_granted(pages[index], 1, 4000);
+    foreach (pages[index])
+      if (rearms_of(pages[index]) != 1)
+        fail($sformatf("flip of page %h was re-armed %0d times, expected once", pages[index], rearms_of(pages[index])));
+      else if (first_attempt_lines[pages[index]] != 4)
+        fail($sformatf("flip of page %h claimed %0d lines before it was cancelled, expected 4", pages[index],
+                       first_attempt_lines[pages[index]]));
+    wait_idle(3000, "flips cancelled at the queue reserve");
+    reg_expect(REG_CANCEL_COUNT, 32'd4, "CANCEL_COUNT after four flips cancelled on one edge at the queue reserve");
+
+    // At the commit, a write to another page that is slow in device memory reached the bridge before the last GO of
+    // four flips, so it is in the snapshot of each, and its response ends all four waits on one edge. Each flip has
+    // a write of a line whose GO has come queued under it and is cancelled there.
+    clear_counters();
+    pages.delete();
+    for (int index = 0; index < 4; index++)
+      pages.push_back(pick_page(index, 50 + index));
+    foreach (pages[index]) begin
+      go_hold_page[pages[index]] = 1;
+      ask_page(pages[index]);
+    end
+    foreach (pages[index])
+      wait_ownership_requests(pages[index], 64);
+    foreach (pages[index])
+      void'(send_held_go(pages[index], 5, cycle));
+    wait_gos_sent();
+    foreach (pages[index])
+      send_write(window_line(pages[index], 5));
+    cycles(30);
+    if (unissued_to_pages(pages) != 4)
+      fail("a write of a line whose GO has come passed its to-device flip");
+
+    write_latency_min = 1500;
+    write_latency_max = 1500;
+    slow = window_line(pick_page(0, 60), 1);
+    send_write(slow);
+    slow_tag = -1;
+    for (waited = 0; waited < 100 && issue_cycle_of(slow_tag) < 0; waited++) begin
+      if (slow_tag < 0)
+        slow_tag = open_tag_of(slow, 1);
+      cycles(1);
+    end
+    write_latency_min = 8;
+    write_latency_max = 40;
+    if (issue_cycle_of(slow_tag) < 0) begin
+      fail("write to a host-bias page with no flip did not reach device memory within 100 cycles");
+      return;
+    end
+
+    go_hold_page.delete();
+    all_given = 0;
+    for (waited = 0; waited < 1000 && !all_given; waited++) begin
+      all_given = 1;
+      foreach (pages[index])
+        if (go_seen[pages[index]] != '1)
+          all_given = 0;
+      cycles(1);
+    end
+    if (requests.exists(slow_tag))
+      all_given &= !requests[slow_tag].memory_done;
+    else
+      all_given = 0;
+    if (!all_given) begin
+      fail("bench: the four flips did not have every GO while the slow write was still in device memory");
+      return;
+    end
+    foreach (pages[index])
+      wait_granted(pages[index], 1, 4000);
+    foreach (pages[index])
+      if (rearms_of(pages[index]) != 1)
+        fail($sformatf("flip of page %h with a write queued at its commit was re-armed %0d times, expected once",
+                       pages[index], rearms_of(pages[index])));
+    wait_idle(3000, "flips cancelled at their commit");
+    reg_expect(REG_CANCEL_COUNT, 32'd4, "CANCEL_COUNT after four flips cancelled on one edge at their commit");
+    check_flip_counters();
+    finish_test();
+  endtask
+
+  // A0 host rule: the host holds the GO of a dirty line until it has an RwD credit for the write-back. Here the
+  // queue under the flip holds only writes of lines whose GO has come and the Req credits are idle, so no credit
+  // comes unless those writes cancel the flip early.
+  task automatic test_writeback_credit();
+    page_t page;
+    line_address_t lines [$];
+    int sent;
+    int unissued;
+    int writebacks_before;
+    int waited;
+    int limit;
+    longint given;
+
+    // D2H credits for lines 0 to 16 only, and a GO at once for each
+    d2h_credits_initial = 17;
+    d2h_credit_return = 0;
+    bring_up(23'h000D17);
+    clear_counters();
+    go_delay_min = 0;
+    go_delay_max = 0;
+    writebacks_before = writebacks;
+    page = pick_page(2, 70);
+    host_dirty[page] = 64'h1 << 17;
+    ask_page(page);
+    wait_ownership_requests(page, 17);
+    wait_gos_taken();
+    if (ownership_of(page) != 17) begin
+      fail($sformatf("bench: %0d RdOwnNoData on 17 D2H credits", ownership_of(page)));
+      return;
+    end
+
+    // writes of lines 0 to 16, over and over, until the RwD credits stop
+    for (int line = 0; line < 17; line++)
+      lines.push_back(window_line(page, line));
+    write_until_no_credit(lines, 64, sent);
+    unissued = open_requests_to_page(window_page(page));
+
+    // Line 17 is claimed next, and its write-back needs an RwD credit
+    d2h_credit_return = 1;
+    d2h_backlog += 16;
+    given = cycle;
+    limit = 20000;
+    for (waited = 0; waited < limit && (open_writes_to_page(page) != 0 || writebacks == writebacks_before ||
+                                        writeback_queue.size() != 0); waited++)
+      cycles(1);
+    if (open_writes_to_page(page) != 0 || writebacks == writebacks_before || writeback_queue.size() != 0) begin
+      fail($sformatf("no progress in %0d cycles after the remaining D2H credits: %0d of the %0d writes sent to page %h have no NDR, %0d RdOwnNoData went out, and the write-back of line 17 %s",
+                     limit, open_writes_to_page(page), sent, page, ownership_of(page),
+                     writeback_queue.size() != 0 ? "still has no RwD credit, so the host holds its GO" : "was not claimed"));
+      show_open_requests();
+      return;
+    end
+    note($sformatf("%0d writes sent until the RwD credits stopped, %0d of them not yet in device memory, and every write had its NDR %0d cycles after the remaining D2H credits",
+                   sent, unissued, cycle - given));
+
+    wait_granted(page, 1, 4000);
+    if (rearms_of(page) == 0)
+      fail("flip with writes queued under it was granted without a cancel");
+    else if (first_attempt_lines[page] >= LINES)
+      fail("flip claimed all 64 lines before it was cancelled at the queue reserve");
+    wait_idle(3000, "write-back that waited for an RwD credit");
+    check_flip_counters();
+    finish_test();
+  endtask
+
+  // Unmarked writes under a flip fill the queue to its reserve before the write-back of the flip's last line needs an
+  // RwD credit. Only a cancel on any queued write frees the credit, since no marked write is queued.
+  task automatic test_reserve_cancel();
+    page_t page;
+
+    // two D2H credits, each back 20 cycles after use, so the lines are claimed slowly
+    d2h_credits_initial = 2;
+    d2h_credit_delay = 20;
+    bring_up(23'h000B06);
+    clear_counters();
+    go_delay_min = 2;
+    go_delay_max = 4;
+    page = pick_page(2, 60);
+    host_dirty[page] = 64'h8000_0000_0000_0000;
+    ask_page(page);
+    wait_ownership_requests(page, 24);
+    cycles(10);
+    for (int line = 0; line < 24; line++)
+      send_write(window_line(page, line));
+    wait_granted(page, 1, 8000);
+    if (rearms_of(page) == 0)
+      fail("flip with unmarked writes at the queue reserve was not cancelled");
+    else if (first_attempt_lines[page] >= 64)
+      fail("flip claimed all 64 lines before it was cancelled at the queue reserve");
+    wait_idle(3000, "cancel at the queue reserve");
+    check_flip_counters();
+    finish_test();
+  endtask
+
+  // Reads alone under a to-device flip never cancel it, with the early-cancel flag set or at its commit, also in the
+  // top entries of the queue. An unmarked write under a flip with the flag set cancels it at once.
+  task automatic test_queued_reads();
+    page_t other;
+    page_t page;
+    line_address_t reads [$];
+    line_address_t write;
+    int waited;
+    longint arrived;
+    longint issued;
+    longint answered;
+    longint done;
+
+    bring_up(23'h000B08);
+    clear_counters();
+    go_delay_min = 2;
+    go_delay_max = 4;
+
+    // writes to a page whose recall is held stay queued under its to-host flip
+    other = pick_page(0, 90);
+    ask_page(other);
+    wait_owned(other);
+    recall_hold = 1;
+    send_write(window_line(other, 0));
+    wait_recall(other, 1);
+
+    page = pick_page(1, 91);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    cycles(10);
+    if (req_credits != M2S_CREDITS) begin
+      fail($sformatf("bench: host holds %0d Req credits before the queue fills, expected %0d", req_credits,
+                     M2S_CREDITS));
+      return;
+    end
+
+    // With the 8 Req credits idle, 16 writes under the to-host flip take queue entries 0 to 15 and the last RwD
+    // credit. The 8 reads then take entries 16 to 23 under the to-device flip. The queue is full, every RwD credit
+    // has been used, so the early-cancel flag is set.
+    for (int line = 1; line < 16; line++)
+      send_write(window_line(other, line));
+    for (waited = 0; waited < 200 && (rwd_queue.size() != 0 || open_requests_to_page(window_page(other)) != 16);
+         waited++)
+      cycles(1);
+    cycles(10);
+    for (int line = 10; line < 18; line++) begin
+      reads.push_back(window_line(page, line));
+      send_read(reads[$]);
+    end
+
+    // reads alone with the flag set
+    cycles(100);
+    if (req_queue.size() == 0 && open_count(reads, 0) - issued_count(reads, 0) != 8) begin
+      fail($sformatf("%0d of the 8 reads queued under a flip that owes every GO reached device memory with the early-cancel flag set: the flip was cancelled for reads",
+                     8 - open_count(reads, 0) + issued_count(reads, 0)));
+      return;
+    end
+    if (req_queue.size() != 0 || open_count(reads, 0) != 8 || open_requests_to_page(window_page(other)) != 16 ||
+        req_credits != 0 || rwd_credits != 0) begin
+      fail($sformatf("bench: queue not full as planned: %0d reads and %0d writes open, host holds %0d Req and %0d RwD credits",
+                     open_count(reads, 0), open_requests_to_page(window_page(other)), req_credits, rwd_credits));
+      show_open_requests();
+      return;
+    end
+    reg_expect(REG_CANCEL_COUNT, 32'd0, "CANCEL_COUNT with reads alone queued under a flip and the early-cancel flag set");
+
+    // The to-host flip drains and the host keeps its credits idle, so the flag is clear when the flip commits with
+    // its reads still in entries 16 to 23
+    recall_hold = 0;
+    for (waited = 0; waited < 1000 && open_requests_to_page(window_page(other)) != 0; waited++)
+      cycles(1);
+    cycles(20);
+    if (open_requests_to_page(window_page(other)) != 0) begin
+      fail("writes queued under a recalled page did not complete within 1000 cycles of the acknowledge");
+      return;
+    end
+    if (rwd_credits == 0) begin
+      fail("bench: host holds no RwD credit before the commit, so the early-cancel flag may be set");
+      return;
+    end
+    if (open_count(reads, 0) - issued_count(reads, 0) != 8)
+      fail("a read queued under a flip that owes every GO reached device memory before the flip committed");
+    go_hold_page.delete(page);
+    wait_granted(page, 1, 2000);
+    wait_recall(page, 1);
+    if (rearms_of(page) != 0)
+      fail($sformatf("flip with reads alone queued under it was cancelled and re-armed %0d times, expected a grant and a recall",
+                     rearms_of(page)));
+    wait_host_idle(2000, "reads queued under a granted and recalled flip");
+    reg_expect(REG_CANCEL_COUNT, 32'd0, "CANCEL_COUNT after a flip committed with reads alone queued under it");
+
+    // An unmarked write, of a line whose GO has come, with 15 writes under another held recall brings the queue
+    // to its reserve. The flag rises and the flip is cancelled at once, so the write reaches device memory while
+    // 63 GOs are still owed.
+    other = pick_page(2, 92);
+    ask_page(other);
+    wait_owned(other);
+    recall_hold = 1;
+    send_write(window_line(other, 0));
+    wait_recall(other, 1);
+    page = pick_page(3, 93);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    void'(send_held_go(page, 30, cycle));
+    wait_gos_sent();
+    for (int line = 1; line < 15; line++)
+      send_write(window_line(other, line));
+    write = window_line(page, 30);
+    send_write(write);
+    watch_write(write, 300, arrived, issued, answered, done);
+    if (arrived < 0) begin
+      fail("bench: write of a line whose GO has come was not sent within 300 cycles");
+      return;
+    end
+    if (issued < 0) begin
+      fail("unmarked write queued under a to-device flip with the queue at its reserve did not cancel the flip within 300 cycles");
+      show_open_requests();
+      return;
+    end
+    note($sformatf("unmarked write on its port in cycle %0d released by the early cancel to device memory in cycle %0d",
+                   arrived, issued));
+    if (rearms_of(page) != 0)
+      fail("flip cancelled early re-armed while it still owed GOs");
+    go_hold_page.delete();
+    recall_hold = 0;
+    wait_granted(page, 1, 4000);
+    if (rearms_of(page) != 1)
+      fail($sformatf("flip cancelled early was re-armed %0d times, expected once", rearms_of(page)));
+    wait_idle(4000, "early cancel on an unmarked write");
+    reg_expect(REG_CANCEL_COUNT, 32'd1, "CANCEL_COUNT after one early cancel");
+    check_flip_counters();
+    finish_test();
+  endtask
+
   // Watchdog
   initial begin
     longint limit_ns;
@@ -3525,6 +3998,10 @@ module hdmb_tb;
       "rearm": test_rearm();
       "handover": test_handover();
       "read_tags": test_read_tags();
+      "cancel_count": test_cancel_count();
+      "writeback_credit": test_writeback_credit();
+      "reserve_cancel": test_reserve_cancel();
+      "queued_reads": test_queued_reads();
       default: begin
         fail($sformatf("unknown test %s", name));
         $finish;
