@@ -17,8 +17,8 @@ MESSAGES_PASS := messages_a0 messages_b0 messages_b0_wait messages_one_flip mess
 MESSAGES_FAIL := messages_a0_wait messages_race
 
 messages_a0_SET :=
-messages_b0_SET := BYPASS=true CANCEL_ON_ANY_WRITE=true
-messages_b0_wait_SET := BYPASS=true HOST_WAITS_FOR_WRITE=true CANCEL_ON_ANY_WRITE=true
+messages_b0_SET := BYPASS=true
+messages_b0_wait_SET := BYPASS=true HOST_WAITS_FOR_WRITE=true
 messages_one_flip_SET := FLIPS=1
 messages_late_write_fix_SET := GO_OVERTAKES_WRITE=true
 messages_a0_wait_SET := HOST_WAITS_FOR_WRITE=true
@@ -29,51 +29,62 @@ messages_a0_wait_EXPECT := deadlock
 messages_race_EXPECT := device read old data
 
 # pipeline model variants
-PIPELINE_PASS := pipeline_a0 pipeline_b0 pipeline_grant_delay \
-                 pipeline_a0_writeback_any_write pipeline_b0_writeback_any_write \
-                 pipeline_b0_writeback_wait_fixed
+PIPELINE_PASS := pipeline_a0 pipeline_b0 pipeline_grant_delay pipeline_a0_writeback \
+                 pipeline_b0_writeback pipeline_b0_writeback_wait
 PIPELINE_FAIL := pipeline_free_unchecked pipeline_old_bitmap pipeline_rearm_unmarked \
                  pipeline_steal_unscheduled pipeline_reassign_unchecked pipeline_cancel_off \
-                 pipeline_a0_writeback pipeline_b0_writeback pipeline_b0_writeback_wait \
-                 pipeline_b0_writeback_wait_any_write pipeline_a0_writeback_wait
+                 pipeline_a0_writeback_wait pipeline_cancel_marked_only_writeback \
+                 pipeline_bypass_marked_only_writeback pipeline_bypass_marked_only_writeback_wait \
+                 pipeline_bypass_hold_while_owed_writeback_wait
 
 # The write-back variants keep sent writes in the RwD header FIFO and run one device request and
 # four host requests, the smallest budget at which a write-back can find no RwD credit.
 writeback = WRITE_BACKS=1 WRITE_FIFO=1 DEVICE_REQUESTS=1 HOST_REQUESTS=4
 
-# B0 change 1 as patched: bypass, early cancel on any queued write, and no drain hold while a GO is owed
-b0 = BYPASS=true CANCEL_ON_ANY_WRITE=true HOLD_WHILE_OWED=false
+# B0 change 1 as patched: bypass of marked writes, and no drain hold while a GO is owed
+b0 = BYPASS=true HOLD_WHILE_OWED=false
 
 pipeline_a0_SET :=
 pipeline_b0_SET := $(b0)
 pipeline_grant_delay_SET := GRANT_DELAY=true
-pipeline_a0_writeback_any_write_SET := $(writeback) CANCEL_ON_ANY_WRITE=true
-pipeline_b0_writeback_any_write_SET := $(writeback) $(b0)
-pipeline_b0_writeback_wait_fixed_SET := $(writeback) $(b0) HOST_WAITS_FOR_WRITE=true
+pipeline_a0_writeback_SET := $(writeback)
+pipeline_b0_writeback_SET := $(writeback) $(b0)
+pipeline_b0_writeback_wait_SET := $(writeback) $(b0) HOST_WAITS_FOR_WRITE=true
+
+# design faults the model must catch
 pipeline_free_unchecked_SET := GRANT_DELAY=true CHECK_S2_HIT_ON_FREE=false
 pipeline_old_bitmap_SET := MARK_AFTER_GO=false
 pipeline_rearm_unmarked_SET := MARK_ON_REARM=false
 pipeline_steal_unscheduled_SET := STEAL_AHEAD=false
 pipeline_reassign_unchecked_SET := HANDOVER_WAITS_FOR_EMPTY=false
-pipeline_a0_writeback_SET := $(writeback)
-pipeline_b0_writeback_SET := $(writeback) BYPASS=true
-pipeline_b0_writeback_wait_SET := $(writeback) BYPASS=true HOST_WAITS_FOR_WRITE=true
-pipeline_b0_writeback_wait_any_write_SET := $(writeback) BYPASS=true HOST_WAITS_FOR_WRITE=true \
-  CANCEL_ON_ANY_WRITE=true
+pipeline_cancel_off_SET := $(writeback) EARLY_CANCEL=false
+
+# A0 queues a marked write under its flip, so a host that holds the line's GO until that write
+# completes deadlocks it. The B0 bypass removes this case.
 pipeline_a0_writeback_wait_SET := $(writeback) HOST_WAITS_FOR_WRITE=true
-pipeline_cancel_off_SET := $(writeback) CANCEL_ON_ANY_WRITE=true EARLY_CANCEL=false
+
+# The early cancel used to take only a marked write. Unmarked write-backs then fill the queue under a
+# flip whose host holds a dirty line's GO, and under the bypass no marked write ever queues.
+pipeline_cancel_marked_only_writeback_SET := $(writeback) CANCEL_ON_ANY_WRITE=false
+pipeline_bypass_marked_only_writeback_SET := $(writeback) BYPASS=true CANCEL_ON_ANY_WRITE=false
+pipeline_bypass_marked_only_writeback_wait_SET := $(writeback) BYPASS=true CANCEL_ON_ANY_WRITE=false \
+  HOST_WAITS_FOR_WRITE=true
+
+# B0 without its drain-bound term. An entry cancelled with a GO owed raises host_hold, which keeps
+# the write-back in the RwD header FIFO.
+pipeline_bypass_hold_while_owed_writeback_wait_SET := $(writeback) BYPASS=true HOST_WAITS_FOR_WRITE=true
 
 pipeline_free_unchecked_EXPECT := queue entry points at a free flip
 pipeline_old_bitmap_EXPECT := marked differs from the line
 pipeline_rearm_unmarked_EXPECT := marked differs from the line
 pipeline_steal_unscheduled_EXPECT := bit select used another request
 pipeline_reassign_unchecked_EXPECT := waiting page has no flip
-pipeline_a0_writeback_EXPECT := deadlock
-pipeline_b0_writeback_EXPECT := deadlock
-pipeline_b0_writeback_wait_EXPECT := deadlock
-pipeline_b0_writeback_wait_any_write_EXPECT := deadlock
-pipeline_a0_writeback_wait_EXPECT := deadlock
 pipeline_cancel_off_EXPECT := deadlock
+pipeline_a0_writeback_wait_EXPECT := deadlock
+pipeline_cancel_marked_only_writeback_EXPECT := deadlock
+pipeline_bypass_marked_only_writeback_EXPECT := deadlock
+pipeline_bypass_marked_only_writeback_wait_EXPECT := deadlock
+pipeline_bypass_hold_while_owed_writeback_wait_EXPECT := deadlock
 
 PASS := $(MESSAGES_PASS) $(PIPELINE_PASS)
 FAIL := $(MESSAGES_FAIL) $(PIPELINE_FAIL)

@@ -13,7 +13,7 @@ const
   HOST_WAITS_FOR_WRITE : false;
   GO_OVERTAKES_WRITE : false;
   LIVE_FROM_ARRIVAL : true;
-  CANCEL_ON_ANY_WRITE : false;
+  CANCEL_ON_ANY_WRITE : true;
 
 type
   page_t : 0..PAGES-1;

@@ -13,7 +13,7 @@ const
   WRITE_BACKS : 0;
   WRITE_FIFO : 0;
   HOST_WAITS_FOR_WRITE : false;
-  CANCEL_ON_ANY_WRITE : false;
+  CANCEL_ON_ANY_WRITE : true;
   EARLY_CANCEL : true;
   CHECK_S2_HIT_ON_FREE : true;
   MARK_AFTER_GO : true;
