@@ -146,8 +146,8 @@ run or other run that covers it.
      - The host holds more than 24 dirty lines of the page. Their marked write-backs fill the
        queue, the host gets no more credits, and the GOs for its other dirty lines never come.
      - high
-     - A flip with a marked write queued cancels at once when the host has used every RwD
-       credit and the queue entries promised to no credit are 4 or fewer (T1, T2).
+     - A flip with any write queued cancels at once when the host has used every RwD credit
+       and the queue entries promised to no credit are 4 or fewer (T1, T2).
      - ``devflip``, ``make model``
    * - R5
      - After ``core_rst_n`` alone every page reads host bias while the accelerator still holds
@@ -198,16 +198,16 @@ run or other run that covers it.
        the write-back of a dirty line gets no RwD credit. No marked write is queued, so the entry
        never cancels and waits for ever for that line's GO.
      - high
-     - Not fixed in A0, whose RTL is frozen. B0 change 1 takes any write queued under the entry,
-       marked or not, for the early cancel together with the early-cancel flag.
-     - ``make model`` (pipeline_a0_writeback fails as expected, pipeline_a0_writeback_any_write
-       passes), ``b0_reserve_cancel`` in the B0 bench
+     - A0 takes any write queued under the entry, marked or not, for the early cancel together
+       with the early-cancel flag.
+     - ``test=a0_unmarked_writeback``, ``make model`` (pipeline_a0_writeback fails as expected,
+       pipeline_a0_writeback_any_write passes)
    * - M5
      - Review finding L1 with the B0 bypass. Marked write-backs pass S2 and never queue, so the
        early cancel never triggers, and the M4 case deadlocks whether or not the host waits for
        its write.
      - high
-     - B0 change 1 cancels early on any queued write, as in M4.
+     - B0 keeps A0's early cancel on any queued write (M4).
      - ``make model`` (pipeline_b0_writeback and pipeline_b0_writeback_wait fail as expected,
        pipeline_b0 and pipeline_b0_writeback_any_write pass), ``b0_reserve_cancel``
    * - M6

@@ -70,8 +70,9 @@ channel reset:
 - The transaction layer and the device-memory fabric clear their credit counts and forget every
   request, GO and response that belongs to traffic from before the reset. No response to a
   request sent before the reset may be delivered after it.
-- Each neighbour gives its initial credits after the reset. A credit pulse is counted only if it is
-  sampled at the fourth ``core_clk`` edge after ``core_rst_n`` rises or later.
+- Each neighbour gives its initial credits after the reset, but none before the fourth
+  ``core_clk`` edge after ``core_rst_n`` rises. A pulse sampled at the third edge may be counted or
+  lost, so giving that credit again could leave the block one credit more than it can take.
 - The accelerator gives up every page of the window, because the block's bias table returns to
   host bias. It writes its dirty lines back to device memory over its own path, drops the lines,
   and then raises ``dev_clean``. It must drive ``dev_clean`` low no later than the rise of
@@ -213,8 +214,6 @@ in the registers (interface specification, section B0):
 - A marked host write no longer waits for its page's to-device flip. The host may hold the GO of
   a line until the NDR of its own write to that line, which A0 forbids. It must still answer
   without waiting for its own outstanding read of the line.
-- Any write queued under a to-device flip can cancel the flip early, which can cost the
-  accelerator a retry of that page.
 - STATUS[3] at 0x0C is set while a device request waits on a full flip table and is cleared by
   writing 1 to it. It reads 0 in A0.
 

@@ -504,10 +504,11 @@ Credits
 After ``core_rst_n`` every credit count on both sides starts at zero. The bridge gives its M2S and
 H2D credits one per cycle on each channel once the host channels open, that is once the 256-cycle
 bias sweep is done and ``dev_clean`` has been seen high since the release. STATUS[2] shows it.
-The neighbours give their credits whenever they are ready, but a credit pulse is counted only if
-it is sampled at the fourth ``core_clk`` edge after ``core_rst_n`` rises or later. A credit
-given after the last one the receiver expects is an error of the sender, and the bridge does not
-check for it.
+The neighbours give their credits whenever they are ready, but none before the fourth
+``core_clk`` edge after ``core_rst_n`` rises. A pulse sampled at the third edge may be counted or
+lost, so a neighbour that gave it again could leave the bridge one credit more than it can take.
+A credit given after the last one the receiver expects is an error of the sender, and the bridge
+does not check for it.
 
 Responses and ordering
 ======================
@@ -591,9 +592,9 @@ acknowledged.
      - RW
      - [31:0], no effect on the bridge
 
-The four counters saturate at ``32'hFFFFFFFF``. A write of any value clears a counter, and an
-event in the same cycle as the clearing write is counted after the clear, so the counter then
-reads 1. UNMATCHED_COUNT counts at most one a cycle from each of three sources: H2D responses,
+The four counters saturate at ``32'hFFFFFFFF``. A write of any value clears a counter, and an event
+in the same cycle as the clearing write is counted after the clear, so a single event leaves the
+counter at 1. UNMATCHED_COUNT counts at most one a cycle from each of three sources: H2D responses,
 device-memory responses (a dropped read data and a dropped write response in the same cycle count
 one), and recall acknowledges. An event reaches its counter a few cycles after it is on its port,
 which the register port cannot resolve.
@@ -601,11 +602,12 @@ which the register port cannot resolve.
 An access runs as a four-phase handshake. The master raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. It then drops
 ``reg_req`` and waits for ``reg_ack`` to fall before it starts the next access. At the nominal
-clocks ``reg_ack`` rises about three ``cfg_clk`` cycles after ``reg_req`` and falls about three
-cycles after ``reg_req`` falls, and a read returns the value of the register in the ``core_clk``
-cycle in which the access is performed. The register master must be reset with ``cfg_rst_n`` and
-hold ``reg_req`` low while it is asserted, since a request still high after the reset is taken as a
-new access.
+clocks ``reg_ack`` rises on the third ``cfg_clk`` edge after the edge that samples ``reg_req``
+high, and falls on the third edge after the edge that samples it low. An access that starts within
+a few ``cfg_clk`` cycles after either reset can take up to two edges more. A read returns the
+value of the register in the ``core_clk`` cycle in which the access is performed. The register
+master must be reset with ``cfg_rst_n`` and hold ``reg_req`` low while it is asserted, since a
+request still high after the reset is taken as a new access.
 
 Where requests meet
 ===================
@@ -687,7 +689,7 @@ says that the order is free. The cases R1 to R6 are the six cases of the protoco
      - The read may reach device memory after the grant. The host must not install its data in
        its cache if it has answered a RdOwnNoData for the line meanwhile.
    * - R4, more than 24 dirty lines in a page being claimed
-     - When a marked write is queued under the flip, every RwD credit given has been used, and
+     - When any write is queued under the flip, every RwD credit given has been used, and
        the free queue entries less one for every pending M2S credit are 4 or fewer, the flip is
        cancelled at once and its queued writes go to device memory. It re-arms as in R1. Pending
        credits include those the host keeps idle, so a host that sits on its 8 Req credits
@@ -711,42 +713,41 @@ says that the order is free. The cases R1 to R6 are the six cases of the protoco
        the reset.
    * - Credits across a core reset
      - Every credit count on both sides is zero after the reset and builds up again from the
-       pulses given after it. A pulse sent while ``core_rst_n`` is low, or before the fourth edge
-       after it rises, is lost.
+       pulses given after it. A pulse sent while ``core_rst_n`` is low or sampled before the third
+       edge after it rises is lost, and one sampled at the third edge may be counted or lost, so
+       the neighbours give no credit before the fourth edge.
    * - A register access against ``cfg_rst_n``
      - ``reg_ack`` falls at once and the access is never acknowledged. It is performed in the
        core exactly once if the cfg side had started it, and not at all otherwise. The master
        cannot tell which, so it repeats a write after the reset.
    * - A register access against ``core_rst_n``
-     - The access is acknowledged once. It is performed again after the core leaves reset, unless
-       the cfg side had seen the acknowledge and the master had already dropped ``reg_req``. So a
-       write either holds after the reset or was undone by it, and a read returns the value from
-       before or after the reset. An access
+     - The access is acknowledged once. A write is undone by the reset if the master dropped
+       ``reg_req`` more than one ``cfg_clk`` cycle plus two ``core_clk`` cycles before the core
+       left reset, holds if it dropped it four or more ``core_clk`` cycles after, and may do
+       either in between. A read returns the value from before or after the reset. An access
        started while the core is in reset is performed when it leaves.
    * - A register access in the first cycle after a reset
      - Taken normally. After a core reset the registers read their reset values, and STATUS
        shows the sweep and the opening as they happen.
    * - A counter event against a clearing write
-     - The counter is cleared and the event counted, so it reads 1.
+     - The counter is cleared and the event counted, so it reads 1. Several events in that cycle,
+       such as cancels of two flip entries, leave their number.
    * - WINDOW_BASE written while traffic runs
      - The new base applies from the next request to enter S1. Flip and queue entries are not
        changed and the bias table is not cleared, so firmware sets WINDOW_BASE before the
        accelerator asks for pages and changes it only while STATUS[12:8] is 0 and no page is
        device bias.
    * - A request outside the window whose page bits equal a flipping page
-     - It passes to device memory and is not queued. If it is in S2 on the grant edge of a
-       to-device flip of that page, the page is recalled right after the grant. If it is in S2
-       when a DRAIN or TD_CANCEL entry of that page would free or re-arm, that happens one cycle
-       later.
+     - It passes to device memory and is not queued, and it never holds, delays or recalls a
+       flip.
 
 B0
 ==
 
-In the B0 stepping a marked host write no longer waits for its page's to-device flip, any write
-queued under a flip can cancel it early, a cancelled flip that is still owed a GO holds no host
-request, and STATUS[3] records that a device request found every flip entry busy. Everything else
-in this document holds for B0 as written. The rows below replace or extend the rows of section
-Where requests meet that they name.
+In the B0 stepping a marked host write no longer waits for its page's to-device flip, a cancelled
+flip that is still owed a GO holds no host request, and STATUS[3] records that a device request
+found every flip entry busy. Everything else in this document holds for B0 as written. The rows
+below replace or extend the rows of section Where requests meet that they name.
 
 .. list-table::
    :header-rows: 1
@@ -762,11 +763,12 @@ Where requests meet that they name.
        the case of a write-back and the GO of its line in the same cycle.
    * - A host write of a line whose GO the flip already has
      - Unchanged from A0. The write is unmarked, queues under the flip and cancels it at its
-       commit (R1).
+       commit (R1). A write that reaches S2 after the flip has committed meets the grant as in R2.
+       The page is granted and then recalled, and the write reaches device memory after the
+       recall acknowledge.
    * - R4 in B0
-     - When any write is queued under the flip, every RwD credit given has been used, and the
-       free queue entries less one for every pending M2S credit are 4 or fewer, the flip is
-       cancelled at once and re-arms as in R1. In A0 this needs a marked write in the queue.
+     - As in A0. Marked write-backs bypass the queue, so the writes queued under the flip that
+       can cancel it early are unmarked ones.
    * - Two requests for one page in consecutive cycles
      - As in A0, except that a marked write does not queue behind the first request. Writes of
        one line still reach device memory in the order in which they arrive.

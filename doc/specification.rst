@@ -39,9 +39,9 @@ Units
        GOs owed, write snapshot, drain timer), D2H issue and credits, GO handling and H2D
        credits, the hand-over to waiting pages, and recall and grant on the ``dev_`` port.
    * - ``hdmb_conflict_queue``
-     - 24 entries of request fields, write slot, byte mask, flip index, predecessor index,
-       marked and waiting flags. Requests of one page form a chain, and waiting chains are kept
-       in arrival order.
+     - 24 entries of request fields, write slot, byte mask, flip index, predecessor index and
+       waiting flag. Requests of one page form a chain, and waiting chains are kept in arrival
+       order.
    * - ``hdmb_issue``
      - S3: the request that passes S2 or a released queue entry, the write-buffer read, the
        device-memory request registers, the counts of read tags and device-memory request
@@ -133,8 +133,7 @@ S2 outcomes for a host request:
    * - Outside the window
      - Pass to S3
    * - Page matches a flip entry
-     - Enqueue under that entry, behind the page's last queued request, with ``marked``
-       recorded
+     - Enqueue under that entry, behind the page's last queued request
    * - Page matches only queue entries that wait for a flip entry
      - Enqueue as waiting, behind them
    * - No match, host bias
@@ -207,12 +206,12 @@ Marked requests
 ---------------
 
 A request is marked when its page matches a flip entry whose bitmap still holds the request's line.
-S1 selects the bit as it stands after this cycle's GO clear, so a GO in the same cycle as the
-request's S1 leaves it unmarked. A to-device flip allocated in S2 in the previous cycle, or
-re-armed after a cancel at the last edge, counts as holding every line, since its bitmap is filled
-on the edge that the S1 compare misses. To-host entries have an empty bitmap, so requests queued
-under them are never marked. A0 stores ``marked`` in the queue entry, counts it in MARKED_COUNT,
-and uses it only for the early cancel of a to-device flip.
+S1 selects the bit as it stands after this cycle's GO clear, so a GO on the H2D port in the same
+cycle as the request on its M2S port leaves it unmarked. A to-device flip allocated in S2 in the
+previous cycle, or re-armed after a cancel at the last edge, counts as holding every line, since its
+bitmap is filled on the edge that the S1 compare misses. To-host entries have an empty bitmap, so
+requests queued under them are never marked. A0 counts ``marked`` in MARKED_COUNT and uses it for
+nothing else.
 
 Flip entries
 ============
@@ -243,16 +242,16 @@ bank says. A lookup of the page therefore never depends on a row that a bias wri
        the bitmap is empty, with the snapshot of that cycle's live bits.
      - TD_WAITWR
    * -
-     - A marked write is queued under the entry and the early-cancel flag is set (section
-       Cancel). This takes precedence over an empty bitmap.
+     - Any write is queued under the entry and the early-cancel flag is set (section Cancel).
+       This takes precedence over an empty bitmap.
      - TD_CANCEL
    * - TD_WAITWR
      - Waits until every write in its snapshot has its ``dmem_wrsp`` or has been queued. Then,
        with no write queued under the entry:
      - TD_BIASWR
    * -
-     - With any write queued under it at that point, or earlier with a marked write queued and
-       the early-cancel flag set
+     - With any write queued under it at that point, or earlier with any write queued and the
+       early-cancel flag set
      - TD_CANCEL
    * - TD_BIASWR
      - Writes device bias (two bank cycles). The grant is sent on the edge that ends the row
@@ -291,11 +290,12 @@ GO and D2H issue
 
 The flip engine sends at most one RdOwnNoData per cycle over all TD_ACTIVE entries, round robin
 between entries and in line order within one, and only while it holds a D2H credit. The CQID is
-``{1'b0, entry[4:0], line[5:0]}``, and the address is WINDOW_BASE, page and line. The H2D response
-is registered at the boundary and decoded in the next cycle, and a GO clears its line on the edge
-that ends that cycle. It matches when its CQID names an entry in TD_ACTIVE or TD_CANCEL and a line
-whose RdOwnNoData has gone out and whose bit is still set. Every other H2D response, including any
-opcode other than GO and a CQID with bit 11 set, is dropped and counted in UNMATCHED_COUNT.
+``{1'b0, entry[4:0], line[5:0]}``, and the address is WINDOW_BASE, page and line. A GO on the H2D
+port in cycle g is in the boundary register in cycle g+1, is decoded in cycle g+2 and clears its
+line on the edge that ends cycle g+2. It matches when its CQID names an entry in TD_ACTIVE or
+TD_CANCEL and a line whose RdOwnNoData has gone out and whose bit is still set. Every other H2D
+response, including any opcode other than GO and a CQID with bit 11 set, is dropped and counted in
+UNMATCHED_COUNT.
 
 Bias writes
 -----------
@@ -339,10 +339,11 @@ race with its GO arrives unmarked. The queue is released in order, the writes go
 the page stays host bias. Once no GO is owed the entry re-arms with a full bitmap and claims every
 line again from line 0.
 
-A host with many dirty lines in the page can fill the queue with marked write-backs and run out
-of RwD credits while it still holds GOs for lines whose write-backs it cannot send. The entry
-therefore also cancels early, from TD_ACTIVE or TD_WAITWR, when a marked write is queued under it
-and the early-cancel flag is set. The flag is a register that is set when both hold:
+A host with many dirty lines in the page can fill the queue with marked write-backs and run out of
+RwD credits while it still holds GOs for lines whose write-backs it cannot send. Writes sent after
+their GOs fill the queue in the same way. The entry therefore also cancels early, from TD_ACTIVE or
+TD_WAITWR, when any write is queued under it and the early-cancel flag is set. The flag is a
+register that is set when both hold:
 
 - Every RwD credit given has been used and its write has entered S1.
 - The free queue entries, less one for every pending M2S credit (section Credits), number 4 or
@@ -366,7 +367,7 @@ Conflict queue
 
 Each queue entry holds the request fields (tag, LD-ID, address, read or write), the write slot,
 the 64-bit byte mask, the flip index, the index of the entry queued before it for the same page,
-and the marked and waiting flags. The requests of one page form a chain. Each entry points at its
+and the waiting flag. The requests of one page form a chain. Each entry points at its
 predecessor and the youngest carries a tail bit, so S2 links a new entry to the tail that matched
 in S1, or to the entry enqueued at the last edge. An entry is a chain head once its predecessor
 has left. Waiting chains are kept in the arrival order of their first entry, and the oldest gets
@@ -398,8 +399,12 @@ Credits
 =======
 
 Every channel uses credits returned by its receiver as one-cycle pulses, at most one per cycle.
-An M2S credit counts as pending from the cycle it is given until its request is decided in S2,
-whether or not the host has used it yet.
+An M2S credit counts as pending from the cycle it is given until the end of the cycle after its
+request is decided in S2, whether or not the host has used it yet, because the decision is
+registered before it reaches the counts. For example, when a stream of writes ends because the
+write slots have run out, three writes still count as pending in the cycle after the last credit
+is used, so with the host on 8 Req credits and 9 writes queued under a flip, the flip cancels
+early.
 
 .. list-table::
    :header-rows: 1
@@ -545,8 +550,9 @@ cfg side drops its request, the core drops its acknowledge, and ``reg_ack`` fall
 sees that. Each side changes its level only after it has seen the other side's change, so either
 reset returns both sides to idle.
 
-At the nominal clocks ``reg_ack`` rises about three ``cfg_clk`` cycles after ``reg_req``, and falls
-about three cycles after ``reg_req`` falls.
+At the nominal clocks ``reg_ack`` rises on the third ``cfg_clk`` edge after the edge that samples
+``reg_req`` high, and falls on the third edge after the edge that samples it low. An access that
+starts within a few ``cfg_clk`` cycles after either reset can take up to two edges more.
 
 Resets
 ======
@@ -582,9 +588,9 @@ offers or accepts a transfer from the moment its reset asserts.
        has been seen high since the release.
      - Idle. A ``reg_req`` that is high is taken as a new access.
    * - Register access in flight
-     - Acknowledged once. Its effect is present after the reset, unless the cfg side had seen the
-       acknowledge and the master had dropped ``reg_req`` before the core left reset, in which
-       case the reset undid it.
+     - Acknowledged once. A write is undone by the reset if the master dropped ``reg_req`` more
+       than one ``cfg_clk`` cycle plus two ``core_clk`` cycles before the core left reset, holds
+       if it dropped it four or more ``core_clk`` cycles after, and may do either in between.
      - Performed in the core exactly once or not at all, and never acknowledged
 
 The bias table, the write buffer and the neighbours' state are not cleared by the reset itself.
@@ -634,9 +640,9 @@ random start states and in every cycle of a register transfer.
 
 After the port release, the core leaves reset on the second ``core_clk`` edge, or the third if the
 synchronizer's first stage goes metastable, and its input registers take their first value on the
-next edge. A credit pulse from a neighbour is therefore counted only if it is sampled at the fourth
-``core_clk`` edge after ``core_rst_n`` rises or later. The host channels open no earlier than 258
-cycles after the release.
+next edge. A credit pulse sampled at the third edge is therefore counted or lost depending on the
+synchronizer, and a neighbour gives no credit before the fourth ``core_clk`` edge after
+``core_rst_n`` rises. The host channels open no earlier than 258 cycles after the release.
 
 Floorplan
 =========
@@ -975,6 +981,9 @@ RTL freeze and sign-off levels
 
 The RTL is frozen at commit 3b7d155, the RTL of the first full layout. From then on a change to
 the RTL needs a reason from a report, a review finding or a failing test, which its commit names.
+After the freeze, commit f7011c7 changed the RTL to mend three defects, each with a failing
+testbench run as its reason: the RdOwnNoData opcode (now 00101), CANCEL_COUNT adding one when
+several entries cancel on one edge, and A0's early cancel taking only marked writes.
 Coverage runs in CI on every landing.
 
 The block is one flat level with no hardened partitions, so the flat timing of ``hdmb`` in
@@ -1000,10 +1009,9 @@ The models add four rules for the host and the link, which go to the host vendor
   H2D GO, no bridge-side fix exists for a host that does not wait, and only B0 with a waiting host
   is safe.
 - A snoop of a dirty line needs an RwD credit for its write-back, and the host may hold the GO until
-  it has one. The early cancel keeps that wait from deadlocking when a marked write is queued
-  under the flip, since its flag is set once the host has no RwD credit left and no queue entry
-  can be promised to a new one. In A0 the wait still deadlocks when the queue under the flip holds
-  only writes sent after their GOs (design review M4). B0 change 1 cancels on any queued write.
+  it has one. The early cancel keeps that wait from deadlocking when any write is queued under
+  the flip, since its flag is set once the host has no RwD credit left and no queue entry can be
+  promised to a new one.
 - The host answers a RdOwnNoData without waiting for its own outstanding read of the line, and it
   does not install that read's data in its cache. A read that passed S2 before the flip was
   allocated can reach device memory after the grant, and the write snapshot does not wait for reads.
@@ -1030,13 +1038,11 @@ database, and the RTL, reference model and testbench changes are patches in ``ec
      - In S2, a host write that is marked passes to S3 instead of enqueuing under its flip, so
        the host may hold a GO until its write to that line has completed. The write snapshot
        still holds the grant until the bypassing write has its ``dmem_wrsp``, and a write queued
-       at commit, which is now always unmarked, still cancels the flip. Since no marked write is
-       ever queued, the early cancel takes any queued write instead of a marked one. A cancelled
-       flip that is still owed a GO no longer raises ``host_hold``.
-     - ``marked``, computed in S2 for every host request with the allocation and re-arm terms,
-       counted in MARKED_COUNT and stored in the queue entry, the one-cycle enqueue and pass
-       terms, the early-cancel terms of each flip entry with the queue's per-entry
-       summary of queued writes, and each entry's drain counter, state register and re-arm term
+       at commit, which is now always unmarked, still cancels the flip. A cancelled flip that is
+       still owed a GO no longer raises ``host_hold``.
+     - ``marked``, computed in S2 for every host request with the allocation and re-arm terms
+       and counted in MARKED_COUNT, the one-cycle enqueue and pass terms, the early cancel on
+       any queued write, and each entry's drain counter, state register and re-arm term
    * - 2, sticky all-busy
      - STATUS[3] is set at the end of every cycle in which the ``dev_`` input register holds a
        request while the registered all-busy signal is high, and is cleared by writing 1 to it.
@@ -1048,9 +1054,9 @@ database, and the RTL, reference model and testbench changes are patches in ``ec
 Change 1, marked writes bypass the queue
 ----------------------------------------
 
-The patch (``eco/b0_change1.patch``) edits the two S2 terms of ``hdmb_lookup`` that decide
-between passing and enqueuing a host request, and the early-cancel and drain-bound terms of
-``hdmb_flip_engine``. With ``bypass`` = ``s2_request.write & marked`` and ``cancel_settled`` =
+The patch (``eco/b0_change1.patch``) edits the two S2 terms of ``hdmb_lookup`` that decide between
+passing and enqueuing a host request, and the drain-bound term of ``hdmb_flip_engine``. With
+``bypass`` = ``s2_request.write & marked`` and ``cancel_settled`` =
 ``(state == TD_CANCEL) & (owed == 0)``, the re-arm term without the hold:
 
 .. list-table::
@@ -1066,12 +1072,6 @@ between passing and enqueuing a host request, and the early-cancel and drain-bou
    * - ``enqueue``
      - ``s2_may_enqueue & (hit | bias_bit)``
      - ``s2_may_enqueue & (hit | bias_bit) & ~bypass``
-   * - Cancel from TD_ACTIVE
-     - ``flip_has_marked_write & queue_low``
-     - ``flip_has_write & queue_low``
-   * - Cancel from TD_WAITWR
-     - ``(flip_has_marked_write & queue_low) | (~|snapshot & flip_has_write)``
-     - ``flip_has_write & (queue_low | ~|snapshot)``
    * - ``draining_long``
      - ``drain_count > 64``
      - ``(drain_count > 64) & (state[2] | cancel_settled)``
@@ -1084,14 +1084,12 @@ the early inputs of the two terms, so that the path from the bank (+46.6 ps at S
 A0 layout) gains no level.
 
 The early cancel exists for a host that holds the GO of a dirty line until it has an RwD credit
-for the line's write-back. In A0 it needs a marked write in the queue. A first B0 patch with the
-S2 edit alone deadlocked in the random run with seed 9: four to-device flips had issued every
+for the line's write-back. It takes any write queued under the flip, so the bypass leaves it
+working although only unmarked writes are queued. An early cancel on marked writes alone would
+deadlock here, as the random run with seed 9 showed: four to-device flips had issued every
 RdOwnNoData and each owed one or two GOs, the 24 queue entries held marked reads and unmarked
 writes under them, and the host had no RwD credit for the write-backs of the lines still owed.
-With no marked write left to queue, nothing could cancel. B0 therefore cancels a to-device flip
-early when any write is queued under it and the early-cancel flag is set. The cancel is the one
-of R1 taken sooner, so it can cost a retry but not safety. A0 has the same hole when the queue
-fills with unmarked writes only, which ``b0_reserve_cancel`` shows on the A0 RTL.
+The cancel is the one of R1 taken sooner, so it can cost a retry but not safety.
 
 A marked write is a write to a line that its page's to-device flip has not yet been given, or any
 line in the cycle after the flip was allocated or re-armed. The table gives its order against the
@@ -1119,7 +1117,7 @@ flip and the rest of the bridge.
      - A write queued under a to-device flip when it commits still cancels it (R1). In B0 such a
        write is always unmarked, for example a write of a line whose GO the flip already has. The
        flip also cancels at once when any write is queued under it while the early-cancel flag
-       is set (R4 in B0). A bypassing write never causes a cancel.
+       is set (R4). A bypassing write never causes a cancel.
    * - Requests of its page
      - The write leaves ahead of the requests of its page that are queued under the flip, such as
        a marked read of another line. It never overtakes a request of its own line. A queued
@@ -1242,23 +1240,19 @@ A0 nets that the change taps, and mapped with Yosys onto the gate types of the s
      - Added logic in spare gate types
      - Changed units, A0 to B0 (by unit)
    * - 1
-     - 12 cells: 4 for the S2 terms (AND3, AOI21, OR2, inverter) and 8 AND2 for the early-cancel
-       terms. Drain-bound term: 9 cells (8 OAI21, 1 NOR2).
-     - 22 gates (1 AOI21, 9 NAND2, 1 NOR2, 11 inverters), of which 16 are the early-cancel terms.
-       Drain-bound term: 25 gates (8 NAND2, 9 NOR2, 8 inverters), or 9 (8 AOI22, 1 NOR2) mapped
-       by hand.
+     - 4 cells for the S2 terms (AND3, AOI21, OR2, inverter). Drain-bound term: 9 cells
+       (8 OAI21, 1 NOR2).
+     - 6 gates for the S2 terms. Drain-bound term: 25 gates (8 NAND2, 9 NOR2, 8 inverters), or 9
+       (8 AOI22, 1 NOR2) mapped by hand.
      - ``hdmb_lookup`` 3,008 to 2,980, ``hdmb_flip_engine`` 9,566 to 9,399
    * - 2
      - 9 cells and one flop
      - 14 gates (1 AOI21, 1 AOI22, 4 NAND2, 4 NOR2, 4 inverters) and one scan flop
      - ``hdmb_regs`` 1,301 to 1,430
 
-The early-cancel terms are counted above as new gates, although in the netlist they need no gate.
-Each entry's marked-write summary turns into the queued-write summary when the loads of the queue's
-marked flags read them as set, so the layout ECO only reconnects those loads. Change 1 then needs
-about 6 gates for the S2 terms and 9 for the drain-bound term, 15 of its 30. Counted as new gates
-with the drain-bound term as Yosys maps it, it would need 47, so the hand mapping below is part of
-the change. Change 2 stays within its 30. The spare-type figures also count the address decode of
+Change 1 needs about 6 gates for the S2 terms and 9 for the drain-bound term, 15 of its 30. With
+the drain-bound term as Yosys maps it, it would need 31, so the hand mapping below is part of the
+change. Change 2 stays within its 30. The spare-type figures also count the address decode of
 STATUS and the synchronous reset of the new flop, and they leave out any buffer that the layout ECO
 needs to drive the old loads of ``enqueue`` and ``pass``.
 
@@ -1332,7 +1326,7 @@ fact taken. The A0 model has the same fault, and the A0 runs miss it only by tim
        queue to its reserve, and the last line is dirty. The flip is cancelled before it has
        claimed every line, and the page is granted after the re-arm.
      - pass
-     - fails (deadlock)
+     - pass
    * - ``b0_sticky``
      - Every flip entry busy without and with a waiting device request, a clearing write while
        the request waits (set and clear in one cycle), a write with bit 3 at 0, and a clearing
@@ -1359,7 +1353,7 @@ fact taken. The A0 model has the same fault, and the A0 runs miss it only by tim
        the flip commits and is granted and recalled without a cancel. An unmarked write at the
        queue reserve then cancels a flip at once, while 63 GOs are still owed.
      - pass
-     - fails
+     - pass
    * - ``b0_cancel_hold``
      - Five held flips take entries 0 to 4, so the flip under test is placed in entry 5. It is
        cancelled early with the GO of a dirty line owed and that line's write-back sent 120 cycles
@@ -1467,11 +1461,11 @@ the bridge's own steps are not counted.
      - Result
      - States, time
    * - messages_a0
-     - A0 as built, host does not wait
+     - A0, host does not wait
      - pass
      - 1,208,155, 42 s
    * - messages_b0
-     - B0 change 1 (bypass, early cancel on any queued write), host does not wait
+     - B0 (bypass, early cancel on any queued write), host does not wait
      - pass
      - 1,138,959, 38 s
    * - messages_b0_wait
@@ -1612,11 +1606,11 @@ request and four host requests, the smallest budget at which a write-back can fi
      - Result
      - States, time
    * - pipeline_a0
-     - as built
+     - A0, early cancel on a queued marked write
      - pass
      - 5,884,196, 197 s
    * - pipeline_b0
-     - B0 change 1 (bypass, early cancel on any queued write, drain bound with GOs owed)
+     - B0 (bypass, early cancel on any queued write, drain bound with GOs owed)
      - pass
      - 5,626,356, 200 s
    * - pipeline_grant_delay
@@ -1648,7 +1642,7 @@ request and four host requests, the smallest budget at which a write-back can fi
      - deadlock
      - 1,217,785, 70 s
    * - pipeline_a0_writeback
-     - A0 as built, write-backs
+     - A0, early cancel on a queued marked write, write-backs
      - deadlock (M4)
      - 1,241,148, 70 s
    * - pipeline_a0_writeback_wait
@@ -1685,9 +1679,11 @@ Every variant ran alone on four threads on the final source and ended within the
 limit, and every failing variant stopped on its own error. For the deadlocks we read the last state
 of each trace. pipeline_cancel_off ends with a marked write queued and the flag set, and
 pipeline_a0_writeback_wait with a marked write queued, its GO held and two RwD credits idle. The
-other deadlocks end in the states described below. The B0 setting of the model is B0 change 1 as
-patched (``eco/b0_change1.patch``): the bypass, the early cancel on any queued write and the
-drain-bound term, which takes state bit 2 for DRAIN as the RTL does.
+other deadlocks end in the states described below. The model's A0 setting takes the early cancel
+on a queued marked write only, so pipeline_a0_writeback_any_write is the A0 variant with the early
+cancel of the RTL. The B0 setting has that early cancel together with the bypass and the
+drain-bound term of B0 change 1 (``eco/b0_change1.patch``), which takes state bit 2 for DRAIN as
+the RTL does.
 pipeline_b0_writeback_wait_any_write keeps A0's drain bound to show M6. After the drain-bound term
 was added, every pipeline variant was run again one at a time on four threads, with other jobs
 sharing the machine. Each kept its result, and the passing A0 variants reached the same state
@@ -1702,20 +1698,21 @@ something at the present timing too.
 Write-backs and early cancel (M4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-pipeline_a0_writeback deadlocks with a host that keeps every A0 rule. The counterexample runs as
-follows. The device asks for page 0, the host answers the RdOwnNoData of line 0 with a GO and then
-writes line 0 (an ordinary MemWr, not a write-back). That write is unmarked, since its bit is
-clear, and enqueues under the flip. The host holds its two Req credits idle, so the two free
-queue entries are promised to them and no RwD credit can be given. Line 1 is dirty at the host,
-which needs an RwD credit for its write-back and holds the GO until it has one. The early-cancel
-flag is set, but the entry cancels early only on a queued marked write, and none is queued. The
-entry stays in TD_ACTIVE for ever.
+With the early cancel on a queued marked write only, pipeline_a0_writeback deadlocks with a host
+that keeps every A0 rule. The counterexample runs as follows. The device asks for page 0, the host
+answers the RdOwnNoData of line 0 with a GO and then writes line 0 (an ordinary MemWr, not a
+write-back). That write is unmarked, since its bit is clear, and enqueues under the flip. The host
+holds its two Req credits idle, so the two free queue entries are promised to them and no RwD credit
+can be given. Line 1 is dirty at the host, which needs an RwD credit for its write-back and holds
+the GO until it has one. The early-cancel flag is set, but the entry cancels early only on a queued
+marked write, and none is queued. The entry stays in TD_ACTIVE for ever.
 
 At full size the same case needs the host to hold its 8 Req credits idle and to write 16 lines of
 the page after their GOs. The 16 unmarked writes fill the entries that the read credits leave, and
 the next dirty line's write-back gets no credit. pipeline_a0_writeback_any_write passes with the
-early cancel taken on any queued write instead of a queued marked one. The cancel releases the
-writes, the credits return and the write-back goes out.
+early cancel taken on any queued write instead of a queued marked one, which is the rule of the
+RTL (section Cancel). The cancel releases the writes, the credits return and the write-back goes
+out.
 
 The B0 bypass and review finding L1 (M5, M6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1724,8 +1721,8 @@ The deadlock that review finding L1 names for the bypass, a marked write that ne
 cannot occur as stated, because S2 never holds and the credits keep entries for writes. The model
 shows a credit form of it instead. With the bypass, a marked write-back passes S2 and needs no
 queue entry, but it still needs an RwD credit. pipeline_b0_writeback and pipeline_b0_writeback_wait
-stop in the M4 case above, and in B0 nothing breaks it, since no marked write is ever queued and the
-early cancel as built can never trigger. The bypass does not change the outcome for a host that
+stop in the M4 case above, and with the early cancel on a queued marked write only nothing breaks
+it, since no marked write is ever queued. The bypass does not change the outcome for a host that
 waits and for one that does not.
 
 With the early cancel on any queued write and A0's drain bound, the host that does not wait
@@ -1750,11 +1747,11 @@ together:
   queue entries promised to no credit), and a cancelled entry that still waits for a GO does not
   hold host requests at the drain bound.
 
-B0 change 1 (``eco/b0_change1.patch``) makes the second rule in the cancel terms of the flip
-engine and the third in its drain-bound term, in the form that the model checks (section Drain
-bound in B0). A0 keeps the M4 case, since its early cancel still needs a marked write. The model has
-not been run with a waiting host whose write-backs outnumber the queue entries, nor with more than
-one flipping page in the write-back variants.
+The flip engine makes the second rule in its cancel terms, in A0 as in B0, and B0 change 1
+(``eco/b0_change1.patch``) makes the third in its drain-bound term, in the form that the model
+checks (section Drain bound in B0). The model has not been run with a waiting host whose
+write-backs outnumber the queue entries, nor with more than one flipping page in the write-back
+variants.
 
 Decisions and omissions
 -----------------------
@@ -1795,12 +1792,14 @@ requirements or the models.
   Rsp, are not used, and every DRS and NDR carries ``meta_field`` No-Op. A host that keeps meta
   state in device memory gets none back.
 - Early cancel and the drain bound. Both models now run with the RTL's early-cancel flag,
-  hand-over and live bits (section Protocol model results). They show that A0 deadlocks when
-  only unmarked writes are queued under a flip whose host waits for an RwD credit (design review
-  M4), which A0 ships with. B0 change 1 cancels on any queued write, and its drain-bound term
-  keeps a cancelled entry that is owed a GO from holding host requests (M6). Both are in the B0
-  patch only. The message model never sets the early-cancel flag at its size, so early cancel is
-  checked in the pipeline model only.
+  hand-over and live bits (section Protocol model results). They show that an early cancel on
+  marked writes alone deadlocks when only unmarked writes are queued under a flip whose host waits
+  for an RwD credit (design review M4), so the RTL cancels early on any queued write. The A0
+  setting of both models still takes the marked writes only, and pipeline_a0_writeback_any_write
+  is the one A0 variant with the RTL's rule. B0 change 1's drain-bound term keeps a cancelled
+  entry that is owed a GO from holding host requests (M6), and it is in the B0 patch only. The
+  message model never sets the early-cancel flag at its size, so early cancel is checked in the
+  pipeline model only.
 - Release order and rate. The release pick takes the lowest ready queue entry rather than going
   round robin between flip entries, and one chain releases at most every other cycle. Under steady
   traffic to two draining pages with low-numbered entries, a third flip's queue can wait until
