@@ -7,8 +7,14 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test controls
-# The tester holds scan_en high for the whole shift, so every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+if {![llength $scan_enables]} {
+  error "no SE pin of an SDF* scan flop in the design, the shift constraints need the netlist after scan insertion"
+}
+# The tester holds scan_en high for the whole shift, so every flop takes its scan input and every clock gate is
+# open. The case is set on the scan flops' own SE pins rather than on the port, because OpenSTA passes no clock
+# edge through an ICGx1 whose SE is held at 1, which would leave every gated flop without a clock in this mode.
+set_case_analysis 1 $scan_enables
 # test_mode high bypasses the reset synchronizers, so the tester drives both resets straight into the flops.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -67,7 +73,9 @@ set_output_delay {*}$cfg_arrival -min 0 $register_outputs
 # Scan chains and resets from the tester
 # The tester runs at 100 MHz and gets 40% of the period on each side for its pads, package and the chip's test
 # routing. Chains 0 to 14 shift on core_clk and chain 15 on cfg_clk, and each reset goes with its own clock.
-set core_scan_inputs [get_ports core_rst_n]
+# scan_en stays live into the clock gates' SE pins, which are all on core_clk, so it is timed with that clock
+# like the other tester inputs.
+set core_scan_inputs [get_ports {core_rst_n scan_en}]
 set core_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]

@@ -1,14 +1,16 @@
-# Scan, reset, spare-cell and Vt checks that sign-off does not make
+# Scan, reset, spare-cell, Vt and clock checks that sign-off does not make
 
 CHECK_DB ?= build/hdmb/3_5_place_dp.odb
 CHECK_CHAINS ?= $(dir $(CHECK_DB))hdmb_scan_chains.txt
 CHECKS := build/checks
 CLOCKS_DB ?= build/hdmb/4_1_cts.odb
 export CLOCKS_DB
+CLOCKED_DB ?= build/hdmb/6_final.odb
 
-.PHONY: checks check-scan check-xreset check-spares check-vt check-clocks checks-selftest check-drain-standins
+.PHONY: checks check-scan check-xreset check-spares check-vt check-clocks check-clocked check-clocked-selftest \
+  checks-selftest check-drain-standins
 
-checks: check-scan check-xreset check-spares check-vt check-clocks
+checks: check-scan check-xreset check-spares check-vt check-clocks check-clocked
 
 check-scan:
 	scripts/check_scan.sh $(CHECK_DB) $(CHECK_CHAINS) $(CHECKS)/scan
@@ -35,10 +37,54 @@ check-clocks:
 	done; \
 	exit $$status
 
+# A clock at every register, in both modes, each in its own session at SS
+check-clocked:
+	@mkdir -p $(CHECKS)/clocked
+	@status=0; \
+	for mode in func shift; do \
+	  INPUT_DB=$(abspath $(CLOCKED_DB)) BUILD_DIR=$(abspath $(CHECKS)/clocked) SDC_FILE=$(abspath constraints/hdmb_$$mode.sdc) \
+	    openroad -no_init -exit scripts/check_clocked.tcl > $(CHECKS)/clocked/$$mode.log 2>&1 || status=1; \
+	  grep -E '^clocked ' $(CHECKS)/clocked/$$mode.log || tail -5 $(CHECKS)/clocked/$$mode.log; \
+	done; \
+	exit $$status
+
 # Each case under tests/cases/<check>/ must make its check fail with the message on its first line,
 # which the unchanged input must not show.
 checks-selftest:
-	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) scripts/checks_selftest.sh $(CHECKS)/selftest
+	@status=0; \
+	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) scripts/checks_selftest.sh $(CHECKS)/selftest || status=1; \
+	$(MAKE) --no-print-directory check-clocked-selftest CLOCKED_DB=$(CHECK_DB) || status=1; \
+	exit $$status
+
+# A case of the clock check is an SDC of the mode that begins its name (shift_port_case.sdc is a shift
+# SDC). The mode's own SDC must pass on the same database.
+check-clocked-selftest:
+	@mkdir -p $(CHECKS)/clocked_selftest
+	@status=0; work=$(abspath $(CHECKS)/clocked_selftest); cases=0; \
+	for mode in func shift; do \
+	  INPUT_DB=$(abspath $(CLOCKED_DB)) BUILD_DIR=$$work SDC_FILE=$$PWD/constraints/hdmb_$$mode.sdc \
+	    openroad -no_init -exit scripts/check_clocked.tcl > $$work/$$mode.log 2>&1 || \
+	    { echo "FAIL clocked/$$mode: constraints/hdmb_$$mode.sdc does not pass"; status=1; }; \
+	done; \
+	for case in tests/cases/clocked/*.sdc; do \
+	  [ -f $$case ] || continue; \
+	  cases=$$((cases + 1)); name=$$(basename $$case .sdc); mode=$${name%%_*}; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if [ ! -f $$work/$$mode.log ]; then \
+	    echo "FAIL clocked/$$name: no mode $$mode for this case"; status=1; \
+	  elif INPUT_DB=$(abspath $(CLOCKED_DB)) BUILD_DIR=$$work SDC_FILE=$$PWD/$$case \
+	      openroad -no_init -exit scripts/check_clocked.tcl > $$work/$$name.log 2>&1; then \
+	    echo "FAIL clocked/$$name: the check passed"; status=1; \
+	  elif [ -z "$$expect" ] || ! grep -qF -- "$$expect" $$work/$$name.log; then \
+	    echo "FAIL clocked/$$name: no line with '$$expect'"; status=1; \
+	  elif grep -qF -- "$$expect" $$work/$$mode.log; then \
+	    echo "FAIL clocked/$$name: '$$expect' shows with constraints/hdmb_$$mode.sdc too"; status=1; \
+	  else \
+	    echo "PASS clocked/$$name: $$(grep -F -m1 -- "$$expect" $$work/$$name.log)"; \
+	  fi; \
+	done; \
+	[ $$cases -gt 0 ] || { echo "FAIL clocked: no case in tests/cases/clocked"; status=1; }; \
+	exit $$status
 
 # The drain run on copies of the RTL with the drain hold removed, early or late: each copy must fail
 check-drain-standins:

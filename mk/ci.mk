@@ -24,6 +24,7 @@ ci-early:
 
 ci-floorplan: ci-early
 	$(MAKE) check-floorplan check-selftest
+	$(MAKE) check-clocked check-clocked-selftest CLOCKED_DB=$(PLACED_DB)
 
 check-floorplan:
 	FLOORPLAN_DB=$(PLACED_DB) openroad -no_init -exit -threads $(CI_THREADS) scripts/check_floorplan.tcl

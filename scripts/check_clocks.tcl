@@ -36,27 +36,6 @@ proc sta_pin {iterm} {
   return [sta::find_pin [pin_name $iterm]]
 }
 
-# Clock gates in shift mode
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every gated
-# register unclocked in shift mode. We hold scan_en at the scan flops' own SE pins instead and leave
-# the gates' SE free, which changes no clock arrival.
-set gate_enables {}
-set flop_enables {}
-foreach inst [$block getInsts] {
-  set enable [$inst findITerm SE]
-  if {$enable eq "NULL"} continue
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gate_enables [sta_pin $enable]
-  } else {
-    lappend flop_enables [sta_pin $enable]
-  }
-}
-if {[llength $gate_enables] && [sta::pin_sim_logic_value [lindex $gate_enables 0]] eq "1"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $flop_enables
-  puts "note: scan_en held at 1 on the SE pins of [llength $flop_enables] scan flops, free at [llength $gate_enables] clock gates"
-}
-
 # Parasitics
 # Extracted SPEF from the sign-off run when given, else the router's guides, else placement.
 set unannotated {}

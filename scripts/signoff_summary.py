@@ -81,6 +81,21 @@ def clocks(text):
     return passed, figure
 
 
+def clocked(text):
+    modes = {mode: re.search(rf"^clocked (PASS|FAIL) {mode}: (\d+) of (\d+) registers", text, re.MULTILINE)
+             for mode in ("func", "shift")}
+    passed = all(match and match.group(1) == "PASS" for match in modes.values())
+    parts = []
+    for mode, match in modes.items():
+        if not match:
+            parts.append(f"{mode} missing")
+        elif match.group(1) == "PASS":
+            parts.append(f"{mode} {match.group(2)} of {match.group(3)} registers clocked")
+        else:
+            parts.append(f"{mode} {match.group(2)} of {match.group(3)} registers without a clock")
+    return passed, ", ".join(parts)
+
+
 def spare_count(text):
     counts = re.findall(r"^(change\d+): (\d+) spare cells \(\d+ listed\), at most \d+: (\S+)$", text, re.MULTILINE)
     passed = len(counts) == 2 and all(status == "ok" for _, _, status in counts)
@@ -97,11 +112,13 @@ def xor(text):
     return re.search(r"^layout_xor: no difference at or below M1$", text, re.MULTILINE) is not None, figure
 
 
-CHECKS = {"scan": scan, "xreset": xreset, "vt": vt, "spares": spares, "floorplan": floorplan, "clocks": clocks}
+CHECKS = {"scan": scan, "xreset": xreset, "vt": vt, "spares": spares, "floorplan": floorplan, "clocks": clocks,
+          "clocked": clocked}
 # B0 keeps A0's cells in place, so its own checks are the spare count, the spare density without the
 # taken spares, the XOR, and the scan and clock checks on its layout. Their rows in signoff/pending
 # carry the prefix b0_.
-CHECKS_B0 = {"spare_count": spare_count, "spares": spares, "xor": xor, "scan": scan, "clocks": clocks}
+CHECKS_B0 = {"spare_count": spare_count, "spares": spares, "xor": xor, "scan": scan, "clocks": clocks,
+             "clocked": clocked}
 
 
 def pending_keys(path):

@@ -44,9 +44,9 @@ name = ["core_clk", "cfg_clk"]
 driver = "BUFx8_ASAP7_75t_L"
 
 # Scan shift from a 100 MHz tester, 40% of the period on each side. In test mode the tester drives
-# the resets too.
+# scan_en and the resets too.
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "core_rst_n", "cfg_rst_n"]
+name = ["scan_in*", "scan_out*", "scan_en", "core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
