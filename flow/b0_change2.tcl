@@ -16,26 +16,11 @@ foreach bit {2 3 4 5 6 7} {
   set address_n($bit) [register_output u_reg_cdc.core_addr_q\[$bit\]_reg]
 }
 
-# Read path
-# rdata_q[3] takes the read value while access is high and holds otherwise. Its D gate is
-# AOI21(~rdata_q, ~access, B) with B = access & ~read_value[3], so the gate on B that carries
-# access takes access & ~(word 3 & all_busy_seen) instead, and the bit reads 1 for STATUS.
+# Read-data register
+# rdata_q[3] takes the read value while access is high and holds otherwise, and A0 reads STATUS[3] as
+# 0. Its D input therefore takes D | (access & word 3 & all_busy_seen), after any hold buffers.
 set read_flop [find_inst u_regs.rdata_q\[3\]_reg]
-set read_gate [[driver_of [[$read_flop findITerm D] getNet]] getInst]
-set access_pin {}
-foreach iterm [input_pins $read_gate] {
-  if {[[$iterm getMTerm] getName] ne "B"} continue
-  set term_gate [[driver_of [$iterm getNet]] getInst]
-  foreach term_pin [input_pins $term_gate] {
-    lassign [net_root [$term_pin getNet]] root polarity
-    if {$root eq $access_n && $polarity == 1} {
-      lappend access_pin $term_pin
-    }
-  }
-}
-if {[llength $access_pin] != 1 || ![regexp {^AOI21} [master_of $read_gate]]} {
-  error "b0: read-data gate of STATUS[3] not found at [$read_gate getName]"
-}
+set read_data [[$read_flop findITerm D] getNet]
 
 # Spare flop on a core_clk leaf and a scan chain, nearest to the read-data register
 set point [centre $read_flop]
@@ -72,7 +57,8 @@ set next [spare_nor $change $point $reset $hold_n]
 $flop setDoNotTouch 0
 reconnect [$flop findITerm D] $next
 
-# Read term on the access pin of the read-data gate
+# Read term
 set read_seen [spare_nor $change $point $word_n $seen_n]
-set access_read [spare_nor $change $point $access_n $read_seen]
-reconnect [lindex $access_pin 0] $access_read
+set access [local_tap $change [net_tree $access_n] 1 $point]
+set read_n [spare_gate $change aoi21 $point [list A1 $access A2 $read_seen B $read_data]]
+reconnect [$read_flop findITerm D] [spare_gate $change inv $point [list A $read_n]]

@@ -289,34 +289,23 @@ proc spare_nor {change point a b} {
 # within 20 um, a spare inverter by the nearest pin of the other polarity drives the long wire, so
 # that the A0 driver and its other loads do not carry it.
 set tap_reach 20000
-proc local_tap {change tree polarity point} {
+proc has_local_tap {tree polarity point {reach {}}} {
   global tap_reach
+  if {$reach eq ""} {
+    set reach $tap_reach
+  }
   set net [nearest_tap $tree $polarity $point]
-  if {$net ne "NULL" && [distance [nearest_pin $net $point] $point] <= $tap_reach} {
-    return $net
+  return [expr {$net ne "NULL" && [distance [nearest_pin $net $point] $point] <= $reach}]
+}
+proc local_tap {change tree polarity point {reach {}}} {
+  if {[has_local_tap $tree $polarity $point $reach]} {
+    return [nearest_tap $tree $polarity $point]
   }
   set source [nearest_tap $tree [expr {1 - $polarity}] $point]
-  return [spare_gate $change inv [nearest_pin $source $point] [list A $source]]
-}
-
-# Tie net of the spare group nearest to a pin. A tie cell is no gate, so it does not count against a
-# change's 30 spares, but the spare report lists each tie that a change uses.
-set tie_cells [dict create]
-proc nearest_low {iterm} {
-  global spare_pattern change tie_cells
-  set point [centre [$iterm getInst]]
-  set best NULL
-  set best_cost {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^spare_([0-9]+)_([0-9]+)_tie_([0-9]+)$} [$inst getName] -> column row group]} continue
-    set cost [distance [centre $inst] $point]
-    if {$best_cost eq "" || $cost < $best_cost} {
-      set best $inst
-      set best_cost $cost
-    }
+  if {$source eq "NULL"} {
+    return [nearest_tap $tree $polarity $point]
   }
-  dict set tie_cells [$best getName] $change
-  return [output_net $best]
+  return [spare_gate $change inv [nearest_pin $source $point] [list A $source]]
 }
 
 # Logic function of a cell output, from Liberty, for checks on the traced taps
@@ -414,15 +403,8 @@ if {$::env(STEP) eq "edit"} {
     source [file join $flow_dir b0_$change.tcl]
     puts "b0: $change uses [dict get $spare_count $change] spare gates"
   }
-  set tie_log {}
-  set tie_count [dict create change1 0 change2 0]
-  foreach name [lsort [dict keys $tie_cells]] {
-    lappend tie_log "[dict get $tie_cells $name] tie $name"
-    dict incr tie_count [dict get $tie_cells $name]
-  }
   write_list $out_dir/b0_spares.rpt [concat \
-    [lmap change {change1 change2} { format "%s gates %d" $change [dict get $spare_count $change] }] \
-    [lmap change {change1 change2} { format "%s ties %d" $change [dict get $tie_count $change] }] $spare_log $tie_log]
+    [lmap change {change1 change2} { format "%s gates %d" $change [dict get $spare_count $change] }] $spare_log]
 
   # Changed nets keep their wires here, since the route step keeps their V1 landings.
   set names [lsort [dict keys $changed_nets]]

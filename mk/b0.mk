@@ -145,8 +145,7 @@ b0_timing: $(B0_LAYOUT)/6_final.odb
 	@grep -h '^timing:' $(B0)/logs/b0_timing_a0.log | sed 's/^/A0 /'
 	@grep -h '^timing:' $(B0)/logs/b0_timing_b0.log | sed 's/^/B0 /'
 
-# B0 hand-off views, as for A0, with the spares that both changes take marked in the spare-cell map:
-# the gates and the tie cells whose nets now reach loads outside their group.
+# B0 hand-off views, as for A0, with the spare gates that both changes take marked in the spare-cell map.
 # Pins and pin order are frozen, so the north pin list comes from the A0 layout.
 .PHONY: b0_views
 $(B0_LAYOUT)/hdmb_north.pins: $(dir $(A0_DB))hdmb_north.pins | $(B0_LAYOUT)
@@ -154,4 +153,4 @@ $(B0_LAYOUT)/hdmb_north.pins: $(dir $(A0_DB))hdmb_north.pins | $(B0_LAYOUT)
 
 b0_views: $(B0_LAYOUT)/6_final.gds $(B0_LAYOUT)/hdmb_north.pins
 	$(MAKE) views VIEWS_DB=$(B0_LAYOUT)/6_final.odb \
-	  VIEWS_SPARES_USED=$$(awk '$$2 == "gates" || $$2 == "ties" { total += $$3 } END { print total + 0 }' $(B0_LAYOUT)/b0_spares.rpt)
+	  VIEWS_SPARES_USED=$$(awk '$$2 == "gates" { total += $$3 } END { print total + 0 }' $(B0_LAYOUT)/b0_spares.rpt)
