@@ -200,16 +200,18 @@ run or other run that covers it.
      - high
      - A0 takes any write queued under the entry, marked or not, for the early cancel together
        with the early-cancel flag.
-     - ``test=a0_unmarked_writeback``, ``make model`` (pipeline_a0_writeback fails as expected,
-       pipeline_a0_writeback_any_write passes)
+     - ``writeback_credit`` and ``reserve_cancel`` (unmarked writes fill the queue under a flip
+       whose host waits for an RwD credit), ``make model`` (pipeline_cancel_marked_only_writeback
+       fails as expected, pipeline_a0_writeback passes)
    * - M5
-     - Review finding L1 with the B0 bypass. Marked write-backs pass S2 and never queue, so the
-       early cancel never triggers, and the M4 case deadlocks whether or not the host waits for
-       its write.
+     - Review finding L1 with the B0 bypass. Marked write-backs pass S2 and never queue, so an
+       early cancel on marked writes alone never triggers, and the M4 case deadlocks whether or
+       not the host waits for its write.
      - high
      - B0 keeps A0's early cancel on any queued write (M4).
-     - ``make model`` (pipeline_b0_writeback and pipeline_b0_writeback_wait fail as expected,
-       pipeline_b0 and pipeline_b0_writeback_any_write pass), ``b0_reserve_cancel``
+     - ``make model`` (pipeline_bypass_marked_only_writeback and
+       pipeline_bypass_marked_only_writeback_wait fail as expected, pipeline_b0 and
+       pipeline_b0_writeback pass), ``reserve_cancel`` in both benches
    * - M6
      - With the M4 cancel and a host that waits for its write-back, an entry cancelled with a GO
        owed stays in TD_CANCEL past the drain bound. ``host_hold`` then keeps the write-back in
@@ -218,8 +220,8 @@ run or other run that covers it.
      - B0 change 1 lets an entry in TD_CANCEL raise ``host_hold`` only once no GO is owed. The
        count still runs from the cancel, so the hold comes at once after the last owed GO if the
        bound has passed.
-     - ``make model`` (pipeline_b0_writeback_wait_any_write fails as expected,
-       pipeline_b0_writeback_wait_fixed passes), ``b0_drain_go_owed`` in the B0 bench, which
+     - ``make model`` (pipeline_bypass_hold_while_owed_writeback_wait fails as expected,
+       pipeline_b0_writeback_wait passes), ``b0_drain_go_owed`` in the B0 bench, which
        also fails on the B0 RTL without the term
    * - T1
      - The host holds the GO of each dirty line of a claimed page until it has sent the line's

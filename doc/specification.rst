@@ -1321,12 +1321,6 @@ fact taken. The A0 model has the same fault, and the A0 runs miss it only by tim
        dirty lines. Every page is granted with no cancel.
      - pass
      - fails
-   * - ``b0_reserve_cancel``
-     - RdOwnNoData slowed to one every 10 cycles, 24 writes of lines whose GO has come fill the
-       queue to its reserve, and the last line is dirty. The flip is cancelled before it has
-       claimed every line, and the page is granted after the re-arm.
-     - pass
-     - pass
    * - ``b0_sticky``
      - Every flip entry busy without and with a waiting device request, a clearing write while
        the request waits (set and clear in one cycle), a write with bit 3 at 0, and a clearing
@@ -1346,14 +1340,6 @@ fact taken. The A0 model has the same fault, and the A0 runs miss it only by tim
        within 300 cycles, and the flip must re-arm once and be granted.
      - pass
      - fails
-   * - ``b0_queued_reads``
-     - Sixteen writes under a held recall take queue entries 0 to 15 while the Req credits are
-       idle, and eight marked reads then take entries 16 to 23 under a flip that owes every GO.
-       No read leaves the queue while the early-cancel flag is set, and after the recall drains
-       the flip commits and is granted and recalled without a cancel. An unmarked write at the
-       queue reserve then cancels a flip at once, while 63 GOs are still owed.
-     - pass
-     - pass
    * - ``b0_cancel_hold``
      - Five held flips take entries 0 to 4, so the flip under test is placed in entry 5. It is
        cancelled early with the GO of a dirty line owed and that line's write-back sent 120 cycles
@@ -1366,8 +1352,10 @@ fact taken. The A0 model has the same fault, and the A0 runs miss it only by tim
      - fails
 
 On the patched RTL the A0 runs give the results below (testbench of the working tree, seed as in
-the run list). Three A0 runs check behaviour that B0 changes on purpose, so ``b0_bench`` leaves
-them out and runs ``handover`` and ``marked`` alone.
+the run list). Three A0 runs (``full``, ``devflip`` and ``rearm``) check behaviour that B0
+changes on purpose, so ``b0_bench`` leaves them out. It runs ``handover`` and ``marked`` without
+them, with ``cancel_count``, ``writeback_credit`` and ``reserve_cancel`` after ``handover`` and
+``queued_reads`` after ``marked``.
 
 .. list-table::
    :header-rows: 1
@@ -1375,20 +1363,41 @@ them out and runs ``handover`` and ``marked`` alone.
 
    * - A0 run
      - B0 RTL
-     - Reason
+     - Notes
    * - ``full +then=handover``
      - fails
      - ``full`` expects STATUS[3] at 0 while device requests wait on a full table, and afterwards.
        ``handover`` passes.
-   * - ``devflip``
+   * - ``devflip +then=cancel_count,writeback_credit,reserve_cancel``
      - fails
      - R1 and R4 expect marked write-backs to cancel their flips, early or at commit. They now
        bypass, so those flips are granted at the first attempt. In the R4 cases the queue holds
        no write under the flip, so the early cancel has nothing to take.
-   * - ``marked +then=rearm``
+   * - ``marked +then=rearm,queued_reads``
      - fails
      - ``rearm`` expects a marked write at the queue reserve to cancel its flip early. It now
-       bypasses, so the flip re-arms once instead of twice. ``marked`` passes.
+       bypasses, so the flip re-arms once instead of twice. ``marked`` and ``queued_reads`` pass.
+   * - ``cancel_count``
+     - pass
+     - Four to-device flips are cancelled on one edge, first early at the queue reserve (Req
+       credits idle, D2H credits for four lines of each claim, writes of lines 0 to 3) and then at
+       their commit while a slow write to another page holds all four snapshots, and CANCEL_COUNT
+       must read 4 after each.
+   * - ``writeback_credit``
+     - pass
+     - The GO of line 17 is held until its write-back has an RwD credit, while writes of lines
+       whose GO has come are queued under the flip and the Req credits are idle, and every write
+       must have its NDR within 20,000 cycles, followed by the write-back, the GO, the re-arm and
+       the grant.
+   * - ``reserve_cancel``
+     - pass
+     - With D2H issue slowed, writes of lines whose GO has come fill the queue to its reserve
+       while the last line is dirty, and the flip must be cancelled before it has claimed every
+       line and granted after the re-arm.
+   * - ``queued_reads``
+     - pass
+     - Reads alone in queue entries 16 to 23 never cancel a flip, while an unmarked write at the
+       queue reserve cancels it at once with 63 GOs still owed.
    * - ``workload``, ``collide``, ``core_reset``, ``cfg_reset``, ``reset_min``,
        ``writes_inflight +then=read_tags``, ``drain``, ``regs``, ``random +seed=5``
      - pass
@@ -1606,9 +1615,9 @@ request and four host requests, the smallest budget at which a write-back can fi
      - Result
      - States, time
    * - pipeline_a0
-     - A0, early cancel on a queued marked write
+     - A0
      - pass
-     - 5,884,196, 197 s
+     - 5,374,024, 184 s
    * - pipeline_b0
      - B0 (bypass, early cancel on any queued write, drain bound with GOs owed)
      - pass
@@ -1616,7 +1625,7 @@ request and four host requests, the smallest budget at which a write-back can fi
    * - pipeline_grant_delay
      - grant one edge after the row write
      - pass
-     - 6,355,028, 213 s
+     - 5,833,896, 195 s
    * - pipeline_free_unchecked
      - grant delay, free ignores the S2 match (L2)
      - "queue entry points at a free flip"
@@ -1642,35 +1651,35 @@ request and four host requests, the smallest budget at which a write-back can fi
      - deadlock
      - 1,217,785, 70 s
    * - pipeline_a0_writeback
-     - A0, early cancel on a queued marked write, write-backs
-     - deadlock (M4)
-     - 1,241,148, 70 s
+     - A0, write-backs
+     - pass
+     - 2,657,060, 170 s
    * - pipeline_a0_writeback_wait
      - A0, write-backs, host waits for its write
      - deadlock, as the host rules say
      - 312,318, 17 s
-   * - pipeline_a0_writeback_any_write
-     - A0, write-backs, early cancel on any queued write
-     - pass
-     - 2,657,060, 170 s
-   * - pipeline_b0_writeback
-     - B0 bypass alone, write-backs
+   * - pipeline_cancel_marked_only_writeback
+     - A0 with the early cancel on a queued marked write only, write-backs
+     - deadlock (M4)
+     - 1,241,148, 70 s
+   * - pipeline_bypass_marked_only_writeback
+     - B0 bypass with the early cancel on a queued marked write only, write-backs
      - deadlock (M5)
      - 1,305,221, 81 s
-   * - pipeline_b0_writeback_wait
-     - B0 bypass alone, write-backs, host waits for its write
+   * - pipeline_bypass_marked_only_writeback_wait
+     - B0 bypass with the early cancel on a queued marked write only, write-backs, host waits
+       for its write
      - deadlock (M5)
      - 1,048,071, 66 s
-   * - pipeline_b0_writeback_any_write
+   * - pipeline_b0_writeback
      - B0 change 1, write-backs
      - pass
      - 2,416,638, 157 s
-   * - pipeline_b0_writeback_wait_any_write
-     - B0 bypass and early cancel on any queued write, drain bound as in A0, write-backs, host
-       waits for its write
+   * - pipeline_bypass_hold_while_owed_writeback_wait
+     - B0 bypass, drain bound as in A0, write-backs, host waits for its write
      - deadlock (M6)
      - 655,479, 40 s
-   * - pipeline_b0_writeback_wait_fixed
+   * - pipeline_b0_writeback_wait
      - B0 change 1, write-backs, host waits for its write
      - pass
      - 1,740,878, 124 s
@@ -1680,14 +1689,9 @@ limit, and every failing variant stopped on its own error. For the deadlocks we 
 of each trace. pipeline_cancel_off ends with a marked write queued and the flag set, and
 pipeline_a0_writeback_wait with a marked write queued, its GO held and two RwD credits idle. The
 other deadlocks end in the states described below. The model's A0 setting takes the early cancel
-on a queued marked write only, so pipeline_a0_writeback_any_write is the A0 variant with the early
-cancel of the RTL. The B0 setting has that early cancel together with the bypass and the
-drain-bound term of B0 change 1 (``eco/b0_change1.patch``), which takes state bit 2 for DRAIN as
-the RTL does.
-pipeline_b0_writeback_wait_any_write keeps A0's drain bound to show M6. After the drain-bound term
-was added, every pipeline variant was run again one at a time on four threads, with other jobs
-sharing the machine. Each kept its result, and the passing A0 variants reached the same state
-counts as before.
+on any queued write, as the RTL does. The B0 setting adds the bypass and the drain-bound term of
+B0 change 1 (``eco/b0_change1.patch``), which takes state bit 2 for DRAIN as the RTL does.
+pipeline_bypass_hold_while_owed_writeback_wait keeps A0's drain bound to show M6.
 
 The earlier findings stand. A re-armed entry counts as allocated for ``marked`` (M2), S1 skips
 the candidates held by S2, and the hand-over waits for an empty S1 and S2 (M3). With the RTL's
@@ -1698,45 +1702,42 @@ something at the present timing too.
 Write-backs and early cancel (M4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the early cancel on a queued marked write only, pipeline_a0_writeback deadlocks with a host
-that keeps every A0 rule. The counterexample runs as follows. The device asks for page 0, the host
-answers the RdOwnNoData of line 0 with a GO and then writes line 0 (an ordinary MemWr, not a
-write-back). That write is unmarked, since its bit is clear, and enqueues under the flip. The host
-holds its two Req credits idle, so the two free queue entries are promised to them and no RwD credit
-can be given. Line 1 is dirty at the host, which needs an RwD credit for its write-back and holds
-the GO until it has one. The early-cancel flag is set, but the entry cancels early only on a queued
-marked write, and none is queued. The entry stays in TD_ACTIVE for ever.
+With the early cancel on a queued marked write only, pipeline_cancel_marked_only_writeback deadlocks
+with a host that keeps every A0 rule. The counterexample runs as follows. The device asks for page
+0, the host answers the RdOwnNoData of line 0 with a GO and then writes line 0 (an ordinary MemWr,
+not a write-back). That write is unmarked, since its bit is clear, and enqueues under the flip. The
+host holds its two Req credits idle, so the two free queue entries are promised to them and no RwD
+credit can be given. Line 1 is dirty at the host, which needs an RwD credit for its write-back and
+holds the GO until it has one. The early-cancel flag is set, but the entry cancels early only on a
+queued marked write, and none is queued. The entry stays in TD_ACTIVE for ever.
 
 At full size the same case needs the host to hold its 8 Req credits idle and to write 16 lines of
 the page after their GOs. The 16 unmarked writes fill the entries that the read credits leave, and
-the next dirty line's write-back gets no credit. pipeline_a0_writeback_any_write passes with the
-early cancel taken on any queued write instead of a queued marked one, which is the rule of the
-RTL (section Cancel). The cancel releases the writes, the credits return and the write-back goes
-out.
+the next dirty line's write-back gets no credit. pipeline_a0_writeback passes with the early
+cancel taken on any queued write, which is the rule of the RTL (section Cancel). The cancel
+releases the writes, the credits return and the write-back goes out.
 
 The B0 bypass and review finding L1 (M5, M6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The deadlock that review finding L1 names for the bypass, a marked write that never reaches S2,
 cannot occur as stated, because S2 never holds and the credits keep entries for writes. The model
-shows a credit form of it instead. With the bypass, a marked write-back passes S2 and needs no
-queue entry, but it still needs an RwD credit. pipeline_b0_writeback and pipeline_b0_writeback_wait
-stop in the M4 case above, and with the early cancel on a queued marked write only nothing breaks
-it, since no marked write is ever queued. The bypass does not change the outcome for a host that
-waits and for one that does not.
+shows a credit form of it instead. With the bypass, a marked write-back passes S2 and needs no queue
+entry, but it still needs an RwD credit. pipeline_bypass_marked_only_writeback and
+pipeline_bypass_marked_only_writeback_wait stop in the M4 case above, and with the early cancel on a
+queued marked write only nothing breaks it, since no marked write is ever queued. The bypass does
+not change the outcome for a host that waits and for one that does not.
 
-With the early cancel on any queued write and A0's drain bound, the host that does not wait
-passes. The host that waits for its write deadlocks in a second way (M6,
-pipeline_b0_writeback_wait_any_write). The entry
-cancels early with the GO of a dirty line still owed. It stays in TD_CANCEL past the drain bound,
-so ``host_hold`` rises and admission stops taking host requests, including the write that the host
-waits for. The write stays in the RwD header FIFO, the GO never comes, the entry cannot re-arm and
-the hold never drops.
+With the early cancel on any queued write and A0's drain bound, the host that does not wait passes.
+The host that waits for its write deadlocks in a second way (M6,
+pipeline_bypass_hold_while_owed_writeback_wait). The entry cancels early with the GO of a dirty line
+still owed. It stays in TD_CANCEL past the drain bound, so ``host_hold`` rises and admission stops
+taking host requests, including the write that the host waits for. The write stays in the RwD header
+FIFO, the GO never comes, the entry cannot re-arm and the hold never drops.
 
 With the drain-bound term of B0 change 1, under which a cancelled entry raises ``host_hold`` only
-once no GO is owed, both hosts pass (pipeline_b0_writeback_any_write,
-pipeline_b0_writeback_wait_fixed). B0 is free of these deadlocks at this size under three rules
-together:
+once no GO is owed, both hosts pass (pipeline_b0_writeback, pipeline_b0_writeback_wait). B0 is free
+of these deadlocks at this size under three rules together:
 
 - The write snapshot holds the grant until every write that reached the bridge before the last GO
   has its write response, and a write still queued at commit cancels, so a bypassing write is in
@@ -1794,12 +1795,10 @@ requirements or the models.
 - Early cancel and the drain bound. Both models now run with the RTL's early-cancel flag,
   hand-over and live bits (section Protocol model results). They show that an early cancel on
   marked writes alone deadlocks when only unmarked writes are queued under a flip whose host waits
-  for an RwD credit (design review M4), so the RTL cancels early on any queued write. The A0
-  setting of both models still takes the marked writes only, and pipeline_a0_writeback_any_write
-  is the one A0 variant with the RTL's rule. B0 change 1's drain-bound term keeps a cancelled
-  entry that is owed a GO from holding host requests (M6), and it is in the B0 patch only. The
-  message model never sets the early-cancel flag at its size, so early cancel is checked in the
-  pipeline model only.
+  for an RwD credit (design review M4), so the RTL and the A0 setting of both models cancel early
+  on any queued write. B0 change 1's drain-bound term keeps a cancelled entry that is owed a GO
+  from holding host requests (M6), and it is in the B0 patch only. The message model never sets
+  the early-cancel flag at its size, so early cancel is checked in the pipeline model only.
 - Release order and rate. The release pick takes the lowest ready queue entry rather than going
   round robin between flip entries, and one chain releases at most every other cycle. Under steady
   traffic to two draining pages with low-numbered entries, a third flip's queue can wait until
