@@ -20,6 +20,10 @@ CLOCK_PERIOD ?= 1000
 # a top loses 4 to 6 ps of hold. A target of 10 ps was tried on the closing layout, and its reroute
 # ran past the time of the run, so the default repairs only a miss.
 ECO_HOLD_TARGET ?= 0
+# Setup slack in ps at SS on the extracted wires below which the ECO stage sizes up drivers. Our own
+# extraction and sign-off's have read clock slews alike, and the target leaves a little for any
+# difference between them.
+ECO_SETUP_TARGET ?= 5
 # Slew in ps at SS above which the ECO stage gives a clock net wide wires and routes it again
 ECO_CLOCK_SLEW ?= 50
 # Router check rounds of a held-net route (A0 ECO and B0)
@@ -71,7 +75,7 @@ $(eval $(call stamp,place_dp,$(BUILD)/3_4_place_repair.odb $(SETUP) flow/place.t
 $(eval $(call stamp,cts,$(BUILD)/3_5_place_dp.odb $(SETUP) flow/cts.tcl flow/modes.tcl))
 $(eval $(call stamp,grt,$(BUILD)/4_1_cts.odb $(SETUP) flow/route.tcl flow/modes.tcl))
 $(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/reroute.tcl flow/modes.tcl))
-$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/held_route.tcl flow/lists.tcl flow/modes.tcl,$(ECO_HOLD_TARGET) $(ECO_CLOCK_SLEW)))
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/held_route.tcl flow/lists.tcl flow/modes.tcl,$(ECO_HOLD_TARGET) $(ECO_CLOCK_SLEW) $(ECO_SETUP_TARGET)))
 $(eval $(call stamp,finish,$(BUILD)/5_3_eco.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/def_to_gds.py))
 
@@ -151,7 +155,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/.drt.hash | $(REPORTS)
 $(BUILD)/5_3_eco.odb: $(BUILD)/.eco.hash | $(REPORTS)
 	$(call run,eco_extract,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=extract))
 	$(call run,eco,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=edit \
-	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)))
+	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)))
 	$(call held_rounds,eco,$(abspath $(BUILD)),$(ECO_HELD_ENV),$(THREADS),$(LOGS),\
 	  INPUT_DB=$(abspath $(BUILD))/5_3_eco_edit.odb OUTPUT_DB=$(abspath $(BUILD))/5_3_eco.odb)
 

@@ -81,7 +81,8 @@ set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TA
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, hold target %.1f ps" $setup_slack $hold_slack $hold_target]
-set repair_timing [expr {$setup_slack < 0 || $hold_slack < $hold_target}]
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
+set repair_timing [expr {$setup_slack < $setup_target || $hold_slack < $hold_target}]
 set changed_file $build_dir/eco_changed_nets.txt
 set release_file $build_dir/eco_release_cells.txt
 if {!$repair_timing && ![llength $slow_clocks]} {
@@ -117,6 +118,68 @@ proc cell_masters {} {
 set before [net_pins]
 set masters_before [cell_masters]
 
+# Drivers on the extracted wires
+# The resizer reads global-route estimates, which put a routed block up to 50 ps better than its
+# extraction, so it finds nothing to do where the extraction misses setup. Before it runs, the
+# drivers on the worst path at SS are tried one drive step larger, slowest output edge first, with
+# the extracted wires kept on their nets, and the first that raises the worst slack stays. This is
+# repeated until the setup target is met or no driver on the worst path helps.
+proc drive_value {size} {
+  return [expr {[string map {p .} [string trimright $size f]] + 0.0}]
+}
+proc larger_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.+)x([0-9]*p?[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $name -> base size vt]} {
+    return NULL
+  }
+  set best NULL
+  set best_value {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {![regexp "^[string map {. \\.} $base]x(\[0-9\]*p?\[0-9\]+f?)_${vt}\$" [$master getName] -> other]} continue
+      set value [drive_value $other]
+      if {$value <= [drive_value $size] || ![llength [get_lib_cells -quiet */[$master getName]]]} continue
+      if {$best_value eq "" || $value < $best_value} {
+        set best $master
+        set best_value $value
+      }
+    }
+  }
+  return $best
+}
+set sized {}
+if {$setup_slack < $setup_target} {
+  for {set round 0} {$round < 60 && $setup_slack < $setup_target} {incr round} {
+    set end [lindex [find_timing_paths -path_delay max -corner ss -group_path_count 1 -sort_by_slack] 0]
+    set drivers {}
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+      if {[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getSigType] eq "CLOCK"} continue
+      if {[larger_master $inst] eq "NULL"} continue
+      lappend drivers [list $inst [get_property $pin slew_max]]
+    }
+    set taken {}
+    foreach driver [lsort -real -decreasing -index 1 $drivers] {
+      set inst [lindex $driver 0]
+      set master [$inst getMaster]
+      $inst swapMaster [larger_master $inst]
+      set slack [sta::worst_slack -max]
+      if {$slack > $setup_slack + 0.5} {
+        set taken $inst
+        set setup_slack $slack
+        break
+      }
+      $inst swapMaster $master
+    }
+    if {$taken eq ""} break
+    lappend sized [$taken getName]
+    puts [format "eco: sized up %s to %s, worst setup %.1f ps" [$taken getName] [[$taken getMaster] getName] $setup_slack]
+  }
+}
+set sized [lsort -unique $sized]
+
 # Timing repair
 # Setup at SS first, then hold at FF with a margin of 5 ps or the hold target, whichever is larger,
 # since the parasitics are now extracted. Cells that the repair leaves alone stay where they are.
@@ -131,7 +194,8 @@ if {$repair_timing} {
 
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]] &&
+        [dict get $masters_before [$inst getName]] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -149,10 +213,19 @@ dict for {name places} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
   lappend changed $name
 }
+# A cell of another size has other pins, so its nets are drawn afresh too.
 set released {}
 dict for {name master} [cell_masters] {
   if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} {
     lappend released $name
+    if {[dict exists $masters_before $name]} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend changed [$net getName]
+        }
+      }
+    }
   }
 }
 
