@@ -1174,9 +1174,9 @@ holds on its own.
 The term taps bit 2 of the state register instead of decoding DRAIN. The count is non-zero only in
 DRAIN and TD_CANCEL and in the one cycle after them, in FREE or TD_ACTIVE, and of these states only
 DRAIN has bit 2 set (the pipeline model checks this with an invariant). The A0 netlist has no DRAIN
-decode, but it has the state bits, the count's top bit and the re-arm term of every entry, so the
-term costs one spare gate per entry and one more where synthesis merged the re-arm term with the
-hold (section Size of the changes). The form first proposed for M6, a counter that counts
+decode, but it has the state bits and the count's top bit of every entry, and ``cancel_settled``
+either as a net or as a few nets that each cover part of it, so the term costs one to three spare
+gates per entry (section Size of the changes). The form first proposed for M6, a counter that counts
 TD_CANCEL cycles only while no GO is owed, changes the counter's clear term, which the netlist uses
 in both polarities, and costs two gates per entry. After a long wait for GOs it would also hold
 host requests 64 cycles later than the chosen form, which holds them at once.
@@ -1223,59 +1223,50 @@ section Registers).
 Size of the changes
 -------------------
 
-We synthesized the patched RTL with ``flow/synth.tcl`` at the A0 settings, flat and by unit
-(``HIERARCHY=1``). The changed units move by more than the changes themselves, because ABC maps
-each unit afresh, and a unit that a patch does not touch moves too (``hdmb_flip_engine`` by 25
-cells under change 2). The added logic
-was therefore also synthesized on its own with the same script, as a module whose inputs are the
-A0 nets that the change taps, and mapped with Yosys onto the gate types of the spare groups
-(NAND2, NOR2, inverter, AOI21, AOI22).
+The layout ECO (``flow/b0_eco.tcl`` with one script per change) finds every net that it taps by
+query on the routed A0 database, since synthesis names and merges the logic afresh with each RTL.
+Its figures here come from run ``rtl_mend`` (A0 at commit e0ee10c).
+
+Change 1's S2 terms work on P = ``~hit & ~bias_bit``. A0 forms P in one OA31, whose 25 loads each
+see P through an OR with another pin, and inside two AO211 gates, which AND ``~bias_bit`` with a
+``~hit`` term and OR the product with ``~s2_may_enqueue``. Since ``(P | bypass) | X`` equals
+``P | (X | bypass)``, the bypass joins the OR partner, which is early, and the path from the bias
+bank gains no level. The partners are ``~s2_may_enqueue``, the early term ``~(s2_may_enqueue &
+~rst)``, ``~s2_in_window`` for ``pass`` and ``~s2_request.write``, and one OR3 of a queue entry's
+candidate term. The loads fall into three groups by place, and each group has its own bypass, an
+AOI21 of the two halves of ``~marked`` (A0 has no ``marked`` net, only those halves at the
+MARKED_COUNT event gate) and ``~s2_request.write``, next to that gate. Each partner then takes a
+NOR2 and an inverter, or a NAND2 where its inverse has a tap near the pins.
+
+The drain-bound term moves the ``~drain_count[6]`` pin of each entry in the ``host_hold`` cone to a
+spare AOI22 with ``drain_count[6]`` on A1 and B1, state bit 2 on A2 and ``cancel_settled`` on B2,
+or to an AOI21 of the register outputs and an inverter where that takes fewer spares. Four entries
+have ``cancel_settled`` as an A0 net. In the others it is the AND of A0 nets that each are a
+conjunction of some of its literals (``state[1] & state[0]``, ``owed[4:0] == 0`` and the like), two
+or three of them, joined by a NOR2 or by a NAND2 and a NOR2. Since the gate takes ``state[2] |
+cancel_settled``, the literal ``~state[2]`` may be left out. Each gate sits halfway between the
+hold gate and the entry's state register, so that no wire into or out of it runs the whole way
+behind an x1 driver.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 32 28
+   :widths: 16 54 30
 
    * - Change
-     - Added logic, ``flow/synth.tcl``
-     - Added logic in spare gate types
-     - Changed units, A0 to B0 (by unit)
+     - Spare cells in the layout
+     - Limit
    * - 1
-     - 4 cells for the S2 terms (AND3, AOI21, OR2, inverter). Drain-bound term: 9 cells
-       (8 OAI21, 1 NOR2).
-     - 6 gates for the S2 terms. Drain-bound term: 25 gates (8 NAND2, 9 NOR2, 8 inverters), or 9
-       (8 AOI22, 1 NOR2) mapped by hand.
-     - ``hdmb_lookup`` 3,008 to 2,980, ``hdmb_flip_engine`` 9,566 to 9,399
+     - 15 gates for the S2 terms and 14 for the drain-bound term: 4 AOI21, 11 AOI22, 6 NOR2,
+       2 NAND2 and 6 inverters (an AOI21 or AOI22 with paired pins serves as a NOR2 where no NOR2
+       is near)
+     - 29 of 30
    * - 2
-     - 9 cells and one flop
-     - 14 gates (1 AOI21, 1 AOI22, 4 NAND2, 4 NOR2, 4 inverters) and one scan flop
-     - ``hdmb_regs`` 1,301 to 1,430
+     - 15 gates and the spare flop
+     - 16 of 30
 
-Change 1 needs about 6 gates for the S2 terms and 9 for the drain-bound term, 15 of its 30. With
-the drain-bound term as Yosys maps it, it would need 31, so the hand mapping below is part of the
-change. Change 2 stays within its 30. The spare-type figures also count the address decode of
-STATUS and the synchronous reset of the new flop, and they leave out any buffer that the layout ECO
-needs to drive the old loads of ``enqueue`` and ``pass``.
-
-Yosys does not map the drain-bound term ``~(drain_count[6] & (state[2] | cancel_settled))`` onto
-an AOI22, because that needs the count's top bit on two pins. The A0 netlist feeds ``host_hold``
-through an OAI22 per pair of entries, which takes ``~(drain_count > 64)`` of each entry as
-``(drain_count[5:0] == 0) | ~drain_count[6]``, the second term straight from the QN of
-``drain_count[6]``. The ECO moves that pin to a spare AOI22 with the inverted QN of
-``drain_count[6]`` on A1 and B1, state bit 2 on A2 and ``cancel_settled`` on B2. Every entry has
-those three nets except entry 2, where synthesis merged the re-arm term with the hold. There a
-NOR2 of the existing nets ``~(state[1] & state[0])`` and ``owed != 0`` makes ``cancel_settled``
-first. We checked the input cone of ``host_hold`` with these 9 gates against the patched RTL term
-with Yosys's SAT prover, on the A0 synthesis netlist and on the routed netlist. It is equivalent,
-and the same check fails against the A0 term and with ``cancel_settled`` left out. In the routed
-layout the state bit and ``cancel_settled`` of each entry are placed 40 to 160 um from its OAI22.
-Each AOI22 therefore sits halfway between the OAI22 and the entry's state register, so that no wire
-into or out of it runs the whole way behind an x1 driver.
-
-Flat, the A0 RTL gives 52,085 cells with 13,611 flops and the RTL with both patches 51,905 cells
-with 13,588 flops. Synthesis of the patched RTL removes the 24 marked flags of the queue and the
-marked-write summary, which B0 no longer reads, and adds the one flop of change 2. The layout ECO
-leaves that logic in place, so the equivalence check between the B0 database and the patched RTL
-must treat those 24 flops as unread.
+Flat, the A0 RTL gives 51,461 cells with 13,593 flops and the RTL with both patches 52,230 cells
+with 13,594 flops, the one more being change 2's. The layout ECO leaves every A0 cell in place and
+takes spares only.
 
 B0 testbench runs
 -----------------
