@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_CHECKS ?= $(SIGNOFF_OUT)/checks
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, against which later runs are held.
+# SIGNOFF_ARGS=--record writes the run's figures of A0 and B0 to runs/signoff.csv, against which later runs are held.
 SIGNOFF_ARGS ?=
 FINAL_DB ?= $(BUILD)/6_final.odb
 
@@ -50,7 +50,7 @@ B0_FINAL_DB = $(B0)/hdmb/6_final.odb
 signoff-b0:
 	$(MAKE) b0_synth b0_design b0_layout
 	@echo "signoff: $(B0_SIGNOFF_OUT).log"
-	@signoff run signoff/hdmb_b0.toml -j $(THREADS) --out $(B0_SIGNOFF_OUT) > $(B0_SIGNOFF_OUT).log 2>&1; \
+	@signoff run signoff/hdmb_b0.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(B0_SIGNOFF_OUT) > $(B0_SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(B0_SIGNOFF_OUT).status; tail -1 $(B0_SIGNOFF_OUT).log
 	@mkdir -p $(B0_CHECKS)
 	@cp $(B0_SIGNOFF_OUT).log $(B0_SIGNOFF_OUT)/signoff.log
