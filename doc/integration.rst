@@ -217,13 +217,13 @@ in the registers (interface specification, section B0):
 - STATUS[3] at 0x0C is set while a device request waits on a full flip table and is cleared by
   writing 1 to it. It reads 0 in A0.
 
-In the layout the changes use 44 spare gates, one spare flop and six spare tie cells, and V1 and
-the routing on M2 to M7 change with them. The release views of the two layouts have byte-identical
-LEF and pin files. The GDS, netlist, SPEF, Liberty, timing reports and spare-cell map are new. B0
-is not signed off. Since the full sign-off run after release 1.0 its routing, DRC and LVS are clean,
-and only sign-off's check of the frozen M1 layer stays open, on a fault of that check for which the
-project's layout XOR stands in (README, section Status). Every B0 view is made by the same target, pointed at the B0 database,
-with the number of spare cells that its changes use.
+In the layout the changes use 44 spare gates and one spare flop (29 gates for change 1, 15 and the
+flop for change 2), and V1 and the routing on M2 to M7 change with them. B0 is not signed off. On run rtl_mend it misses setup by 2.5 ps at SS on one A0 path, its held-net
+route leaves two corner-spacing markers, it inherits A0's DRC and port-skew misses, and sign-off's
+check of the frozen M1 layer stays open on a fault of that check, for which the project's layout XOR
+stands in (README, section Status). B0's views were not built from that layout. Every
+B0 view is made by the same target, pointed at the B0 database, with the number of spare cells that
+its changes use.
 
 Hand-off views
 ==============
@@ -303,20 +303,20 @@ count differs from ``VIEWS_SPARES_USED``.
      - Setup, FF
      - Hold, FF
    * - Functional
-     - +8.7 ps
-     - +29.2 ps
-     - +284.9 ps
-     - +7.5 ps
+     - +2.0 ps
+     - +32.8 ps
+     - +263.3 ps
+     - +9.9 ps
    * - Shift
-     - +797.8 ps
-     - +39.5 ps
-     - +899.8 ps
-     - +13.8 ps
+     - +789.8 ps
+     - +32.8 ps
+     - +895.7 ps
+     - +9.9 ps
 
-These come from the A0 database of run route_eco's rebuild from an empty build folder (commit
-3229df8). The functional setup at SS and hold at FF agree with sign-off's timing of that run. Every one of the 2,560 spare cells in 256 groups is free, and
-the north pins match the floorplan's file (2,625 north and 180 west). ``make views-selftest`` then
-passed on that database, with each damaged input failing its check.
+These come from the A0 database of run rtl_mend (commit e0ee10c), and agree with sign-off's timing
+of that run. In shift mode every scan flop is clocked, the gated ones included. Every one of the
+2,500 spare cells in 250 groups is free, and the north pins match the floorplan's file (2,625 north
+and 180 west). VIEWS_SELFTEST_TEXT
 
 The damaged inputs under ``tests/cases/views`` must each fail their check, which
 ``scripts/views_selftest.sh`` runs on a database and its views.

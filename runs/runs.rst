@@ -222,7 +222,17 @@ parasitics are placement estimates.
      - 0
      - clean
      - unchanged
+   * - `rtl_mend`_
+     - f7011c7 to e0ee10c, clean clone
+     - A0 rebuilt from synthesis after the RTL mends, ECO with sizing on extracted wires, B0 on it, full sign-off of both: A0 SIGNOFF FAIL on drc and port skew, B0 SIGNOFF FAIL on drc, clocks (A0's), slack and routing, with frozen open on its tool row
+     - +2.0 (A0, -42.0 before the sizing), -2.5 (B0)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - A0: 6 M4.S.2 markers at bias bank 2's pins; B0: the same, and 2 corner-spacing markers in the routing check
+     - 51,461 cells synthesized, 72,122 placed (A0); 45 spare gates and a spare flop taken (B0)
 
+.. _rtl_mend: rtl_mend.rst
 .. _b0_mutant_runs: b0_mutant_runs.rst
 .. _b0_kept_wiring: b0_kept_wiring.rst
 .. _b0_corner_spacing: b0_corner_spacing.rst
@@ -240,7 +250,7 @@ parasitics are placement estimates.
 .. _route_skew: route_skew.rst
 .. _route_eco: route_eco.rst
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in `route_close`_, against
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in `rtl_mend`_, against
 which later sign-off runs are compared. It is generated and not edited by hand.
 
 Model and bench runs that changed the design are recorded in `model_race`_ and
