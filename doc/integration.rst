@@ -316,7 +316,8 @@ count differs from ``VIEWS_SPARES_USED``.
 These come from the A0 database of run rtl_mend (commit e0ee10c), and agree with sign-off's timing
 of that run. In shift mode every scan flop is clocked, the gated ones included. Every one of the
 2,500 spare cells in 250 groups is free, and the north pins match the floorplan's file (2,625 north
-and 180 west). VIEWS_SELFTEST_TEXT
+and 180 west).
+``make views-selftest`` then passed on that database, with each damaged input failing its check.
 
 The damaged inputs under ``tests/cases/views`` must each fail their check, which
 ``scripts/views_selftest.sh`` runs on a database and its views.
