@@ -221,7 +221,9 @@ In the layout the changes use 44 spare gates and one spare flop (29 gates for ch
 flop for change 2), and V1 and the routing on M2 to M7 change with them. B0 is not signed off. On run rtl_mend it misses setup by 2.5 ps at SS on one A0 path, its held-net
 route leaves two corner-spacing markers, it inherits A0's DRC and port-skew misses, and sign-off's
 check of the frozen M1 layer stays open on a fault of that check, for which the project's layout XOR
-stands in (README, section Status). B0's views were not built from that layout. Every
+stands in (README, section Status). ``make b0_views`` built B0's views from that layout, with the
+45 spare cells of its changes marked in the spare map. Their timing reports read setup -2.5 ps and
+hold +30.7 ps at SS and hold +7.2 ps at FF in ``func``, and +788.7 ps of setup at SS in ``shift``. Every
 B0 view is made by the same target, pointed at the B0 database, with the number of spare cells that
 its changes use.
 

@@ -99,3 +99,31 @@ On the final A0 database the edit took 652 s on 6 threads::
 The held-net route ran four rounds (25, 11, 6 and 8 router markers on rerouted nets). The fourth
 left no fewer markers than the third, so the third round's layout stands, with 6 markers on
 rerouted nets (corner and metal spacing, and end-of-line keep-out at ``b0_change1_35``).
+
+B0 sign-off
+===========
+
+``make signoff`` was stopped after A0's summary and B0's layout was built beside A0's sign-off
+(``make b0_synth b0_design b0_layout``), then ``make signoff-b0 SIGNOFF_ARGS=--record`` ran on it::
+
+    SIGNOFF FAIL hdmb_b0 (not signed off): 23 passed; failed: routing, drc, slack, clocks; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+    FAIL  slack    fail setup/func/SS: -0.002451 ns (at least 0), u_flip_engine.go_line[4]_reg/QN to u_lookup.s2_line_bits[1]_reg/D; 1 of 28659 endpoints miss
+    FAIL  routing  fail rules/Corner_Spacing/M3: 1 ... _09523_ and _22318_ at 90.387 10.053 um
+                   fail rules/Corner_Spacing/M4: 1 ... _22407_ and _22494_ at 93.502 15.252 um
+    OPEN  frozen   fail layer/M1: 106 changes: _01270_ (VIA12 new at 4.833 30.627), ...
+
+``drc`` and ``clocks`` fail on A0's markers and A0's port skew. Equivalence to the patched RTL,
+LVS, electrical, IR drop, power, bench, coverage (99.1%, 97.9%), mutants (100%, 95%) and gatesim
+pass. Hold is +30.7, +16.3 and +7.2 ps at SS, TT and FF. The own checks: both changes within 30
+spares (29 and 16), the XOR finds no difference at or below M1, spare density lowest 1.574%, and
+all 16 chains shift through.
+
+The slack miss is on an A0 path that B0 changes only in its wires: its NAND2x1 ``_50557_`` drives
+16 fF at 215 ps of slew. B0's route does not run the ECO stage's sizing, which would be the next
+step. The rows of ``signoff/pending`` for these misses were written after the run, so both
+verdicts read FAIL rather than OPEN.
+
+``make views`` and ``make views-selftest`` ran on the A0 layout, and ``make b0_views`` on B0's (45
+spare cells marked). Their timing reports agree with sign-off: A0 +2.0 ps setup and +32.8 ps hold
+at SS, +9.9 ps hold at FF; B0 -2.5 ps, +30.7 ps and +7.2 ps. Not run: ``signoff run --release`` on
+either layout, and the views self-test on B0's views.
