@@ -117,6 +117,17 @@ proc gate_value {inst values} {
   return [expr "([string map {* && + || ! !} $expression]) ? 1 : 0"]
 }
 
+# Values of some pins for one row of their truth table, the first pin in bit 0
+proc row_values {names row} {
+  set values {}
+  set bit 0
+  foreach name $names {
+    dict set values $name [expr {($row >> $bit) & 1}]
+    incr bit
+  }
+  return $values
+}
+
 # Pins of a gate that form an OR with a given pin: the output sees only their OR
 proc or_partners {inst pin} {
   set names [lmap iterm [input_pins $inst] { [$iterm getMTerm] getName }]
@@ -126,12 +137,7 @@ proc or_partners {inst pin} {
     set others [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $names $pin] $partner]
     set joined 1
     for {set row 0} {$row < (1 << [llength $others]) && $joined} {incr row} {
-      set values {}
-      set bit 0
-      foreach other $others {
-        dict set values $other [expr {($row >> $bit) & 1}]
-        incr bit
-      }
+      set values [row_values $others $row]
       set one [gate_value $inst [dict merge $values [dict create $pin 1 $partner 0]]]
       set other_one [gate_value $inst [dict merge $values [dict create $pin 0 $partner 1]]]
       set both [gate_value $inst [dict merge $values [dict create $pin 1 $partner 1]]]
@@ -149,12 +155,7 @@ proc or_partners {inst pin} {
 proc forces_one {inst pin} {
   set others [lsearch -all -inline -not -exact [lmap iterm [input_pins $inst] { [$iterm getMTerm] getName }] $pin]
   for {set row 0} {$row < (1 << [llength $others])} {incr row} {
-    set values [dict create $pin 1]
-    set bit 0
-    foreach other $others {
-      dict set values $other [expr {($row >> $bit) & 1}]
-      incr bit
-    }
+    set values [dict merge [row_values $others $row] [dict create $pin 1]]
     if {![gate_value $inst $values]} {
       return 0
     }
@@ -235,12 +236,7 @@ proc product_partners {inst first second} {
     set joined 1
     set seen 0
     for {set row 0} {$row < (1 << [llength $others]) && $joined} {incr row} {
-      set values {}
-      set bit 0
-      foreach other $others {
-        dict set values $other [expr {($row >> $bit) & 1}]
-        incr bit
-      }
+      set values [row_values $others $row]
       set outputs {}
       foreach {a b c} {0 0 0 0 1 0 1 0 0 1 1 0 0 0 1 0 1 1 1 0 1 1 1 1} {
         dict set outputs "$a$b$c" [gate_value $inst [dict merge $values [dict create $first $a $second $b $partner $c]]]
