@@ -230,7 +230,7 @@ parasitics are placement estimates.
      - +9.9 (FF)
      - 0
      - A0: 6 M4.S.2 markers at bias bank 2's pins; B0: the same, and 2 corner-spacing markers in the routing check
-     - 51,461 cells synthesized, 72,122 placed (A0); 45 spare gates and a spare flop taken (B0)
+     - 51,461 cells synthesized, 72,122 placed (A0); 44 spare gates and a spare flop taken (B0)
 
 .. _rtl_mend: rtl_mend.rst
 .. _b0_mutant_runs: b0_mutant_runs.rst

@@ -32,7 +32,7 @@ estimates.
 | Electrical | Liberty limits, a buffer at each switching port | met | met |
 | Host throughput | 64 GB/s, one request a cycle | 63.71 GB/s (bench `test=workload`) | 63.71 GB/s |
 | Host request to device-memory request | at most 5 cycles | 5 cycles (bench `test=workload`) | 5 cycles |
-| Standard cells | about 50,000 planned | 51,461 after synthesis, 72,122 placed with buffers | 52,230 after resynthesis of the patched RTL; 45 spare gates and a spare flop taken |
+| Standard cells | about 50,000 planned | 51,461 after synthesis, 72,122 placed with buffers | 52,230 after resynthesis of the patched RTL; 44 spare gates and a spare flop taken |
 | SLVT share | at most 35% of cells | 5.26% of 71,321 cells | unchanged cells |
 | Outline and starting utilization | 3:2, 30,800 to 32,000 um2, 52% | 217.08 x 144.72 um (31,416 um2), 52.6% | unchanged |
 | Routing, DRC, LVS | clean | routing and LVS clean; **DRC: 6 markers of M4.S.2** (the deck on 66 of 330 windows) | LVS clean; **routing: 2 corner-spacing markers; DRC: A0's 6 markers of M4.S.2** |
