@@ -160,6 +160,7 @@ module hdmb_flip_engine
     logic                 hold;
     logic                 done;
     logic                 rearm;
+    logic                 cancel_settled;
     logic [SLOTS-1:0]     snapshot;
     logic [6:0]           drain_count;
     logic [6:0]           owed;
@@ -172,7 +173,8 @@ module hdmb_flip_engine
     assign go_sent = {1'b0, go_line} < pointer[x];
     assign hold = flip_has_queue[x] | s2_flip_match[x];
     assign done = biaswr_done & biaswr_owner[x];
-    assign rearm = (state[x] == FLIP_TD_CANCEL) & ~hold & (owed == 7'd0);
+    assign cancel_settled = (state[x] == FLIP_TD_CANCEL) & (owed == 7'd0);
+    assign rearm = cancel_settled & ~hold;
 
     assign go_match[x] = go_valid
                        & (go_entry == 5'(x))
@@ -269,7 +271,10 @@ module hdmb_flip_engine
       end
     end
 
-    assign draining_long[x] = drain_count > 7'(DRAIN_LIMIT);
+    // A cancelled entry raises no hold while it is owed a GO, since the host may keep that GO until its
+    // write-back has an RwD credit, and a hold keeps the credits from coming.
+    assign draining_long[x] = (drain_count > 7'(DRAIN_LIMIT))
+                            & ((state[x] == FLIP_DRAIN) | cancel_settled);
 
     // Entry fields
     assign data_enable = (state[x] != FLIP_FREE) | alloc_entry[x] | handover_select[x];
