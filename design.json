@@ -57,13 +57,13 @@
       "+test=workload",
       "+test=collide",
       "+test=full +then=handover",
-      "+test=devflip +then=cancel_count,writeback_credit,reserve_cancel",
+      "+test=devflip +then=cancel_count,writeback_credit,reserve_cancel,dirty_page",
       "+test=marked +then=rearm,queued_reads",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=reset_min",
       "+test=writes_inflight +then=read_tags",
-      "+test=drain",
+      "+test=drain +then=drain_go_owed,cancel_hold",
       "+test=regs",
       "+test=random +seed=5"
     ]

@@ -1,6 +1,6 @@
 --- a/tb/hdmb_tb.sv
 +++ b/tb/hdmb_tb.sv
-@@ -3981,7 +3981,14 @@
+@@ -4496,7 +4496,14 @@
      $finish;
    end
  

@@ -241,6 +241,7 @@ module hdmb_tb;
   int writeback_of_tag [int];
   bit stray_memory_sent = 0;
   logic [63:0] host_dirty [page_t];
+  logic [511:0] writeback_data [line_address_t];
 
   typedef struct {
     logic [7:0] tag;
@@ -579,6 +580,7 @@ module hdmb_tb;
         writeback.address = d2h_req_addr;
         writeback.byte_en = '1;
         writeback.data = random_line();
+        writeback_data[d2h_req_addr] = writeback.data;
         writeback.not_before = 0;
         writeback.writeback = ++writebacks;
         writeback_open[writebacks] = 1;
@@ -2946,6 +2948,7 @@ module hdmb_tb;
     host_other_opcode_percent = 10;
     dirty_percent = 3;
     phases = 6;
+    void'($value$plusargs("phases=%d", phases));
     for (int phase = 0; phase < phases; phase++) begin
       go_delay_min = random_between(1, 5);
       go_delay_max = go_delay_min + random_between(0, 40);
@@ -3036,6 +3039,7 @@ module hdmb_tb;
     flip_entry_of.delete();
     line_zero_cycles.delete();
     host_dirty.delete();
+    writeback_data.delete();
     arrivals.delete();
     last_ack_cycle.delete();
     watched_memory_cycles.delete();
@@ -3970,6 +3974,517 @@ module hdmb_tb;
     finish_test();
   endtask
 
+  // Every line of a page dirty at the host, which holds each GO until the write-back of its line has an RwD credit and
+  // has gone. The write buffer is full while the flip claims the page, so every GO is held. As the slots free, each
+  // write-back goes out with its GO, the write-backs fill the queue and the flip is cancelled early with most GOs
+  // owed. The rest of the write-backs get their credits only as the queue drains. A cancelled flip that waits for GOs
+  // must not hold host requests, or the write-backs that the host sends stay in the RwD FIFO and use up its credits.
+  task automatic test_dirty_page();
+    page_t page;
+    page_t other;
+    line_address_t address;
+    line_address_t probe;
+    longint taken;
+    longint arrived;
+    longint issued;
+    int writebacks_before;
+    int sent;
+    int idle;
+    int unanswered;
+    int held_gos;
+    int limit;
+    int stale;
+
+    bring_up(23'h000D2F);
+    clear_counters();
+    page = pick_page(2, 112);
+    other = pick_page(1, 113);
+
+    // The host reads every line of the page and then holds each one dirty. It sends no further reads, so its 8 Req
+    // credits stay idle.
+    for (int line = 0; line < LINES; line++)
+      send_read(window_line(page, line));
+    wait_host_idle(2000, "reads of the page");
+    host_dirty[page] = '1;
+    writebacks_before = writebacks;
+
+    // Writes to another page take every write-buffer slot, and slow device memory holds them, so the host has no
+    // RwD credit until the flip has sent every RdOwnNoData
+    write_latency_min = 170;
+    write_latency_max = 170;
+    sent = 0;
+    idle = 0;
+    while (idle < 40 && sent < 2 * LINES) begin
+      if (rwd_credits > 0 && rwd_queue.size() == 0) begin
+        send_write(window_line(other, sent % LINES));
+        sent++;
+      end
+      idle = rwd_credits == 0 && rwd_queue.size() == 0 ? idle + 1 : 0;
+      cycles(1);
+    end
+    if (idle < 40) begin
+      fail($sformatf("bench: RwD credits still given after %0d writes to another page", sent));
+      return;
+    end
+    write_latency_min = 8;
+    write_latency_max = 40;
+
+    // write-back, then GO, at the earliest 0 to 12 cycles after each RdOwnNoData
+    go_delay_min = 0;
+    go_delay_max = 12;
+    ask_page(page);
+    limit = 3000;
+    for (int waited = 0; waited < limit && grants_of(page) == 0; waited++)
+      cycles(1);
+    if (grants_of(page) == 0) begin
+      sent = writebacks - writebacks_before - writeback_queue.size();
+      unanswered = open_writes_to_page(page);
+      held_gos = 0;
+      foreach (go_queue[index])
+        if (go_queue[index].page == page)
+          held_gos++;
+      fail($sformatf("page %h was not granted within %0d cycles of its device request: %0d write-backs wait for an RwD credit and the host holds their GOs, %0d of the %0d write-backs sent have no NDR, %0d GOs held, %0d re-arms",
+                     page, limit, writeback_queue.size(), unanswered, sent, held_gos, rearms_of(page)));
+      show_open_requests();
+      return;
+    end
+    taken = last_taken_cycle[page];
+    note($sformatf("device request taken in cycle %0d, grant %0d cycles later after %0d re-arms", taken,
+                   last_grant_cycle[page] - taken, rearms_of(page)));
+    if (rearms_of(page) == 0)
+      fail("flip with write-backs queued under it was granted without a cancel");
+    if (writebacks - writebacks_before != LINES)
+      fail($sformatf("bench: %0d write-backs for 64 dirty lines", writebacks - writebacks_before));
+
+    // every write-back in device memory with its own data
+    cycles(10);
+    if (open_writes_to_page(page) != 0)
+      fail($sformatf("%0d write-backs of the granted page have no NDR", open_writes_to_page(page)));
+    stale = 0;
+    for (int line = 0; line < LINES; line++) begin
+      address = window_line(page, line);
+      if (!writeback_data.exists(address) || read_memory(address) != writeback_data[address])
+        stale++;
+    end
+    if (stale != 0)
+      fail($sformatf("%0d lines of the granted page do not hold the data of their write-backs in device memory", stale));
+
+    // host requests are no longer held
+    probe = window_line(pick_page(0, 114), 7);
+    send_read(probe);
+    watch_read(probe, 200, arrived, issued);
+    if (arrived < 0 || issued < 0 || issued - arrived > 12)
+      fail($sformatf("read of another page, on its port in cycle %0d after the grant, did not reach device memory within 12 cycles: host requests are still held",
+                     arrived));
+    wait_idle(3000, "write-backs of a dirty page");
+    check_flip_counters();
+    finish_test();
+  endtask
+
+  // The host holds the GO of a dirty line until the line's write-back has an RwD credit, and the flip is cancelled
+  // early with that GO owed. The credit comes only well past the drain bound, and host requests must go on
+  // meanwhile.
+  task automatic test_drain_go_owed();
+    page_t page;
+    page_t other;
+    line_address_t writeback;
+    line_address_t probe;
+    int queued_tag;
+    int writeback_tag;
+    int probe_tag;
+    int sent;
+    int idle;
+    int waited;
+    longint first_release;
+    longint arrived;
+    longint done;
+    longint held_arrived;
+    longint held_issued;
+    longint probe_arrived;
+    longint probe_issued;
+    longint go_cycle;
+    longint rearm_cycle;
+
+    // Sixteen D2H credits, each back 400 cycles after use, so line 16 is claimed only after the write buffer has
+    // filled up
+    d2h_credits_initial = 16;
+    d2h_credit_delay = 400;
+    bring_up(23'h000B07);
+    clear_counters();
+    go_delay_min = 2;
+    go_delay_max = 4;
+    page = pick_page(1, 80);
+    other = pick_page(2, 81);
+    writeback = window_line(page, 16);
+    host_dirty[page] = 64'h0000_0000_0001_0000;
+    ask_page(page);
+    wait_ownership_requests(page, 16);
+    cycles(10);
+
+    // unmarked write queued under the flip
+    send_write(window_line(page, 0));
+    cycles(20);
+    queued_tag = open_tag_of(window_line(page, 0), 1);
+    if (queued_tag < 0 || issue_cycle_of(queued_tag) >= 0) begin
+      fail("bench: write of a line whose GO the flip has was not queued under it");
+      return;
+    end
+
+    // Writes to another page take every free write-buffer slot, and slow device memory holds them. The host is
+    // left without an RwD credit while the queue is far from its reserve, so the early-cancel flag stays low.
+    write_latency_min = 800;
+    write_latency_max = 800;
+    sent = 0;
+    idle = 0;
+    while (idle < 40 && sent < LINES) begin
+      if (rwd_credits > 0 && rwd_queue.size() == 0) begin
+        send_write(window_line(other, sent));
+        sent++;
+      end
+      idle = rwd_credits == 0 && rwd_queue.size() == 0 ? idle + 1 : 0;
+      cycles(1);
+    end
+    if (idle < 40) begin
+      fail($sformatf("bench: RwD credits still given after %0d writes to another page", sent));
+      return;
+    end
+
+    // line 16 is claimed, and its write-back waits for a credit
+    wait_ownership_requests(page, 17, 800);
+    cycles(2);
+    if (writeback_queue.size() != 1 || open_tag_of(writeback, 1) >= 0) begin
+      fail("bench: write-back of line 16 was sent before the cancel");
+      return;
+    end
+
+    // Marked reads queue under the flip until the queue reaches its reserve. With every RwD credit used the
+    // early-cancel flag rises and the queued write cancels the flip, so the first release is the queued write.
+    for (int line = 40; line < LINES; line++)
+      send_read(window_line(page, line));
+    for (waited = 0; waited < 400 && issue_cycle_of(queued_tag) < 0; waited++)
+      cycles(1);
+    first_release = issue_cycle_of(queued_tag);
+    if (first_release < 0) begin
+      fail("flip with a write queued under it and the queue at its reserve was not cancelled within 400 cycles");
+      show_open_requests();
+      return;
+    end
+    if (writeback_open.num() != 1 || open_tag_of(writeback, 1) >= 0) begin
+      fail("bench: the cancelled flip owes no GO for line 16");
+      return;
+    end
+    d2h_credit_delay = 2;
+
+    // a read of another page past the drain bound, while the GO of line 16 is still owed
+    while (cycle < first_release + 100)
+      cycles(1);
+    probe = window_line(pick_page(3, 82), 4);
+    send_read(probe);
+    watch_read(probe, 60, held_arrived, held_issued);
+    if (writeback_open.num() != 1 || open_tag_of(writeback, 1) >= 0) begin
+      fail("bench: write-back of line 16 was sent within 100 cycles of the cancel");
+      return;
+    end
+    if (held_arrived < 0 || held_issued < 0 || held_issued - held_arrived > 12) begin
+      fail($sformatf("read of another page, on its port %0d cycles after the cancelled flip released its queue, did not reach device memory within 12 cycles while the flip was owed the GO of line 16: host requests held at the drain bound",
+                     held_arrived - first_release));
+      show_open_requests();
+      return;
+    end
+
+    // the write-back goes out once the slots free, far past the drain bound
+    for (waited = 0; waited < 1500 && open_tag_of(writeback, 1) < 0; waited++)
+      cycles(1);
+    writeback_tag = open_tag_of(writeback, 1);
+    arrived = arrival_of(writeback_tag);
+    if (writeback_tag < 0) begin
+      fail("bench: write-back of line 16 was not sent within 1500 cycles of the cancel");
+      show_open_requests();
+      return;
+    end
+    if (arrived - first_release < 64 + 20) begin
+      fail($sformatf("bench: write-back of line 16 sent %0d cycles after the cancelled flip's first release, inside the drain bound",
+                     arrived - first_release));
+      return;
+    end
+    write_latency_min = 8;
+    write_latency_max = 40;
+
+    // Write-back, its GO and a read of another page, each bounded. The GO of line 16 is the first GO of the page
+    // from the write-back on, since the re-armed flip claims nothing before it.
+    probe = window_line(pick_page(3, 82), 5);
+    send_read(probe);
+    probe_tag = -1;
+    probe_arrived = -1;
+    probe_issued = -1;
+    done = -1;
+    go_cycle = -1;
+    for (waited = 0; waited < 300 && (done < 0 || probe_issued < 0 || go_cycle < 0); waited++) begin
+      if (go_cycle < 0 && last_go_of(page) >= arrived)
+        go_cycle = last_go_of(page);
+      if (done < 0 && !requests.exists(writeback_tag))
+        done = cycle;
+      if (probe_tag < 0) begin
+        probe_tag = open_tag_of(probe, 0);
+        probe_arrived = arrival_of(probe_tag);
+      end else if (probe_issued < 0)
+        probe_issued = issue_cycle_of(probe_tag);
+      cycles(1);
+    end
+    note($sformatf("cancel released its queue in cycle %0d, write-back of line 16 on its port in cycle %0d, GO %0d, NDR %0d, read of another page on its port in cycle %0d, to device memory %0d",
+                   first_release, arrived, go_cycle, done, probe_arrived, probe_issued));
+    if (done < 0)
+      fail($sformatf("write-back of line 16, on its port in cycle %0d, got no NDR within 300 cycles", arrived));
+    if (probe_issued < 0)
+      fail("read of another page did not reach device memory within 300 cycles: host traffic is still held");
+    if (go_cycle < 0)
+      fail("bench: GO of line 16 not sent within 300 cycles of its write-back");
+    if (done < 0 || probe_issued < 0 || go_cycle < 0) begin
+      show_open_requests();
+      return;
+    end
+
+    // the flip re-arms and claims the page again from line 0
+    for (waited = 0; waited < 200 && rearms_of(page) < 1; waited++)
+      cycles(1);
+    if (rearms_of(page) < 1) begin
+      fail($sformatf("cancelled flip did not re-arm within 200 cycles of its last owed GO in cycle %0d", go_cycle));
+      return;
+    end
+    rearm_cycle = line_zero_cycles[page][1];
+    note($sformatf("GO of line 16 in cycle %0d, line 0 claimed again in cycle %0d", go_cycle, rearm_cycle));
+    if (first_attempt_lines[page] >= LINES)
+      fail("flip claimed all 64 lines before it was cancelled");
+    wait_granted(page, 1, 3000);
+    if (rearms_of(page) != 1)
+      fail($sformatf("flip was re-armed %0d times, expected once", rearms_of(page)));
+    wait_idle(3000, "cancel with a GO owed");
+    reg_expect(REG_CANCEL_COUNT, 32'd1, "CANCEL_COUNT after one early cancel");
+    check_flip_counters();
+    finish_test();
+  endtask
+
+  // On flip entry 5, a cancelled flip that is owed a GO never holds host requests, however long it waits.
+  // Once it is owed none and has been cancelled for more than 64 cycles, steady reads of its page are held until
+  // the queue under it empties and it re-arms.
+  task automatic test_cancel_hold();
+    page_t held [$];
+    page_t page;
+    page_t other;
+    m2s_item_t writeback;
+    line_address_t writes [$];
+    line_address_t probe;
+    int keep [$];
+    int index;
+    int waited;
+    int stream;
+    longint first_release;
+    longint arrived;
+    longint issued;
+    longint answered;
+    longint done;
+    longint go_cycle;
+    longint claim;
+
+    bring_up(23'h000B09);
+    clear_counters();
+    go_delay_min = 2;
+    go_delay_max = 4;
+
+    // flips whose GOs are held take entries 0 to 4, so the next one is placed in entry 5
+    for (index = 0; index < 5; index++) begin
+      held.push_back(pick_page(index % 4, 100 + index));
+      go_hold_page[held[index]] = 1;
+      ask_page(held[index]);
+      wait_ownership_requests(held[index], 1);
+    end
+    page = pick_page(1, 106);
+    other = pick_page(3, 107);
+    go_hold_page[page] = 1;
+    ask_page(page);
+    wait_ownership_requests(page, 64);
+    if (!flip_entry_of.exists(page) || flip_entry_of[page] != 5) begin
+      fail($sformatf("bench: flip of page %h is not in entry 5", page));
+      return;
+    end
+
+    // Line 63 is dirty. The host sends its write-back late and holds the GO of line 63 until the write-back has
+    // gone. Every other GO comes now, and the page's GOs stay held from here on unless the test sends them.
+    writeback.opcode = OPCODE_MEM_WR;
+    writeback.address = window_line(page, 63);
+    writeback.byte_en = '1;
+    writeback.data = random_line();
+    writeback.not_before = 0;
+    writeback.writeback = 0;
+    keep = '{63};
+    send_held_gos_except(page, keep);
+    wait_gos_sent();
+
+    // Unmarked writes fill the queue to its reserve with the Req credits idle, so the flip is cancelled early with
+    // the GO of line 63 owed
+    for (int line = 0; line < 24; line++) begin
+      writes.push_back(window_line(page, line));
+      send_write(writes[$]);
+    end
+    for (waited = 0; waited < 400 && issued_count(writes, 1) == 0; waited++)
+      cycles(1);
+    if (issued_count(writes, 1) == 0) begin
+      fail("flip in entry 5 with writes queued under it and the queue at its reserve was not cancelled within 400 cycles");
+      show_open_requests();
+      return;
+    end
+    first_release = issue_cycle_of(open_tag_of(writes[0], 1));
+    if (first_release < 0) begin
+      fail("the first write queued under the cancelled flip was not the first to leave the queue");
+      return;
+    end
+    for (waited = 0; waited < 400 && open_count(writes, 1) != 0; waited++)
+      cycles(1);
+    if (open_count(writes, 1) != 0) begin
+      fail("writes queued under the cancelled flip did not complete within 400 cycles");
+      return;
+    end
+
+    // other pages past the drain bound, GO owed
+    while (cycle < first_release + 80)
+      cycles(1);
+    probe = window_line(other, 0);
+    send_write(probe);
+    watch_write(probe, 60, arrived, issued, answered, done);
+    note($sformatf("cancel released its queue from cycle %0d, write to another page on its port in cycle %0d, to device memory %0d",
+                   first_release, arrived, issued));
+    if (arrived < 0 || issued < 0 || issued - arrived > 12) begin
+      fail($sformatf("write to another page, %0d cycles after the cancelled flip in entry 5 released its queue, did not reach device memory within 12 cycles of its port: host_hold raised by a flip still owed a GO",
+                     arrived - first_release));
+      show_open_requests();
+      return;
+    end
+    probe = window_line(other, 1);
+    send_read(probe);
+    watch_read(probe, 60, arrived, issued);
+    if (arrived < 0 || issued < 0 || issued - arrived > 12) begin
+      fail("read of another page did not reach device memory within 12 cycles of its port while the cancelled flip in entry 5 was owed a GO");
+      show_open_requests();
+      return;
+    end
+
+    // late write-back, then its GO, and the re-arm
+    while (cycle < first_release + 120)
+      cycles(1);
+    writeback_queue.push_back(writeback);
+    for (waited = 0; waited < 100 && open_tag_of(writeback.address, 1) < 0; waited++)
+      cycles(1);
+    if (open_tag_of(writeback.address, 1) < 0) begin
+      fail("bench: write-back of line 63 was not sent within 100 cycles");
+      return;
+    end
+    void'(send_held_go(page, 63, cycle));
+    watch_write(writeback.address, 300, arrived, issued, answered, done);
+    if (done < 0) begin
+      fail($sformatf("write-back of line 63, on its port in cycle %0d, got no NDR within 300 cycles", arrived));
+      show_open_requests();
+      return;
+    end
+    go_cycle = last_go_of(page);
+    if (go_cycle < arrived) begin
+      fail("bench: GO of line 63 not sent after its write-back");
+      return;
+    end
+
+    // the GOs of the re-armed flip are held, so that it owes line 63 alone before its next commit
+    for (waited = 0; waited < 200 && rearms_of(page) < 1; waited++)
+      cycles(1);
+    if (rearms_of(page) < 1) begin
+      fail($sformatf("cancelled flip in entry 5 did not re-arm within 200 cycles of its last owed GO in cycle %0d",
+                     go_cycle));
+      return;
+    end
+    note($sformatf("write-back on its port in cycle %0d, NDR %0d, GO %0d, line 0 claimed again in cycle %0d", arrived,
+                   done, go_cycle, line_zero_cycles[page][1]));
+    wait_ownership_requests(page, 2 * LINES);
+    send_held_gos_except(page, keep);
+    wait_gos_sent();
+
+    // An unmarked write queued at the commit cancels the flip with no GO owed. The host keeps RwD credits idle, so
+    // the flag stays clear and the flip commits first.
+    send_write(window_line(page, 5));
+    cycles(20);
+    if (issue_cycle_of(open_tag_of(window_line(page, 5), 1)) >= 0) begin
+      fail("write of a line whose GO has come passed a to-device flip");
+      return;
+    end
+    if (rwd_credits == 0) begin
+      fail("bench: host holds no RwD credit, so the early-cancel flag may be set");
+      return;
+    end
+
+    // Steady reads of the page keep entries pointing at it. The last GO ends the claim, the write cancels the flip
+    // and leaves first, and a write to another page follows 70 cycles after it. That write must wait until the flip
+    // re-arms, which the steady reads must not put off.
+    stream = 0;
+    for (int count = 0; count < 12; count++) begin
+      send_read(window_line(page, 8 + stream % 50));
+      stream++;
+      cycles(2);
+    end
+    void'(send_held_go(page, 63, cycle));
+    go_hold_page.delete(page);
+    first_release = -1;
+    for (waited = 0; waited < 300 && first_release < 0; waited++) begin
+      if (req_queue.size() < 2) begin
+        send_read(window_line(page, 8 + stream % 50));
+        stream++;
+      end
+      first_release = issue_cycle_of(open_tag_of(window_line(page, 5), 1));
+      cycles(1);
+    end
+    if (first_release < 0) begin
+      fail("flip with a write queued under it at its commit was not cancelled within 300 cycles of its last GO");
+      show_open_requests();
+      return;
+    end
+    probe = window_line(other, 2);
+    send_write(probe, 0, first_release + 70);
+    claim = -1;
+    issued = -1;
+    arrived = -1;
+    for (waited = 0; waited < 600 && (claim < 0 || issued < 0); waited++) begin
+      if (claim < 0 && req_queue.size() < 2) begin
+        send_read(window_line(page, 8 + stream % 50));
+        stream++;
+      end
+      if (claim < 0 && line_zero_cycles[page].size() >= 3)
+        claim = line_zero_cycles[page][2];
+      if (arrived < 0)
+        arrived = arrival_of(open_tag_of(probe, 1));
+      if (issued < 0)
+        issued = issue_cycle_of(open_tag_of(probe, 1));
+      cycles(1);
+    end
+    note($sformatf("cancel with no GO owed released its queue from cycle %0d, write to another page on its port in cycle %0d, to device memory %0d, line 0 claimed again in cycle %0d, %0d reads of the page sent",
+                   first_release, arrived, issued, claim, stream));
+    if (claim < 0)
+      fail("cancelled flip in entry 5, owed no GO, was not re-armed within 600 cycles of its first release under steady reads of its page: host requests were not held at the drain bound");
+    if (issued < 0)
+      fail("write to another page did not reach device memory within 600 cycles");
+    else if (claim >= 0 && issued < claim - 12)
+      fail($sformatf("write to another page, on its port %0d cycles after the cancelled flip in entry 5 released its queue, reached device memory in cycle %0d, before the flip re-armed in cycle %0d: host requests were not held at the drain bound",
+                     arrived - first_release, issued, claim));
+    if (claim < 0 || issued < 0) begin
+      show_open_requests();
+      return;
+    end
+
+    go_hold_page.delete();
+    wait_granted(page, 1, 4000);
+    if (rearms_of(page) != 2)
+      fail($sformatf("flip in entry 5 was re-armed %0d times, expected twice", rearms_of(page)));
+    wait_idle(8000, "cancels in entry 5");
+    reg_expect(REG_CANCEL_COUNT, 32'd2, "CANCEL_COUNT after an early cancel and a cancel at the commit");
+    check_flip_counters();
+    finish_test();
+  endtask
+
   // Watchdog
   initial begin
     longint limit_ns;
@@ -4002,6 +4517,9 @@ module hdmb_tb;
       "writeback_credit": test_writeback_credit();
       "reserve_cancel": test_reserve_cancel();
       "queued_reads": test_queued_reads();
+      "dirty_page": test_dirty_page();
+      "drain_go_owed": test_drain_go_owed();
+      "cancel_hold": test_cancel_hold();
       default: begin
         fail($sformatf("unknown test %s", name));
         $finish;
