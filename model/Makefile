@@ -41,8 +41,8 @@ PIPELINE_FAIL := pipeline_free_unchecked pipeline_old_bitmap pipeline_rearm_unma
 # four host requests, the smallest budget at which a write-back can find no RwD credit.
 writeback = WRITE_BACKS=1 WRITE_FIFO=1 DEVICE_REQUESTS=1 HOST_REQUESTS=4
 
-# B0 change 1 as patched: bypass of marked writes, and no drain hold while a GO is owed
-b0 = BYPASS=true HOLD_WHILE_OWED=false
+# B0 change 1: bypass of marked writes
+b0 = BYPASS=true
 
 pipeline_a0_SET :=
 pipeline_b0_SET := $(b0)
@@ -60,7 +60,8 @@ pipeline_reassign_unchecked_SET := HANDOVER_WAITS_FOR_EMPTY=false
 pipeline_cancel_off_SET := $(writeback) EARLY_CANCEL=false
 
 # A0 queues a marked write under its flip, so a host that holds the line's GO until that write
-# completes deadlocks it. The B0 bypass removes this case.
+# completes deadlocks it. The early-cancel flag stays clear while the host keeps an RwD credit unused,
+# and the drain bound plays no part. The B0 bypass removes this case.
 pipeline_a0_writeback_wait_SET := $(writeback) HOST_WAITS_FOR_WRITE=true
 
 # The early cancel used to take only a marked write. Unmarked write-backs then fill the queue under a
@@ -70,9 +71,11 @@ pipeline_bypass_marked_only_writeback_SET := $(writeback) BYPASS=true CANCEL_ON_
 pipeline_bypass_marked_only_writeback_wait_SET := $(writeback) BYPASS=true CANCEL_ON_ANY_WRITE=false \
   HOST_WAITS_FOR_WRITE=true
 
-# B0 without its drain-bound term. An entry cancelled with a GO owed raises host_hold, which keeps
-# the write-back in the RwD header FIFO.
-pipeline_bypass_hold_while_owed_writeback_wait_SET := $(writeback) BYPASS=true HOST_WAITS_FOR_WRITE=true
+# The old drain bound, under which an entry cancelled with a GO owed raises host_hold, which keeps
+# the write-back in the RwD header FIFO. It runs with the bypass, since without it the marked-write
+# deadlock above is found first.
+pipeline_bypass_hold_while_owed_writeback_wait_SET := $(writeback) BYPASS=true HOLD_WHILE_OWED=true \
+  HOST_WAITS_FOR_WRITE=true
 
 pipeline_free_unchecked_EXPECT := queue entry points at a free flip
 pipeline_old_bitmap_EXPECT := marked differs from the line

@@ -20,7 +20,7 @@ const
   MARK_ON_REARM : true;
   STEAL_AHEAD : true;
   HANDOVER_WAITS_FOR_EMPTY : true;
-  HOLD_WHILE_OWED : true;
+  HOLD_WHILE_OWED : false;
   GRANT_DELAY : false;
 
 type
@@ -147,12 +147,6 @@ end;
 function bitmap_state(s : flip_state_t) : boolean;
 begin
   return s = TD_ACTIVE | s = TD_CANCEL;
-end;
-
--- bit 2 of the RTL's state encoding
-function state_bit2(s : flip_state_t) : boolean;
-begin
-  return s = TD_BIASWR | s = TH_RECALL | s = TH_BIASWR | s = DRAIN;
 end;
 
 function under(q : slot_t; f : flip_t) : boolean;
@@ -847,11 +841,13 @@ begin
     write_issued[event-1] := false;
   end;
 
-  -- B0 takes state bit 2 for DRAIN, as the RTL does, and a cancelled entry holds only once no GO is owed
+  -- A cancelled entry holds the host only once no GO is owed, since the host may keep a GO until its
+  -- write-back has an RwD credit, and the hold keeps the credits from coming. HOLD_WHILE_OWED holds on
+  -- any count past the bound, whatever the state.
   long_drain := false;
   for f : flip_t do
     if flip[f].drain > DRAIN_LIMIT
-       & (HOLD_WHILE_OWED | state_bit2(flip[f].state) | (flip[f].state = TD_CANCEL & owed_none[f])) then
+       & (HOLD_WHILE_OWED | flip[f].state = DRAIN | (flip[f].state = TD_CANCEL & owed_none[f])) then
       long_drain := true;
     end;
     if flip[f].state = DRAIN | flip[f].state = TD_CANCEL then
@@ -1190,7 +1186,7 @@ invariant "host-bias page with no flip is not owned"
 invariant "no marked write queued under the bypass"
   BYPASS -> !(exists q : slot_t do queue[q].valid & queue[q].marked & queue[q].kind = WRITE end);
 
--- A count is left for one edge after DRAIN or TD_CANCEL, so state bit 2 can stand for DRAIN wherever it counts
+-- a count is left for one edge after DRAIN or TD_CANCEL
 invariant "drain count outside the releasing states"
   forall f : flip_t do
     flip[f].drain > 0 -> (flip[f].state = DRAIN | flip[f].state = TD_CANCEL | flip[f].state = FREE
