@@ -160,11 +160,12 @@ run or other run that covers it.
      - Steady host traffic to a draining page enqueues under it every cycle, so the entry never
        frees and the flip table starves.
      - medium
-     - An entry in DRAIN or TD_CANCEL for more than 64 cycles raises ``host_hold``, which keeps
-       host requests out of S1 until the entry frees or re-arms.
+     - An entry in DRAIN, or in TD_CANCEL with no GO owed, for more than 64 cycles raises
+       ``host_hold``, which keeps host requests out of S1 until the entry frees or re-arms (M6).
      - ``drain``, which checks forward progress, that a write sent 61 cycles into a drain is
        held and one sent 40 cycles in is not. Copies of the RTL without the hold, or with it at
-       40 or 68 cycles, fail it (``tests/drain/run_standins.sh``).
+       40 or 68 cycles, fail it (``tests/drain/run_standins.sh``). ``cancel_hold`` checks the
+       same for a cancelled flip under steady reads of its page.
    * - M1
      - The host sends a write-back of line L and then its GO. The GO clears L one cycle after the
        boundary while the write waits for S1, so the snapshot misses the write and the page is
@@ -213,16 +214,18 @@ run or other run that covers it.
        pipeline_bypass_marked_only_writeback_wait fail as expected, pipeline_b0 and
        pipeline_b0_writeback pass), ``reserve_cancel`` in both benches
    * - M6
-     - With the M4 cancel and a host that waits for its write-back, an entry cancelled with a GO
-       owed stays in TD_CANCEL past the drain bound. ``host_hold`` then keeps the write-back in
-       the RwD header FIFO, the GO never comes and the hold never drops.
+     - With the M4 cancel, an entry cancelled with GOs owed stays in TD_CANCEL past the drain
+       bound while the host holds those GOs until the lines' write-backs have RwD credits, or in
+       B0 until they complete. ``host_hold`` then keeps the write-backs in the RwD header FIFO,
+       the GOs never come and the hold never drops. In A0 a page of 64 dirty lines claimed while
+       the host keeps its Req credits idle hangs this way.
      - high
-     - B0 change 1 lets an entry in TD_CANCEL raise ``host_hold`` only once no GO is owed. The
-       count still runs from the cancel, so the hold comes at once after the last owed GO if the
-       bound has passed.
+     - An entry in TD_CANCEL raises ``host_hold`` only once no GO is owed (the drain-bound term
+       of ``hdmb_flip_engine``), in A0 and so in B0. The count still runs from the cancel, so
+       the hold comes at once after the last owed GO if the bound has passed.
      - ``make model`` (pipeline_bypass_hold_while_owed_writeback_wait fails as expected,
-       pipeline_b0_writeback_wait passes), ``b0_drain_go_owed`` in the B0 bench, which
-       also fails on the B0 RTL without the term
+       pipeline_a0_writeback, pipeline_b0_writeback and pipeline_b0_writeback_wait pass),
+       ``dirty_page`` (every line of a page dirty), ``drain_go_owed`` and ``cancel_hold``
    * - T1
      - The host holds the GO of each dirty line of a claimed page until it has sent the line's
        write-back, and sends no reads. Sixteen marked write-backs queue, the 8 idle Req credits

@@ -699,14 +699,19 @@ says that the order is free. The cases R1 to R6 are the six cases of the protoco
        has been high. The accelerator must by then have written back and given up every page,
        since the bias table now says host bias for all of them.
    * - R6, steady traffic to a page that drains
-     - After an entry has been in DRAIN or TD_CANCEL for 64 cycles, no host request enters S1
-       until it frees or re-arms. Releases and device requests go on, so its queue empties.
+     - After an entry has been in DRAIN for more than 64 cycles, no host request enters S1 until
+       it frees. Releases and device requests go on, so its queue empties. A cancelled flip
+       (TD_CANCEL) counts from the cancel in the same way, but holds host requests only once it
+       is owed no GO, and then until it re-arms. While any of its GOs is owed it holds none,
+       however long ago it was cancelled, so the write-back of a line whose GO the host holds is
+       admitted. If the flip has been cancelled for more than 64 cycles when its last owed GO is
+       taken, host requests are held from the fourth cycle after that GO is on the H2D port.
    * - The host holds a GO for its own queued write
      - Not allowed in A0. The host must answer every RdOwnNoData without waiting for the NDR of
        an M2S write to that line, or for its own outstanding read of the line. Otherwise the flip
        waits for the GO and the write waits for the flip, and the early cancel of R4 never comes
        while the host keeps an RwD credit. It may hold the GO until it has the RwD credit for the
-       line's write-back.
+       line's write-back, and R4 and R6 keep that wait from deadlocking.
    * - Responses after a core reset
      - A GO, ``dmem_rdat``, ``dmem_wrsp`` or recall acknowledge that matches nothing outstanding
        is dropped and counted. The neighbours must not deliver a response to a request sent before
@@ -744,10 +749,10 @@ says that the order is free. The cases R1 to R6 are the six cases of the protoco
 B0
 ==
 
-In the B0 stepping a marked host write no longer waits for its page's to-device flip, a cancelled
-flip that is still owed a GO holds no host request, and STATUS[3] records that a device request
-found every flip entry busy. Everything else in this document holds for B0 as written. The rows
-below replace or extend the rows of section Where requests meet that they name.
+In the B0 stepping a marked host write no longer waits for its page's to-device flip, and STATUS[3]
+records that a device request found every flip entry busy. Everything else in this document holds
+for B0 as written, R6 included. The rows below replace or extend the rows of section Where
+requests meet that they name.
 
 .. list-table::
    :header-rows: 1
@@ -775,12 +780,6 @@ below replace or extend the rows of section Where requests meet that they name.
    * - The host holds a GO for its own write
      - Allowed. The host may hold the GO of a line until the NDR of its write to that line. It
        must still answer without waiting for its own outstanding read of the line.
-   * - R6 in B0, a cancelled flip that is owed a GO
-     - The flip (TD_CANCEL) holds no host request while any of its GOs is owed, however long
-       ago it was cancelled, so the write-back of a line whose GO the host holds is admitted.
-       If the flip has been cancelled for more than 64 cycles when its last owed GO is taken,
-       host requests are held from the fourth cycle after that GO is on the H2D port until the
-       flip re-arms. Entries in DRAIN hold host requests as in A0.
    * - A device request waiting on a full flip table
      - As in A0, and STATUS[3] is set at the end of every cycle in which the request waits while
        STATUS[4] is 1.

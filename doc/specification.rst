@@ -357,10 +357,63 @@ can send a write-back, so the flip does not cancel for it.
 Drain bound
 -----------
 
-Steady host traffic to a page whose entry is in DRAIN or TD_CANCEL keeps the entry busy, since
-every new request enqueues under it. When an entry has been in one of these states for more than
-64 cycles it raises ``host_hold``, and admission takes no host request until that entry frees or
-re-arms. Device requests and queue releases go on meanwhile.
+Steady host traffic to a page whose entry is in DRAIN keeps the entry busy, since every new
+request enqueues under it and the entry frees only with its queue empty. The same holds for a
+cancelled entry, which re-arms only with its queue empty. Each entry therefore counts its cycles
+in DRAIN or TD_CANCEL. The count runs from the first cycle in either state, whether GOs are owed
+or not, and clears at the end of the first cycle after the entry leaves them. When the count has
+passed 64 and the entry is in DRAIN, or in TD_CANCEL with no GO owed, the entry raises
+``host_hold``, and admission takes no host request until that entry frees or re-arms. Device
+requests and queue releases go on meanwhile, so the queue empties. Each entry's term is
+``draining_long`` = ``(drain_count > 64) & ((state == DRAIN) | cancel_settled)``, with
+``cancel_settled`` = ``(state == TD_CANCEL) & (owed == 0)``, the re-arm term without the hold, and
+``host_hold`` is the registered OR of these terms.
+
+An entry in TD_CANCEL that is still owed a GO never raises ``host_hold``, however long ago it was
+cancelled. The host may hold a GO until it has an RwD credit for the line's write-back (section
+Host rules in A0), and the bridge gives those credits only as the queue under the cancelled flip
+drains. A hold would keep the write-backs sent on them in the RwD header FIFO, where they use up
+the credits, so the GOs would never come and the entry would never re-arm.
+
+For example, take ``FLIP_ENTRIES`` = 8 and a host that has read all 64 lines of host-bias page P,
+so that each line is dirty when snooped, and that keeps its 8 Req credits unused. Its writes to
+another page have filled the write buffer, so it gets no RwD credit until about 77 cycles after
+the accelerator's request for P is taken in cycle t. From t+5 RdOwnNoData goes out for lines 0 to
+63, one a cycle. For each line the host sends the write-back and then the GO, and it holds the GO
+until the write-back has an RwD credit. The write-backs queue under the flip from t+77, with 16
+queued the RwD credits stop, the early-cancel flag is set, and at about t+97 the entry cancels
+with 48 GOs owed. The queue drains one write every two cycles, and each freed queue entry brings
+one RwD credit, one write-back and that line's GO. When the entry has been in TD_CANCEL for 64
+cycles, GOs are still owed. It raises no hold, so the remaining write-backs get their credits, the
+owed GOs come, and the flip re-arms and is granted (at t+311 in the bench run ``dirty_page``). A
+hold at that point would leave 8 write-backs in the RwD header FIFO and 10 without a credit, and
+the page would never be granted.
+
+The table gives what each entry does to host requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Entry
+     - Host requests
+   * - In DRAIN for more than 64 cycles
+     - Held until the entry frees
+   * - In TD_CANCEL and owed a GO
+     - Never held by this entry, however long ago it was cancelled. The write-back of an owed
+       line is admitted when it reaches the head of the RwD FIFO, as far as other entries allow.
+   * - In TD_CANCEL, its last owed GO on the H2D port in cycle g, and in TD_CANCEL for more than
+       64 cycles by cycle g+3
+     - Held from cycle g+4 until the entry re-arms
+   * - In TD_CANCEL, owed no GO, for more than 64 cycles
+     - Held until the entry re-arms
+
+The GO is registered at the boundary in cycle g+1, decoded in cycle g+2 and taken on the edge that
+ends it, so the entry is owed nothing from cycle g+3 and ``host_hold`` follows a cycle later. The
+count does not wait for the last GO, so an entry that has been cancelled for more than 64 cycles
+holds host requests as soon as it is owed none. The hold drops in the second cycle after the edge on
+which the entry re-arms or frees. The count is still past 64 in the first cycle after that edge, but
+the entry is then in TD_ACTIVE or FREE, which raise no hold.
 
 Conflict queue
 ==============
@@ -998,9 +1051,8 @@ that line. Such a write enqueues under the to-device flip, marked, and is releas
 flip ends. A host that holds the GO until the write completes therefore waits for the flip while the
 flip waits for its GO. The entry then stays in TD_ACTIVE until the early-cancel flag is set, which
 never happens while the host keeps RwD credits idle. Both models show this deadlock
-(messages_a0_wait, pipeline_a0_writeback_wait). B0 change 1 removes the rule for marked writes,
-and a cancelled flip that still waits for the GO no longer holds host requests at the drain bound
-(design review M6, section Change 1, marked writes bypass the queue).
+(messages_a0_wait, pipeline_a0_writeback_wait). B0 change 1 removes the rule for marked writes
+(section Change 1, marked writes bypass the queue).
 
 The models add four rules for the host and the link, which go to the host vendor's ordering review:
 
@@ -1009,9 +1061,10 @@ The models add four rules for the host and the link, which go to the host vendor
   H2D GO, no bridge-side fix exists for a host that does not wait, and only B0 with a waiting host
   is safe.
 - A snoop of a dirty line needs an RwD credit for its write-back, and the host may hold the GO until
-  it has one. The early cancel keeps that wait from deadlocking when any write is queued under
-  the flip, since its flag is set once the host has no RwD credit left and no queue entry can be
-  promised to a new one.
+  it has one. This wait does not deadlock A0. The early cancel takes any write queued under the
+  flip once the host has no RwD credit left and no queue entry can be promised to a new one, and
+  the cancelled entry holds no host request while it is owed a GO, so the write-backs get their
+  credits as its queue drains (section Drain bound).
 - The host answers a RdOwnNoData without waiting for its own outstanding read of the line, and it
   does not install that read's data in its cache. A read that passed S2 before the flip was
   allocated can reach device memory after the grant, and the write snapshot does not wait for reads.
@@ -1038,11 +1091,11 @@ database, and the RTL, reference model and testbench changes are patches in ``ec
      - In S2, a host write that is marked passes to S3 instead of enqueuing under its flip, so
        the host may hold a GO until its write to that line has completed. The write snapshot
        still holds the grant until the bypassing write has its ``dmem_wrsp``, and a write queued
-       at commit, which is now always unmarked, still cancels the flip. A cancelled flip that is
-       still owed a GO no longer raises ``host_hold``.
+       at commit, which is now always unmarked, still cancels the flip.
      - ``marked``, computed in S2 for every host request with the allocation and re-arm terms
        and counted in MARKED_COUNT, the one-cycle enqueue and pass terms, the early cancel on
-       any queued write, and each entry's drain counter, state register and re-arm term
+       any queued write, and the drain bound that holds no host request for a cancelled flip
+       owed a GO
    * - 2, sticky all-busy
      - STATUS[3] is set at the end of every cycle in which the ``dev_`` input register holds a
        request while the registered all-busy signal is high, and is cleared by writing 1 to it.
@@ -1054,10 +1107,8 @@ database, and the RTL, reference model and testbench changes are patches in ``ec
 Change 1, marked writes bypass the queue
 ----------------------------------------
 
-The patch (``eco/b0_change1.patch``) edits the two S2 terms of ``hdmb_lookup`` that decide between
-passing and enqueuing a host request, and the drain-bound term of ``hdmb_flip_engine``. With
-``bypass`` = ``s2_request.write & marked`` and ``cancel_settled`` =
-``(state == TD_CANCEL) & (owed == 0)``, the re-arm term without the hold:
+The patch (``eco/b0_change1.patch``) edits only the two S2 terms of ``hdmb_lookup`` that decide
+between passing and enqueuing a host request. With ``bypass`` = ``s2_request.write & marked``:
 
 .. list-table::
    :header-rows: 1
@@ -1072,9 +1123,6 @@ passing and enqueuing a host request, and the drain-bound term of ``hdmb_flip_en
    * - ``enqueue``
      - ``s2_may_enqueue & (hit | bias_bit)``
      - ``s2_may_enqueue & (hit | bias_bit) & ~bypass``
-   * - ``draining_long``
-     - ``drain_count > 64``
-     - ``(drain_count > 64) & (state[2] | cancel_settled)``
 
 A marked request always hits a flip entry, so the allocation terms need no change, and every other
 consumer of the decision (queue valid bits, the live bits, the credit returns, the link to the
@@ -1112,7 +1160,8 @@ flip and the rest of the bridge.
    * - The GO of its line
      - Free. The write does not wait for the flip, so a host may hold the GO until the NDR of its
        write. Such a write is always marked, because the line's bit stays set until its GO is
-       taken. A0's host rule (section Host rules in A0) remains only for reads.
+       taken. If the flip is cancelled with that GO owed, the drain bound still admits the write
+       (section Drain bound). A0's host rule (section Host rules in A0) remains only for reads.
    * - Cancel
      - A write queued under a to-device flip when it commits still cancels it (R1). In B0 such a
        write is always unmarked, for example a write of a line whose GO the flip already has. The
@@ -1134,52 +1183,6 @@ flip and the rest of the bridge.
    * - Latency and counters
      - The write reaches device memory 5 cycles after its port when nothing else contends, as a
        passing request does. MARKED_COUNT counts it as in A0.
-
-Drain bound in B0
-~~~~~~~~~~~~~~~~~
-
-The early cancel on any queued write leaves one more deadlock for a host that holds a GO until its
-write-back has completed (design review M6). The flip is cancelled with that GO owed and stays in
-TD_CANCEL, because it re-arms only once no GO is owed. If the write-back has not been admitted
-when the entry has been in TD_CANCEL for more than 64 cycles, for example because the host had no
-RwD credit until then, A0's drain bound raises ``host_hold``. The write-back then stays in the RwD
-header FIFO, the GO never comes and the hold never drops. In B0 an entry in TD_CANCEL therefore
-raises ``host_hold`` only while it is owed no GO. The count itself is as in A0. It runs from the
-first cycle in DRAIN or TD_CANCEL, whether GOs are owed or not, and clears at the end of the first
-cycle after the entry leaves those states.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Entry
-     - Host requests in B0
-   * - In DRAIN for more than 64 cycles
-     - Held as in A0 (section Drain bound)
-   * - In TD_CANCEL and owed a GO
-     - Never held by this entry, however long ago it was cancelled. The write-back of the owed
-       line is admitted when it reaches the head of the RwD FIFO, as far as other entries allow.
-   * - In TD_CANCEL, its last owed GO on the H2D port in cycle g, and in TD_CANCEL for more than
-       64 cycles by cycle g+3
-     - Held from cycle g+4 until the entry re-arms
-   * - In TD_CANCEL, owed no GO, for more than 64 cycles
-     - Held until the entry re-arms
-
-The GO is registered at the boundary in cycle g+1, decoded in cycle g+2 and taken on the edge that
-ends it, so the entry is owed nothing from cycle g+3 and ``host_hold`` follows a cycle later. The
-hold drops in the second cycle after the edge on which the entry re-arms or frees, one cycle
-earlier than in A0, because the count that is left for one cycle after DRAIN or TD_CANCEL no longer
-holds on its own.
-
-The term taps bit 2 of the state register instead of decoding DRAIN. The count is non-zero only in
-DRAIN and TD_CANCEL and in the one cycle after them, in FREE or TD_ACTIVE, and of these states only
-DRAIN has bit 2 set (the pipeline model checks this with an invariant). The A0 netlist has no DRAIN
-decode, but it has the state bits and the count's top bit of every entry, and ``cancel_settled``
-either as a net or as a few nets that each cover part of it, so the term costs one to three spare
-gates per entry (section Size of the changes). The form first proposed for M6, a counter that counts
-TD_CANCEL cycles only while no GO is owed, changes the counter's clear term, which the netlist uses
-in both polarities, and costs two gates per entry. After a long wait for GOs it would also hold
-host requests 64 cycles later than the chosen form, which holds them at once.
 
 Change 2, sticky all-busy (STATUS[3])
 -------------------------------------
@@ -1238,16 +1241,6 @@ AOI21 of the two halves of ``~marked`` (A0 has no ``marked`` net, only those hal
 MARKED_COUNT event gate) and ``~s2_request.write``, next to that gate. Each partner then takes a
 NOR2 and an inverter, or a NAND2 where its inverse has a tap near the pins.
 
-The drain-bound term moves the ``~drain_count[6]`` pin of each entry in the ``host_hold`` cone to a
-spare AOI22 with ``drain_count[6]`` on A1 and B1, state bit 2 on A2 and ``cancel_settled`` on B2,
-or to an AOI21 of the register outputs and an inverter where that takes fewer spares. Four entries
-have ``cancel_settled`` as an A0 net. In the others it is the AND of A0 nets that each are a
-conjunction of some of its literals (``state[1] & state[0]``, ``owed[4:0] == 0`` and the like), two
-or three of them, joined by a NOR2 or by a NAND2 and a NOR2. Since the gate takes ``state[2] |
-cancel_settled``, the literal ``~state[2]`` may be left out. Each gate sits halfway between the
-hold gate and the entry's state register, so that no wire into or out of it runs the whole way
-behind an x1 driver.
-
 .. list-table::
    :header-rows: 1
    :widths: 16 54 30
@@ -1256,10 +1249,8 @@ behind an x1 driver.
      - Spare cells in the layout
      - Limit
    * - 1
-     - 15 gates for the S2 terms and 14 for the drain-bound term: 4 AOI21, 11 AOI22, 6 NOR2,
-       2 NAND2 and 6 inverters (an AOI21 or AOI22 with paired pins serves as a NOR2 where no NOR2
-       is near)
-     - 29 of 30
+     - Gates for the S2 terms
+     - 30
    * - 2
      - 15 gates and the spare flop
      - 16 of 30
@@ -1463,35 +1454,35 @@ the bridge's own steps are not counted.
    * - messages_a0
      - A0, host does not wait
      - pass
-     - 1,208,155, 42 s
+     - 1,208,155, 49 s
    * - messages_b0
-     - B0 (bypass, early cancel on any queued write), host does not wait
+     - B0 bypass, host does not wait
      - pass
-     - 1,138,959, 38 s
+     - 1,138,959, 43 s
    * - messages_b0_wait
-     - B0 change 1, host waits for its write
+     - B0 bypass, host waits for its write
      - pass
-     - 901,535, 33 s
+     - 901,535, 34 s
    * - messages_one_flip
      - A0, one flip entry
      - pass
-     - 280,581, 10 s
+     - 280,581, 9 s
    * - messages_late_write_fix
      - A0, GO may overtake its write-back
      - pass
-     - 1,326,255, 51 s
+     - 1,326,255, 50 s
    * - messages_a0_wait
      - A0, host waits for its write
      - deadlock, as expected
-     - 97,609, 1 s
+     - 66,501, under 1 s
    * - messages_race
      - A0, GO may overtake its write-back, live bits only from issue and cancel at commit only on
        a marked write
      - "device read old data", as expected
-     - 87,394, under 1 s
+     - 3,195, under 1 s
 
-The race is the main result. In the last run the host stores to line 0 of page 0 and writes the line
-back just before the accelerator's request for page 0 allocates its flip. The RdOwnNoData of line 0
+The race is the main result. In the last run the host stores to line 1 of page 0 and writes the line
+back just after the accelerator's request for page 0 allocates its flip. The RdOwnNoData of line 1
 finds the line already gone, and the host's GO overtakes the write-back, which still waits for S1.
 The bitmap empties, the issued-bit snapshot misses the write, nothing marked is queued, and the page
 is granted. The accelerator then reads the old line from device memory. The write-back arrives
@@ -1546,8 +1537,8 @@ The model follows the RTL at the points below, each of which an earlier version 
        S1 and S2 empty, to the lowest free entry.
    * - Drain bound
      - A counter per entry in DRAIN or TD_CANCEL and the registered ``host_hold``, which stops host
-       admission only. The limit is 1 cycle at this size instead of 64. In B0 an entry in
-       TD_CANCEL raises the hold only while no GO is owed, and DRAIN is taken from state bit 2.
+       admission only. The limit is 1 cycle at this size instead of 64. An entry in TD_CANCEL
+       raises the hold only while no GO is owed, as in the RTL.
    * - Releases
      - Picked from registers a cycle ahead, lowest ready chain head, with one chain releasing at
        most every other cycle. The released request reaches S3 two edges after its queue entry
@@ -1587,7 +1578,7 @@ The checks are these.
      - In a state that is not quiet, an edge that changes nothing whatever the inputs is a deadlock.
    * - Reach
      - Every cover (early cancel with GOs owed, the early-cancel flag, a hand-over held for the
-       pipeline, ``host_hold``, in B0 a cancelled entry past the drain bound with a GO owed, a
+       pipeline, ``host_hold``, a cancelled entry past the drain bound with a GO owed, a
        waited-on snapshot, a bypassing write and others) must be hit, or the run fails.
 
 The write-back variants add a host cache in its simplest form. When RdOwnNoData claims a line, the
@@ -1608,81 +1599,85 @@ request and four host requests, the smallest budget at which a write-back can fi
    * - pipeline_a0
      - A0
      - pass
-     - 5,374,024, 184 s
+     - 5,678,136, 209 s
    * - pipeline_b0
-     - B0 (bypass, early cancel on any queued write, drain bound with GOs owed)
+     - B0 bypass
      - pass
-     - 5,626,356, 200 s
+     - 5,626,356, 213 s
    * - pipeline_grant_delay
      - grant one edge after the row write
      - pass
-     - 5,833,896, 195 s
+     - 6,149,308, 225 s
    * - pipeline_free_unchecked
      - grant delay, free ignores the S2 match (L2)
      - "queue entry points at a free flip"
-     - 825,976, 20 s
+     - 1,338,936, 40 s
    * - pipeline_old_bitmap
      - bit selected before this edge's GO (O2)
      - "marked differs from the line's ownership"
-     - 10,884, under 1 s
+     - 10,309, 1 s
    * - pipeline_rearm_unmarked
      - re-arm not taken as an allocation (M2)
      - "marked differs from the line's ownership"
-     - 972,745, 26 s
+     - 817,167, 21 s
    * - pipeline_steal_unscheduled
      - bias write not scheduled ahead (O3)
      - "bit select used another request's row"
-     - 1,051,155, 29 s
+     - 1,045,021, 29 s
    * - pipeline_reassign_unchecked
      - hand-over without waiting for S1 and S2 to empty (M3)
      - "waiting page has no flip"
-     - 2,987,283, 96 s
+     - 2,834,838, 96 s
    * - pipeline_cancel_off
      - write-backs, no early cancel (R4)
      - deadlock
-     - 1,217,785, 70 s
+     - 703,773, 44 s
    * - pipeline_a0_writeback
      - A0, write-backs
      - pass
-     - 2,657,060, 170 s
+     - 2,821,910, 195 s
    * - pipeline_a0_writeback_wait
      - A0, write-backs, host waits for its write
      - deadlock, as the host rules say
-     - 312,318, 17 s
+     - 69,900, 3 s
    * - pipeline_cancel_marked_only_writeback
      - A0 with the early cancel on a queued marked write only, write-backs
      - deadlock (M4)
-     - 1,241,148, 70 s
+     - 839,764, 51 s
    * - pipeline_bypass_marked_only_writeback
      - B0 bypass with the early cancel on a queued marked write only, write-backs
      - deadlock (M5)
-     - 1,305,221, 81 s
+     - 748,962, 49 s
    * - pipeline_bypass_marked_only_writeback_wait
      - B0 bypass with the early cancel on a queued marked write only, write-backs, host waits
        for its write
      - deadlock (M5)
-     - 1,048,071, 66 s
+     - 576,373, 36 s
    * - pipeline_b0_writeback
-     - B0 change 1, write-backs
+     - B0 bypass, write-backs
      - pass
-     - 2,416,638, 157 s
+     - 2,416,638, 173 s
    * - pipeline_bypass_hold_while_owed_writeback_wait
-     - B0 bypass, drain bound as in A0, write-backs, host waits for its write
+     - B0 bypass with a drain bound that also holds while a GO is owed, write-backs, host waits
+       for its write
      - deadlock (M6)
-     - 655,479, 40 s
+     - 424,560, 27 s
    * - pipeline_b0_writeback_wait
-     - B0 change 1, write-backs, host waits for its write
+     - B0 bypass, write-backs, host waits for its write
      - pass
-     - 1,740,878, 124 s
+     - 1,740,878, 127 s
 
 Every variant ran alone on four threads on the final source and ended within the five-minute
-limit, and every failing variant stopped on its own error. For the deadlocks we read the last state
-of each trace. pipeline_cancel_off ends with a marked write queued and the flag set, and
+limit, and every failing variant stopped on its own error. ``make model THREADS=4`` ran all 24
+variants in 32 minutes. For the deadlocks we read the last state of each trace.
+pipeline_cancel_off ends with an unmarked write queued under a flip in TD_ACTIVE, the flag set, two
+read credits held idle and the GO of a dirty line waiting for an RwD credit, and
 pipeline_a0_writeback_wait with a marked write queued, its GO held and two RwD credits idle. The
 other deadlocks end in the states described below. The model's A0 setting takes the early cancel
-on any queued write, as the RTL does. The B0 setting adds the bypass and the drain-bound term of
-B0 change 1 (``eco/b0_change1.patch``), which takes state bit 2 for DRAIN as the RTL does.
-pipeline_bypass_hold_while_owed_writeback_wait keeps A0's drain bound to show M6.
+on any queued write and the drain bound of the RTL. The B0 setting adds the bypass alone
+(``BYPASS``). pipeline_bypass_hold_while_owed_writeback_wait sets
+``HOLD_WHILE_OWED``, under which an entry past the bound holds host requests whatever it is owed,
+to show M6.
 
 The earlier findings stand. A re-armed entry counts as allocated for ``marked`` (M2), S1 skips
 the candidates held by S2, and the hand-over waits for an empty S1 and S2 (M3). With the RTL's
@@ -1694,13 +1689,13 @@ Write-backs and early cancel (M4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the early cancel on a queued marked write only, pipeline_cancel_marked_only_writeback deadlocks
-with a host that keeps every A0 rule. The counterexample runs as follows. The device asks for page
-0, the host answers the RdOwnNoData of line 0 with a GO and then writes line 0 (an ordinary MemWr,
-not a write-back). That write is unmarked, since its bit is clear, and enqueues under the flip. The
-host holds its two Req credits idle, so the two free queue entries are promised to them and no RwD
-credit can be given. Line 1 is dirty at the host, which needs an RwD credit for its write-back and
-holds the GO until it has one. The early-cancel flag is set, but the entry cancels early only on a
-queued marked write, and none is queued. The entry stays in TD_ACTIVE for ever.
+with a host that keeps every A0 rule. The counterexample ends as follows. The host has answered the
+RdOwnNoData of line 0 of the claimed page with a GO and then written line 0 (an ordinary MemWr, not
+a write-back). That write is unmarked, since its bit is clear, and enqueues under the flip. The host
+holds its two Req credits idle, so the two free queue entries are promised to them and no RwD credit
+can be given. Line 1 is dirty at the host, which needs an RwD credit for its write-back and holds
+the GO until it has one. The early-cancel flag is set, but the entry cancels early only on a queued
+marked write, and none is queued. The entry stays in TD_ACTIVE for ever.
 
 At full size the same case needs the host to hold its 8 Req credits idle and to write 16 lines of
 the page after their GOs. The 16 unmarked writes fill the entries that the read credits leave, and
@@ -1719,16 +1714,18 @@ pipeline_bypass_marked_only_writeback_wait stop in the M4 case above, and with t
 queued marked write only nothing breaks it, since no marked write is ever queued. The bypass does
 not change the outcome for a host that waits and for one that does not.
 
-With the early cancel on any queued write and A0's drain bound, the host that does not wait passes.
-The host that waits for its write deadlocks in a second way (M6,
-pipeline_bypass_hold_while_owed_writeback_wait). The entry cancels early with the GO of a dirty line
-still owed. It stays in TD_CANCEL past the drain bound, so ``host_hold`` rises and admission stops
-taking host requests, including the write that the host waits for. The write stays in the RwD header
-FIFO, the GO never comes, the entry cannot re-arm and the hold never drops.
+The early cancel on any queued write is not enough on its own. With a drain bound that also holds
+host requests for a cancelled entry owed a GO, the host that waits for its write deadlocks in a
+second way (M6, pipeline_bypass_hold_while_owed_writeback_wait). The entry cancels early with the
+GO of a dirty line still owed. It stays in TD_CANCEL past the drain bound, so ``host_hold`` rises
+and admission stops taking host requests, including the write that the host waits for. The write
+stays in the RwD header FIFO, the GO never comes, the entry cannot re-arm and the hold never drops.
+The variant runs with the bypass, since without it the marked-write deadlock of section Host rules
+in A0 is found first.
 
-With the drain-bound term of B0 change 1, under which a cancelled entry raises ``host_hold`` only
-once no GO is owed, both hosts pass (pipeline_b0_writeback, pipeline_b0_writeback_wait). B0 is free
-of these deadlocks at this size under three rules together:
+With the drain bound of the RTL, under which a cancelled entry raises ``host_hold`` only once no
+GO is owed, pipeline_a0_writeback, pipeline_b0_writeback and pipeline_b0_writeback_wait pass. B0
+is free of these deadlocks at this size under three rules together:
 
 - The write snapshot holds the grant until every write that reached the bridge before the last GO
   has its write response, and a write still queued at commit cancels, so a bypassing write is in
@@ -1739,11 +1736,10 @@ of these deadlocks at this size under three rules together:
   queue entries promised to no credit), and a cancelled entry that still waits for a GO does not
   hold host requests at the drain bound.
 
-The flip engine makes the second rule in its cancel terms, in A0 as in B0, and B0 change 1
-(``eco/b0_change1.patch``) makes the third in its drain-bound term, in the form that the model
-checks (section Drain bound in B0). The model has not been run with a waiting host whose
-write-backs outnumber the queue entries, nor with more than one flipping page in the write-back
-variants.
+The flip engine makes the second rule in its cancel terms and the third in its drain-bound term,
+in A0 as in B0, in the form that the model checks (section Drain bound). The model has not been
+run with a waiting host whose write-backs outnumber the queue entries, nor with more than one
+flipping page in the write-back variants.
 
 Decisions and omissions
 -----------------------
@@ -1762,11 +1758,13 @@ it is sent. Both only add behaviour.
 Neither model covers the core reset with ``dev_clean``, read tags, D2H and S2M credits, the
 device-memory credits of releases or write-buffer slot limits, and the pipeline model carries no
 data. The drain bound is modelled with a limit of one cycle, and its purpose, ending starvation
-under steady traffic, is not checked, since every run has a finite budget. In the message model the
-bridge gives both kinds of M2S credit on the same counts, a sent write counts as held for the
-early-cancel flag until S2 decides it, since the model has no S1, and the hand-over has no pipeline
-to wait for. Its early cancel never fires at its size (section Message model). It starts no second
-burst after the first, because a refill at
+under steady traffic, is not checked, since every run has a finite budget. The pipeline model does
+not reproduce the hang of section Drain bound, a page of 64 dirty lines whose host holds each GO
+until the line's write-back has an RwD credit, because its write-back variants run only one device
+request and four host requests. In the message model the bridge gives both kinds of M2S credit on
+the same counts, a sent write counts as held for the early-cancel flag until S2 decides it, since
+the model has no S1, and the hand-over has no pipeline to wait for. Its early cancel never fires at
+its size (section Message model). It starts no second burst after the first, because a refill at
 every quiet point took the state space past 70 million states in ten minutes. These are covered by
 the testbench runs named in the design review.
 
@@ -1787,9 +1785,9 @@ requirements or the models.
   hand-over and live bits (section Protocol model results). They show that an early cancel on
   marked writes alone deadlocks when only unmarked writes are queued under a flip whose host waits
   for an RwD credit (design review M4), so the RTL and the A0 setting of both models cancel early
-  on any queued write. B0 change 1's drain-bound term keeps a cancelled entry that is owed a GO
-  from holding host requests (M6), and it is in the B0 patch only. The message model never sets
-  the early-cancel flag at its size, so early cancel is checked in the pipeline model only.
+  on any queued write. The drain bound holds no host request for a cancelled entry that is owed
+  a GO (M6), in A0 as in B0. The message model never sets the early-cancel flag at its size, so
+  early cancel is checked in the pipeline model only.
 - Release order and rate. The release pick takes the lowest ready queue entry rather than going
   round robin between flip entries, and one chain releases at most every other cycle. Under steady
   traffic to two draining pages with low-numbered entries, a third flip's queue can wait until
