@@ -6,9 +6,10 @@ CHECKS := build/checks
 CLOCKS_DB ?= build/hdmb/4_1_cts.odb
 export CLOCKS_DB
 CLOCKED_DB ?= build/hdmb/6_final.odb
+GAPS_GDS ?= build/hdmb/6_final.gds
 
 .PHONY: checks check-scan check-xreset check-spares check-vt check-clocks check-clocked check-clocked-selftest \
-  checks-selftest check-drain-standins
+  checks-selftest check-drain-standins check-macro-gaps check-macro-gaps-selftest
 
 checks: check-scan check-xreset check-spares check-vt check-clocks check-clocked
 
@@ -54,6 +55,7 @@ checks-selftest:
 	@status=0; \
 	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) scripts/checks_selftest.sh $(CHECKS)/selftest || status=1; \
 	$(MAKE) --no-print-directory check-clocked-selftest CLOCKED_DB=$(CHECK_DB) || status=1; \
+	$(MAKE) --no-print-directory check-macro-gaps-selftest || status=1; \
 	exit $$status
 
 # A case of the clock check is an SDC of the mode that begins its name (shift_port_case.sdc is a shift
@@ -89,3 +91,27 @@ check-clocked-selftest:
 # The drain run on copies of the RTL with the drain hold removed, early or late: each copy must fail
 check-drain-standins:
 	tests/drain/run_standins.sh $(CHECKS)/drain
+
+# M4 end gaps outside the SRAM abstracts. It stands in for sign-off's M4.S.2, which also counts the gaps
+# between a pin and a supply stripe of one abstract.
+check-macro-gaps:
+	$${PYTHON_EXE:-python3} scripts/check_macro_gaps.py $(GAPS_GDS)
+
+# A wire end 30 nm from a stripe end must fail, and a pin gap inside the abstract alone must pass
+check-macro-gaps-selftest:
+	@mkdir -p $(CHECKS)/macro_gaps
+	@$${PYTHON_EXE:-python3} tests/cases/macro_gaps/make_cases.py $(CHECKS)/macro_gaps
+	@status=0; \
+	if ! $${PYTHON_EXE:-python3} scripts/check_macro_gaps.py $(CHECKS)/macro_gaps/clean.gds > $(CHECKS)/macro_gaps/clean.log 2>&1; then \
+	  echo "FAIL macro_gaps/clean: the check failed"; status=1; \
+	else \
+	  echo "PASS macro_gaps/clean: $$(tail -1 $(CHECKS)/macro_gaps/clean.log)"; \
+	fi; \
+	if $${PYTHON_EXE:-python3} scripts/check_macro_gaps.py $(CHECKS)/macro_gaps/wire_gap.gds > $(CHECKS)/macro_gaps/wire_gap.log 2>&1; then \
+	  echo "FAIL macro_gaps/wire_gap: the check passed"; status=1; \
+	elif ! grep -q '^FAIL M4 ends 30 nm apart' $(CHECKS)/macro_gaps/wire_gap.log; then \
+	  echo "FAIL macro_gaps/wire_gap: no line with 'FAIL M4 ends 30 nm apart'"; status=1; \
+	else \
+	  echo "PASS macro_gaps/wire_gap: $$(head -1 $(CHECKS)/macro_gaps/wire_gap.log)"; \
+	fi; \
+	exit $$status

@@ -25,6 +25,7 @@ ci-early:
 ci-floorplan: ci-early
 	$(MAKE) check-floorplan check-selftest
 	$(MAKE) check-clocked check-clocked-selftest CLOCKED_DB=$(PLACED_DB)
+	$(MAKE) check-macro-gaps-selftest
 
 check-floorplan:
 	FLOORPLAN_DB=$(PLACED_DB) openroad -no_init -exit -threads $(CI_THREADS) scripts/check_floorplan.tcl

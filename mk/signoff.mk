@@ -35,6 +35,7 @@ signoff:
 	$(call own,floorplan,$(MAKE) check-floorplan PLACED_DB=$(BUILD)/3_3_place_gp.odb)
 	$(call own,clocks,$(MAKE) signoff-clocks)
 	$(call own,clocked,$(MAKE) check-clocked CLOCKED_DB=$(FINAL_DB) CHECKS=$(SIGNOFF_CHECKS))
+	$(call own,macro_gaps,$(MAKE) check-macro-gaps GAPS_GDS=$(BUILD)/6_final.gds)
 	@scripts/signoff_summary.py $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT)/result.status
 	$(MAKE) signoff-b0
 	@a0=$$(cat $(SIGNOFF_OUT)/result.status); b0=$$(cat $(B0_SIGNOFF_OUT)/result.status); \
@@ -62,6 +63,7 @@ signoff-b0:
 	$(call own_b0,scan,$(MAKE) check-scan CHECK_DB=$(B0_FINAL_DB) CHECK_CHAINS=$(BUILD)/hdmb_scan_chains.txt CHECKS=$(B0_CHECKS))
 	$(call own_b0,clocks,$(MAKE) signoff-clocks FINAL_DB=$(B0_FINAL_DB) SIGNOFF_OUT=$(B0_SIGNOFF_OUT) SIGNOFF_CHECKS=$(B0_CHECKS))
 	$(call own_b0,clocked,$(MAKE) check-clocked CLOCKED_DB=$(B0_FINAL_DB) CHECKS=$(B0_CHECKS))
+	$(call own_b0,macro_gaps,$(MAKE) check-macro-gaps GAPS_GDS=$(B0)/hdmb/6_final.gds)
 	@scripts/signoff_summary.py $(B0_SIGNOFF_OUT) --level b0; echo $$? > $(B0_SIGNOFF_OUT)/result.status
 
 # The clock check reads the extracted parasitics of the sign-off run. A sub-make finds them, once

@@ -96,6 +96,14 @@ def clocked(text):
     return passed, ", ".join(parts)
 
 
+def macro_gaps(text):
+    counts = re.search(r"^macro_gaps: (\d+) M4 end gaps under \d+ nm, (\d+) of them inside one of (\d+) macros, (\d+) elsewhere",
+                       text, re.MULTILINE)
+    figure = (f"{counts.group(4)} M4 end gaps under the rule outside the SRAM abstracts, {counts.group(2)} inside them"
+              if counts else "")
+    return re.search(r"^macro_gaps: PASS", text, re.MULTILINE) is not None, figure
+
+
 def spare_count(text):
     counts = re.findall(r"^(change\d+): (\d+) spare cells \(\d+ listed\), at most \d+: (\S+)$", text, re.MULTILINE)
     passed = len(counts) == 2 and all(status == "ok" for _, _, status in counts)
@@ -113,12 +121,12 @@ def xor(text):
 
 
 CHECKS = {"scan": scan, "xreset": xreset, "vt": vt, "spares": spares, "floorplan": floorplan, "clocks": clocks,
-          "clocked": clocked}
+          "clocked": clocked, "macro_gaps": macro_gaps}
 # B0 keeps A0's cells in place, so its own checks are the spare count, the spare density without the
 # taken spares, the XOR, and the scan and clock checks on its layout. Their rows in signoff/pending
 # carry the prefix b0_.
 CHECKS_B0 = {"spare_count": spare_count, "spares": spares, "xor": xor, "scan": scan, "clocks": clocks,
-             "clocked": clocked}
+             "clocked": clocked, "macro_gaps": macro_gaps}
 
 
 def pending_keys(path):
