@@ -26,6 +26,10 @@ ECO_HOLD_TARGET ?= 0
 ECO_SETUP_TARGET ?= 5
 # Slew in ps at SS above which the ECO stage gives a clock net wide wires and routes it again
 ECO_CLOCK_SLEW ?= 50
+# Clock arrival in ps at SS after the register mean above which the ECO stage moves a port register
+# one stage up its tree. Sign-off's limit is 50 ps, and our extraction has read port registers up to
+# 4 ps from sign-off's figure.
+ECO_PORT_SKEW ?= 40
 # Router check rounds of a held-net route (A0 ECO and B0)
 HELD_ROUNDS := 5
 
@@ -75,7 +79,7 @@ $(eval $(call stamp,place_dp,$(BUILD)/3_4_place_repair.odb $(SETUP) flow/place.t
 $(eval $(call stamp,cts,$(BUILD)/3_5_place_dp.odb $(SETUP) flow/cts.tcl flow/modes.tcl))
 $(eval $(call stamp,grt,$(BUILD)/4_1_cts.odb $(SETUP) flow/route.tcl flow/modes.tcl))
 $(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/reroute.tcl flow/modes.tcl))
-$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/held_route.tcl flow/lists.tcl flow/modes.tcl,$(ECO_HOLD_TARGET) $(ECO_CLOCK_SLEW) $(ECO_SETUP_TARGET)))
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/clock_arrivals.tcl flow/held_route.tcl flow/lists.tcl flow/modes.tcl,$(ECO_HOLD_TARGET) $(ECO_CLOCK_SLEW) $(ECO_SETUP_TARGET) $(ECO_PORT_SKEW)))
 $(eval $(call stamp,finish,$(BUILD)/5_3_eco.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/def_to_gds.py))
 
@@ -155,7 +159,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/.drt.hash | $(REPORTS)
 $(BUILD)/5_3_eco.odb: $(BUILD)/.eco.hash | $(REPORTS)
 	$(call run,eco_extract,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=extract))
 	$(call run,eco,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=edit \
-	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)))
+	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
+	  ECO_PORT_SKEW=$(ECO_PORT_SKEW)))
 	$(call held_rounds,eco,$(abspath $(BUILD)),$(ECO_HELD_ENV),$(THREADS),$(LOGS),\
 	  INPUT_DB=$(abspath $(BUILD))/5_3_eco_edit.odb OUTPUT_DB=$(abspath $(BUILD))/5_3_eco.odb)
 

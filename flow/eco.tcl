@@ -75,6 +75,58 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $clock_slews] 0 9] {
 }
 puts "eco: [llength $slow_clocks] clock nets over $clock_limit ps at ss"
 
+# Port registers late on the tree
+# Sign-off holds each register on a port path to within 50 ps of the mean clock arrival at the
+# registers, at SS. The leaf splits of the tree step leave some registers one buffer behind the rest,
+# and on run rtl_mend the response registers behind such a buffer came 60.9 ps after the mean. A port
+# register more than ECO_PORT_SKEW ps after the mean on the extracted wires moves onto the net of a
+# buffer behind the same clock gate whose output is within ECO_PORT_SKEW - 10 ps of the mean, the
+# nearest such buffer within 25 um, as long as the net keeps at most 12 loads. A buffer left without
+# loads is removed.
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+set port_limit [expr {[info exists ::env(ECO_PORT_SKEW)] ? $::env(ECO_PORT_SKEW) : 40.0}]
+set port_names [dict merge [port_registers {m2s_* s2m_* d2h_* h2d_* dmem_*}] \
+  [port_registers {dev_* reg_* scan_in* scan_out*}]]
+set arrival_sum 0.0
+set arrival_count 0
+set port_arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  set time [clock_arrival $pin core_clk ss]
+  if {$time eq ""} continue
+  set arrival_sum [expr {$arrival_sum + $time}]
+  incr arrival_count
+  if {[dict exists $port_names [get_full_name [$pin instance]]]} {
+    lappend port_arrivals [list [$inst findITerm [get_property $pin lib_pin_name]] $time]
+  }
+}
+set arrival_mean [expr {$arrival_sum / $arrival_count}]
+set late_ports {}
+foreach entry [lsort -real -decreasing -index 1 $port_arrivals] {
+  lassign $entry iterm time
+  if {$time - $arrival_mean <= $port_limit} break
+  lappend late_ports $entry
+}
+puts [format "eco: %d core_clk registers, mean arrival %.1f ps at ss, %d port registers over %.1f ps after it" \
+  $arrival_count $arrival_mean [llength $late_ports] $port_limit]
+if {[llength $port_arrivals]} {
+  lassign [lindex [lsort -real -decreasing -index 1 $port_arrivals] 0] iterm time
+  puts [format "eco: latest port register %s at %+.1f ps" [[$iterm getInst] getName] [expr {$time - $arrival_mean}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc is_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
 # A routed block that meets setup, and hold by ECO_HOLD_TARGET ps, on its extracted wires, and
 # whose clock nets meet the slew above, goes on unchanged.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
@@ -82,7 +134,7 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, hold target %.1f ps" $setup_slack $hold_slack $hold_target]
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
-set repair_timing [expr {$setup_slack < $setup_target || $hold_slack < $hold_target}]
+set repair_timing [expr {$setup_slack < $setup_target || $hold_slack < $hold_target || [llength $late_ports]}]
 set changed_file $build_dir/eco_changed_nets.txt
 set release_file $build_dir/eco_release_cells.txt
 if {!$repair_timing && ![llength $slow_clocks]} {
@@ -185,6 +237,79 @@ set sized [lsort -unique $sized]
 # since the parasitics are now extracted. Cells that the repair leaves alone stay where they are.
 if {$repair_timing} {
   global_route -start_incremental
+
+  # Late port registers onto earlier nets of their gated tree
+  set reach [expr {25 * [$block getDefUnits]}]
+  set moved 0
+  set removed {}
+  foreach entry $late_ports {
+    set iterm [lindex $entry 0]
+    set register [[$iterm getInst] getName]
+    lassign [[$iterm getInst] getLocation] x y
+
+    # Root of the buffered tree above the register: the net of its clock gate or of the clock port
+    set root [$iterm getNet]
+    while {[is_buffer [net_driver $root]]} {
+      set above [[[net_driver $root] findITerm A] getNet]
+      if {$above eq "NULL"} break
+      set root $above
+    }
+
+    # The net below that root whose driver is nearest, among those that leave the register within the
+    # limit of the mean and keep at most 12 loads
+    set best {}
+    set pending [list $root]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || ![is_buffer [$load getInst]]} continue
+        set next [[[$load getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+      set driver [net_driver $net]
+      if {$net eq [$iterm getNet] || ![is_buffer $driver] || [dict exists $removed [$driver getName]]} continue
+      if {[llength [$net getITerms]] > 12} continue
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} continue
+      set output_pin [sta::find_pin "[$driver getName]/Y"]
+      if {$output_pin eq ""} continue
+      set time [clock_arrival $output_pin core_clk ss]
+      if {$time eq "" || abs($time - $arrival_mean) > $port_limit - 10.0} continue
+      if {![llength $best] || $distance < [lindex $best 1]} {
+        set best [list $net $distance $time]
+      }
+    }
+    if {![llength $best]} {
+      puts "eco: WARNING no earlier net near $register"
+      continue
+    }
+    lassign $best target distance time
+    set buffer [net_driver [$iterm getNet]]
+    set emptied [expr {[is_buffer $buffer] && [llength [[$iterm getNet] getITerms]] == 2}]
+    $iterm disconnect
+    $iterm connect $target
+    incr moved
+    puts [format "eco: %s moved onto %s, driver %.1f um away and %+.1f ps from the mean" $register \
+      [$target getName] [expr {$distance / double([$block getDefUnits])}] [expr {$time - $arrival_mean}]]
+    if {$emptied} {
+      set output [[$buffer findITerm Y] getNet]
+      foreach pin [$buffer getITerms] {
+        $pin disconnect
+      }
+      dict set removed [$buffer getName] 1
+      puts "eco: [$buffer getName] removed"
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL" && ![llength [$output getITerms]]} {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  puts "eco: $moved late port registers moved onto earlier nets"
+
   repair_timing -setup -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   set hold_margin [expr {max(5.0, $hold_target)}]

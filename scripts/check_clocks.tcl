@@ -1,6 +1,7 @@
 # Clock trees of hdmb at each corner of one mode
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow clock_arrivals.tcl]
 
 # Clocks as built
 set ::clock_tree_built 1
@@ -99,26 +100,6 @@ foreach inst [$block getInsts] {
 }
 
 # Port registers
-# Registers that capture from or launch to a port through combinational logic only. Resets, scan_en
-# and test_mode reach every flop in shift mode, so they stay out of the west group.
-proc port_registers {patterns} {
-  set registers {}
-  set inputs [get_ports -quiet -filter "direction == input" $patterns]
-  set outputs [get_ports -quiet -filter "direction == output" $patterns]
-  set ends {}
-  if {[llength $inputs]} {
-    set ends [get_fanout -from $inputs -endpoints_only -flat]
-  }
-  if {[llength $outputs]} {
-    lappend ends {*}[get_fanin -to $outputs -startpoints_only -flat]
-  }
-  foreach pin $ends {
-    if {![$pin is_top_level_port]} {
-      dict set registers [get_full_name [$pin instance]] 1
-    }
-  }
-  return $registers
-}
 set port_groups [dict create \
   north [port_registers {m2s_* s2m_* d2h_* h2d_* dmem_*}] \
   west [port_registers {dev_* reg_* scan_in* scan_out*}]]
@@ -208,24 +189,6 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# Latest arrival of the rising clock edge at a pin in ps, or "" where the clock does not reach it
-proc arrival {pin clock corner} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> scene name edge]} continue
-    if {$scene ne $corner || $name ne $clock} continue
-    set source [[sta::find_clock $name] time [expr {$edge eq "^" ? "rise" : "fall"}]]
-    set time [expr {([$path arrival] - $source) * 1e12}]
-    if {$found eq "" || $time > $found} {
-      set found $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
 proc slew {pin corner} {
   set worst 0.0
   foreach vertex [$pin vertices] {
@@ -300,7 +263,7 @@ foreach clock_object [all_clocks] {
     set late {}
     set unclocked {}
     foreach pin $registers {
-      set time [arrival $pin $clock $corner]
+      set time [clock_arrival $pin $clock $corner]
       if {$time eq ""} {
         lappend unclocked [get_full_name $pin]
       } else {
@@ -335,7 +298,7 @@ foreach clock_object [all_clocks] {
     set outside {}
     foreach iterm $macro_pins {
       set pin [sta_pin $iterm]
-      set time [arrival $pin $clock $corner]
+      set time [clock_arrival $pin $clock $corner]
       if {$time eq ""} continue
       lappend macro_times $time
       lappend macro_sinks $pin
