@@ -1315,29 +1315,13 @@ fact taken. The A0 model has the same fault, and the A0 runs miss it only by tim
        again after the core reset.
      - pass
      - fails
-   * - ``b0_drain_go_owed``
-     - A host that holds the GO of a dirty line until the NDR of its write-back. The flip is
-       cancelled early with that GO owed, and the write-back gets an RwD credit only well past
-       the drain bound. It must get its NDR, and a read of another page reach device memory,
-       within 300 cycles, and the flip must re-arm once and be granted.
-     - pass
-     - fails
-   * - ``b0_cancel_hold``
-     - Five held flips take entries 0 to 4, so the flip under test is placed in entry 5. It is
-       cancelled early with the GO of a dirty line owed and that line's write-back sent 120 cycles
-       later. A write and a read of another page sent 80 cycles after the cancel reach device
-       memory within 12 cycles, and the write-back, the GO and the re-arm follow. The flip is then
-       cancelled at its commit with no GO owed, under steady reads of its page. It must re-arm
-       within 600 cycles, and a write to another page sent 70 cycles after the cancel must not
-       reach device memory more than 12 cycles before the re-arm.
-     - pass
-     - fails
 
 On the patched RTL the A0 runs give the results below (testbench of the working tree, seed as in
 the run list). Three A0 runs (``full``, ``devflip`` and ``rearm``) check behaviour that B0
 changes on purpose, so ``b0_bench`` leaves them out. It runs ``handover`` and ``marked`` without
-them, with ``cancel_count``, ``writeback_credit`` and ``reserve_cancel`` after ``handover`` and
-``queued_reads`` after ``marked``.
+them, with ``cancel_count``, ``writeback_credit``, ``reserve_cancel`` and ``dirty_page`` after
+``handover``, ``queued_reads`` after ``marked``, and ``drain_go_owed`` and ``cancel_hold`` after
+``drain``.
 
 .. list-table::
    :header-rows: 1
@@ -1350,7 +1334,7 @@ them, with ``cancel_count``, ``writeback_credit`` and ``reserve_cancel`` after `
      - fails
      - ``full`` expects STATUS[3] at 0 while device requests wait on a full table, and afterwards.
        ``handover`` passes.
-   * - ``devflip +then=cancel_count,writeback_credit,reserve_cancel``
+   * - ``devflip +then=cancel_count,writeback_credit,reserve_cancel,dirty_page``
      - fails
      - R1 and R4 expect marked write-backs to cancel their flips, early or at commit. They now
        bypass, so those flips are granted at the first attempt. In the R4 cases the queue holds
@@ -1380,8 +1364,17 @@ them, with ``cancel_count``, ``writeback_credit`` and ``reserve_cancel`` after `
      - pass
      - Reads alone in queue entries 16 to 23 never cancel a flip, while an unmarked write at the
        queue reserve cancels it at once with 63 GOs still owed.
+   * - ``dirty_page``
+     - pass
+     - Every line of a page is dirty and the write buffer is full while the page is claimed. The
+       write-backs leave with their GOs, so they are unmarked and still queue under the flip,
+       which is cancelled early with 48 GOs owed and must be granted after its re-arm.
+   * - ``drain +then=drain_go_owed,cancel_hold``
+     - pass
+     - ``drain_go_owed`` and ``cancel_hold`` hold a dirty line's GO until its write-back has gone,
+       as A0 allows, and check that a cancelled flip owed a GO holds no host request.
    * - ``workload``, ``collide``, ``core_reset``, ``cfg_reset``, ``reset_min``,
-       ``writes_inflight +then=read_tags``, ``drain``, ``regs``, ``random +seed=5``
+       ``writes_inflight +then=read_tags``, ``regs``, ``random +seed=5``
      - pass
      -
 
