@@ -67,7 +67,7 @@ foreach net [$block getNets] {
   set slew [worst_load_slew $net]
   lappend clock_slews [list [$net getName] $slew]
   if {$slew > $clock_limit} {
-    lappend slow_clocks $net
+    lappend slow_clocks [$net getName]
   }
 }
 foreach entry [lrange [lsort -real -decreasing -index 1 $clock_slews] 0 9] {
@@ -358,10 +358,22 @@ dict for {name master} [cell_masters] {
 if {[llength $slow_clocks]} {
   create_ndr -name CLOCK_UPPER -spacing {M6:M7 *2}
   set upper [$block findNonDefaultRule CLOCK_UPPER]
-  foreach net $slow_clocks {
+  foreach name $slow_clocks {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     $net setNonDefaultRule $upper
-    lappend changed [$net getName]
+    lappend changed $name
   }
+}
+
+# A net that the repair took apart and put back with its old pins loses its wires in the incremental
+# global route (GRT-0304) and is no change by the pin lists above. On a trial on run rtl_mend's
+# database one such register output stayed unrouted, so every signal net left without wires is
+# routed again.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend changed [$net getName]
 }
 
 set changed [lsort -unique $changed]
