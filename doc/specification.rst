@@ -1036,8 +1036,9 @@ The RTL is frozen at commit 3b7d155, the RTL of the first full layout. From then
 the RTL needs a reason from a report, a review finding or a failing test, which its commit names.
 After the freeze, commit f7011c7 changed the RTL to mend three defects, each with a failing
 testbench run as its reason: the RdOwnNoData opcode (now 00101), CANCEL_COUNT adding one when
-several entries cancel on one edge, and A0's early cancel taking only marked writes.
-Coverage runs in CI on every landing.
+several entries cancel on one edge, and A0's early cancel taking only marked writes. Commit
+a139e40 then made the drain bound hold no host request for a cancelled entry that is owed a GO,
+with ``dirty_page`` as its failing run (section Drain bound). Coverage runs in CI on every landing.
 
 The block is one flat level with no hardened partitions, so the flat timing of ``hdmb`` in
 sign-off is the block's timing, and no hierarchy needs a separate flat run. The chip times the
