@@ -6,7 +6,7 @@ SIGNOFF_CHECKS ?= $(SIGNOFF_OUT)/checks
 SIGNOFF_ARGS ?=
 FINAL_DB ?= $(BUILD)/6_final.odb
 
-.PHONY: signoff signoff-b0 signoff-clocks
+.PHONY: signoff signoff-a0 signoff-b0 signoff-clocks
 
 # own KEY, COMMAND: runs one own check into its log and records its exit status, never stopping the target.
 define own
@@ -20,7 +20,14 @@ endef
 
 # signoff empties its folder first, so its own log and exit status are written beside it and copied in
 # once it has finished. Every own check runs whatever the verdict, and the summary decides the result.
+# signoff-a0 and signoff-b0 may also run side by side, once the A0 layout is built.
 signoff:
+	$(MAKE) signoff-a0
+	$(MAKE) signoff-b0
+	@a0=$$(cat $(SIGNOFF_OUT)/result.status); b0=$$(cat $(B0_SIGNOFF_OUT)/result.status); \
+	  echo "signoff: A0 summary exit $$a0, B0 summary exit $$b0"; test "$$a0" = 0 -a "$$b0" = 0
+
+signoff-a0:
 	$(MAKE) final
 	@echo "signoff: $(SIGNOFF_OUT).log"
 	@signoff run signoff/hdmb.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
@@ -37,9 +44,6 @@ signoff:
 	$(call own,clocked,$(MAKE) check-clocked CLOCKED_DB=$(FINAL_DB) CHECKS=$(SIGNOFF_CHECKS))
 	$(call own,macro_gaps,$(MAKE) check-macro-gaps GAPS_GDS=$(BUILD)/6_final.gds)
 	@scripts/signoff_summary.py $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT)/result.status
-	$(MAKE) signoff-b0
-	@a0=$$(cat $(SIGNOFF_OUT)/result.status); b0=$$(cat $(B0_SIGNOFF_OUT)/result.status); \
-	  echo "signoff: A0 summary exit $$a0, B0 summary exit $$b0"; test "$$a0" = 0 -a "$$b0" = 0
 
 # B0 from the A0 final database of the same build, its sign-off and its own checks. The scan and clock
 # checks read the B0 layout with A0's chain file, since change 2 keeps its flop in its chain.
