@@ -217,15 +217,14 @@ in the registers (interface specification, section B0):
 - STATUS[3] at 0x0C is set while a device request waits on a full flip table and is cleared by
   writing 1 to it. It reads 0 in A0.
 
-In the layout the changes use 44 spare gates and one spare flop (29 gates for change 1, 15 and the
-flop for change 2), and V1 and the routing on M2 to M7 change with them. B0 is not signed off. On run rtl_mend it misses setup by 2.5 ps at SS on one A0 path, its held-net
-route leaves two corner-spacing markers, it inherits A0's DRC and port-skew misses, and sign-off's
-check of the frozen M1 layer stays open on a fault of that check, for which the project's layout XOR
-stands in (README, section Status). ``make b0_views`` built B0's views from that layout, with the
-45 spare cells of its changes marked in the spare map. Their timing reports read setup -2.5 ps and
-hold +30.7 ps at SS and hold +7.2 ps at FF in ``func``, and +788.7 ps of setup at SS in ``shift``. Every
-B0 view is made by the same target, pointed at the B0 database, with the number of spare cells that
-its changes use.
+In the layout the changes use spare gates and the spare flop only, and V1 and the routing on M2 to
+M7 change with them. On run rtl_mend's A0 database, change 1 (the bypass alone) took 15 spare gates
+and change 2 15 and the flop, and the held-net route converged in three rounds (run drain_bound).
+No B0 layout of the current commit is signed off yet (README, section Status). ``make b0_views``
+built B0's views last from run rtl_mend's B0, whose change 1 still held the drain-bound term (29
+gates, 45 spare cells marked in the spare map); those views predate the current RTL. Every B0 view
+is made by the same target, pointed at the B0 database, with the number of spare cells that its
+changes use.
 
 Hand-off views
 ==============
@@ -316,7 +315,8 @@ count differs from ``VIEWS_SPARES_USED``.
      - +9.9 ps
 
 These come from the A0 database of run rtl_mend (commit e0ee10c), and agree with sign-off's timing
-of that run. In shift mode every scan flop is clocked, the gated ones included. Every one of the
+of that run. That database predates the drain-bound mend of commit a139e40, so its views are not
+those of the current RTL. In shift mode every scan flop is clocked, the gated ones included. Every one of the
 2,500 spare cells in 250 groups is free, and the north pins match the floorplan's file (2,625 north
 and 180 west).
 ``make views-selftest`` then passed on that database, with each damaged input failing its check.

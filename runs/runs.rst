@@ -231,7 +231,17 @@ parasitics are placement estimates.
      - 0
      - A0: 6 M4.S.2 markers at bias bank 2's pins; B0: the same, and 2 corner-spacing markers in the routing check
      - 51,461 cells synthesized, 72,122 placed (A0); 44 spare gates and a spare flop taken (B0)
+   * - `drain_bound`_
+     - a139e40 to 4fc0d6a, clean clone, and trials on rtl_mend's databases
+     - Trials: the ECO stage's port-register moves on rtl_mend's routed A0 (port skew 60.9 to 35.5 ps in sign-off's clocks check) and the bypass-only B0 change 1 on its final A0 (setup +2.0 ps, routing clean). Rebuild after the drain-bound mend up to the ECO stage, whose held-net route did not converge on 153 moved registers; not signed off
+     - +2.5 (A0 trial), +2.0 (B0 trial); rebuild -8.3 before and +9.0 after the ECO sizing on our extraction
+     - 0
+     - +8.9 (FF, A0 trial)
+     - 0 (global route of the rebuild)
+     - trials: the 6 M4.S.2 gaps inside the SRAM abstract; rebuild: 63 router markers left after the third ECO round
+     - 51,480 cells synthesized (rebuild); B0 trial 15 and 16 spare gates
 
+.. _drain_bound: drain_bound.rst
 .. _rtl_mend: rtl_mend.rst
 .. _b0_mutant_runs: b0_mutant_runs.rst
 .. _b0_kept_wiring: b0_kept_wiring.rst

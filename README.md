@@ -12,14 +12,18 @@ page flip wait in a 24-entry conflict queue and leave in order. The block is one
 ## Targets and results
 
 Both columns come from run [rtl_mend](runs/rtl_mend.rst): `make final` and `make signoff` in a
-fresh clone with an empty build folder, on the files of commit e0ee10c (the stages up to detailed
-routing ran at f7011c7, whose files for them are the same). It rebuilt A0 after the RTL mends of
-f7011c7 from synthesis to GDS and B0 on it. A0 ended in **SIGNOFF FAIL** with 25 checks passing:
-`drc` finds 6 markers of one M4 spacing rule at bias bank 2's pins, and `clocks` a port-register
-skew of 60.9 ps against 50. Both are listed in `signoff/pending` with their cause, so **A0 is not
-signed off** on this build. B0 was built on that A0 and ended in **SIGNOFF FAIL** with 23 checks passing. It inherits A0's two misses and adds a setup miss of 2.5 ps at SS on one A0 path and two corner-spacing markers of its held-net route, all listed in `signoff/pending` with `frozen` on layer M1 (a `tool:` row), so **B0 is not signed off**. Timing into the SRAM macros rests on their
-typical-only views (derated by 10%), so those figures and the power and IR-drop figures are
-estimates.
+fresh clone with an empty build folder, on the files of commit e0ee10c. That build predates the
+drain-bound mend of commit a139e40 and the ECO stage's port-register moves, so it is not the design
+as it stands. A0 ended in **SIGNOFF FAIL** with 25 checks passing: `drc` found 6 markers of M4.S.2
+at bias bank 2's pins, which lie inside the SRAM abstract (now a `tool:` row), and `clocks` a
+port-register skew of 60.9 ps against 50. B0 ended in **SIGNOFF FAIL** with 23 checks passing, with
+A0's two misses, a setup miss of 2.5 ps and two corner-spacing markers. **Neither level is signed
+off** on the current commit. Run [drain_bound](runs/drain_bound.rst) holds the trials since: on
+rtl_mend's databases the port-register moves took the skew to 35.5 ps in sign-off's clocks check,
+and B0 with the bypass-only change 1 met setup (+2.0 ps) with a clean route. Its rebuild from
+synthesis of commit a139e40 reached the ECO stage, whose held-net route left 63 router markers after
+three rounds, and was not signed off. Timing into the SRAM macros rests on their typical-only views
+(derated by 10%), so those figures and the power and IR-drop figures are estimates.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
@@ -50,19 +54,25 @@ estimates.
 Release 1.0 is the A0 and B0 layouts of the release runs of [release_1_0](runs/release_1_0.rst),
 built by the scripts of commit 47cb338, and release 1.1 the layouts of run
 [signoff_clean](runs/signoff_clean.rst), built by those of commit 604d8db. In both A0 is signed off
-and B0 fails sign-off on its `frozen` tool row alone. Both predate the RTL mends of commit f7011c7, so
-both send ItoMWr's opcode for every RdOwnNoData, count one cancel where several entries cancel on
-one edge, and A0 can hang on unmarked writes (design review M4). Their B0 ECO scripts, which tie the
+and B0 fails sign-off on its `frozen` tool row alone. Both predate the RTL mends of commits f7011c7
+and a139e40, so both send ItoMWr's opcode for every RdOwnNoData, count one cancel where several
+entries cancel on one edge, and A0 can hang on unmarked writes (design review M4) and on a
+cancelled flip that is owed GOs for dirty lines (M6). Their B0 ECO scripts, which tie the
 queue's marked flags to make A0's early cancel take any write, run at commit 54dc1b6 and do not fit
 the mended A0. The layouts described above are not released yet.
 
 ## Status
 
-The RTL was frozen at commit 3b7d155 and changed once since, at f7011c7, for three failing
-testbench runs: every RdOwnNoData carried ItoMWr's opcode, CANCEL_COUNT counted one for several
-cancels on one edge (`cancel_count`), and A0 hung when unmarked writes filled the queue under a
-flip whose host held a dirty line's GO for its write-back credit (`writeback_credit`, design
-review M4). An RTL change needs a reason from a report, a review finding or a failing test.
+The RTL was frozen at commit 3b7d155 and changed twice since, each time for failing testbench
+runs. Commit f7011c7 mended three defects: every RdOwnNoData carried ItoMWr's opcode, CANCEL_COUNT
+counted one for several cancels on one edge (`cancel_count`), and A0 hung when unmarked writes
+filled the queue under a flip whose host held a dirty line's GO for its write-back credit
+(`writeback_credit`, design review M4). Commit a139e40 made the drain bound hold no host request
+for a cancelled flip that is still owed a GO, since the host may hold that GO until the line's
+write-back has an RwD credit and the hold kept the credits from coming (`dirty_page`,
+`drain_go_owed` and `cancel_hold`, design review M6). B0's change 1 carried that term before and is
+now the bypass of marked writes alone. An RTL change needs a reason from a report, a review finding
+or a failing test.
 
 Closed: the specification and interface specification (doc/), the design review table, the two
 Murphi models, the RTL and its self-checking testbench with a reference model, the constraints for
@@ -70,25 +80,34 @@ Murphi models, the RTL and its self-checking testbench with a reference model, t
 cells, clock tree, hold repair, routing, a router check, the ECO stage, fill and `make signoff`.
 The shift constraints hold `scan_en` at the scan flops' own SE pins, so that every flop behind a
 clock gate is clocked in shift timing, and an own check (`clocked`) fails when any register has no
-clock in a mode. The ECO stage sizes up drivers on the extracted wires where they miss setup, and
-routes slow clock nets again on M6 and M7, with every other wire held. B0's two changes are proved
+clock in a mode. The ECO stage sizes up drivers on the extracted wires where they miss setup,
+moves port registers that the tree clocks more than 40 ps after the register mean onto an earlier
+buffer of their gated tree, and routes slow clock nets again on M6 and M7, with every other wire
+held. B0's two changes are proved
 equal to the patched RTL, keep placement, the clock tree and every layer through M1, and use at most
 30 spare gates each. `make signoff` builds both and runs sign-off and the own checks on both.
 `make views` builds every hand-off view (GDS, netlist, abstract LEF, Liberty at SS and FF written
 one corner a session without the SDC's drivers and loads, SPEF, SDCs, timing reports of each mode
 and corner, the spare-cell map and the pin file).
 
-Open, each a row of `signoff/pending` with its figure:
+Open: the A0 and B0 layouts of the current commit are not signed off. The rebuild of run
+drain_bound moved 153 late port registers in its ECO stage, and the held-net route, which routes
+every changed and joined net again in each round, left 63 router markers after three rounds, mostly
+corner spacing against held wires. The next step is that route with B0's settings, where each round
+starts from the layout of the one before and held shapes stand as obstructions, and then
+`make signoff`. `signoff/pending` holds only the rows below, since the trials of that run met the
+port skew, B0's setup and B0's route that rtl_mend missed.
 
-- A0 port-register skew, 60.9 ps at SS against 50. The tree step is not bit-repeatable, and in this
-  build the leaf of 15 response data registers lands 61 ps after the mean.
-- A0 DRC, 6 markers of M4.S.2 at bias bank 2's east pins, on detailed-route wires that neither the
-  router's count nor its checker reports.
-- B0 inherits both, and adds a setup miss of 2.5 ps at SS on one A0 path (`go_line` to
-  `s2_line_bits`) and two corner-spacing markers that its held-net route left.
-- B0's `frozen` check on layer M1, a `tool:` row: sign-off reads a via by its name and point on
-  every layer that it spans, so a VIA12 new or gone on a taken spare's pin counts as an M1 change
-  even though its M1 enclosure lies inside the cell's pin. The own layout XOR stands in.
+Also open, each a `tool:` row of `signoff/pending` with the own check that stands in:
+
+- `drc`, rule M4.S.2, on A0 and B0. Every marker lies between two shapes of the kit's
+  fakeram_256x128 abstract: a signal pin and the end of one of the macro's own M4 supply stripes,
+  24 nm apart in its LEF. No route can change them. The layout has 268 such gaps at the 12 macros'
+  pin edges, and the deck's window over bias bank 2's pins finds three. The own check `macro_gaps`
+  finds no M4 end gap under 40 nm outside the abstracts.
+- B0's `frozen` check on layer M1: sign-off reads a via by its name and point on every layer that
+  it spans, so a VIA12 new or gone on a taken spare's pin counts as an M1 change even though its M1
+  enclosure lies inside the cell's pin. The own layout XOR stands in.
 
 Known weaknesses, not failing any check:
 
@@ -112,6 +131,13 @@ Known weaknesses, not failing any check:
   stopped by the kernel.
 - The DRC deck runs on 66 of the die's 330 windows in every sign-off run, so a clean result covers
   a fifth of the die.
+- The ECO stage moves each late port register on our own extraction, without timing again after
+  each move, so a register moved onto a leaf slows that leaf's other loads a little.
+- The pipeline model runs one device request and four host requests, too few to reproduce the hang
+  of a page with 64 dirty lines; `dirty_page` in the testbench shows it.
+- The A0 reference model clears the GOs that it has seen for a page when the accelerator asks for
+  the page again during its claim. The random run with seed 25 and `+phases=40`, which is not in the
+  run list, fails on this with either RTL. B0's model patch mends it.
 
 ## Building and testing
 
@@ -132,7 +158,7 @@ clone with an empty HOME took 17 minutes here (commit 79f1275).
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, each rerun only when the content of its inputs changes |
 | `make views`, `make views-selftest` | hand-off views of a final layout (`VIEWS_DB`): GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, SDCs, timing reports, spare-cell map, pin file; the view checks on damaged inputs |
 | `make b0_synth b0_design b0_layout b0_checks` | B0: resynthesis of the patched RTL, the ECO of both changes on the A0 layout (`A0_DB`), spare counts and the layout XOR |
-| `make signoff-b0`, `make b0_views` | B0's part of `make signoff` alone, and B0's hand-off views |
+| `make signoff-a0`, `make signoff-b0`, `make b0_views` | A0's and B0's parts of `make signoff` alone (they can run side by side once A0 is built), and B0's hand-off views |
 | `make place_image`, `make route_image` | the layout pictures in `runs/` |
 | `make checks`, `make checks-selftest` | scan shift, reset check from random starts, spare density, SLVT and the `clocked` check (a clock at every register in each mode), and their damaged inputs |
 | `make check-drain-standins` | the drain run on RTL copies without the drain hold or with it early or late, each of which must fail |
