@@ -77,8 +77,8 @@ The ECO stage read -8.3 ps on the extraction and took it to +9.0 ps with three l
 port registers were more than 40 ps after the mean (latest ``u_host_rx.rwd_data_q[10]``, +78.2
 ps). 153 of them moved, and 16 response registers at +41 to +43 ps, already on leaf nets, found no
 earlier net. With hold repair, 148 nets were routed again. The held-net route, which reroutes all
-changed and joined nets each round, did not converge: 100, 71 and 63 router markers on rerouted
-nets in its first three rounds, mostly corner spacing against held wires.
+changed and joined nets each round, did not converge: 100, 71, 63 and 88 router markers on
+rerouted nets in its first four rounds, mostly corner spacing against held wires.
 
 Not done in this run
 ====================

@@ -238,7 +238,7 @@ parasitics are placement estimates.
      - 0
      - +8.9 (FF, A0 trial)
      - 0 (global route of the rebuild)
-     - trials: the 6 M4.S.2 gaps inside the SRAM abstract; rebuild: 63 router markers left after the third ECO round
+     - trials: the 6 M4.S.2 gaps inside the SRAM abstract; rebuild: 100, 71, 63 and 88 router markers in four ECO rounds
      - 51,480 cells synthesized (rebuild); B0 trial 15 and 16 spare gates
 
 .. _drain_bound: drain_bound.rst

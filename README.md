@@ -21,8 +21,8 @@ A0's two misses, a setup miss of 2.5 ps and two corner-spacing markers. **Neithe
 off** on the current commit. Run [drain_bound](runs/drain_bound.rst) holds the trials since: on
 rtl_mend's databases the port-register moves took the skew to 35.5 ps in sign-off's clocks check,
 and B0 with the bypass-only change 1 met setup (+2.0 ps) with a clean route. Its rebuild from
-synthesis of commit a139e40 reached the ECO stage, whose held-net route left 63 router markers after
-three rounds, and was not signed off. Timing into the SRAM macros rests on their typical-only views
+synthesis of commit a139e40 reached the ECO stage, whose held-net route left 63 to 100 router markers
+in each of four rounds, and was not signed off. Timing into the SRAM macros rests on their typical-only views
 (derated by 10%), so those figures and the power and IR-drop figures are estimates.
 
 | Target | Limit | A0 | B0 |
@@ -92,8 +92,8 @@ and corner, the spare-cell map and the pin file).
 
 Open: the A0 and B0 layouts of the current commit are not signed off. The rebuild of run
 drain_bound moved 153 late port registers in its ECO stage, and the held-net route, which routes
-every changed and joined net again in each round, left 63 router markers after three rounds, mostly
-corner spacing against held wires. The next step is that route with B0's settings, where each round
+every changed and joined net again in each round, left 100, 71, 63 and 88 router markers in four
+rounds, mostly corner spacing against held wires. The next step is that route with B0's settings, where each round
 starts from the layout of the one before and held shapes stand as obstructions, and then
 `make signoff`. `signoff/pending` holds only the rows below, since the trials of that run met the
 port skew, B0's setup and B0's route that rtl_mend missed.
