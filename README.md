@@ -144,11 +144,12 @@ Known weaknesses, not failing any check:
 The test command is `make ci`, which `.ci/run` calls after installing its Debian packages. It runs
 `signoff run signoff/hdmb.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database, the floorplan and scan check with its
-self-test on damaged databases, and the clock check `clocked` in both modes with its self-test on
-the shift SDC that held `scan_en` at the port. The function checks and the placement run side by
+self-test on damaged databases, the clock check `clocked` in both modes with its self-test on
+the shift SDC that held `scan_en` at the port, and the self-test of `macro_gaps` on two small
+generated layouts. The function checks and the placement run side by
 side, each on four threads (`make -j 2`). For B0 it then runs `make b0_bench b0_selftest` and
 `signoff run signoff/hdmb_b0.toml --only design,bench,coverage,mutants` on the patched copy. A clean
-clone with an empty HOME took 17 minutes here (commit 79f1275).
+clone with an empty HOME took 21 minutes here (commit 5442d6c), beside a layout run.
 
 | Command | Does |
 |---|---|
@@ -160,7 +161,7 @@ clone with an empty HOME took 17 minutes here (commit 79f1275).
 | `make b0_synth b0_design b0_layout b0_checks` | B0: resynthesis of the patched RTL, the ECO of both changes on the A0 layout (`A0_DB`), spare counts and the layout XOR |
 | `make signoff-a0`, `make signoff-b0`, `make b0_views` | A0's and B0's parts of `make signoff` alone (they can run side by side once A0 is built), and B0's hand-off views |
 | `make place_image`, `make route_image` | the layout pictures in `runs/` |
-| `make checks`, `make checks-selftest` | scan shift, reset check from random starts, spare density, SLVT and the `clocked` check (a clock at every register in each mode), and their damaged inputs |
+| `make checks`, `make checks-selftest` | scan shift, reset check from random starts, spare density, SLVT and the `clocked` check (a clock at every register in each mode), and their damaged inputs; `make check-macro-gaps` (M4 end gaps outside the SRAM abstracts) and its self-test |
 | `make check-drain-standins` | the drain run on RTL copies without the drain hold or with it early or late, each of which must fail |
 | `make b0_rtl`, `make b0_bench`, `make b0_selftest` | the B0 patches applied to a copy under `build/b0`, the B0 and kept A0 runs on it, and the B0 runs on A0, where each must fail |
 | `make check-clocks` | clock skew, insertion delay, port-register skew, macro clock windows and the slew at every tree pin at SS, TT and FF in each mode |
