@@ -150,13 +150,13 @@ proc or_partners {inst pin} {
   return $partners
 }
 
-# Whether a pin at 1 sets a gate's output to 1 whatever its other pins are, so that the output is
-# that pin ORed with the rest
-proc forces_one {inst pin} {
+# Whether a pin at 1 sets a gate's output to OUTPUT whatever its other pins are, so that the output
+# is that pin ORed with the rest, or for 0 the inverse of that OR
+proc forces {inst pin output} {
   set others [lsearch -all -inline -not -exact [lmap iterm [input_pins $inst] { [$iterm getMTerm] getName }] $pin]
   for {set row 0} {$row < (1 << [llength $others])} {incr row} {
     set values [dict merge [row_values $others $row] [dict create $pin 1]]
-    if {![gate_value $inst $values]} {
+    if {[gate_value $inst $values] != $output} {
       return 0
     }
   }
@@ -204,7 +204,7 @@ foreach load [tree_loads [net_tree $product]] {
       set driver [driver_of [$partner getNet]]
       if {$driver eq "NULL" || [llength [[$partner getNet] getITerms]] != 2} continue
       set through [lindex [pins_on [$driver getInst] $may_enqueue_tree] 0]
-      if {$through ne "" && [forces_one [$driver getInst] [[$through getMTerm] getName]]} {
+      if {$through ne "" && [forces [$driver getInst] [[$through getMTerm] getName] 1]} {
         lappend options [list enqueue $through]
         break
       }
@@ -222,7 +222,8 @@ foreach load [tree_loads [net_tree $product]] {
 }
 
 # Products inside gates
-# A0 also has ~bias_bit as a net of its own, the OR of the product gate's inputs other than ~hit.
+# A0 also has ~bias_bit as a net of its own, the OR of the product gate's inputs other than ~hit, or
+# bias_bit as their NOR.
 # A gate that ANDs it with another pin and ORs that product with a partner of one of the kinds above
 # forms P inside itself, for the tail bits and the waiting FIFO, and the partner takes the bypass as
 # for a load of P. Gates whose product has no such partner decide device requests and allocations,
@@ -254,13 +255,20 @@ proc product_partners {inst first second} {
 }
 
 set product_gate [[driver_of $product] getInst]
-set product_inputs [lsort [lmap iterm [input_pins $product_gate] { $iterm getNet }]]
+
+# Inputs are compared above their buffers, since the placement's repair may feed the product gate
+# and the ~bias_bit gate from different copies of one signal (on the layout of a139e40, a BUFx6f).
+proc signal_of {net} {
+  lassign [net_root $net] root polarity
+  return "[$root getName] $polarity"
+}
+set product_inputs [lsort [lmap iterm [input_pins $product_gate] { signal_of [$iterm getNet] }]]
 set bias_n {}
-foreach net $product_inputs {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || $inst eq $product_gate} continue
-    set inputs [lsort [lmap pin [input_pins $inst] { $pin getNet }]]
+foreach iterm [input_pins $product_gate] {
+  foreach load [tree_loads [net_tree [lindex [net_root [$iterm getNet]] 0]]] {
+    set inst [[lindex $load 0] getInst]
+    if {$inst eq $product_gate} continue
+    set inputs [lsort [lmap pin [input_pins $inst] { signal_of [$pin getNet] }]]
     if {[llength $inputs] != [llength $product_inputs] - 1} continue
     set subset 1
     foreach input $inputs {
@@ -268,14 +276,18 @@ foreach net $product_inputs {
         set subset 0
       }
     }
-    set ors 1
-    foreach pin [input_pins $inst] {
-      if {![forces_one $inst [[$pin getMTerm] getName]]} {
-        set ors 0
+    # An OR gives ~bias_bit, and a NOR gives bias_bit, whose loads see ~bias_bit behind an inverter.
+    foreach output {1 0} {
+      set joined 1
+      foreach pin [input_pins $inst] {
+        if {![forces $inst [[$pin getMTerm] getName] $output]} {
+          set joined 0
+        }
       }
-    }
-    if {$subset && $ors} {
-      set bias_n [output_net $inst]
+      if {$subset && $joined} {
+        set bias_n [output_net $inst]
+        set bias_polarity [expr {1 - $output}]
+      }
     }
   }
 }
@@ -285,7 +297,7 @@ if {$bias_n eq ""} {
 set sites 0
 foreach load [tree_loads [net_tree $bias_n]] {
   lassign $load iterm polarity
-  if {$polarity} continue
+  if {$polarity != $bias_polarity} continue
   set inst [$iterm getInst]
   set first [[$iterm getMTerm] getName]
   foreach pin [input_pins $inst] {
@@ -299,7 +311,7 @@ foreach load [tree_loads [net_tree $bias_n]] {
     }
   }
 }
-puts "b0: ~bias_bit [$bias_n getName], $sites gates with P inside"
+puts "b0: ~bias_bit [$bias_n getName] (inverted: $bias_polarity), $sites gates with P inside"
 
 # Bypass from the write bit and marked
 # marked has no net of its own in A0. The D gate of the MARKED_COUNT event flag is an AOI21 with
