@@ -32,6 +32,13 @@ ECO_CLOCK_SLEW ?= 50
 ECO_PORT_SKEW ?= 40
 # Router check rounds of a held-net route (A0 ECO and B0)
 HELD_ROUNDS := 5
+# Held-net route of the A0 ECO. On the rebuild of a139e40 the ECO moved 153 port registers and routed
+# 148 nets, and rounds that routed every changed net again left 100, 71, 63 and 88 router markers
+# against held wires, mostly corner spacing. Held shapes stand as obstructions, the first round stops
+# after 8 passes (a trial read 1,700, 136, 45, 22, 22 and then 9 markers), and each later round starts
+# from the one before and routes only the nets in new markers, as on B0.
+ECO_ROUTE_SETTINGS := HELD_CLOCK_LAYERS=M6-M7 HELD_INCREMENTAL=1 HELD_CORNER_OBSTRUCTIONS=1 HELD_ROUTE_PASSES=8 \
+  HELD_LATER_PASSES=15
 
 .PHONY: synth synth_units floorplan place place_ci place_report place_image cts route eco final views views-selftest route_image model ci clean FORCE
 
@@ -79,7 +86,7 @@ $(eval $(call stamp,place_dp,$(BUILD)/3_4_place_repair.odb $(SETUP) flow/place.t
 $(eval $(call stamp,cts,$(BUILD)/3_5_place_dp.odb $(SETUP) flow/cts.tcl flow/modes.tcl))
 $(eval $(call stamp,grt,$(BUILD)/4_1_cts.odb $(SETUP) flow/route.tcl flow/modes.tcl))
 $(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl flow/reroute.tcl flow/modes.tcl))
-$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/clock_arrivals.tcl flow/held_route.tcl flow/lists.tcl flow/modes.tcl,$(ECO_HOLD_TARGET) $(ECO_CLOCK_SLEW) $(ECO_SETUP_TARGET) $(ECO_PORT_SKEW)))
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb $(SETUP) flow/eco.tcl flow/clock_arrivals.tcl flow/held_route.tcl flow/reroute.tcl flow/lists.tcl flow/modes.tcl,$(ECO_HOLD_TARGET) $(ECO_CLOCK_SLEW) $(ECO_SETUP_TARGET) $(ECO_PORT_SKEW) $(ECO_ROUTE_SETTINGS) $(HELD_ROUNDS)))
 $(eval $(call stamp,finish,$(BUILD)/5_3_eco.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/def_to_gds.py))
 
@@ -94,7 +101,7 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
 endef
 openroad = $(OPENROAD_ENV) $(2) openroad -threads $(THREADS) -no_init -exit flow/$(1)
-ECO_HELD_ENV = $(OPENROAD_ENV) HELD_CLOCK_LAYERS=M6-M7
+ECO_HELD_ENV = $(OPENROAD_ENV) $(ECO_ROUTE_SETTINGS)
 
 # held_rounds TAG, DIRECTORY, ENVIRONMENT, THREADS, LOG_DIR, FINAL_SETTINGS: routes the changed nets
 # of DIRECTORY with every other wire held and puts them into the database, again with the held nets
@@ -161,6 +168,8 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/.eco.hash | $(REPORTS)
 	$(call run,eco,$(call openroad,eco.tcl,INPUT_DB=$(abspath $(BUILD))/5_2_route.odb STEP=edit \
 	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
 	  ECO_PORT_SKEW=$(ECO_PORT_SKEW)))
+	$(call run,eco_check_base,$(ECO_HELD_ENV) INPUT_DB=$(abspath $(BUILD))/5_2_route.odb HELD_DIR=$(abspath $(BUILD)) \
+	  HELD_TAG=eco STEP=check openroad -threads $(THREADS) -no_init -exit flow/held_route.tcl)
 	$(call held_rounds,eco,$(abspath $(BUILD)),$(ECO_HELD_ENV),$(THREADS),$(LOGS),\
 	  INPUT_DB=$(abspath $(BUILD))/5_3_eco_edit.odb OUTPUT_DB=$(abspath $(BUILD))/5_3_eco.odb)
 

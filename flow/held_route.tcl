@@ -594,7 +594,10 @@ if {$::env(STEP) eq "route"} {
         lappend names $name
       }
     }
-    set touched 0
+    # In incremental rounds every marker that the start layout lacks counts, whichever round left it.
+    # Counting only those on the round's own nets left 26 markers of the A0 ECO's first round, beside
+    # its one short, for sign-off to find.
+    set touched $incremental
     foreach name $names {
       if {[dict exists $routed $name]} {
         set touched 1
@@ -628,7 +631,7 @@ if {$::env(STEP) eq "route"} {
       }
     }
   }
-  puts "held: round $round, $markers router markers on rerouted nets, [llength $new_nets] held nets in them"
+  puts "held: round $round, $markers router markers to mend, [llength $new_nets] held nets in them"
 
   # An incremental round stands only if it leaves fewer shorts than the one before, or as many
   # shorts and fewer markers. Otherwise the rounds end and the layout of the round before stands:
