@@ -295,8 +295,11 @@ if {$repair_timing} {
     incr moved
     puts [format "eco: %s moved onto %s, driver %.1f um away and %+.1f ps from the mean" $register \
       [$target getName] [expr {$distance / double([$block getDefUnits])}] [expr {$time - $arrival_mean}]]
-    if {$emptied} {
+    # A buffer left without loads goes, and so does the buffer above it once that one has none. On the
+    # rebuild of a139e40 three leaf buffers above removed split buffers were left driving nothing.
+    while {$emptied} {
       set output [[$buffer findITerm Y] getNet]
+      set input [[$buffer findITerm A] getNet]
       foreach pin [$buffer getITerms] {
         $pin disconnect
       }
@@ -306,6 +309,8 @@ if {$repair_timing} {
       if {$output ne "NULL" && ![llength [$output getITerms]]} {
         odb::dbNet_destroy $output
       }
+      set buffer [net_driver $input]
+      set emptied [expr {[is_buffer $buffer] && [llength [$input getITerms]] == 1}]
     }
   }
   puts "eco: $moved late port registers moved onto earlier nets"
