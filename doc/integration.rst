@@ -218,11 +218,11 @@ in the registers (interface specification, section B0):
   writing 1 to it. It reads 0 in A0.
 
 In the layout the changes use spare gates and the spare flop only, and V1 and the routing on M2 to
-M7 change with them. On run rtl_mend's A0 database, change 1 (the bypass alone) took 15 spare gates
-and change 2 15 and the flop, and the held-net route converged in three rounds (run drain_bound).
-No B0 layout of the current commit is signed off yet (README, section Status). ``make b0_views``
-built B0's views last from run rtl_mend's B0, whose change 1 still held the drain-bound term (29
-gates, 45 spare cells marked in the spare map); those views predate the current RTL. Every B0 view
+M7 change with them. On run drain_bound's A0 database, change 1 (the bypass alone) took 18 spare
+gates and change 2 16 and the flop, and the held-net route left three router markers on M2 and one
+V1 enclosure marker after five rounds, so that B0 is not signed off (README, section Status). ``make b0_views`` built B0's
+views last from run rtl_mend's B0, whose change 1 still held the drain-bound term (29 gates, 45
+spare cells marked in the spare map); those views predate the current RTL. Every B0 view
 is made by the same target, pointed at the B0 database, with the number of spare cells that its
 changes use.
 
@@ -304,21 +304,20 @@ count differs from ``VIEWS_SPARES_USED``.
      - Setup, FF
      - Hold, FF
    * - Functional
-     - +2.0 ps
-     - +32.8 ps
-     - +263.3 ps
-     - +9.9 ps
+     - +7.1 ps
+     - +21.2 ps
+     - +270.5 ps
+     - +7.7 ps
    * - Shift
-     - +789.8 ps
-     - +32.8 ps
-     - +895.7 ps
-     - +9.9 ps
+     - +805.6 ps
+     - +21.2 ps
+     - +904.0 ps
+     - +7.7 ps
 
-These come from the A0 database of run rtl_mend (commit e0ee10c), and agree with sign-off's timing
-of that run. That database predates the drain-bound mend of commit a139e40, so its views are not
-those of the current RTL. In shift mode every scan flop is clocked, the gated ones included. Every one of the
-2,500 spare cells in 250 groups is free, and the north pins match the floorplan's file (2,625 north
-and 180 west).
+These come from the A0 database of run drain_bound (commit 8342a7a), and agree with sign-off's
+timing of that run. In shift mode every scan flop is clocked, the gated ones included. Every one of
+the 2,620 spare cells in 262 groups is free, and the north pins match the floorplan's file (2,625
+north and 180 west).
 ``make views-selftest`` then passed on that database, with each damaged input failing its check.
 
 The damaged inputs under ``tests/cases/views`` must each fail their check, which

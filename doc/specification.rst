@@ -1229,18 +1229,20 @@ Size of the changes
 
 The layout ECO (``flow/b0_eco.tcl`` with one script per change) finds every net that it taps by
 query on the routed A0 database, since synthesis names and merges the logic afresh with each RTL.
-Its figures here come from run ``rtl_mend`` (A0 at commit e0ee10c).
+Its figures here come from run ``drain_bound`` (A0 at commit a139e40).
 
-Change 1's S2 terms work on P = ``~hit & ~bias_bit``. A0 forms P in one OA31, whose 25 loads each
-see P through an OR with another pin, and inside two AO211 gates, which AND ``~bias_bit`` with a
-``~hit`` term and OR the product with ``~s2_may_enqueue``. Since ``(P | bypass) | X`` equals
-``P | (X | bypass)``, the bypass joins the OR partner, which is early, and the path from the bias
-bank gains no level. The partners are ``~s2_may_enqueue``, the early term ``~(s2_may_enqueue &
-~rst)``, ``~s2_in_window`` for ``pass`` and ``~s2_request.write``, and one OR3 of a queue entry's
-candidate term. The loads fall into three groups by place, and each group has its own bypass, an
-AOI21 of the two halves of ``~marked`` (A0 has no ``marked`` net, only those halves at the
-MARKED_COUNT event gate) and ``~s2_request.write``, next to that gate. Each partner then takes a
-NOR2 and an inverter, or a NAND2 where its inverse has a tap near the pins.
+Change 1's S2 terms work on P = ``~hit & ~bias_bit``. A0 forms P in one OA21, whose 33 loads each
+see P through an OR with another pin. Since ``(P | bypass) | X`` equals ``P | (X | bypass)``, the
+bypass joins the OR partner, which is early, and the path from the bias bank gains no level. The
+partners are the early term ``~(s2_may_enqueue & ~rst)``, ``~s2_may_enqueue``, ``~s2_in_window`` for
+``pass``, and four other pins that synthesis ORs with P in their gates. A gate may also form P
+inside itself from ``~bias_bit`` (run ``rtl_mend`` had two such AO211 gates), and its OR partner
+takes the bypass in the same way. The script finds ``~bias_bit`` as an OR of the product gate's
+other inputs, or as their NOR, comparing inputs above their buffers. The loads fall into two groups
+by place, and each group has its own bypass, an AOI21 of the two halves of ``~marked`` (A0 has no
+``marked`` net, only those halves at the MARKED_COUNT event gate) and ``~s2_request.write``, next
+to that gate. Each partner then takes a NOR2 and an inverter, or a NAND2 where its inverse has a tap
+near the pins.
 
 .. list-table::
    :header-rows: 1
@@ -1250,15 +1252,14 @@ NOR2 and an inverter, or a NAND2 where its inverse has a tap near the pins.
      - Spare cells in the layout
      - Limit
    * - 1
-     - Gates for the S2 terms
-     - 30
+     - 18 gates
+     - 18 of 30
    * - 2
-     - 15 gates and the spare flop
+     - 16 gates and the spare flop
      - 16 of 30
 
-Flat, the A0 RTL gives 51,461 cells with 13,593 flops and the RTL with both patches 52,230 cells
-with 13,594 flops, the one more being change 2's. The layout ECO leaves every A0 cell in place and
-takes spares only.
+Flat, the A0 RTL gives 51,480 cells and the RTL with both patches 51,870 cells, change 2's flop
+among them. The layout ECO leaves every A0 cell in place and takes spares only.
 
 B0 testbench runs
 -----------------

@@ -232,14 +232,14 @@ parasitics are placement estimates.
      - A0: 6 M4.S.2 markers at bias bank 2's pins; B0: the same, and 2 corner-spacing markers in the routing check
      - 51,461 cells synthesized, 72,122 placed (A0); 44 spare gates and a spare flop taken (B0)
    * - `drain_bound`_
-     - a139e40 to 4fc0d6a, clean clone, and trials on rtl_mend's databases
-     - Trials: the ECO stage's port-register moves on rtl_mend's routed A0 (port skew 60.9 to 35.5 ps in sign-off's clocks check) and the bypass-only B0 change 1 on its final A0 (setup +2.0 ps, routing clean). Rebuild after the drain-bound mend up to the ECO stage, whose held-net route did not converge on 153 moved registers; not signed off
-     - +2.5 (A0 trial), +2.0 (B0 trial); rebuild -8.3 before and +9.0 after the ECO sizing on our extraction
+     - a139e40 to 8342a7a, clean clone, and trials on rtl_mend's databases
+     - Trials on rtl_mend's databases: the port-register moves (port skew 60.9 to 35.5 ps) and the bypass-only B0 change 1 (setup +2.0 ps, routing clean). Rebuild of the drain-bound mend to GDS with the ECO's held-net route converged; A0 SIGNOFF PASS with the own clock check failing (five loadless clock buffers, bias banks 46 to 75 ps early), B0 SIGNOFF FAIL on three router markers and one V1 enclosure marker
+     - +7.1 (A0), +6.3 (B0)
      - 0
-     - +8.9 (FF, A0 trial)
+     - +7.7 (FF, A0 and B0)
      - 0 (global route of the rebuild)
-     - trials: the 6 M4.S.2 gaps inside the SRAM abstract; rebuild: 100, 71, 63 and 88 router markers in four ECO rounds
-     - 51,480 cells synthesized (rebuild); B0 trial 15 and 16 spare gates
+     - A0: 0 router, 0 deck; B0: 3 router, 1 deck (V1.M2.EN.2)
+     - 51,480 cells synthesized, 73,234 placed, 53.0%; B0 18 and 16 spare gates
 
 .. _drain_bound: drain_bound.rst
 .. _rtl_mend: rtl_mend.rst
@@ -260,7 +260,7 @@ parasitics are placement estimates.
 .. _route_skew: route_skew.rst
 .. _route_eco: route_eco.rst
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in `rtl_mend`_, against
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in `drain_bound`_, against
 which later sign-off runs are compared. It is generated and not edited by hand.
 
 Model and bench runs that changed the design are recorded in `model_race`_ and
