@@ -183,8 +183,19 @@ itself. Since commit 9a4630a it also removes each buffer above that is left with
 edit step, run again on this routed database, moved 154 registers and left no clock buffer
 without a load. That edit was not routed or signed off.
 
-The bias banks come 46 to 75 ps before the register mean (-47.4 ps at SS for bank 0, -74.9 ps at
-TT and -60.0 ps at FF for bank 3), where run rtl_mend had them within the window. The rebuild's
+The bias banks come early against the register mean, where run rtl_mend had them within the
+window:
+
+=========  ===========  ===========  ===========
+Bank       SS           TT           FF
+=========  ===========  ===========  ===========
+0          -47.4 ps     -36.5 ps     -29.8 ps
+1          -46.0 ps     -35.2 ps     -28.5 ps
+2          -97.7 ps     -73.4 ps     -59.4 ps
+3          -100.6 ps    -74.9 ps     -60.0 ps
+=========  ===========  ===========  ===========
+
+Banks 2 and 3 come some 50 ps before banks 0 and 1 at SS. The rebuild's
 tree is new from synthesis on, and the port-register moves shift the mean by well under a
 picosecond, so the early banks come from the tree step. Sign-off's timing met setup and hold at
 every corner with them. No fix was tried in this run.

@@ -233,7 +233,7 @@ parasitics are placement estimates.
      - 51,461 cells synthesized, 72,122 placed (A0); 44 spare gates and a spare flop taken (B0)
    * - `drain_bound`_
      - a139e40 to 8342a7a, clean clone, and trials on rtl_mend's databases
-     - Trials on rtl_mend's databases: the port-register moves (port skew 60.9 to 35.5 ps) and the bypass-only B0 change 1 (setup +2.0 ps, routing clean). Rebuild of the drain-bound mend to GDS with the ECO's held-net route converged; A0 SIGNOFF PASS with the own clock check failing (five loadless clock buffers, bias banks 46 to 75 ps early), B0 SIGNOFF FAIL on three router markers and one V1 enclosure marker
+     - Trials on rtl_mend's databases: the port-register moves (port skew 60.9 to 35.5 ps) and the bypass-only B0 change 1 (setup +2.0 ps, routing clean). Rebuild of the drain-bound mend to GDS with the ECO's held-net route converged; A0 SIGNOFF PASS with the own clock check failing (five loadless clock buffers, bias banks up to 101 ps early), B0 SIGNOFF FAIL on three router markers and one V1 enclosure marker
      - +7.1 (A0), +6.3 (B0)
      - 0
      - +7.7 (FF, A0 and B0)

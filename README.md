@@ -7,46 +7,45 @@ CXL.cache RdOwnNoData, and recalls it when the host touches it again. Host reque
 page flip wait in a 24-entry conflict queue and leave in order. The block is one flat level,
 `hdmb`, in ASAP7 at 1.0 GHz, with about 51,500 standard cells and 12 SRAM macros.
 
-<img src="runs/route.png" width="420" alt="routed hdmb, the A0 layout of run rtl_mend: write-buffer row under the north pins, bias banks in the south-east">
+<img src="runs/route.png" width="420" alt="routed hdmb, the A0 layout of run drain_bound: write-buffer row under the north pins, bias banks in the south-east">
 
 ## Targets and results
 
-Both columns come from run [rtl_mend](runs/rtl_mend.rst): `make final` and `make signoff` in a
-fresh clone with an empty build folder, on the files of commit e0ee10c. That build predates the
-drain-bound mend of commit a139e40 and the ECO stage's port-register moves, so it is not the design
-as it stands. A0 ended in **SIGNOFF FAIL** with 25 checks passing: `drc` found 6 markers of M4.S.2
-at bias bank 2's pins, which lie inside the SRAM abstract (now a `tool:` row), and `clocks` a
-port-register skew of 60.9 ps against 50. B0 ended in **SIGNOFF FAIL** with 23 checks passing, with
-A0's two misses, a setup miss of 2.5 ps and two corner-spacing markers. **Neither level is signed
-off** on the current commit. Run [drain_bound](runs/drain_bound.rst) holds the trials since: on
-rtl_mend's databases the port-register moves took the skew to 35.5 ps in sign-off's clocks check,
-and B0 with the bypass-only change 1 met setup (+2.0 ps) with a clean route. Its rebuild from
-synthesis of commit a139e40 reached the ECO stage, whose held-net route left 63 to 100 router markers
-in each of four rounds, and was not signed off. Timing into the SRAM macros rests on their typical-only views
-(derated by 10%), so those figures and the power and IR-drop figures are estimates.
+Both columns come from run [drain_bound](runs/drain_bound.rst): a rebuild from synthesis of the
+drain-bound mend (commit a139e40) in a fresh clone, finished with `make final`, `make signoff-a0`
+and `make signoff-b0` on the files of commit 8342a7a. **A0 passes sign-off** (SIGNOFF PASS, 27
+checks), and every own check passes except `clocks`, which fails on two items: five clock buffers
+that the ECO's port-register moves left without loads (the ECO removes them since commit 9a4630a,
+not yet run to a layout) and the four bias banks clocked up to 101 ps ahead of the register mean,
+outside the check's window of -40 ps. **B0 is not signed off** (SIGNOFF FAIL, 25 checks passing):
+its held-net route left three router markers on M2 and one V1 enclosure marker, listed in
+`signoff/pending`, and its `frozen` check stays a `tool:` row. Timing into the SRAM macros rests on
+their typical-only views (derated by 10%), so those figures and the power and IR-drop figures are
+estimates.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
-| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +2.0 ps (func), +789.8 ps (shift), TNS 0 | **WNS -2.5 ps (func, 1 of 28,659 endpoints)**, +788.7 ps (shift) |
-| Hold at SS, TT and FF | 10 ps uncertainty | +32.8, +22.2 and +9.9 ps | +30.7, +16.3 and +7.2 ps |
+| Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +7.1 ps (func), +805.6 ps (shift), TNS 0 | WNS +6.3 ps (func), +805.5 ps (shift), TNS 0 |
+| Hold at SS, TT and FF | 10 ps uncertainty | +21.2, +14.1 and +7.7 ps | +21.2, +14.1 and +7.7 ps |
 | cfg_clk, scan shift | 100 MHz | met in both modes, every register clocked in both (own check) | met in both modes, every register clocked in both (own check) |
-| Register clock-pin slew | 60 ps at TT (sign-off) | 42.0 ps | 42.0 ps |
-| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.0, 43.7 and 41.7 ps | 49.0, 43.7 and 41.7 ps |
-| Port-register skew | 50 ps from the mean at every corner | **60.9 ps at SS** (15 of 2,633 port registers over) | **60.9 ps at SS** (the A0 tree) |
+| Register clock-pin slew | 60 ps at TT (sign-off) | 38.0 ps | 38.0 ps |
+| Slew at every clock-tree pin | 60 ps at SS, TT and FF (own check) | 49.6, 42.9 and 40.8 ps | the A0 tree |
+| Port-register skew | 50 ps from the mean at every corner | 39.1 ps (sign-off) | 38.9 ps |
+| Macro clock windows | bias banks -40 to +80 ps, buffer macros -200 to +20 ps from the register mean (own check) | **banks 0 and 1 at -47.4 and -46.0 ps, banks 2 and 3 at -97.7 and -100.6 ps at SS; banks 2 and 3 at -75 ps at TT and -60 ps at FF** | the A0 tree |
 | Electrical | Liberty limits, a buffer at each switching port | met | met |
 | Host throughput | 64 GB/s, one request a cycle | 63.71 GB/s (bench `test=workload`) | 63.71 GB/s |
 | Host request to device-memory request | at most 5 cycles | 5 cycles (bench `test=workload`) | 5 cycles |
-| Standard cells | about 50,000 planned | 51,461 after synthesis, 72,122 placed with buffers | 52,230 after resynthesis of the patched RTL; 44 spare gates and a spare flop taken |
-| SLVT share | at most 35% of cells | 5.26% of 71,321 cells | unchanged cells |
-| Outline and starting utilization | 3:2, 30,800 to 32,000 um2, 52% | 217.08 x 144.72 um (31,416 um2), 52.6% | unchanged |
-| Routing, DRC, LVS | clean | routing and LVS clean; **DRC: 6 markers of M4.S.2** (the deck on 66 of 330 windows) | LVS clean; **routing: 2 corner-spacing markers; DRC: A0's 6 markers of M4.S.2** |
+| Standard cells | about 50,000 planned | 51,480 after synthesis, 73,234 placed with buffers | 51,870 after resynthesis of the patched RTL; 34 spare gates and a spare flop taken |
+| SLVT share | at most 35% of cells | 5.82% of 72,421 cells | unchanged cells |
+| Outline and starting utilization | 3:2, 30,800 to 32,000 um2, 52% | 217.08 x 144.72 um (31,416 um2), 53.0% | unchanged |
+| Routing, DRC, LVS | clean | clean | LVS clean; **routing: 3 markers on M2; DRC: 1 marker of V1.M2.EN.2** |
 | Static IR drop | at most 3% per rail | 1.64% (11.5 mV) | 1.64% |
-| Power, workload at TT | | 71.8 mW | 71.8 mW |
-| Spare cells | 1.5% of cell area in every 20 um square | lowest square 1.574% | lowest square 1.574%, taken spares counted as ordinary cells |
-| Spare gates per change | at most 30 | | 29 (change 1), 15 and a flop (change 2) |
-| Frozen layout | placement, tree and layers through M1 unchanged | | placement, tree, base layers, pins and outline unchanged (sign-off); the own XOR finds **no change on M1 or below**; sign-off's `frozen` counts 106 nets with a VIA12 new or gone at a taken spare's pin (a `tool:` row) |
+| Power, workload at TT | | 72.4 mW | 72.4 mW |
+| Spare cells | 1.5% of cell area in every 20 um square | lowest square 1.744% | lowest square 1.677%, taken spares counted as ordinary cells |
+| Spare gates per change | at most 30 | | 18 (change 1), 16 and a flop (change 2) |
+| Frozen layout | placement, tree and layers through M1 unchanged | | placement, tree, base layers, pins and outline unchanged (sign-off); the own XOR finds **no change on M1 or below**; sign-off's `frozen` counts 64 nets with a VIA12 new or gone at a taken spare's pin (a `tool:` row) |
 | Equivalence to the RTL | | pass | pass against the patched RTL (equiv, rtl) |
-| Scan | 16 chains | 16 chains of 74 to 918 flops, each shifted through | 16 chains shifted through |
+| Scan | 16 chains | 16 chains of 74 to 919 flops, each shifted through | 16 chains shifted through, A0's chain file |
 | Coverage, mutants | 90% of lines and branches | 99.1% lines, 97.9% branches; mutants 100%, 95% on control | 99.1% lines, 97.9% branches; mutants 100%, 95% on control |
 
 ## Releases
@@ -83,33 +82,43 @@ clock gate is clocked in shift timing, and an own check (`clocked`) fails when a
 clock in a mode. The ECO stage sizes up drivers on the extracted wires where they miss setup,
 moves port registers that the tree clocks more than 40 ps after the register mean onto an earlier
 buffer of their gated tree, and routes slow clock nets again on M6 and M7, with every other wire
-held. B0's two changes are proved
+held. Held shapes stand as obstructions there, and each round after the first routes only the
+nets of the router markers that the routed layout lacked. B0's two changes are proved
 equal to the patched RTL, keep placement, the clock tree and every layer through M1, and use at most
 30 spare gates each. `make signoff` builds both and runs sign-off and the own checks on both.
 `make views` builds every hand-off view (GDS, netlist, abstract LEF, Liberty at SS and FF written
 one corner a session without the SDC's drivers and loads, SPEF, SDCs, timing reports of each mode
 and corner, the spare-cell map and the pin file).
 
-Open: the A0 and B0 layouts of the current commit are not signed off. The rebuild of run
-drain_bound moved 153 late port registers in its ECO stage, and the held-net route, which routes
-every changed and joined net again in each round, left 100, 71, 63 and 88 router markers in four
-rounds, mostly corner spacing against held wires. The next step is that route with B0's settings, where each round
-starts from the layout of the one before and held shapes stand as obstructions, and then
-`make signoff`. `signoff/pending` holds only the rows below, since the trials of that run met the
-port skew, B0's setup and B0's route that rtl_mend missed.
+Open, each a row of `signoff/pending`:
 
-Also open, each a `tool:` row of `signoff/pending` with the own check that stands in:
+- A0's own clock check (`clocks`). The ECO's port-register moves in run drain_bound left five
+  clock buffers without loads, which the check finds without parasitics. The ECO stage now removes
+  a buffer above a removed one once it has no load (commit 9a4630a); its edit step, run again on
+  that routed database, left none, but that edit has not been routed or signed off. The same check
+  finds the bias banks clocked ahead of the register mean by more than its window's 40 ps: at SS
+  banks 0 and 1 by 47 and 46 ps and banks 2 and 3 by 98 and 101 ps, at TT and FF banks 2 and 3 by
+  73 to 75 and 59 to 60 ps, since the rebuild's tree reached the banks
+  earlier than run rtl_mend's. Sign-off's timing meets setup (+7.1 ps) and hold (+7.7 ps) with those
+  arrivals. The next step is a tree or ECO change that brings the bank clocks into their window,
+  then `make signoff` on one layout.
+- B0's routing and DRC: one corner-spacing and two minimum-area markers on M2 and one V1 enclosure
+  marker at the same place as one of them, which the held-net route's fourth round did not clear.
+- B0's own clock check (`b0_clocks`), on A0's tree as above.
 
-- `drc`, rule M4.S.2, on A0 and B0. Every marker lies between two shapes of the kit's
-  fakeram_256x128 abstract: a signal pin and the end of one of the macro's own M4 supply stripes,
-  24 nm apart in its LEF. No route can change them. The layout has 268 such gaps at the 12 macros'
-  pin edges, and the deck's window over bias bank 2's pins finds three. The own check `macro_gaps`
-  finds no M4 end gap under 40 nm outside the abstracts.
+Also open, as a `tool:` row of `signoff/pending` with the own check that stands in:
+
 - B0's `frozen` check on layer M1: sign-off reads a via by its name and point on every layer that
   it spans, so a VIA12 new or gone on a taken spare's pin counts as an M1 change even though its M1
   enclosure lies inside the cell's pin. The own layout XOR stands in.
 
-Known weaknesses, not failing any check:
+The rows for DRC rule M4.S.2 went, since neither level's sign-off found that rule broken in run
+drain_bound. The gaps behind them are still in the layout: the kit's fakeram_256x128 abstract has
+a signal pin 24 nm from the end of one of the macro's own M4 supply stripes, 268 times over the 12
+macros, and the deck's window over bias bank 2's pins found three of them in run rtl_mend. The own
+check `macro_gaps` finds no such gap under 40 nm outside the abstracts.
+
+Known weaknesses:
 
 - The router check reports one short between bias bank 0 and `wdata[55]` that sign-off does not
   find, and each reroute of that net costs a whole-die router pass (about 30 minutes).
@@ -126,6 +135,8 @@ Known weaknesses, not failing any check:
   this.
 - The clock check `clocked` counts a register as clocked when one of its inputs has a finite slack,
   so an input reached only through a `set_max_delay` path could pass without a clock.
+- The held-net rounds stop once a round leaves no fewer markers than the one before, and its
+  predecessor's layout stands, markers and all, for sign-off to judge (B0 of run drain_bound).
 - The B0 route needs about 32 GB to itself: with held shapes as obstructions, the router's first
   pass on stubborn tiles grew past 30 GB in a trial, and three trials beside an A0 rebuild were
   stopped by the kernel.
