@@ -195,7 +195,10 @@ Bank       SS           TT           FF
 3          -100.6 ps    -74.9 ps     -60.0 ps
 =========  ===========  ===========  ===========
 
-Banks 2 and 3 come some 50 ps before banks 0 and 1 at SS. The rebuild's
+Banks 2 and 3 come some 50 ps before banks 0 and 1 at SS. Traced back from the macro clock pins,
+banks 0 and 1 sit behind ten buffers and their clock gate, banks 2 and 3 behind eight: the tree
+step fed the gate of banks 2 and 3 from a net two levels nearer the root (a BUFx4f at (184, 15) um
+off the trunk through (146, 28) and (134, 64) um). The rebuild's
 tree is new from synthesis on, and the port-register moves shift the mean by well under a
 picosecond, so the early banks come from the tree step. Sign-off's timing met setup and hold at
 every corner with them. No fix was tried in this run.
@@ -204,7 +207,9 @@ Not done in this run
 ====================
 
 - The ECO with the buffer removal of commit 9a4630a, routed and signed off.
-- A tree or ECO change that brings the bias bank clocks into their window.
+- A tree or ECO change that brings the bias bank clocks into their window, for instance delay
+  buffers ahead of the clock gates of banks 2 and 3, with the bank paths timed again, since the
+  bank clocks launch the bias bit into S2.
 - More rounds or another approach for B0's last four markers.
 - ``make b0_views`` on this B0. ``make views`` and ``make views-selftest`` ran on the A0, and its
   timing reports agree with sign-off (integration notes, section Hand-off views).

@@ -13,8 +13,8 @@ page flip wait in a 24-entry conflict queue and leave in order. The block is one
 
 Both columns come from run [drain_bound](runs/drain_bound.rst): a rebuild from synthesis of the
 drain-bound mend (commit a139e40) in a fresh clone, finished with `make final`, `make signoff-a0`
-and `make signoff-b0` on the files of commit 8342a7a. **A0 passes sign-off** (SIGNOFF PASS, 27
-checks), and every own check passes except `clocks`, which fails on two items: five clock buffers
+and `make signoff-b0` on the files of commit 8342a7a. A0's sign-off run gives **SIGNOFF PASS** (27
+checks), but **A0 is not signed off yet**, since the own check `clocks` fails on two items: five clock buffers
 that the ECO's port-register moves left without loads (the ECO removes them since commit 9a4630a,
 not yet run to a layout) and the four bias banks clocked up to 101 ps ahead of the register mean,
 outside the check's window of -40 ps. **B0 is not signed off** (SIGNOFF FAIL, 25 checks passing):
