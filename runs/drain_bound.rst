@@ -198,7 +198,13 @@ Bank       SS           TT           FF
 Banks 2 and 3 come some 50 ps before banks 0 and 1 at SS. Traced back from the macro clock pins,
 banks 0 and 1 sit behind ten buffers and their clock gate, banks 2 and 3 behind eight: the tree
 step fed the gate of banks 2 and 3 from a net two levels nearer the root (a BUFx4f at (184, 15) um
-off the trunk through (146, 28) and (134, 64) um). The rebuild's
+off the trunk through (146, 28) and (134, 64) um).
+
+Our own timing of this layout on sign-off's SS parasitics shows room to delay them. Paths out of
+banks 2 and 3 have +101 ps of setup slack at SS and paths into them +13 to +16 ps, with +89 ps of
+hold at FF; banks 0 and 1 have +93 ps out, +44 ps in and +36 ps of hold in. So some 60 ps of delay
+at SS ahead of the gates of banks 2 and 3, and some 20 ps ahead of those of banks 0 and 1, would
+bring every bank into the window and leave setup and hold met on the bank paths. The rebuild's
 tree is new from synthesis on, and the port-register moves shift the mean by well under a
 picosecond, so the early banks come from the tree step. Sign-off's timing met setup and hold at
 every corner with them. No fix was tried in this run.
