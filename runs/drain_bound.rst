@@ -181,7 +181,12 @@ The five buffers drive nothing. Each was the leaf buffer or length repeater abov
 that the ECO removed once its port registers had moved, and the ECO removed only the split buffer
 itself. Since commit 9a4630a it also removes each buffer above that is left without a load. Its
 edit step, run again on this routed database, moved 154 registers and left no clock buffer
-without a load. That edit was not routed or signed off.
+without a load. A second clone then ran ``make eco`` and ``make final`` at commit 59359b7 (6
+threads) on the same routed database: 203 nets routed, and the held-net rounds left 30, 29, 16, 12
+and 12 markers off the start layout, so the fourth round's layout stands. On that layout ``signoff
+run --only routing,parasitics`` passed both (no router marker), and the own clock check, on those
+parasitics, passed every item but ``macro_window``, with the same bank arrivals as below. The full
+sign-off and the other own checks were not run on it, and no B0 was built on it.
 
 The bias banks come early against the register mean, where run rtl_mend had them within the
 window:
@@ -212,7 +217,7 @@ every corner with them. No fix was tried in this run.
 Not done in this run
 ====================
 
-- The ECO with the buffer removal of commit 9a4630a, routed and signed off.
+- The full sign-off of the ECO with the buffer removal of commit 9a4630a, and a B0 on it.
 - A tree or ECO change that brings the bias bank clocks into their window, for instance delay
   buffers ahead of the clock gates of banks 2 and 3, with the bank paths timed again, since the
   bank clocks launch the bias bit into S2.

@@ -16,7 +16,7 @@ drain-bound mend (commit a139e40) in a fresh clone, finished with `make final`, 
 and `make signoff-b0` on the files of commit 8342a7a. A0's sign-off run gives **SIGNOFF PASS** (27
 checks), but **A0 is not signed off yet**, since the own check `clocks` fails on two items: five clock buffers
 that the ECO's port-register moves left without loads (the ECO removes them since commit 9a4630a,
-not yet run to a layout) and the four bias banks clocked up to 101 ps ahead of the register mean,
+routed once since, without a full sign-off) and the four bias banks clocked up to 101 ps ahead of the register mean,
 outside the check's window of -40 ps. **B0 is not signed off** (SIGNOFF FAIL, 25 checks passing):
 its held-net route left three router markers on M2 and one V1 enclosure marker, listed in
 `signoff/pending`, and its `frozen` check stays a `tool:` row. Timing into the SRAM macros rests on
@@ -94,8 +94,9 @@ Open, each a row of `signoff/pending`:
 
 - A0's own clock check (`clocks`). The ECO's port-register moves in run drain_bound left five
   clock buffers without loads, which the check finds without parasitics. The ECO stage now removes
-  a buffer above a removed one once it has no load (commit 9a4630a); its edit step, run again on
-  that routed database, left none, but that edit has not been routed or signed off. The same check
+  a buffer above a removed one once it has no load (commit 9a4630a). A second ECO run with it on
+  the same routed database passed sign-off's routing check, and the own clock check failed there
+  only on the bank windows; the full sign-off was not run on that layout. The same check
   finds the bias banks clocked ahead of the register mean by more than its window's 40 ps: at SS
   banks 0 and 1 by 47 and 46 ps and banks 2 and 3 by 98 and 101 ps, at TT and FF banks 2 and 3 by
   73 to 75 and 59 to 60 ps, since the rebuild's tree reached the banks
