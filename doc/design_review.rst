@@ -242,12 +242,13 @@ run or other run that covers it.
        send its write-backs.
      - ``marked``
 
-The testbench runs are ``workload`` (sustained traffic with light device requests, which reports
-the throughput and latency figures), ``collide`` (same-page collisions in consecutive cycles),
-``full`` (full queue and full flip table together), ``devflip`` (device requests for flipping
-pages under host load), ``marked`` (the marked counter at both edges), ``core_reset`` and
-``cfg_reset`` (each reset alone in mid-traffic and the first access after it), ``reset_min``
-(minimum-length resets alone and together from random start states and in each cycle of a
-register transfer), ``writes_inflight`` (slow device memory) and ``drain``. The other runs are
-the Murphi models (``make model``), the scan shift simulation, the floorplan check in CI, the
-clock-tree and port-skew script, the placed S2 timing report and sign-off's ir check.
+The testbench runs are ``workload`` (sustained traffic with light device requests, which reports the
+throughput and latency figures), ``collide`` (same-page collisions in consecutive cycles), ``full``
+(full queue and full flip table together), ``devflip`` (device requests for flipping pages under
+host load), ``marked`` (the marked counter at both edges), ``core_reset`` and ``cfg_reset`` (each
+reset alone in mid-traffic and the first access after it), ``reset_min`` (minimum-length resets
+alone and together from random start states, a core reset while recall acknowledges that match no
+open recall arrive, and a reset in each cycle of a register transfer), ``writes_inflight`` (slow
+device memory) and ``drain``. The other runs are the Murphi models (``make model``), the scan shift
+simulation, the floorplan check in CI, the clock-tree and port-skew script, the placed S2 timing
+report and sign-off's ir check.

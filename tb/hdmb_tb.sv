@@ -2458,6 +2458,7 @@ module hdmb_tb;
 
   task automatic test_reset_min();
     page_t host_set [$];
+    ack_item_t stray_ack;
     logic [31:0] data;
     bit completed;
     logic [22:0] window;
@@ -2496,6 +2497,24 @@ module hdmb_tb;
       core_reset_pulse(core_minimum, 0.5);
       cfg_reset_pulse(cfg_minimum, 1.0);
     join
+    after_core_reset(window);
+    set_host_pages(host_set);
+
+    // core reset among stray recall acknowledges
+    random_state(random_between(100, 200));
+    for (int id = 31; id > 23; id--) begin
+      stray_ack.id = 5'(id);
+      stray_ack.page = '0;
+      stray_ack.due = 0;
+      stray_ack_queue.push_back(stray_ack);
+    end
+    cycles(4);
+    // The burst must outlast the reset edge, so that a dropped acknowledge is still in the pipeline as the core
+    // enters reset.
+    if (stray_ack_queue.size() == 0)
+      fail("stray recall acknowledges ended before the core reset");
+    core_reset_pulse(core_minimum, 0.5);
+    reg_expect(REG_UNMATCHED_COUNT, 32'h0, "UNMATCHED_COUNT after a core reset among stray acknowledges");
     after_core_reset(window);
     set_host_pages(host_set);
 
