@@ -30,8 +30,8 @@ ECO_CLOCK_SLEW ?= 50
 # one stage up its tree. Sign-off's limit is 50 ps, and our extraction has read port registers up to
 # 4 ps from sign-off's figure.
 ECO_PORT_SKEW ?= 40
-# Router check rounds of a held-net route (A0 ECO and B0)
-HELD_ROUNDS := 5
+# Router check rounds of a held-net route (A0 ECO and B0), dropped rounds included
+HELD_ROUNDS := 8
 # Held-net route of the A0 ECO. On the rebuild of a139e40 the ECO moved 153 port registers and routed
 # 148 nets, and rounds that routed every changed net again left 100, 71, 63 and 88 router markers
 # against held wires, mostly corner spacing. Held shapes stand as obstructions, the first round stops
@@ -108,7 +108,7 @@ ECO_HELD_ENV = $(OPENROAD_ENV) $(ECO_ROUTE_SETTINGS)
 # that the router check finds in a marker with them (final step exit status 3), for at most
 # HELD_ROUNDS rounds.
 define held_rounds
-	@rm -f $(2)/$(1)_extra_nets.txt
+	@rm -f $(2)/$(1)_extra_nets.txt $(2)/$(1)_extra_boxes.txt $(2)/$(1)_standing.txt $(2)/$(1)_level.txt
 	@for round in $$(seq 0 $$(( $(HELD_ROUNDS) - 1 ))); do \
 	  for step in route final; do \
 	    log=$(5)/$(1)_$${step}_$$round.log; echo "$(1)_$$step round $$round: $$log"; start=$$(date +%s); \

@@ -4,7 +4,8 @@
 # the changed nets in a session of their own, and STEP=final puts their wires into the edited
 # database, writes OUTPUT_DB (and OUTPUT_DEF and OUTPUT_V where given) and exits with 3 where held
 # nets must join another round (HELD_ROUND counts from 0). With HELD_INCREMENTAL set, a round after
-# the first starts from the layout of the round before and routes only the nets of its markers.
+# the first starts from the layout that stands (the last round that cut the markers) and routes only
+# the nets of its markers.
 set flow_dir [file dirname [file normalize [info script]]]
 set held_dir $::env(HELD_DIR)
 set tag $::env(HELD_TAG)
@@ -77,7 +78,7 @@ if {$::env(STEP) eq "route"} {
   set start_def $held_dir/${tag}_edit.def
   if {$incremental && $round > 0} {
     set routed [read_list $held_dir/${tag}_extra_nets.txt]
-    set start_def $held_dir/${tag}_round_[expr {$round - 1}].def
+    set start_def $held_dir/${tag}_round_[read_list $held_dir/${tag}_standing.txt].def
   } else {
     set routed [concat [read_list $changed_file] [read_list $held_dir/${tag}_extra_nets.txt]]
   }
@@ -167,14 +168,19 @@ if {$::env(STEP) eq "route"} {
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 
-  # Markers of the round before
-  # With kept wiring, a round after the first cuts its nets' wiring within 100 nm of each marker, and
-  # a held net with a shape there on M2 or above joins the route.
+  # Markers of the layout that stands
+  # A round after the first cuts its nets' wiring within 100 nm of each marker box that the final step
+  # passes on, and a held net with a shape there joins the route. With kept wiring the boxes are the
+  # markers' own, and after a round that was dropped they are wider on both levels.
   set keep_wiring [expr {$keep_landings && [info exists ::env(HELD_KEEP_WIRING)] && $::env(HELD_KEEP_WIRING)}]
   set release_layers {M2}
-  if {$keep_wiring && $incremental && $round > 0} {
+  set marker_boxes {}
+  if {$incremental && $round > 0} {
+    set marker_boxes [read_list $held_dir/${tag}_extra_boxes.txt]
+  }
+  if {[llength $marker_boxes]} {
     set release_layers {M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7}
-    foreach line [read_list $held_dir/${tag}_extra_boxes.txt] {
+    foreach line $marker_boxes {
       lassign $line x_min y_min x_max y_max
       lappend boxes [list [expr {$x_min - 100}] [expr {$y_min - 100}] [expr {$x_max + 100}] [expr {$y_max + 100}]]
     }
@@ -365,7 +371,7 @@ if {$::env(STEP) eq "route"} {
 } elseif {$::env(STEP) eq "final"} {
 
   if {$incremental && $round > 0} {
-    set ::env(INPUT_DB) $held_dir/${tag}_round_[expr {$round - 1}].odb
+    set ::env(INPUT_DB) $held_dir/${tag}_round_[read_list $held_dir/${tag}_standing.txt].odb
   }
   source [file join $flow_dir setup.tcl]
   set block [ord::get_db_block]
@@ -633,30 +639,68 @@ if {$::env(STEP) eq "route"} {
   }
   puts "held: round $round, $markers router markers to mend, [llength $new_nets] held nets in them"
 
-  # An incremental round stands only if it leaves fewer shorts than the one before, or as many
-  # shorts and fewer markers. Otherwise the rounds end and the layout of the round before stands:
-  # on B0 a second round on every marker's nets raised the markers from 104 to 139.
+  # Rounds that stand
+  # A round stands only if it leaves fewer shorts than the layout that stands, or as many shorts and
+  # fewer markers. Otherwise it is dropped, and the next round starts again from the layout that
+  # stands, with every held net that has a shape within 0.5 um of its markers, and after a second
+  # dropped round within 1.5 um, routed again too (the route step adds 100 nm to each margin). On B0 a second round on every marker's nets raised the markers from 104
+  # to 139, and on drain_bound's B0 a fifth round on the nets of three markers left the same three,
+  # which sign-off found.
+  set margins {0 400 1400}
+  set level 0
+  set keep_wiring [expr {[info exists ::env(HELD_KEEP_WIRING)] && $::env(HELD_KEEP_WIRING)}]
   if {$incremental} {
     puts "held: round $round, $all_new markers not on the start layout, $new_shorts of them shorts"
     write_list $held_dir/${tag}_round_$round.count [list "$all_new $new_shorts"]
-    if {$round > 0} {
-      lassign [lindex [read_list $held_dir/${tag}_round_[expr {$round - 1}].count] 0] last_all last_shorts
-      if {!($new_shorts < $last_shorts || ($new_shorts == $last_shorts && $all_new < $last_all))} {
-        puts "held: WARNING round $round leaves no fewer shorts, or as many and no fewer markers, than round\
-          [expr {$round - 1}], whose layout stands"
-        exit
-      }
-    }
-  }
-  write_outputs
-  if {$incremental} {
+    write_list $held_dir/${tag}_round_$round.nets $new_nets
+    write_list $held_dir/${tag}_round_$round.boxes $marker_boxes
     write_db $held_dir/${tag}_round_$round.odb
     write_def $held_dir/${tag}_round_$round.def
+    set stands 1
+    if {$round > 0} {
+      set standing [read_list $held_dir/${tag}_standing.txt]
+      set level [read_list $held_dir/${tag}_level.txt]
+      lassign [lindex [read_list $held_dir/${tag}_round_$standing.count] 0] last_all last_shorts
+      set stands [expr {$new_shorts < $last_shorts || ($new_shorts == $last_shorts && $all_new < $last_all)}]
+    }
+    if {$stands} {
+      write_list $held_dir/${tag}_standing.txt $round
+      set level 0
+      write_outputs
+    } else {
+      incr level
+      puts "held: WARNING round $round leaves no fewer shorts, or as many and no fewer markers, than round\
+        $standing, whose layout stands"
+      lassign [lindex [read_list $held_dir/${tag}_round_$standing.count] 0] markers
+      set new_nets [read_list $held_dir/${tag}_round_$standing.nets]
+      set marker_boxes [read_list $held_dir/${tag}_round_$standing.boxes]
+    }
+    write_list $held_dir/${tag}_level.txt $level
+    if {$markers && $level >= [llength $margins]} {
+      puts "held: WARNING $markers router markers left after round $round, with held nets released up to\
+        [expr {[lindex $margins end] + 100}] nm from them"
+      exit
+    }
+  } else {
+    write_outputs
   }
   if {$markers && [llength $new_nets] && $round + 1 < $rounds} {
-    write_list $held_dir/${tag}_extra_nets.txt [concat $extra $new_nets]
-    write_list $held_dir/${tag}_extra_boxes.txt $marker_boxes
-    puts "held: [join $new_nets { }] join the next round"
+    if {$incremental} {
+      write_list $held_dir/${tag}_extra_nets.txt $new_nets
+    } else {
+      write_list $held_dir/${tag}_extra_nets.txt [concat $extra $new_nets]
+    }
+    set margin [lindex $margins $level]
+    set boxes {}
+    if {$keep_wiring || $margin > 0} {
+      foreach box $marker_boxes {
+        lassign $box x1 y1 x2 y2
+        lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+      }
+    }
+    write_list $held_dir/${tag}_extra_boxes.txt $boxes
+    puts "held: [join $new_nets { }] join the next round, with held nets within [expr {$margin + 100}] nm of\
+      [llength $boxes] marker boxes"
     exit 3
   }
   if {$markers} {
