@@ -643,9 +643,9 @@ if {$::env(STEP) eq "route"} {
   # A round stands only if it leaves fewer shorts than the layout that stands, or as many shorts and
   # fewer markers. Otherwise it is dropped, and the next round starts again from the layout that
   # stands, with every held net that has a shape within 0.5 um of its markers, and after a second
-  # dropped round within 1.5 um, routed again too (the route step adds 100 nm to each margin). On B0 a second round on every marker's nets raised the markers from 104
-  # to 139, and on drain_bound's B0 a fifth round on the nets of three markers left the same three,
-  # which sign-off found.
+  # dropped round within 1.5 um, routed again too (the route step adds 100 nm to each margin). A
+  # round on the markers' own nets alone can leave the same markers, since the held wire beside
+  # them leaves no other way.
   set margins {0 400 1400}
   set level 0
   set keep_wiring [expr {[info exists ::env(HELD_KEEP_WIRING)] && $::env(HELD_KEEP_WIRING)}]
