@@ -240,8 +240,18 @@ parasitics are placement estimates.
      - 0 (global route of the rebuild)
      - A0: 0 router, 0 deck; B0: 3 router, 1 deck (V1.M2.EN.2)
      - 51,480 cells synthesized, 73,234 placed, 53.0%; B0 18 and 16 spare gates
+   * - `held_rounds`_
+     - 98dae40 (clean checkout), 5450487 (this rebuild)
+     - Clean rebuild of 98dae40: sign-off failed A0 on one router marker (corner spacing, M5) and B0 on it and four end-of-line markers (M4), left by held-net rounds that ended at the first round that did not cut their markers. Rounds now drop such a round and release held nets near the markers. Rebuild of 5450487 in detailed routing at the time of writing
+     - +5.6 (global route of the rebuild)
+     - 0
+     -
+     - 0 (global route of the rebuild)
+     - 98dae40: A0 1 router marker, B0 5
+     - 51,480 cells synthesized
 
 .. _drain_bound: drain_bound.rst
+.. _held_rounds: held_rounds.rst
 .. _rtl_mend: rtl_mend.rst
 .. _b0_mutant_runs: b0_mutant_runs.rst
 .. _b0_kept_wiring: b0_kept_wiring.rst

@@ -23,6 +23,13 @@ its held-net route left three router markers on M2 and one V1 enclosure marker, 
 their typical-only views (derated by 10%), so those figures and the power and IR-drop figures are
 estimates.
 
+A clean rebuild of commit 98dae40 with `make signoff` did not repeat these results. Sign-off failed
+A0 on one router marker (corner spacing on M5) and B0 on that marker and four end-of-line markers
+on M4, all left by the held-net rounds of the ECO and of B0 (run
+[held_rounds](runs/held_rounds.rst)). The rounds have changed since (commit 0e9dea7), and no
+rebuild with them has finished yet, so neither level's layout at the current commit has been
+through sign-off.
+
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
 | Setup at SS, core_clk | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS +7.1 ps (func), +805.6 ps (shift), TNS 0 | WNS +6.3 ps (func), +805.5 ps (shift), TNS 0 |
@@ -82,8 +89,10 @@ clock gate is clocked in shift timing, and an own check (`clocked`) fails when a
 clock in a mode. The ECO stage sizes up drivers on the extracted wires where they miss setup,
 moves port registers that the tree clocks more than 40 ps after the register mean onto an earlier
 buffer of their gated tree, and routes slow clock nets again on M6 and M7, with every other wire
-held. Held shapes stand as obstructions there, and each round after the first routes only the
-nets of the router markers that the routed layout lacked. B0's two changes are proved
+held. Held shapes stand as obstructions there, and each round after the first routes the nets of
+the router markers that the routed layout lacked. A round that does not cut the markers is
+dropped, and the next one starts from the layout that stands, with held nets within 0.5 um of the
+markers routed again too, then within 1.5 um. B0's two changes are proved
 equal to the patched RTL, keep placement, the clock tree and every layer through M1, and use at most
 30 spare gates each. `make signoff` builds both and runs sign-off and the own checks on both.
 `make views` builds every hand-off view (GDS, netlist, abstract LEF, Liberty at SS and FF written
@@ -92,6 +101,12 @@ and corner, the spare-cell map and the pin file).
 
 Open, each a row of `signoff/pending`:
 
+- Routing of the clean rebuild of commit 98dae40 (run held_rounds): A0's corner-spacing marker on
+  M5 between `clock_split_24_clk6598` and `m2s_rwd_byte_en[35]`, which B0 keeps, and B0's three
+  end-of-line keep-out markers and one end-of-line spacing marker on M4 between `_20883_` and
+  `net4947`. The held-net rounds that left them now drop a round that does not cut its markers and
+  release held nets near them (commit 0e9dea7). A rebuild with that change had reached detailed
+  routing at the time of writing, and its ECO, B0 and sign-off have not run.
 - A0's own clock check (`clocks`). The ECO's port-register moves in run drain_bound left five
   clock buffers without loads, which the check finds without parasitics. The ECO stage now removes
   a buffer above a removed one once it has no load (commit 9a4630a). A second ECO run with it on
@@ -136,8 +151,10 @@ Known weaknesses:
   this.
 - The clock check `clocked` counts a register as clocked when one of its inputs has a finite slack,
   so an input reached only through a `set_max_delay` path could pass without a clock.
-- The held-net rounds stop once a round leaves no fewer markers than the one before, and its
-  predecessor's layout stands, markers and all, for sign-off to judge (B0 of run drain_bound).
+- The held-net rounds end after three dropped rounds in a row or after eight rounds, and the
+  layout that stands then keeps its markers for sign-off to judge. The rounds count the router
+  check's false markers at its tiles' edges too, which sign-off leaves out, so these can cost
+  rounds.
 - The B0 route needs about 32 GB to itself: with held shapes as obstructions, the router's first
   pass on stubborn tiles grew past 30 GB in a trial, and three trials beside an A0 rebuild were
   stopped by the kernel.
@@ -161,7 +178,7 @@ the shift SDC that held `scan_en` at the port, and the self-test of `macro_gaps`
 generated layouts. The function checks and the placement run side by
 side, each on four threads (`make -j 2`). For B0 it then runs `make b0_bench b0_selftest` and
 `signoff run signoff/hdmb_b0.toml --only design,bench,coverage,mutants` on the patched copy. A clean
-clone with an empty HOME took 22 minutes here (commit df8e14b), beside a layout run.
+clone with an empty HOME took 21 minutes here (commit 0e9dea7), beside a layout run.
 
 | Command | Does |
 |---|---|
