@@ -43,8 +43,13 @@ allowed 5. A0 and B0 share the change.
 The change is not yet shown on a layout. A rebuild of commit 5450487 (8 threads) was started from
 synthesis and had reached detailed routing when this record was written: synthesis gave 51,480
 cells, global routing ended with no overflow at +5.6 ps of setup at SS on its estimates, and
-detailed routing's second pass was at 2,673 markers. Its ECO, sign-off, B0 and own checks were not
-run.
+detailed routing ended its passes with no violation in the router's own count. The router check
+then found the usual short between bias bank 0 and its ``wdata[55]`` among 301 other markers of
+the bare check, and the reroute of that net was running::
+
+    drt: router check round 0, markers by type: {Corner Spacing} 23 {Metal Spacing} 48 Lef58SpacingEndOfLine 13 Lef58EolKeepOut 201 {Min Width} 16 Short 1
+
+Its ECO, sign-off, B0 and own checks were not run.
 
 A fault that no run caught
 ==========================

@@ -242,7 +242,7 @@ parasitics are placement estimates.
      - 51,480 cells synthesized, 73,234 placed, 53.0%; B0 18 and 16 spare gates
    * - `held_rounds`_
      - 98dae40 (clean checkout), 5450487 (this rebuild)
-     - Clean rebuild of 98dae40: sign-off failed A0 on one router marker (corner spacing, M5) and B0 on it and four end-of-line markers (M4), left by held-net rounds that ended at the first round that did not cut their markers. Rounds now drop such a round and release held nets near the markers. Rebuild of 5450487 in detailed routing at the time of writing
+     - Clean rebuild of 98dae40: sign-off failed A0 on one router marker (corner spacing, M5) and B0 on it and four end-of-line markers (M4), left by held-net rounds that ended at the first round that did not cut their markers. Rounds now drop such a round and release held nets near the markers. Rebuild of 5450487 in detailed routing at the time of writing (passes ended with no violation; router check rerouting bank 0's wdata[55])
      - +5.6 (global route of the rebuild)
      - 0
      -
