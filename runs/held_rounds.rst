@@ -45,7 +45,8 @@ synthesis and had reached detailed routing when this record was written: synthes
 cells, global routing ended with no overflow at +5.6 ps of setup at SS on its estimates, and
 detailed routing ended its passes with no violation in the router's own count. The router check
 then found the usual short between bias bank 0 and its ``wdata[55]`` among 301 other markers of
-the bare check, and the reroute of that net was running::
+the bare check. The first reroute of that net left the same short, as in drain_bound, and the
+second was running at the time of writing::
 
     drt: router check round 0, markers by type: {Corner Spacing} 23 {Metal Spacing} 48 Lef58SpacingEndOfLine 13 Lef58EolKeepOut 201 {Min Width} 16 Short 1
 
