@@ -40,17 +40,100 @@ markers routed again too, and after a second dropped round within 1.5 um. A thir
 ends the rounds with a warning. The stage now allows 8 rounds, dropped ones included, where it
 allowed 5. A0 and B0 share the change.
 
-The change is not yet shown on a layout. A rebuild of commit 5450487 (8 threads) was started from
-synthesis and had reached detailed routing when this record was written: synthesis gave 51,480
-cells, global routing ended with no overflow at +5.6 ps of setup at SS on its estimates, and
-detailed routing ended its passes with no violation in the router's own count. The router check
-then found the usual short between bias bank 0 and its ``wdata[55]`` among 301 other markers of
-the bare check. The first reroute of that net left the same short, as in drain_bound, and the
-second was running at the time of writing::
+Rebuild with the change
+=======================
 
-    drt: router check round 0, markers by type: {Corner Spacing} 23 {Metal Spacing} 48 Lef58SpacingEndOfLine 13 Lef58EolKeepOut 201 {Min Width} 16 Short 1
+A rebuild of commit 5450487 from synthesis, whose flow files are those of the current commit, ran
+``make signoff`` on a new machine. Synthesis, placement, the clock tree and detailed routing ran on
+8 threads, and the ECO, fill and A0 sign-off on 14 (``THREADS=14``); B0 ran beside A0's sign-off on
+its own 4 threads. Detailed routing took 8,350 s and gave the same layout figures as before: no
+violation in the router's count, and the short between bias bank 0 and ``wdata[55]`` still there
+after its two reroutes::
 
-Its ECO, sign-off, B0 and own checks were not run.
+    drt: router check round 2, markers by type: {Corner Spacing} 23 {Metal Spacing} 48 Lef58SpacingEndOfLine 13 Lef58EolKeepOut 201 {Min Width} 16 Short 1
+    drt: WARNING 1 shorts left after 2 reroutes, nets: {u_bias_table.g_bank\[0\].u_bank.wdata\[55\]}
+
+The ECO moved 154 port registers, removed the clock buffers that this left without loads, and
+routed 145 nets. Its held-net rounds went as follows, and the layout of round 3 stands::
+
+    held: WARNING round 4 leaves no fewer shorts, or as many and no fewer markers, than round 3, whose layout stands
+    held: WARNING 12 router markers left after round 6, with held nets released up to 1500 nm from them
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Held nets released near the markers
+     - Router markers not on the start layout
+     - Kept
+   * - 0
+     - none
+     - 30 (1 short)
+     - yes
+   * - 1
+     - none
+     - 29
+     - yes
+   * - 2
+     - none
+     - 16
+     - yes
+   * - 3
+     - none
+     - 12
+     - yes
+   * - 4
+     - none
+     - 12
+     - dropped
+   * - 5
+     - within 0.5 um
+     - 38
+     - dropped
+   * - 6
+     - within 1.5 um
+     - 59
+     - dropped
+
+Releasing the held nets near the markers made each round worse here, so on this layout the gain
+comes from dropping round 4 and keeping round 3, not from the release. The 12 markers of round 3
+are at three places, (60.96, 10.73), (133.99, 140.37) and (31.63, 133.99) um, and sign-off's
+routing check finds none of them. A0's sign-off passed every check except routing, which failed
+only because the row for the M5 corner-spacing marker had nothing under it::
+
+    FAIL  routing      6 of 7 items passed, 861 s
+            fail pending/rules/Corner_Spacing/M5: nothing fails under the pending row hdmb:routing:rules/Corner_Spacing/M5: remove the row
+
+That row is gone, and ``signoff run --only routing`` on the same layout then passed::
+
+    PASS  routing      6 of 6 items passed, 456 s
+A0's figures of this run match run drain_bound's within 0.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - drain_bound
+     - This run
+   * - Setup at SS, func and shift
+     - +7.1 and +805.6 ps
+     - +6.6 and +805.6 ps
+   * - Hold at SS, TT and FF
+     - +21.2, +14.1 and +7.7 ps
+     - +21.2, +14.1 and +7.6 ps
+   * - Port-register skew
+     - 39.1 ps
+     - 39.5 ps
+   * - Routing, DRC, LVS
+     - clean
+     - clean
+   * - Static IR drop, power
+     - 1.64%, 72.4 mW
+     - 1.64%, 72.4 mW
+
+The own checks passed except ``clocks``, which now fails on the bias bank windows alone, within 0.1 ps of
+drain_bound's figures (banks 2 and 3 at -97.6 and -100.6 ps at SS). The five loadless clock
+buffers of drain_bound are gone.
 
 A fault that no run caught
 ==========================
@@ -71,7 +154,11 @@ at commit 0e9dea7 on a clean clone with an empty HOME in 1,272 s.
 Not done in this run
 ====================
 
-- The ECO, sign-off and B0 of the rebuild, so the four markers above stay in ``signoff/pending``
-  and the change to the rounds is not yet shown to clear them.
+- B0's sign-off of the rebuild, which was running at the time of writing, so B0's four rows from
+  the rebuild of 98dae40 stay in ``signoff/pending``. B0's own held-net rounds had reached round 4
+  (10, 9, 7 and 3 markers in rounds 0 to 3).
+- A full A0 sign-off after the M5 row went. Only the routing check was run again.
+- The ECO on the default 8 threads. It ran on 14, so whether its held-net rounds give the same
+  layout on 8 was not shown.
 - The logs of the held-net rounds of the rebuild of 98dae40, which would show whether its A0 marker
   was in the last round's check or only in sign-off's.

@@ -242,13 +242,13 @@ parasitics are placement estimates.
      - 51,480 cells synthesized, 73,234 placed, 53.0%; B0 18 and 16 spare gates
    * - `held_rounds`_
      - 98dae40 (clean checkout), 5450487 (this rebuild)
-     - Clean rebuild of 98dae40: sign-off failed A0 on one router marker (corner spacing, M5) and B0 on it and four end-of-line markers (M4), left by held-net rounds that ended at the first round that did not cut their markers. Rounds now drop such a round and release held nets near the markers. Rebuild of 5450487 in detailed routing at the time of writing (passes ended with no violation; router check rerouting bank 0's wdata[55])
-     - +5.6 (global route of the rebuild)
+     - Clean rebuild of 98dae40: sign-off failed A0 on one router marker (corner spacing, M5) and B0 on it and four end-of-line markers (M4), left by held-net rounds that ended at the first round that did not cut their markers. Rounds now drop such a round. Rebuild of 5450487 to GDS: ECO rounds 30, 29, 16, 12 markers, then three rounds dropped, round 3 stands; A0 sign-off clean but for the M5 row, which went, and routing then passed alone; own clock check fails on the bank windows only. B0 sign-off running at the time of writing
+     - +6.6
      - 0
-     -
-     - 0 (global route of the rebuild)
-     - 98dae40: A0 1 router marker, B0 5
-     - 51,480 cells synthesized
+     - +7.6
+     - 0 (global route)
+     - A0 0 router, 0 sign-off routing, 0 deck
+     - 51,480 cells synthesized, 73,228 placed
 
 .. _drain_bound: drain_bound.rst
 .. _held_rounds: held_rounds.rst

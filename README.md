@@ -26,9 +26,12 @@ estimates.
 A clean rebuild of commit 98dae40 with `make signoff` did not repeat these results. Sign-off failed
 A0 on one router marker (corner spacing on M5) and B0 on that marker and four end-of-line markers
 on M4, all left by the held-net rounds of the ECO and of B0 (run
-[held_rounds](runs/held_rounds.rst)). The rounds have changed since (commit 0e9dea7), and no
-rebuild with them has finished yet, so neither level's layout at the current commit has been
-through sign-off.
+[held_rounds](runs/held_rounds.rst)). The rounds now drop a round that does not cut its markers
+(commit 0e9dea7). A rebuild of commit 5450487, whose flow files are the current ones, then went
+through A0's sign-off with clean routing, DRC and LVS, setup +6.6 ps and hold +7.6 ps. It failed
+only on the pending row of the M5 marker, which had nothing under it and has gone, and the routing
+check then passed on its own. A0's own clock check still fails on the bank windows, so **A0 is not
+signed off**. B0's sign-off of that rebuild was running at the time of writing.
 
 | Target | Limit | A0 | B0 |
 |---|---|---|---|
@@ -101,26 +104,20 @@ and corner, the spare-cell map and the pin file).
 
 Open, each a row of `signoff/pending`:
 
-- Routing of the clean rebuild of commit 98dae40 (run held_rounds): A0's corner-spacing marker on
-  M5 between `clock_split_24_clk6598` and `m2s_rwd_byte_en[35]`, which B0 keeps, and B0's three
+- B0's routing in the clean rebuild of commit 98dae40 (run held_rounds): the corner-spacing marker
+  on M5 between `clock_split_24_clk6598` and `m2s_rwd_byte_en[35]` that B0 kept from A0, and three
   end-of-line keep-out markers and one end-of-line spacing marker on M4 between `_20883_` and
-  `net4947`. The held-net rounds that left them now drop a round that does not cut its markers and
-  release held nets near them (commit 0e9dea7). A rebuild with that change had reached detailed
-  routing at the time of writing, and its ECO, B0 and sign-off have not run.
-- A0's own clock check (`clocks`). The ECO's port-register moves in run drain_bound left five
-  clock buffers without loads, which the check finds without parasitics. The ECO stage now removes
-  a buffer above a removed one once it has no load (commit 9a4630a). A second ECO run with it on
-  the same routed database passed sign-off's routing check, and the own clock check failed there
-  only on the bank windows; the full sign-off was not run on that layout. The same check
-  finds the bias banks clocked ahead of the register mean by more than its window's 40 ps: at SS
-  banks 0 and 1 by 47 and 46 ps and banks 2 and 3 by 98 and 101 ps, at TT and FF banks 2 and 3 by
-  73 to 75 and 59 to 60 ps, since the rebuild's tree reached the banks
-  earlier than run rtl_mend's. Sign-off's timing meets setup (+7.1 ps) and hold (+7.7 ps) with those
-  arrivals. The next step is a tree or ECO change that brings the bank clocks into their window,
-  then `make signoff` on one layout.
+  `net4947`. A0's marker is not in the rebuild of commit 5450487, whose B0 sign-off had not ended at
+  the time of writing.
+- A0's own clock check (`clocks`) on the bias bank windows. On the rebuild of commit 5450487 the
+  check finds the bias banks clocked ahead of the register mean by more than its window's 40 ps: at
+  SS banks 0 and 1 by 47.4 and 45.9 ps and banks 2 and 3 by 97.6 and 100.6 ps, at TT and FF banks 2
+  and 3 by up to 74.8 and 60.0 ps. Sign-off's timing meets setup (+6.6 ps) and hold (+7.6 ps) with
+  those arrivals. The loadless clock buffers that run drain_bound's ECO left are gone (commit
+  9a4630a). The next step is a tree or ECO change that brings the bank clocks into their window.
 - B0's routing and DRC: one corner-spacing and two minimum-area markers on M2 and one V1 enclosure
   marker at the same place as one of them, which the held-net route's fourth round did not clear.
-- B0's own clock check (`b0_clocks`), on A0's tree as above.
+- B0's own clock check (`b0_clocks`), on A0's tree as above, from run drain_bound.
 
 Also open, as a `tool:` row of `signoff/pending` with the own check that stands in:
 
@@ -152,7 +149,9 @@ Known weaknesses:
 - The clock check `clocked` counts a register as clocked when one of its inputs has a finite slack,
   so an input reached only through a `set_max_delay` path could pass without a clock.
 - The held-net rounds end after three dropped rounds in a row or after eight rounds, and the
-  layout that stands then keeps its markers for sign-off to judge. The rounds count the router
+  layout that stands then keeps its markers for sign-off to judge. On the rebuild of commit
+  5450487, the two rounds that released held nets near the markers left 38 and 59 markers against
+  the 12 that stood, so the release has not yet cut a marker there. The rounds count the router
   check's false markers at its tiles' edges too, which sign-off leaves out, so these can cost
   rounds.
 - The B0 route needs about 32 GB to itself: with held shapes as obstructions, the router's first
@@ -183,7 +182,7 @@ clone with an empty HOME took 25 minutes here (commit 04252b5), beside a layout 
 | Command | Does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make signoff` | rebuilds A0 to GDS with its ECO, builds B0 on it, runs `signoff run` and the own checks on both, and fails on a miss that `signoff/pending` does not list (about 4 hours on 8 threads) |
+| `make signoff` | rebuilds A0 to GDS with its ECO, builds B0 on it, runs `signoff run` and the own checks on both, and fails on a miss that `signoff/pending` does not list (about 5 hours to A0's verdict, detailed routing 2.3 hours of them) |
 | `make model` | the Murphi models, outside CI (needs the Debian package rumur) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, each rerun only when the content of its inputs changes |
 | `make views`, `make views-selftest` | hand-off views of a final layout (`VIEWS_DB`): GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, SDCs, timing reports, spare-cell map, pin file; the view checks on damaged inputs |
