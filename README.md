@@ -177,7 +177,7 @@ the shift SDC that held `scan_en` at the port, and the self-test of `macro_gaps`
 generated layouts. The function checks and the placement run side by
 side, each on four threads (`make -j 2`). For B0 it then runs `make b0_bench b0_selftest` and
 `signoff run signoff/hdmb_b0.toml --only design,bench,coverage,mutants` on the patched copy. A clean
-clone with an empty HOME took 25 minutes here (commit 04252b5), beside a layout run.
+clone with an empty HOME took 16 minutes here (commit 3317996), beside a layout run.
 
 | Command | Does |
 |---|---|
