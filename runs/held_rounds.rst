@@ -156,8 +156,8 @@ Not done in this run
 
 - B0's sign-off of the rebuild, which was running at the time of writing, so B0's four rows from
   the rebuild of 98dae40 stay in ``signoff/pending``. B0's own held-net rounds left 10, 9, 7 and 3
-  markers in rounds 0 to 3, then 3 and 6 in rounds 4 and 5, which were dropped, and round 6 was
-  running.
+  markers in rounds 0 to 3, then 3, 6 and 13 (one short) in rounds 4 to 6, which were dropped, so
+  round 3's layout stands with 3 router markers. Its sign-off had just started.
 - A full A0 sign-off after the M5 row went. Only the routing check was run again.
 - The ECO on the default 8 threads. It ran on 14, so whether its held-net rounds give the same
   layout on 8 was not shown.
